@@ -1,0 +1,188 @@
+set script [file normalize [info script]]
+set checks [file dirname $script]
+
+proc fail {message} {
+  puts "flat_timing: FAIL: $message"
+  exit 1
+}
+
+proc need {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+  foreach path $::env($name) {
+    if {![file isfile $path]} {
+      fail "$name names a missing file $path"
+    }
+  }
+  return $::env($name)
+}
+
+proc names {objects} {
+  set result {}
+  foreach object $objects {
+    lappend result [get_full_name $object]
+  }
+  return [lsort -dictionary $result]
+}
+
+# Every mode and corner runs in a session of its own, because a second SDC
+# would add to the first rather than replace it.
+if {![info exists ::env(MODE)]} {
+  set failed {}
+  foreach mode {func shift} {
+    foreach corner {SS FF} {
+      set ::env(MODE) $mode
+      set ::env(CORNER) $corner
+      if {[catch {exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr}]} {
+        lappend failed "$mode [string tolower $corner]"
+      }
+    }
+  }
+  if {[llength $failed]} {
+    puts "flat_timing: FAIL in [join $failed {, }]"
+    exit 1
+  }
+  puts "flat_timing: PASS"
+  exit 0
+}
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set scene "$mode [string tolower $corner]"
+
+# limits
+set limits {}
+foreach clock {core_clk pclk} {
+  foreach key {skew_ns insertion_ns} {
+    if {[catch {exec python3 $checks/targets.py clock.$clock.$key} value]} {
+      fail $value
+    }
+    dict set limits $clock $key [expr {$value * 1000.0}]
+  }
+}
+
+# libraries
+if {$corner eq "SS"} {
+  set cell_libs [need LIB_SLOW]
+} else {
+  set cell_libs [need LIB_FAST]
+}
+foreach lib [concat $cell_libs [need MACRO_LIBS]] {
+  read_liberty $lib
+}
+
+# netlists
+read_verilog [need TOP_NETLIST]
+read_verilog [need PORT_NETLIST]
+link_design hopea_pwe
+set partitions [get_cells -filter "ref_name == pwe_port" *]
+if {![llength $partitions]} {
+  fail "hopea_pwe holds no pwe_port instance"
+}
+
+# parasitics
+read_spef [need TOP_SPEF_$corner]
+set port_spef [need PORT_SPEF_$corner]
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $port_spef
+}
+set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> unannotated partial]} {
+  fail "cannot read the parasitic annotation report"
+}
+if {$unannotated} {
+  fail "$scene: $unannotated drivers have no parasitics"
+}
+
+# constraints
+set constraints [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sdc $constraints/hopea_pwe.$mode.sdc
+if {![file isfile $sdc]} {
+  fail "missing constraints $sdc"
+}
+set clock_tree_built 1
+read_sdc $sdc
+
+puts "flat_timing: $scene, [llength $partitions] partitions, [llength [get_cells -hierarchical *]] instances"
+set failures 0
+
+# slack by clock
+puts [format "%-10s %10s %10s" clock setup_ps hold_ps]
+foreach clock [names [all_clocks]] {
+  set row [format "%-10s" $clock]
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -path_delay $side -to [get_clocks $clock]] 0]
+    if {$path eq ""} {
+      append row [format " %10s" none]
+      incr failures
+      continue
+    }
+    set slack [expr {[$path slack] * 1e12}]
+    append row [format " %10.1f" $slack]
+    if {$slack < 0} {
+      incr failures
+    }
+  }
+  puts $row
+}
+
+# clock arrival at every register
+# A register's latency is the mean of its early and late arrival, so that the
+# OCV derates do not count as skew.
+proc latencies {clock} {
+  set period [get_property [get_clocks $clock] period]
+  set found {}
+  foreach {edge option offset} [list rise -rise_clock 0.0 fall -fall_clock [expr {$period / 2.0}]] {
+    foreach pin [all_registers $option $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {![string is double -strict $late] || ![string is double -strict $early]} {
+        fail "no $edge arrival of $clock at [get_full_name $pin]"
+      }
+      lappend found [list [expr {($late + $early) / 2.0 - $offset}] [get_full_name $pin]]
+    }
+  }
+  return $found
+}
+
+puts [format "%-10s %9s %10s %8s %8s %12s %8s  %s" clock registers earliest_ps skew_ps limit insertion_ps limit result]
+set pclks [names [get_clocks -quiet pclk*]]
+if {![llength $pclks]} {
+  fail "$scene: no pclk clock is defined"
+}
+foreach clock [concat core_clk $pclks] {
+  if {![llength [get_clocks -quiet $clock]]} {
+    fail "$scene: clock $clock is not defined"
+  }
+  set kind [expr {$clock eq "core_clk" ? "core_clk" : "pclk"}]
+  set arrivals [latencies $clock]
+  if {![llength $arrivals]} {
+    fail "$scene: $clock reaches no register"
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set earliest [lindex $arrivals 0 0]
+  set latest [lindex $arrivals end 0]
+  set skew [expr {$latest - $earliest}]
+  set skew_limit [dict get $limits $kind skew_ns]
+  set insertion_limit [dict get $limits $kind insertion_ns]
+  set result pass
+  if {$skew > $skew_limit || $latest > $insertion_limit} {
+    set result "FAIL (latest [lindex $arrivals end 1])"
+    incr failures
+  }
+  puts [format "%-10s %9d %10.1f %8.1f %8.1f %12.1f %8.1f  %s" $clock [llength $arrivals] \
+    $earliest $skew $skew_limit $latest $insertion_limit $result]
+}
+
+if {$partial} {
+  puts "flat_timing: note: $partial drivers have parasitics in part, as a net through a partition pin keeps only its driving level's part"
+}
+if {$failures} {
+  fail "$scene: $failures limits missed"
+}
+puts "flat_timing: $scene pass"

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+cases=tests/cases/checks
+work=build/checks/selftest
+mkdir -p "$work"
+failures=0
+
+expect_failure() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$work/$name.log
+  if "$@" > "$log" 2>&1; then
+    echo "selftest: $name passed a bad input"
+    failures=$((failures + 1))
+  elif ! grep -q -- "$pattern" "$log"; then
+    echo "selftest: $name failed without '$pattern', see $log"
+    failures=$((failures + 1))
+  else
+    echo "selftest: $name fails as expected: $(grep -m1 -- "$pattern" "$log")"
+  fi
+}
+
+if [ -z "${FLOW_HOME:-}" ]; then
+  echo "selftest: FLOW_HOME is not set"
+  exit 1
+fi
+
+# The small flat case needs only the RVT cells it instantiates, which keeps the runs short.
+kit=$FLOW_HOME/platforms/asap7/lib/NLDM
+export LIB_SLOW="$kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $kit/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+export LIB_FAST="$kit/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $kit/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz $kit/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib"
+export MACRO_LIBS=$kit/fakeram7_256x32.lib
+export TOP_NETLIST=$cases/flat/hopea_pwe.v PORT_NETLIST=$cases/flat/pwe_port.v
+export TOP_SPEF_SS=$cases/flat/hopea_pwe.spef TOP_SPEF_FF=$cases/flat/hopea_pwe.spef
+export PORT_SPEF_SS=$cases/flat/pwe_port.spef PORT_SPEF_FF=$cases/flat/pwe_port.spef
+export SDC_DIR=$cases/flat LANE_SHEET=$work/lane_timing.txt
+lef=$FLOW_HOME/platforms/asap7/lef
+export TECH_LEF=$lef/asap7_tech_1x_201209.lef MACRO_LEFS=$cases/pwe_port_outline.lef
+export CELL_LEFS="$lef/asap7sc7p5t_28_R_1x_220121a.lef $lef/asap7sc7p5t_28_L_1x_220121a.lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+
+expect_failure reset_xcheck "deq_valid unknown" \
+  checks/reset_xcheck --work "$work" $cases/reset_unknown.v
+expect_failure scan_shift "do not shift" \
+  checks/scan_shift --work "$work" $cases/scan_broken.v
+expect_failure flat_timing "core_clk .*FAIL" \
+  sta -no_init -exit checks/flat_timing.tcl
+expect_failure lane_report "outside the window" \
+  sta -no_init -exit checks/lane_report.tcl
+expect_failure level_figures "channel_um .*FAIL" \
+  openroad -no_init -python checks/level_figures.py $cases/wide_channel.def
+
+if [ $failures -ne 0 ]; then
+  echo "selftest: FAIL ($failures checks)"
+  exit 1
+fi
+echo "selftest: PASS"

@@ -1,0 +1,178 @@
+==========================
+Hopea-PWE design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases through
+it. Every finding was shown with a failing case and is fixed in the plan. R1 to
+R15 come from the review of the first plan and R16 to R18 from the review of the
+fixed plan. The bench runs named below are those of ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - critical
+     - Port 0 alone, with its request arriving one cycle after the queue-state
+       read's fixed turn in the 7-cycle slot. It waits 6 cycles and then passes
+       about 10 stages, 13 to 16 cycles from grant to the first FIFO word
+       against the required 10.
+     - A dequeue has priority on every SRAM and starts in the cycle its request
+       reaches the arbiter. HEC is computed after the FIFO. The loop has nine
+       stages.
+     - ``dequeue`` run, ``FIGURE dequeue_cycles`` at most 10
+   * - R2
+     - high
+     - The port FIFO was sized at three cells or more, and the requirements fix
+       two.
+     - Two-cell flop FIFO, with grants limited to the room for whole cells.
+     - ``linerate`` run, ``FIGURE line_cycles_per_cell`` at most 13.5
+   * - R3
+     - critical
+     - PW 3 expects 100. Packet 101 is held, then 100 arrives and releases
+       position 101 before ``buf_mgr`` has returned 101's head and tail.
+       ``pw_check``, ``buf_mgr`` and the sweep each rewrite the whole 256-bit
+       entry, so one overwrites another and cells leak or leave out of order.
+     - ``pw_check`` is the only writer of the PW table. The entry of a packet in
+       flight stays in its register until the cells are placed, the sweep and
+       register writes are commands in its pipeline, and the sweep skips a PW
+       with a packet in flight.
+     - Murphi pipeline model, ``reorder`` run (back-to-back packets of one PW
+       with hold and release, a timeout during a packet, a register write
+       during traffic)
+   * - R4
+     - high
+     - 32 connections hashed into 256 single entries have a 13% chance of no
+       collision. With 256 connections about 94 cannot be placed and all their
+       cells are dropped.
+     - A lookup searches the 32 entries of its port's block in up to six reads.
+       The final form of the search is given in R18.
+     - ``fullset`` run
+   * - R5
+     - medium
+     - All ports busy. VC A (T = 2 slots, L = 0) is picked in slot s, waits 49
+       cycles in the top and leaves in s + 2. A2, picked in s + 2, leaves in
+       s + 3, a spacing of one slot on the line.
+     - TAT advances at departure, seen through the FIFO read pointer, and a VC
+       has at most one cell between grant and departure.
+     - GCRA check of every VC on the lanes in the ``workload`` and ``linerate``
+       runs with all ports loaded
+   * - R6
+     - medium
+     - 5% of one-cell packets arrive one place early. A release needs two more
+       link accesses in a slot that already uses six of seven cycles on one link
+       memory, and the rate falls to about 7.35 cycles per cell.
+     - The free list is a 512-bit flop vector with a find-first allocator and
+       uses no SRAM access.
+     - ``workload`` run with reordered packets, ``FIGURE core_cycles_per_cell``
+       at most 7
+   * - R7
+     - critical
+     - Buffer full. Packet 502 (3 cells, distance 2) is held at SOP and all its
+       cells are dropped. A position with only head and tail cannot say "no
+       cells", so its release walks a stale chain (repeated cells, corrupt free
+       list), or the packet looks like a gap and a later copy is accepted.
+     - A position can be seen with no cells. Its release only advances E.
+     - ``drops`` run (held packet with every cell dropped by a full buffer or
+       a VC miss, then its duplicate)
+   * - R8
+     - high
+     - ``rst_n`` is low for 1 us at power-up and pclk5 starts 1 ms later. The
+       pclk side keeps its power-up state, the core side writes cells into a FIFO
+       whose reader is in reset, and TATs set meanwhile stall VCs when the slot
+       count resets.
+     - A flag that the pclk side is out of reset crosses to core_clk. It gates
+       grants and FIFO writes, and its arrival clears the TATs.
+     - ``resets`` run (a pclk started late, a pclk stopped during traffic, each
+       reset alone)
+   * - R9
+     - high
+     - The 16-bit slot count wraps every 2.83 ms. VC 7, idle for 1.5 ms, reads its
+       TAT as far in the future and stalls for 1.33 ms while its queue
+       overflows.
+     - Every slot, an idle VC whose TAT is behind the current slot gets TAT =
+       current slot.
+     - Reference model test ``test_idle_vc_across_count_wrap``
+   * - R10
+     - high
+     - PW 4 expects 65,535 and packet 1 arrives first. Modulo 65,536 the
+       distance is 2, but it is 1 because 0 is skipped. Packet 2 is then dropped
+       as a duplicate and the PW stalls.
+     - Distances, the history and the late test use the space of 65,535
+       numbers.
+     - Murphi message model across the wrap, ``reorder`` run at the sequence
+       wrap
+   * - R11
+     - medium
+     - A register write made just after reset is erased when the initialisation
+       clears that row.
+     - The register bus answers with ERROR until the initialisation ends.
+     - ``ahb`` and ``resets`` runs (an access in the first cycle after each
+       reset ends)
+   * - R12
+     - critical
+     - TXD0 against txc0 at SS with 3% setup uncertainty on txc (96 ps) has
+       70 - 96 = -26 ps of slack before any skew, and in shift 300 ps gives
+       -230 ps.
+     - The lane window is a skew check between outputs of one pclk edge, with
+       10 ps of uncertainty on txc on both sides, applied in func. In shift the
+       lanes are ordinary pclk outputs.
+     - Lane report from extracted parasitics at SS and FF, top sign-off run
+   * - R13
+     - critical
+     - The kit has no MUX2. An AO22 mux with pclk as data gives 21 ps of skew at
+       SS between TXD and TXC, 20 ps of OCV without credit and a 14 ps glitch.
+     - A rising-edge and a falling-edge flop into an XOR2 per line, TXC built
+       alike, all on one leaf clock net.
+     - Lane report, partition timing at both corners, every lane bit checked on
+       both edges in every bench run
+   * - R14
+     - high
+     - The stock tree put the SRAMs 150 ps before the flops and block flops
+       85 ps after (235 ps against 100). The 1,784 SRAM inputs need 55 ps of hold,
+       about five buffers each, 8,900 cells not counted.
+     - SRAM clock pins come off the register tree after it is built, 40 to 60 ps
+       ahead of their drivers. Partition pins are reached earlier by their
+       measured insertion. Hold buffers are counted at the top.
+     - Flat timing (core_clk skew and insertion across levels), hold at FF, the
+       top's cell count
+   * - R15
+     - high
+     - Partition straps end on M6 and the top's supply is on M8 and M9, with M7
+       given to signals over the partitions, so 41% of the die has no feed. Each
+       level was also allowed 2.5% drop, and the drops add.
+     - M7 supply straps over each partition join M8 to the M6 straps. The limit
+       is shared as 0.75% in a partition and 1.75% at the top.
+     - Sign-off grid and ir checks at both levels
+   * - R16
+     - medium
+     - A VC with T = 4 and L = 0 alone on its port becomes eligible in slot TAT,
+       is granted there and starts in TAT + 1 at the earliest. Its cells are 5
+       slots apart, 20% under its rate, and a VC with T = 1 gets half its rate.
+     - Eligibility compares TAT - L with the earliest slot in which a cell granted
+       now can start (current slot + 1 + whole cells in the FIFO or granted).
+     - GCRA check in the ``linerate`` and ``workload`` runs, ``FIGURE
+       line_cycles_per_cell``
+   * - R17
+     - high
+     - After a reset the PW's window restarts at 1. A sender continuing at
+       40,000 lies 25,536 numbers behind it, and its packets are dropped as late
+       until its numbers wrap, 25,536 packets. A sender that restarts at 1 while
+       E is 1,000 loses 999 packets the same way.
+     - Per-PW resync. After reset, after a host request or after a run of
+       ``RESYNC_LATE`` late packets, the next sequenced packet sets E.
+     - ``reorder`` and ``resets`` runs
+   * - R18
+     - high
+     - Six hashed probes cannot place every set of 32 connections of one port.
+       Seven keys whose probes fall on the same six entries leave the seventh
+       without a place.
+     - The host keeps each block sorted and a map table gives each entry's VC.
+       The lookup is a bisection of at most six reads.
+     - ``fullset`` run, reference model tests ``test_insert_keeps_every_key_findable``
+       and ``test_delete_keeps_other_keys_findable``

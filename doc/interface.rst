@@ -1,0 +1,330 @@
+=======================
+Hopea-PWE interface
+=======================
+
+The top, ``hopea_pwe``, has one packet stream in, one AHB-Lite slave and eight
+lanes out. Each partition, ``pwe_port``, has a cell bus, enqueue events and a
+register bus from the top, dequeue grants to the top and one lane. The line
+format and the function behind the registers are given in the Hopea-PWE
+specification.
+
+Top ports
+=========
+
+Every output is a flop output, except the lane outputs, which come from the XOR
+of the lane cluster.
+
+Packet stream
+-------------
+
+================ ===== ===== ==========================================================
+Port             Dir   Width Meaning
+================ ===== ===== ==========================================================
+``pkt_valid``    in    1     A beat is offered.
+``pkt_ready``    out   1     The block takes a beat at a rising edge of core_clk when
+                             ``pkt_valid`` and ``pkt_ready`` are both 1. It is 0 in
+                             core reset and while the tables are initialised.
+``pkt_sop``      in    1     First beat of a packet.
+``pkt_eop``      in    1     Last beat of a packet. May be set on the SOP beat.
+``pkt_data``     in    64    Byte 0 of the beat on bits 63:56.
+``pkt_bcnt``     in    4     Valid bytes in the beat, 1 to 8, from bit 63 down. Below 8
+                             only with ``pkt_eop``.
+``pkt_pw``       in    6     PW number, read with ``pkt_sop``.
+================ ===== ===== ==========================================================
+
+``pkt_valid`` may be low between the beats of a packet. The source must start
+every packet with ``pkt_sop`` and end it with ``pkt_eop``. The block's behaviour on
+a stream that breaks these rules is not specified.
+
+AHB-Lite slave
+--------------
+
+================== ===== ===== ===============================================
+Port               Dir   Width Meaning
+================== ===== ===== ===============================================
+``ahb_hsel``       in    1     Slave select
+``ahb_haddr``      in    16    Byte address
+``ahb_htrans``     in    2     IDLE, BUSY, NONSEQ or SEQ
+``ahb_hwrite``     in    1     Write when 1
+``ahb_hsize``      in    3     Must be 2 (32 bits)
+``ahb_hwdata``     in    32    Write data, one cycle after the address
+``ahb_hready``     in    1     Previous transfer has completed on the bus
+``ahb_hreadyout``  out   1     Low for wait states
+``ahb_hresp``      out   1     0 OKAY, 1 ERROR
+``ahb_hrdata``     out   32    Read data, valid with OKAY
+================== ===== ===== ===============================================
+
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are 1,
+and ``ahb_haddr[1:0]`` are ignored. The bridge inserts wait states while the access crosses to core_clk and back,
+and it takes one transfer at a time. IDLE and BUSY transfers get a zero-wait
+OKAY response. An ERROR response takes the standard two cycles and has no effect
+on any register. ERROR is returned for
+
+* a transfer with ``ahb_hsize`` other than 2,
+* an address outside the register map (0x0014 to 0x001C, 0x0058 to 0x0FFF,
+  0x1800 to 0x1FFF, 0x2C00 to 0x2FFF and 0x3800 to 0x7FFF),
+* any transfer while the core side is in reset or the tables are being
+  initialised.
+
+A write to a read-only register or field is ignored with an OKAY response.
+While the hclk side is in reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no
+transfer is taken.
+
+Lanes
+-----
+
+================= ===== ======= ==============================================
+Port              Dir   Width   Meaning
+================= ===== ======= ==============================================
+``txdN``          out   16      Line word, first octet on bits 15:8
+``txsocN``        out   1       1 on word 0 of every cell, idle cells included
+``txparN``        out   1       Odd parity over ``txdN``
+``txcN``          out   1       Forwarded pclkN, high after the rising edge
+================= ===== ======= ==============================================
+
+One word is sent per pclkN edge, the first on the rising-edge half. At the pins
+every line switches within 70 ps of its ``txcN`` edge, on both edges. Until the
+partition's pclk side is out of reset, the lane sends no user cell.
+
+Clocks, resets and test
+-----------------------
+
+=================== ===== ======= ================================================
+Port                Dir   Width   Meaning
+=================== ===== ======= ================================================
+``core_clk``        in    1       1.125 GHz
+``hclk``            in    1       250 MHz, asynchronous
+``pclk0..7``        in    1 each  312.5 MHz, asynchronous to all and each other
+``rst_n``           in    1       Active low, asynchronous, the whole block.
+                                  At least 12 ns.
+``ahb_hresetn``     in    1       Active low, asynchronous, hclk side of the
+                                  bridge only. At least 28 ns.
+``scan_en``         in    1       0 in func, 1 in shift
+``scan_mode``       in    1       0 in func, 1 in shift. Holds every synchronised
+                                  reset inactive.
+``scan_in``         in    18      Chain inputs, one per clock domain and level
+``scan_out``        out   18      Chain outputs
+=================== ===== ======= ================================================
+
+Partition ports
+===============
+
+All partition inputs are captured in flops at the pins. All outputs except the
+lane come from flops.
+
+================= ===== ===== ===============================================================
+Port              Dir   Width Meaning
+================= ===== ===== ===============================================================
+``core_clk``      in    1     Core clock
+``pclk``          in    1     Line clock of the port
+``rst_n``         in    1     Raw block reset, synchronised to pclk inside
+``core_rst_n``    in    1     The top's synchronised core reset, used as a synchronous reset
+``cb_valid``      in    1     Cell bus beat valid. A cell is seven beats in consecutive cycles.
+``cb_first``      in    1     First beat of a cell
+``cb_vc``         in    5     VC of the cell, valid on every beat
+``cb_data``       in    64    Beat data. Beat 0 bits 63:32 are the ATM header word.
+``enq_valid``     in    1     One cell was linked into queue {port, ``enq_vc``}
+``enq_vc``        in    5     VC of the enqueued cell
+``deq_valid``     out   1     One-cycle grant of the head cell of VC ``deq_vc``
+``deq_vc``        out   5     VC of the grant
+``cfg_req``       in    1     One-cycle register request
+``cfg_write``     in    1     Write when 1
+``cfg_addr``      in    10    Word address in the port window (byte offset bits 11:2)
+``cfg_wdata``     in    32    Write data
+``cfg_ack``       out   1     One-cycle acknowledge, 1 to 4 cycles after ``cfg_req``
+``cfg_rdata``     out   32    Read data, valid with ``cfg_ack``
+``txd``           out   16    Line word
+``txsoc``         out   1     Start of cell
+``txpar``         out   1     Odd parity over ``txd``
+``txc``           out   1     Forwarded pclk
+``scan_en``       in    1     Scan enable
+``scan_mode``     in    1     Scan mode
+``scan_in``       in    2     [0] core_clk chain, [1] pclk chain
+``scan_out``      out   2     [0] core_clk chain, [1] pclk chain
+================= ===== ===== ===============================================================
+
+The partition grants only while its FIFO has room for a whole cell, counting
+cells granted and not yet written, so at most two grants are outstanding. It
+grants only a VC whose backlog is above 0. The top serves every grant with one
+cell on ``cb_*`` and holds a 2-entry request FIFO per port. A new ``cfg_req``
+comes only after the previous ``cfg_ack``.
+
+Register map
+============
+
+The registers are 32-bit words at AHB byte addresses. Reserved bits read 0 and
+writes to them are ignored. Every reset value below holds after ``rst_n`` and
+the table initialisation that follows it.
+
+Global registers
+----------------
+
+======== ================ ====== ======= ========== ===========================================
+Address  Name             Bits   Access  Reset      Meaning
+======== ================ ====== ======= ========== ===========================================
+0x0000   ID               31:0   RO      0x48505745 Block identifier
+0x0004   STATUS           0      RO      1          Initialisation done
+\                         15:8   RO      0          Bit 8 + n is 1 while port n is running
+0x0008   SWEEP_LIMIT      15:0   RW      0          Sweep rounds without progress before a
+                                                    PW's window is flushed, 0 = never
+0x000C   RESYNC_LATE      7:0    RW      0          Consecutive late packets that set a PW's
+                                                    resync, 0 = never
+0x0010   FREE_CELLS       9:0    RO      512        Free buffer cells
+======== ================ ====== ======= ========== ===========================================
+
+Counters
+--------
+
+Every counter is 32 bits, read-only, reset to 0 and wraps. A packet or cell is
+counted once, at the place named.
+
+======== ================ ==========================================================
+Address  Name             Counts
+======== ================ ==========================================================
+0x0020   CNT_PKT_IN       Packets taken from the stream (SOP beats)
+0x0024   CNT_CW_ERR       Packets dropped because control word bits 31:28 are not 0
+                          or the packet is shorter than 4 bytes
+0x0028   CNT_CELL_IN      Whole cells cut from the payloads of packets not dropped
+0x002C   CNT_FRAG         Trailing fragments of 1 to 51 bytes dropped
+0x0030   CNT_VC_MISS      Cells dropped because their key is not in the VC table
+0x0034   CNT_BUF_FULL     Cells dropped at LINK or HOLD because no cell was free
+0x0038   CNT_QLIMIT       Cells dropped at LINK or RELEASE because the queue count
+                          had reached its limit
+0x003C   CNT_LATE         Packets dropped as late
+0x0040   CNT_DUP          Packets dropped as duplicates
+0x0044   CNT_LOST         Sequence numbers passed over as lost
+0x0048   CNT_CELL_ENQ     Cells linked into VC queues
+0x004C   CNT_CELL_DEQ     Cells dequeued to the ports
+0x0050   CNT_TIMEOUT      Held or seen positions passed by a timeout flush
+0x0054   CNT_DISABLED     Packets dropped because their PW is disabled
+======== ================ ==========================================================
+
+When the block is quiet and no packet is held, the counters obey
+
+* CNT_PKT_IN = CNT_CW_ERR + CNT_DISABLED + CNT_LATE + CNT_DUP + packets
+  accepted,
+* CNT_CELL_IN = CNT_VC_MISS + CNT_BUF_FULL + CNT_QLIMIT + CNT_CELL_ENQ,
+* CNT_CELL_ENQ = CNT_CELL_DEQ + the sum of the queue counts, and
+* CNT_CELL_DEQ = the sum of CELLS_SENT over the ports + the cells in the port
+  FIFOs.
+
+Tables
+------
+
+====================== ============ ====== ====== ===== =========================================
+Address                Name         Bits   Access Reset Meaning
+====================== ============ ====== ====== ===== =========================================
+0x1000 + 32 pw         PW_ENTRY     0      RW     0     Enable
+                       word 0
+\                                   3:1    RW     0     Port of the PW
+\                                   4      W1S    1     Resync. Writing 1 sets the resync state,
+                                                        writing 0 has no effect. Reads the state.
+\                                   12:5   RO     0     Run of consecutive late packets
+\                                   31:16  RO     0     Expected sequence number E
+0x1004 + 32 pw + 4 k   PW_ENTRY     31:0   RO     0     Window, history, age and counts of the
+                       word k = 1-7                     PW, laid out in the specification.
+                                                        Writes are ignored.
+0x2000 + 8 e           VC_KEY       15:0   RW     0     VCI, staged
+                       word 0
+\                                   27:16  RW     0     VPI, staged
+0x2004 + 8 e           VC_KEY       5:0    RW     0     PW. A write commits {PW, VPI, VCI} to
+                       word 1                           entry e.
+0x2800 + 4 e           VC_MAP       4:0    RW     0     VC of the key in entry e
+0x3000 + 8 q           QSTATE       9:0    RO     0     Cells in queue q
+                       word 0
+\                                   25:16  RW     0     Limit. A cell is accepted while the count
+                                                        is below it, so 0 accepts none.
+0x3004 + 8 q           QSTATE       15:0   RO     0     Cells dropped at the limit of queue q,
+                       word 1                           wrapping
+====================== ============ ====== ====== ===== =========================================
+
+Here pw is 0 to 63, e is 0 to 255 (entry i of port n is e = 32 n + i) and q is 0
+to 255 (q = {port, VC}). The staging register of ``VC_KEY`` word 0 is shared by
+all entries, so a word 1 write commits the last VPI and VCI written to any word 0.
+Reads of ``VC_KEY`` return the committed entry.
+
+Port windows
+------------
+
+The window of port n starts at 0x8000 + 0x1000 n. The partition sees the byte
+offset bits 11:2 on ``cfg_addr``. Unmapped offsets, and the VC registers of
+v at or above ``PORT_VCS``, read 0 and ignore writes.
+
+============== ============ ====== ====== ===== =============================================
+Offset         Name         Bits   Access Reset Meaning
+============== ============ ====== ====== ===== =============================================
+0x000 + 16 v   VC_OUT       15:0   RW     0     Outgoing VCI
+\                           27:16  RW     0     Outgoing VPI
+\                           29:28  RW     0     CLP rule (0 keep, 1 set, 2 clear, 3 keep)
+0x004 + 16 v   VC_GCRA      15:0   RW     0     T in slots per cell, 0 = never eligible
+\                           31:16  RW     0     L in slots
+0x008 + 16 v   VC_STATE     15:0   RO     0     TAT
+\                           25:16  RO     0     Backlog
+0x00C + 16 v   VC_SENT      31:0   RO     0     Cells of VC v sent on the line
+0x800          PORT_STATUS  0      RO     0     pclk side running, as seen in core_clk
+0x804          DEQ_MAX      7:0    RW     0     Longest grant to first FIFO word in core
+                                                cycles since the last write. Any write
+                                                clears it.
+0x808          CELLS_SENT   31:0   RO     0     User cells sent on the line
+0x80C          IDLE_SENT    31:0   RO     0     Idle cells sent on the line
+0x810          SLOT_COUNT   15:0   RO     0     Line slot count as seen in core_clk
+============== ============ ====== ====== ===== =============================================
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says the order is free, either order can be seen and both are
+correct.
+
+================================== ===========================================================
+Case                               Outcome
+================================== ===========================================================
+Host write of PW word 0 while a    The write is a command in the ``pw_check`` pipeline and
+packet of that PW is in flight     acts on the entry copy held for the packet, so neither is
+                                   lost. A packet uses the enable and port current at its SOP
+                                   decision for all its cells. Whether a packet at the same
+                                   moment sees the old or new value is free.
+Host read of a PW entry during     The read returns the entry between two commands, never a
+traffic                            mix. Which commands it follows is free.
+Timeout sweep and a packet of the  The sweep skips a PW with a packet in flight and visits it
+same PW                            again in the next round.
+Host write of a VC key or map      The write is executed between two lookups, so a cell sees
+entry while a cell of that port    the block wholly before or wholly after it. Which one is
+is looked up                       free. With the insertion and deletion order of the
+                                   specification every live key is found with its own VC.
+QSTATE limit write while a cell    The write changes only the limit field (masked write), so
+of that queue is enqueued or       head, tail, count and drop count are never lost. The cell
+dequeued                           is checked against the old or the new limit, which is
+                                   free. A limit below the count removes no cell.
+DEQ_MAX write while a dequeue      The clear wins over a measurement that completes in the
+completes                          same cycle. Every measurement completed after it is kept.
+Counter read while it increments   The value is captured in one cycle and is either the value
+                                   before or after the increment, never a mix of the two.
+VC_OUT or VC_GCRA write while the  A cell takes VC_OUT whole at its header rewrite. T and L
+VC has traffic                     apply from the next eligibility compare and leave TAT
+                                   unchanged. Old or new for a cell at the same moment is
+                                   free.
+PW port or enable changed while    Held cells keep the queue numbers found at their lookup
+the PW has held packets            and are released into them. A disabled PW's held packets
+                                   are released by the timeout sweep.
+AHB access while the core side is  ERROR response, no effect.
+in reset or initialising
+AHB access during hclk reset       Not taken. ``ahb_hreadyout`` stays 1.
+AHB access in the first cycle      Taken normally after ``ahb_hresetn``. After ``rst_n``, ERROR
+after a reset ends                 until the initialisation has ended (STATUS bit 0).
+``ahb_hresetn`` while an access is If the request has reached core_clk the access completes
+in flight                          there and a write takes effect, otherwise it is not made.
+                                   Which one is free. The answer is discarded.
+Stream beat offered during core    Not taken, ``pkt_ready`` is 0.
+reset or initialisation
+SWEEP_LIMIT or RESYNC_LATE write   The new value applies from the next sweep visit or the
+during traffic                     next late packet.
+Enqueue and dequeue on one queue   Both take effect. The dequeue has priority on every SRAM
+                                   and the count stays exact. A partition learns of a cell
+                                   only from its enqueue event, so it never grants a queue
+                                   that is empty in the top.
+Grants of several ports in one     ``deq_arb`` serves the ports round robin, one cell per
+cycle                              slot. The 10-cycle dequeue bound holds only for a port
+                                   without contention.
+================================== ===========================================================

@@ -1,0 +1,131 @@
+LEVEL ?= pwe_port
+FLOW_OUT ?= build/flow/$(LEVEL)
+THREADS ?= 8
+
+# kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := LVT RVT SLVT
+kit_libs = $(foreach vt,$(VT_FLAVOURS),$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LIB_SLOW := $(call kit_libs,SS)
+LIB_FAST := $(call kit_libs,FF)
+LIB_FLOPS := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# levels
+SRAMS := fakeram7_64x256 fakeram7_256x34 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
+ifeq ($(LEVEL),hopea_pwe)
+PARTITION_OUT ?= build/flow/pwe_port
+BLACKBOXES := pwe_port $(SRAMS)
+MACRO_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_OUT)/pwe_port.lef
+MACRO_LIBS := $(foreach m,$(SRAMS),$(KIT_LIB)/$(m).lib)
+MACRO_LIBS_SLOW := $(MACRO_LIBS) $(PARTITION_OUT)/pwe_port_SS.lib
+DEFAULT_RTL := rtl/top/hopea_pkg.sv $(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/port/*.sv)
+else
+BLACKBOXES :=
+MACRO_LEFS :=
+MACRO_LIBS :=
+MACRO_LIBS_SLOW :=
+DEFAULT_RTL := rtl/top/hopea_pkg.sv $(wildcard rtl/lib/*.sv rtl/port/*.sv)
+endif
+DESIGN_JSON := designs/$(LEVEL).json
+RTL_FILES ?= $(or $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null),$(DEFAULT_RTL))
+
+# synthesis
+CLOCK_PS := 889
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ABC_DRIVER := BUFx2_ASAP7_75t_L
+ABC_LOAD_FF := 3.898
+
+# floorplan
+UTILISATION_pwe_port := 58
+ASPECT_pwe_port := 1.77
+UTILISATION_hopea_pwe := 54
+ASPECT_hopea_pwe := 0.4
+CORE_MARGIN := 1.08
+TAP_CELL := TAPCELL_ASAP7_75t_L
+TAP_DISTANCE := 25
+
+# floorplan targets held by the check
+PIN_SIDES_pwe_port := north "cb_* enq_* deq_* cfg_* core_clk core_rst_n rst_n scan_en scan_mode scan_in?0? scan_out?0?" \
+  south "txd* txsoc txpar txc pclk scan_in?1? scan_out?1?"
+PIN_SIDES_hopea_pwe := north "pkt_*" south "txd* txsoc* txpar* txc* pclk*" \
+  west "ahb_* core_clk hclk rst_n scan_*"
+TOP_LAYER_pwe_port := M6
+TOP_LAYER_hopea_pwe := M7
+TOP_SUPPLY_LAYER_pwe_port := M6
+TOP_SUPPLY_LAYER_hopea_pwe := M9
+MACRO_HALO := 2.0
+MACRO_ORIENT := R0 MX
+
+# scan and placement
+SCAN_CHAINS_pwe_port := core_clk 0 pclk 1
+SCAN_CHAINS_hopea_pwe := core_clk 0 hclk 1
+PLACE_DENSITY := 0.66
+SETUP_MARGIN := 0
+
+FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+  LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" LIB_FLOPS=$(LIB_FLOPS) MACRO_LIBS="$(MACRO_LIBS)" \
+  MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" SDC=constraints/$(LEVEL).func.sdc
+SYNTH_ENV = $(FLOW_ENV) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" CLOCK_PS=$(CLOCK_PS) \
+  DONT_USE="$(DONT_USE)" ABC_DRIVER=$(ABC_DRIVER) ABC_LOAD_FF=$(ABC_LOAD_FF)
+FLOORPLAN_ENV = $(FLOW_ENV) UTILISATION=$(UTILISATION_$(LEVEL)) ASPECT=$(ASPECT_$(LEVEL)) \
+  CORE_MARGIN=$(CORE_MARGIN) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE)
+PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))" PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN)
+
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+STAMP := python3 scripts/stamp.py
+CONSTRAINTS := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
+
+.PHONY: synth floorplan pdn scan place abstract check-floorplan flow-clean FORCE
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/3_pdn.odb
+scan: $(FLOW_OUT)/4_scan.odb
+place: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.func.rpt
+abstract: $(FLOW_OUT)/$(LEVEL).lef
+
+# stamps
+$(FLOW_OUT)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(MACRO_LIBS) -- $(SYNTH_ENV)
+$(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/1_synth.v FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/libraries.tcl $(CONSTRAINTS) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) -- $(FLOORPLAN_ENV)
+$(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl -- $(FLOW_ENV)
+$(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/3_pdn.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/3_pdn.odb flow/scan.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(PLACE_ENV)
+$(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(PLACE_ENV)
+$(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(FLOW_ENV)
+$(FLOW_OUT)/abstract.stamp: $(FLOW_OUT)/5_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/abstract.tcl $(CONSTRAINTS) -- $(FLOW_ENV)
+
+# stages
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp
+	@echo $@; env $(SYNTH_ENV) yosys -q -l $(FLOW_OUT)/1_synth.log -c flow/synth.tcl
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.stamp
+	@echo $@; env $(FLOORPLAN_ENV) $(OPENROAD) -log $(FLOW_OUT)/2_floorplan.log flow/floorplan.tcl
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/pdn.stamp
+	@echo $@; env $(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/3_pdn.log flow/pdn.tcl
+$(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/scan.stamp
+	@echo $@; env $(PLACE_ENV) $(OPENROAD) -log $(FLOW_OUT)/4_scan.log flow/scan.tcl
+$(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/place.stamp
+	@echo $@; env $(PLACE_ENV) $(OPENROAD) -log $(FLOW_OUT)/5_place.log flow/place.tcl
+$(FLOW_OUT)/5_place.func.rpt: $(FLOW_OUT)/report.stamp
+	@echo $@; env $(FLOW_ENV) MODE=func $(OPENROAD) -log $(FLOW_OUT)/5_report_func.log flow/report.tcl
+	@echo $(FLOW_OUT)/5_place.shift.rpt; env $(FLOW_ENV) MODE=shift $(OPENROAD) -log $(FLOW_OUT)/5_report_shift.log flow/report.tcl
+$(FLOW_OUT)/$(LEVEL).lef: $(FLOW_OUT)/abstract.stamp
+	@echo $@; env $(FLOW_ENV) CORNER=SS $(OPENROAD) -log $(FLOW_OUT)/6_abstract_SS.log flow/abstract.tcl
+	@echo $@; env $(FLOW_ENV) CORNER=FF $(OPENROAD) -log $(FLOW_OUT)/6_abstract_FF.log flow/abstract.tcl
+
+check-floorplan: $(FLOW_OUT)/5_place.odb
+	@echo $@; env $(FLOORPLAN_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+
+flow-clean:
+	rm -rf $(FLOW_OUT)

@@ -1,0 +1,35 @@
+source flow/libraries.tcl
+set out $::env(OUT)
+read_db $out/4_scan.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# The lane window needs propagated clocks, which come with the tree, so it is left out of repair here.
+set_false_path -to [get_clocks txc*]
+
+# The lane cells stay as built, so that all 19 lines keep the same cells.
+set lane [[ord::get_db_block] findGroup lane]
+if {$lane ne "NULL"} {
+  foreach inst [$lane getInsts] {
+    $inst setDoNotTouch 1
+  }
+}
+
+# global placement
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+# electrical and setup repair on placement parasitics
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/5_place.odb
+write_verilog $out/5_place.v

@@ -1,0 +1,67 @@
+from shaper import Shaper
+
+
+def departures(line, vc=0):
+    return [slot for slot, sent in enumerate(line) if sent == vc]
+
+
+def test_lone_vc_t2_departs_every_two_slots():
+    shaper = Shaper()
+    shaper.set_gcra(0, 2)
+    line = shaper.run(40, {0: [0] * 10})
+    slots = departures(line)
+    assert len(slots) == 10
+    assert {b - a for a, b in zip(slots, slots[1:])} == {2}
+
+
+def test_lone_vc_t1_fills_the_line():
+    shaper = Shaper()
+    shaper.set_gcra(0, 1)
+    line = shaper.run(70, {0: [0] * 60})
+    slots = departures(line)
+    assert slots == list(range(1, 61))
+
+
+def test_t0_is_never_sent():
+    shaper = Shaper()
+    line = shaper.run(20, {0: [0] * 3})
+    assert line == [None] * 20
+
+
+def test_limit_allows_a_burst_then_rate():
+    shaper = Shaper()
+    shaper.set_gcra(0, 4, 8)
+    line = shaper.run(100, {0: [0] * 20})
+    slots = departures(line)
+    gaps = [b - a for a, b in zip(slots, slots[1:])]
+    assert gaps[:2] == [1, 1]
+    assert set(gaps[-10:]) == {4}
+
+    tat = 0
+    for slot in slots:
+        assert slot >= tat - 8
+        tat = max(tat, slot) + 4
+
+
+def test_two_vcs_share_the_line():
+    shaper = Shaper()
+    shaper.set_gcra(0, 2)
+    shaper.set_gcra(5, 2)
+    line = shaper.run(50, {0: [0] * 10 + [5] * 10})
+    assert len(departures(line, 0)) == 10
+    assert len(departures(line, 5)) == 10
+    assert None not in line[1:21]
+
+
+def test_idle_vc_across_count_wrap():
+    shaper = Shaper(slot_bits=8)
+    shaper.set_gcra(0, 1)
+    line = shaper.run(210, {0: [0], 200: [0]})
+    assert departures(line) == [1, 201]
+
+
+def test_count_wrap_stalls_without_idle_clamp():
+    shaper = Shaper(slot_bits=8, idle_clamp=False)
+    shaper.set_gcra(0, 1)
+    line = shaper.run(300, {0: [0], 200: [0]})
+    assert departures(line)[1] > 250

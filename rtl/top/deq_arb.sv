@@ -1,0 +1,111 @@
+module deq_arb
+  import hopea_pkg::*;
+(
+  input  logic               core_clk,
+  input  logic               core_rst_n,
+
+  input  logic [PORTS-1:0]   deq_valid,
+  input  logic [PORTS*5-1:0] deq_vc,
+
+  output logic               dq_valid,
+  output logic [7:0]         dq_queue
+);
+
+  // request registers
+  logic [PORTS-1:0]   request_valid;
+  logic [PORTS*5-1:0] request_vc;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= deq_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    request_vc <= deq_vc;
+  end
+
+  // request fifos
+  logic [PORTS-1:0]   pending;
+  logic [PORTS*5-1:0] pending_vc;
+  logic [PORTS-1:0]   grant;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_fifo
+    logic [1:0] count;
+    logic [4:0] first_vc;
+    logic [4:0] second_vc;
+    logic       take;
+    logic       push;
+    logic       slot;
+
+    assign pending[port] = count != 2'd0 || request_valid[port];
+    assign pending_vc[port * 5 +: 5] = count != 2'd0 ? first_vc : request_vc[port * 5 +: 5];
+
+    // a request granted in the cycle it arrives bypasses the fifo
+    assign take = grant[port] && count != 2'd0;
+    assign push = request_valid[port] && !(grant[port] && count == 2'd0);
+    assign slot = count[0] ^ take;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        count <= 2'd0;
+      end else begin
+        count <= count + 2'(push) - 2'(take);
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (take) begin
+        first_vc <= second_vc;
+      end
+      if (push && !slot) begin
+        first_vc <= request_vc[port * 5 +: 5];
+      end
+      if (push && slot) begin
+        second_vc <= request_vc[port * 5 +: 5];
+      end
+    end
+  end
+
+  // round robin
+  logic [2:0] last_port;
+  logic [2:0] winner;
+  logic       found;
+  logic [2:0] gap;
+
+  always_comb begin
+    winner = last_port;
+    found = 1'b0;
+    for (int offset = 1; offset <= PORTS; offset++) begin
+      if (!found && pending[3'(last_port + offset)]) begin
+        found = 1'b1;
+        winner = 3'(last_port + offset);
+      end
+    end
+  end
+
+  assign dq_valid = found && gap == 3'd0;
+  assign dq_queue = {winner, pending_vc[winner * 5 +: 5]};
+
+  always_comb begin
+    grant = '0;
+    grant[winner] = dq_valid;
+  end
+
+  // Issues are spaced by one cell slot because egress sends one cell over seven beats and holds
+  // no second cell.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      last_port <= 3'd7;
+      gap <= 3'd0;
+    end else if (dq_valid) begin
+      last_port <= winner;
+      gap <= 3'(SLOT_CYCLES - 1);
+    end else if (gap != 3'd0) begin
+      gap <= gap - 3'd1;
+    end
+  end
+
+endmodule

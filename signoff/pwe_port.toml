@@ -1,0 +1,39 @@
+include = "signoff/pwe_port.limits.toml"
+design = "designs/pwe_port.json"
+
+[files]
+synth = "build/pwe_port/1_synth.v"
+odb = "build/pwe_port/6_final.odb"
+gds = "build/pwe_port/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwe_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwe_port.shift.sdc"]
+
+# port budgets of the partition, set by the top's budgeting
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"

@@ -1,0 +1,1061 @@
+`timescale 1ns/1ps
+
+module hopea_pwe_tb;
+
+  localparam int PORTS = 8;
+  localparam int VCS = 32;
+  localparam int MAX_HOST = 32768;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_CELLS = 16384;
+  localparam int COUNTERS = 14;
+  localparam int ERROR_LIMIT = 30;
+
+  localparam logic [31:0] ID_VALUE = 32'h4850_5745;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_SWEEP_LIMIT = 16'h0008;
+  localparam logic [15:0] ADDR_FREE_CELLS = 16'h0010;
+  localparam logic [15:0] ADDR_COUNTERS = 16'h0020;
+  localparam logic [15:0] PORT_WINDOW = 16'h8000;
+  localparam logic [11:0] OFFSET_DEQ_MAX = 12'h804;
+
+  localparam logic [3:0] OP_END = 4'd0;
+  localparam logic [3:0] OP_WRITE = 4'd1;
+  localparam logic [3:0] OP_READ = 4'd2;
+  localparam logic [3:0] OP_READ_MASKED = 4'd3;
+  localparam logic [3:0] OP_WAIT = 4'd4;
+  localparam logic [3:0] OP_SEND = 4'd5;
+  localparam logic [3:0] OP_DRAIN = 4'd6;
+
+  // reset lengths and the init bound
+  localparam realtime RST_N_LENGTH = 12.0;
+  localparam realtime HRESETN_LENGTH = 28.0;
+  localparam int INIT_CYCLES = 256;
+
+  // clocks
+  localparam realtime HCLK_PERIOD = 4.0;
+  localparam realtime PCLK_PERIOD [PORTS] = '{3.200, 3.205, 3.195, 3.210, 3.190, 3.215, 3.185, 3.208};
+  localparam realtime PCLK_PHASE [PORTS] = '{0.31, 1.87, 0.94, 2.53, 1.26, 0.07, 2.95, 1.61};
+
+  realtime core_period = 0.889;
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic [PORTS-1:0] pclk = '0;
+  bit [PORTS-1:0] pclk_run = '1;
+
+  initial begin
+    realtime high;
+    void'($value$plusargs("period_ns=%f", core_period));
+    high = $floor(core_period * 500.0) / 1000.0;
+    #0.2;
+    forever begin
+      core_clk = 1'b1;
+      #(high);
+      core_clk = 1'b0;
+      #(core_period - high);
+    end
+  end
+
+  initial begin
+    #1.13;
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 2);
+      hclk = 1'b0;
+      #(HCLK_PERIOD / 2);
+    end
+  end
+
+  for (genvar n = 0; n < PORTS; n++) begin : gen_pclk
+    initial begin
+      realtime high = $floor(PCLK_PERIOD[n] * 500.0) / 1000.0;
+      #(PCLK_PHASE[n]);
+      forever begin
+        wait (pclk_run[n]);
+        pclk[n] = 1'b1;
+        #(high);
+        pclk[n] = 1'b0;
+        #(PCLK_PERIOD[n] - high);
+      end
+    end
+  end
+
+  // design under test
+  logic        rst_n = 1'b1;
+  logic        ahb_hresetn = 1'b1;
+  logic        pkt_valid = 1'b0;
+  logic        pkt_sop = 1'b0;
+  logic        pkt_eop = 1'b0;
+  logic [63:0] pkt_data = '0;
+  logic [3:0]  pkt_bcnt = 4'd8;
+  logic [5:0]  pkt_pw = '0;
+  logic        pkt_ready;
+  logic        ahb_hsel = 1'b0;
+  logic        ahb_hwrite = 1'b0;
+  logic        ahb_hready;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0]  ahb_htrans = 2'b00;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [15:0] txd [PORTS];
+  logic [PORTS-1:0] txsoc;
+  logic [PORTS-1:0] txpar;
+  logic [PORTS-1:0] txc;
+  logic [17:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  hopea_pwe dut (
+    .core_clk      (core_clk),
+    .hclk          (hclk),
+    .pclk0         (pclk[0]),
+    .pclk1         (pclk[1]),
+    .pclk2         (pclk[2]),
+    .pclk3         (pclk[3]),
+    .pclk4         (pclk[4]),
+    .pclk5         (pclk[5]),
+    .pclk6         (pclk[6]),
+    .pclk7         (pclk[7]),
+    .rst_n         (rst_n),
+    .ahb_hresetn   (ahb_hresetn),
+    .pkt_valid     (pkt_valid),
+    .pkt_sop       (pkt_sop),
+    .pkt_eop       (pkt_eop),
+    .pkt_data      (pkt_data),
+    .pkt_bcnt      (pkt_bcnt),
+    .pkt_pw        (pkt_pw),
+    .pkt_ready     (pkt_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .txd0          (txd[0]),
+    .txd1          (txd[1]),
+    .txd2          (txd[2]),
+    .txd3          (txd[3]),
+    .txd4          (txd[4]),
+    .txd5          (txd[5]),
+    .txd6          (txd[6]),
+    .txd7          (txd[7]),
+    .txsoc0        (txsoc[0]),
+    .txsoc1        (txsoc[1]),
+    .txsoc2        (txsoc[2]),
+    .txsoc3        (txsoc[3]),
+    .txsoc4        (txsoc[4]),
+    .txsoc5        (txsoc[5]),
+    .txsoc6        (txsoc[6]),
+    .txsoc7        (txsoc[7]),
+    .txpar0        (txpar[0]),
+    .txpar1        (txpar[1]),
+    .txpar2        (txpar[2]),
+    .txpar3        (txpar[3]),
+    .txpar4        (txpar[4]),
+    .txpar5        (txpar[5]),
+    .txpar6        (txpar[6]),
+    .txpar7        (txpar[7]),
+    .txc0          (txc[0]),
+    .txc1          (txc[1]),
+    .txc2          (txc[2]),
+    .txc3          (txc[3]),
+    .txc4          (txc[4]),
+    .txc5          (txc[5]),
+    .txc6          (txc[6]),
+    .txc7          (txc[7]),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (18'd0),
+    .scan_out      (scan_out)
+  );
+
+  // failures
+  int errors = 0;
+  int lane_errors [PORTS];
+
+  function automatic int total_errors();
+    int sum = errors;
+    for (int n = 0; n < PORTS; n++)
+      sum += lane_errors[n];
+    return sum;
+  endfunction
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL at %0t: %s", $realtime, text);
+  endfunction
+
+  always @(errors) begin
+    if (total_errors() >= ERROR_LIMIT)
+      finish_run();
+  end
+
+  // case files
+  string test_name;
+  string case_folder;
+  logic [63:0] host_ops [MAX_HOST];
+  logic [79:0] beats [MAX_BEATS];
+  logic [439:0] expected_cells [MAX_CELLS];
+  logic [31:0] expected_counters [COUNTERS];
+  int host_count = 0;
+  int beat_count = 0;
+  int expected_count = 0;
+  int packet_of [MAX_BEATS];
+  int packet_count = 0;
+
+  task automatic read_case_file(string name, output string path);
+    int handle;
+    path = {case_folder, "/", name};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s is missing", path));
+      finish_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case();
+    string path;
+    string root = "tests/cases";
+
+    // the resets run replays the workload case, which loads every port, unless +case names another
+    string name = test_name == "resets" ? "workload" : test_name;
+
+    void'($value$plusargs("cases=%s", root));
+    void'($value$plusargs("case=%s", name));
+    case_folder = {root, "/", name};
+
+    for (int i = 0; i < MAX_HOST; i++)
+      host_ops[i] = '1;
+    for (int i = 0; i < MAX_BEATS; i++)
+      beats[i] = '1;
+    for (int i = 0; i < MAX_CELLS; i++)
+      expected_cells[i] = '1;
+    for (int i = 0; i < COUNTERS; i++)
+      expected_counters[i] = '1;
+
+    read_case_file("host.hex", path);
+    $readmemh(path, host_ops);
+    read_case_file("beats.hex", path);
+    $readmemh(path, beats);
+    read_case_file("cells.hex", path);
+    $readmemh(path, expected_cells);
+    read_case_file("counters.hex", path);
+    $readmemh(path, expected_counters);
+
+    // an all-ones entry is unused, since no valid line of any file is all ones
+    host_count = 0;
+    while (host_count < MAX_HOST && host_ops[host_count] !== '1)
+      host_count++;
+    beat_count = 0;
+    while (beat_count < MAX_BEATS && beats[beat_count] !== '1)
+      beat_count++;
+    expected_count = 0;
+    while (expected_count < MAX_CELLS && expected_cells[expected_count] !== '1)
+      expected_count++;
+    if (expected_counters[COUNTERS - 1] === '1)
+      fail($sformatf("counters.hex holds fewer than %0d words", COUNTERS));
+
+    packet_count = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beats[i][75])
+        packet_count++;
+      packet_of[i] = packet_count - 1;
+    end
+
+    $display("case %s: %0d host operations, %0d beats in %0d packets, %0d expected cells",
+             case_folder, host_count, beat_count, packet_count, expected_count);
+    if (host_count == 0)
+      fail("host.hex is empty");
+  endtask
+
+  // packet stream
+  bit stream_on = 0;
+  int beat_index = 0;
+  int gap_left = -1;
+  int packet_allowance = 0;
+  longint core_cycle = 0;
+  longint first_taken_cycle = -1;
+  longint last_taken_cycle = -1;
+  int packet_bytes = 0;
+  int cells_accepted = 0;
+  int beats_taken = 0;
+
+  function automatic void note_beat(logic [79:0] beat);
+    if (first_taken_cycle < 0)
+      first_taken_cycle = core_cycle;
+    last_taken_cycle = core_cycle;
+    beats_taken++;
+    if (beat[75])
+      packet_bytes = 0;
+    packet_bytes += int'(beat[73:70]);
+    if (beat[74] && packet_bytes >= 4)
+      cells_accepted += (packet_bytes - 4) / 52;
+  endfunction
+
+  // inputs are driven and outputs sampled on the falling edge, because Verilator can show the design a value
+  // that a testbench coroutine assigns at the active edge on that same edge
+  bit will_take = 0;
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  always @(negedge core_clk) begin
+    if (stream_on) begin
+      if (will_take) begin
+        note_beat(beats[beat_index]);
+        beat_index++;
+        gap_left = -1;
+      end
+      if (!pkt_valid || will_take) begin
+        if (beat_index < beat_count && packet_of[beat_index] < packet_allowance) begin
+          if (gap_left < 0)
+            gap_left = int'(beats[beat_index][79:76]);
+          if (gap_left > 0) begin
+            gap_left--;
+            pkt_valid = 1'b0;
+          end else begin
+            pkt_valid = 1'b1;
+            pkt_sop = beats[beat_index][75];
+            pkt_eop = beats[beat_index][74];
+            pkt_bcnt = beats[beat_index][73:70];
+            pkt_pw = beats[beat_index][69:64];
+            pkt_data = beats[beat_index][63:0];
+          end
+        end else begin
+          pkt_valid = 1'b0;
+        end
+      end
+      will_take = pkt_valid && pkt_ready === 1'b1;
+    end
+  end
+
+  function automatic bit stream_done();
+    return (beat_index >= beat_count || packet_of[beat_index] >= packet_allowance) && !pkt_valid;
+  endfunction
+
+  task automatic start_stream();
+    beat_index = 0;
+    gap_left = -1;
+    packet_allowance = 0;
+    first_taken_cycle = -1;
+    last_taken_cycle = -1;
+    cells_accepted = 0;
+    beats_taken = 0;
+    will_take = 0;
+    stream_on = 1;
+  endtask
+
+  // ready is a flop output with a synchronous reset, so it may lag rst_n by the synchroniser and one register
+  bit reset_has_acted = 0;
+  int core_cycles_in_reset = 0;
+  int core_cycles_out_of_reset = 0;
+
+  always @(negedge core_clk) begin
+    if (!rst_n) begin
+      core_cycles_in_reset++;
+      core_cycles_out_of_reset = 0;
+      if (core_cycles_in_reset > 4 && pkt_ready !== 1'b0)
+        fail("pkt_ready is not low during rst_n");
+    end else begin
+      core_cycles_in_reset = 0;
+      core_cycles_out_of_reset++;
+      if (core_cycles_out_of_reset <= INIT_CYCLES && reset_has_acted && pkt_ready !== 1'b0)
+        fail($sformatf("pkt_ready high %0d core cycles after rst_n, before the tables can be cleared",
+                       core_cycles_out_of_reset));
+    end
+  end
+
+  // AHB-Lite master
+  bit ahb_busy = 0;
+  int hclk_cycles_in_reset = 0;
+
+  always @(negedge hclk) begin
+    if (!rst_n || !ahb_hresetn) begin
+      hclk_cycles_in_reset++;
+      if (hclk_cycles_in_reset > 2 && ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout is not high while the hclk side is in reset");
+    end else begin
+      hclk_cycles_in_reset = 0;
+    end
+  end
+
+  task automatic ahb_lock();
+    while (ahb_busy)
+      @(negedge hclk);
+    ahb_busy = 1;
+  endtask
+
+  task automatic ahb_unlock();
+    ahb_busy = 0;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                              input bit immediate = 0);
+    bit error_first = 0;
+
+    if (!immediate)
+      @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    while (ahb_hreadyout !== 1'b1)
+      @(negedge hclk);
+
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? wdata : 32'h0;
+    while (ahb_hreadyout !== 1'b1) begin
+      if (ahb_hresp === 1'b1)
+        error_first = 1;
+      @(negedge hclk);
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp === 1'b1;
+    if (error && !error_first)
+      fail($sformatf("ERROR response at %04h without its first cycle", address));
+    if (!error && ahb_hresp !== 1'b0)
+      fail($sformatf("unknown HRESP at %04h", address));
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    ahb_lock();
+    ahb_transfer(1, address, data, 3'd2, unused, error);
+    ahb_unlock();
+    if (error)
+      fail($sformatf("write of %08h to %04h answered ERROR", data, address));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    ahb_lock();
+    ahb_transfer(0, address, 32'h0, 3'd2, data, error);
+    ahb_unlock();
+    if (error)
+      fail($sformatf("read of %04h answered ERROR", address));
+  endtask
+
+  task automatic ahb_expect_error(input bit write, input logic [15:0] address, input logic [2:0] size,
+                                  input string reason);
+    logic [31:0] data;
+    bit error;
+    ahb_lock();
+    ahb_transfer(write, address, 32'hA5A5_A5A5, size, data, error);
+    ahb_unlock();
+    if (!error)
+      fail($sformatf("%s access to %04h (size %0d) answered OKAY", reason, address, size));
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] data;
+    bit error;
+    int attempts = 0;
+    forever begin
+      ahb_lock();
+      ahb_transfer(0, ADDR_STATUS, 32'h0, 3'd2, data, error);
+      ahb_unlock();
+      if (!error) begin
+        if (!data[0])
+          fail("STATUS read OKAY before init done");
+        break;
+      end
+      attempts++;
+      if (attempts > 400) begin
+        fail("init never finished");
+        finish_run();
+      end
+    end
+    read_check(ADDR_ID, ID_VALUE, '1);
+  endtask
+
+  task automatic read_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read %04h = %08h, expected %08h under mask %08h", address, data, expected, mask));
+  endtask
+
+  // shaper settings seen in host writes
+  logic [15:0] gcra_increment [PORTS][VCS];
+  logic [15:0] gcra_limit [PORTS][VCS];
+  int gcra_grace [PORTS][VCS];
+
+  function automatic void note_host_write(logic [15:0] address, logic [31:0] data);
+    int port;
+    int vc;
+    if (address[15] && address[11:9] == 3'd0 && address[3:0] == 4'h4) begin
+      port = int'(address[14:12]);
+      vc = int'(address[8:4]);
+      gcra_increment[port][vc] = data[15:0];
+      gcra_limit[port][vc] = data[31:16];
+      theoretical_time[port][vc] = -(64'sd1 << 40);
+
+      // cells granted under the old setting can still be in flight
+      if (cells_of_vc[port][vc] != 0)
+        gcra_grace[port][vc] = 2;
+    end
+  endfunction
+
+  // scoreboard
+  logic [431:0] lane_cell [PORTS];
+  realtime lane_cell_start [PORTS];
+  int lane_cell_slot [PORTS];
+  int lane_user_cells [PORTS];
+  int lane_idle_cells [PORTS];
+  int lane_slots [PORTS];
+  bit [PORTS-1:0] judge = '0;
+
+  int expected_queue [PORTS][VCS][$];
+  int outstanding = 0;
+  int received = 0;
+  int received_on_port [PORTS];
+  longint theoretical_time [PORTS][VCS];
+  int last_slot [PORTS][VCS];
+  int widest_spacing [PORTS][VCS];
+  int cells_of_vc [PORTS][VCS];
+  realtime first_cell_time [PORTS];
+  realtime last_cell_time [PORTS];
+
+  for (genvar n = 0; n < PORTS; n++) begin : gen_lane
+    lane_monitor #(.PORT(n)) u_monitor (
+      .pclk       (pclk[n]),
+      .txc        (txc[n]),
+      .txd        (txd[n]),
+      .txsoc      (txsoc[n]),
+      .txpar      (txpar[n]),
+      .judge      (judge[n]),
+      .octets     (lane_cell[n]),
+      .cell_start (lane_cell_start[n]),
+      .cell_slot  (lane_cell_slot[n]),
+      .user_cells (lane_user_cells[n]),
+      .idle_cells (lane_idle_cells[n]),
+      .slots      (lane_slots[n]),
+      .errors     (lane_errors[n])
+    );
+
+    always @(lane_user_cells[n])
+      if (lane_user_cells[n] != 0)
+        score_cell(n, lane_cell[n], lane_cell_slot[n], lane_cell_start[n]);
+
+    always @(lane_errors[n])
+      if (total_errors() >= ERROR_LIMIT)
+        finish_run();
+  end
+
+  function automatic void clear_scoreboard();
+    received = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      received_on_port[port] = 0;
+      first_cell_time[port] = 0;
+      last_cell_time[port] = 0;
+      for (int vc = 0; vc < VCS; vc++) begin
+        expected_queue[port][vc].delete();
+        theoretical_time[port][vc] = -(64'sd1 << 40);
+        last_slot[port][vc] = 0;
+        widest_spacing[port][vc] = 0;
+        cells_of_vc[port][vc] = 0;
+        gcra_increment[port][vc] = 16'd0;
+        gcra_limit[port][vc] = 16'd0;
+        gcra_grace[port][vc] = 0;
+      end
+    end
+    for (int i = 0; i < expected_count; i++)
+      expected_queue[int'(expected_cells[i][439:437])][int'(expected_cells[i][436:432])].push_back(i);
+    outstanding = expected_count;
+  endfunction
+
+  function automatic void score_cell(int port, logic [431:0] octets, int slot, realtime start);
+    int vc = -1;
+    int depth = 0;
+    bit whole = 1;
+    longint earliest;
+
+    // look for the cell at the head of a queue, then deeper, then by its payload alone
+    for (int pass = 0; pass < 3 && vc < 0; pass++) begin
+      for (int v = 0; v < VCS && vc < 0; v++) begin
+        for (int k = 0; k < expected_queue[port][v].size() && (pass != 0 || k == 0); k++) begin
+          logic [431:0] entry = expected_cells[expected_queue[port][v][k]][431:0];
+          if (pass < 2 ? entry == octets : entry[383:0] == octets[383:0]) begin
+            vc = v;
+            depth = k;
+            whole = pass < 2;
+            break;
+          end
+        end
+      end
+    end
+    if (vc < 0) begin
+      fail($sformatf("port %0d sent a cell that is in no VC queue: header %08h payload %h...",
+                     port, octets[431:400], octets[383:320]));
+      return;
+    end
+
+    if (depth != 0)
+      fail($sformatf("port %0d VC %0d sent cell %0d of its queue while %0d before it are still missing",
+                     port, vc, cells_of_vc[port][vc] + depth + 1, depth));
+    repeat (depth)
+      void'(expected_queue[port][vc].pop_front());
+    if (!whole)
+      fail($sformatf("port %0d VC %0d cell %0d carries header %08h HEC %02h, expected %08h HEC %02h", port, vc,
+                     cells_of_vc[port][vc] + depth + 1, octets[431:400], octets[399:392],
+                     expected_cells[expected_queue[port][vc][0]][431:400],
+                     expected_cells[expected_queue[port][vc][0]][399:392]));
+    void'(expected_queue[port][vc].pop_front());
+    outstanding -= depth + 1;
+    received++;
+    received_on_port[port]++;
+    if (received_on_port[port] == 1)
+      first_cell_time[port] = start;
+    last_cell_time[port] = start;
+
+    // conformance against the VC's own T and L, counted in line slots
+    if (gcra_grace[port][vc] > 0) begin
+      gcra_grace[port][vc]--;
+      theoretical_time[port][vc] = -(64'sd1 << 40);
+    end else if (gcra_increment[port][vc] == 16'd0) begin
+      fail($sformatf("port %0d VC %0d sent a cell with T = 0", port, vc));
+    end
+    earliest = theoretical_time[port][vc] - longint'(gcra_limit[port][vc]);
+    if (longint'(slot) < earliest)
+      fail($sformatf("port %0d VC %0d cell in slot %0d, GCRA allows slot %0d (T %0d, L %0d)",
+                     port, vc, slot, earliest, gcra_increment[port][vc], gcra_limit[port][vc]));
+    if (theoretical_time[port][vc] < longint'(slot))
+      theoretical_time[port][vc] = longint'(slot);
+    theoretical_time[port][vc] += longint'(gcra_increment[port][vc]);
+
+    if (cells_of_vc[port][vc] != 0 && slot - last_slot[port][vc] > widest_spacing[port][vc])
+      widest_spacing[port][vc] = slot - last_slot[port][vc];
+    last_slot[port][vc] = slot;
+    cells_of_vc[port][vc]++;
+  endfunction
+
+  // host program
+  logic [31:0] counter_base [COUNTERS];
+
+  task automatic run_host();
+    int line = 0;
+    while (line < host_count) begin
+      logic [3:0] op = host_ops[line][63:60];
+      logic [15:0] address = host_ops[line][47:32];
+      logic [31:0] data = host_ops[line][31:0];
+
+      case (op)
+        OP_END:
+          break;
+        OP_WRITE: begin
+          note_host_write(address, data);
+          ahb_write(address, data);
+        end
+        OP_READ:
+          read_check(address, data, '1);
+        OP_READ_MASKED: begin
+          line++;
+          read_check(address, data, host_ops[line][31:0]);
+        end
+        OP_WAIT:
+          repeat (data)
+            @(negedge core_clk);
+        OP_SEND:
+          packet_allowance = int'(data);
+        OP_DRAIN:
+          drain(int'(data));
+        default:
+          fail($sformatf("host.hex line %0d holds unknown operation %0d", line, op));
+      endcase
+      line++;
+    end
+  endtask
+
+  task automatic drain(int target);
+    while (!stream_done() || (target == 0 ? outstanding != 0 : received < target))
+      @(negedge core_clk);
+  endtask
+
+  task automatic read_counters(output logic [31:0] values [COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++)
+      ahb_read(ADDR_COUNTERS + 16'(4 * i), values[i]);
+  endtask
+
+  task automatic finish_case();
+    logic [31:0] counters [COUNTERS];
+
+    drain(0);
+    repeat (200)
+      @(negedge core_clk);
+    if (outstanding != 0)
+      fail($sformatf("%0d expected cells never left", outstanding));
+
+    read_counters(counters);
+    for (int i = 0; i < COUNTERS; i++)
+      if (counters[i] !== expected_counters[i] + counter_base[i])
+        fail($sformatf("counter at %04h reads %0d, expected %0d", ADDR_COUNTERS + 16'(4 * i), counters[i],
+                       expected_counters[i] + counter_base[i]));
+    check_port_registers();
+  endtask
+
+  // idle cells and slots keep running during a read, and the partition counts a slot or two before the lane
+  // monitor aligns
+  task automatic check_port_registers();
+    int port = busiest_port();
+    logic [15:0] window;
+    logic [31:0] data;
+    int earlier;
+    logic signed [15:0] ahead;
+    int checked = 0;
+
+    for (int n = 0; n < PORTS; n++) begin
+      ahb_read(PORT_WINDOW + 16'(n * 16'h1000) + 16'h0808, data);
+      if (data !== 32'(lane_user_cells[n]))
+        fail($sformatf("CELLS_SENT of port %0d reads %0d, the lane showed %0d", n, data, lane_user_cells[n]));
+    end
+
+    window = PORT_WINDOW + 16'(port * 16'h1000);
+    read_check(window + 16'h0800, 32'h1, 32'h1);
+
+    earlier = lane_idle_cells[port];
+    ahb_read(window + 16'h080C, data);
+    if (int'(data) < earlier - 1 || int'(data) > lane_idle_cells[port] + 3)
+      fail($sformatf("IDLE_SENT of port %0d reads %0d, the lane showed %0d to %0d", port, data, earlier,
+                     lane_idle_cells[port]));
+
+    earlier = lane_slots[port];
+    ahb_read(window + 16'h0810, data);
+    ahead = data[15:0] - 16'(earlier);
+    if (ahead < -16'sd1 || int'(ahead) > lane_slots[port] - earlier + 3)
+      fail($sformatf("SLOT_COUNT of port %0d reads %0d, the lane showed %0d to %0d", port, data[15:0], earlier,
+                     lane_slots[port]));
+
+    for (int vc = 0; vc < VCS && checked < 4; vc++) begin
+      if (cells_of_vc[port][vc] == 0)
+        continue;
+      checked++;
+      read_check(window + 16'(vc * 16 + 12), 32'(cells_of_vc[port][vc]), '1);
+      if (gcra_increment[port][vc] != 0)
+        read_check(window + 16'(vc * 16 + 8), 32'h0, 32'h03FF_0000);
+    end
+  endtask
+
+  task automatic run_case();
+    clear_scoreboard();
+    start_stream();
+    run_host();
+    finish_case();
+  endtask
+
+  // both resets fall just after time 0 so that flops with an asynchronous reset see an edge
+  task automatic power_up();
+    #0.05;
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    #(RST_N_LENGTH);
+    reset_has_acted = 1;
+    rst_n = 1'b1;
+    #(HRESETN_LENGTH - RST_N_LENGTH);
+    ahb_hresetn = 1'b1;
+    for (int i = 0; i < COUNTERS; i++)
+      counter_base[i] = 0;
+
+    // the first cycles after a reset are left to the resets run
+    repeat (4)
+      @(negedge hclk);
+  endtask
+
+  // figures
+  function automatic int busiest_port();
+    int count [PORTS];
+    int best = 0;
+    for (int port = 0; port < PORTS; port++)
+      count[port] = 0;
+    for (int i = 0; i < expected_count; i++)
+      count[int'(expected_cells[i][439:437])]++;
+    for (int port = 1; port < PORTS; port++)
+      if (count[port] > count[best])
+        best = port;
+    return best;
+  endfunction
+
+  task automatic report_workload();
+    real per_cell;
+    if (cells_accepted == 0) begin
+      fail("no cells accepted at the stream");
+      return;
+    end
+    per_cell = real'(last_taken_cycle - first_taken_cycle + 1) / real'(cells_accepted);
+    $display("%0d cells accepted in %0d core cycles", cells_accepted, last_taken_cycle - first_taken_cycle + 1);
+    $display("FIGURE core_cycles_per_cell %0.2f", per_cell);
+  endtask
+
+  task automatic report_linerate();
+    int port = busiest_port();
+    real per_cell;
+    if (received_on_port[port] < 2) begin
+      fail("too few cells on the line to measure");
+      return;
+    end
+    per_cell = (last_cell_time[port] - first_cell_time[port]) / PCLK_PERIOD[port] / real'(received_on_port[port] - 1);
+    $display("port %0d sent %0d cells", port, received_on_port[port]);
+    $display("FIGURE line_cycles_per_cell %0.2f", per_cell);
+
+    // a lone backlogged VC must get one cell every T slots
+    for (int vc = 0; vc < VCS; vc++)
+      if (cells_of_vc[port][vc] > 1 && widest_spacing[port][vc] > int'(gcra_increment[port][vc]))
+        fail($sformatf("port %0d VC %0d left a gap of %0d slots with T = %0d", port, vc,
+                       widest_spacing[port][vc], gcra_increment[port][vc]));
+  endtask
+
+  task automatic report_dequeue();
+    int port = busiest_port();
+    logic [31:0] data;
+    ahb_read(PORT_WINDOW + 16'(port * 16'h1000) + 16'(OFFSET_DEQ_MAX), data);
+    $display("port %0d DEQ_MAX %0d", port, data[7:0]);
+    if (data[7:0] == 8'd0)
+      fail("DEQ_MAX recorded no dequeue");
+    $display("FIGURE dequeue_cycles %0d", data[7:0]);
+  endtask
+
+  function automatic void report_lanes();
+    $display("%0d of %0d packets taken, %0d cells received", beat_index < beat_count ? packet_of[beat_index] : packet_count,
+             packet_count, received);
+    for (int port = 0; port < PORTS; port++)
+      $display("lane %0d: %0d slots, %0d user cells, %0d idle cells", port, lane_slots[port], lane_user_cells[port],
+               lane_idle_cells[port]);
+  endfunction
+
+  // watchdog
+  realtime time_limit = 0.0;
+
+  function automatic realtime case_time_limit();
+    realtime limit = 30_000.0 + 50.0 * real'(expected_count);
+    for (int i = 0; i < host_count; i++)
+      if (host_ops[i][63:60] == OP_WAIT)
+        limit += real'(host_ops[i][31:0]) * core_period;
+    return test_name == "resets" ? 2.0 * limit : limit;
+  endfunction
+
+  initial begin
+    wait (host_count != 0);
+    time_limit = case_time_limit();
+    void'($value$plusargs("limit_ns=%f", time_limit));
+    #(time_limit);
+    fail($sformatf("watchdog: run still going after %0.0f ns, %0d cells missing", time_limit, outstanding));
+    report_lanes();
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test given");
+      finish_run();
+    end
+    load_case();
+
+    case (test_name)
+      "resets":
+        run_resets();
+      "ahb":
+        run_ahb();
+      default: begin
+        power_up();
+        judge = '1;
+        wait_init();
+        run_case();
+      end
+    endcase
+
+    case (test_name)
+      "workload":
+        report_workload();
+      "linerate":
+        report_linerate();
+      "dequeue":
+        report_dequeue();
+      default:
+        ;
+    endcase
+    finish_run();
+  end
+
+  localparam logic [15:0] UNMAPPED [8] = '{16'h0014, 16'h001C, 16'h0058, 16'h0FFC, 16'h1800, 16'h2C00, 16'h3800,
+                                           16'h7FFC};
+
+  task automatic run_ahb();
+    power_up();
+    judge = '1;
+    ahb_expect_error(0, ADDR_ID, 3'd2, "init");
+    wait_init();
+
+    ahb_expect_error(0, ADDR_ID, 3'd0, "byte");
+    ahb_expect_error(1, ADDR_SWEEP_LIMIT, 3'd1, "halfword");
+    ahb_expect_error(0, ADDR_FREE_CELLS, 3'd3, "doubleword");
+    foreach (UNMAPPED[i])
+      ahb_expect_error(i % 2, UNMAPPED[i], 3'd2, "unmapped");
+    read_check(ADDR_SWEEP_LIMIT, 32'h0, 32'h0000_FFFF);
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_write(ADDR_FREE_CELLS, 32'h0);
+    read_check(ADDR_ID, ID_VALUE, '1);
+    read_check(ADDR_FREE_CELLS, 32'd512, 32'h0000_03FF);
+
+    run_case();
+  endtask
+
+  task automatic run_resets();
+    int late = 3;
+    int paused = 5;
+    logic [31:0] data;
+
+    power_up();
+    judge = '1;
+    wait_init();
+
+    // first pass, cut short by rst_n
+    clear_scoreboard();
+    start_stream();
+    fork
+      run_host();
+    join_none
+    wait (received >= expected_count / 3);
+    pclk_run[late] = 0;
+    repeat (37)
+      @(negedge core_clk);
+    #0.3;
+    rst_n = 1'b0;
+    judge = '0;
+    disable fork;
+    stream_on = 0;
+    pkt_valid = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_busy = 0;
+    #(RST_N_LENGTH);
+    first_cycle_after_rst_n();
+
+    wait_init();
+    ahb_read(ADDR_STATUS, data);
+    if (data[8 + late])
+      fail($sformatf("STATUS shows port %0d running while its pclk is stopped", late));
+    read_counters(counter_base);
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [31:0] expected = i == 0 || i == 13 ? 32'd1 : 32'd0;
+      if (i != 3 && counter_base[i] !== expected)
+        fail($sformatf("counter at %04h reads %0d after rst_n and one packet of a disabled PW",
+                       ADDR_COUNTERS + 16'(4 * i), counter_base[i]));
+    end
+
+    // second pass, whole
+    clear_scoreboard();
+    start_stream();
+    fork
+      run_host();
+      disturb(late, paused);
+    join
+    finish_case();
+    ahb_read(ADDR_STATUS, data);
+    if (data[15:8] !== 8'hFF)
+      fail($sformatf("STATUS running bits %02h at the end", data[15:8]));
+  endtask
+
+  // the beat and the access are both presented before the first rising edge after the release
+  task automatic first_cycle_after_rst_n();
+    logic [31:0] data;
+    bit error;
+
+    @(negedge hclk);
+    rst_n = 1'b1;
+    judge = '1;
+    pkt_valid = 1'b1;
+    pkt_sop = 1'b1;
+    pkt_eop = 1'b1;
+    pkt_bcnt = 4'd8;
+    pkt_pw = 6'd0;
+    pkt_data = 64'h0000_0001_C0DE_0001;
+    fork
+      begin
+        do
+          @(negedge core_clk);
+        while (pkt_ready !== 1'b1);
+        @(negedge core_clk);
+        pkt_valid = 1'b0;
+      end
+      begin
+        ahb_lock();
+        ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, data, error, 1);
+        ahb_unlock();
+        if (!error)
+          fail("access in the first hclk cycle after rst_n answered OKAY during init");
+      end
+    join
+  endtask
+
+  task automatic disturb(int late, int paused);
+    logic [31:0] data;
+
+    repeat (1200)
+      @(negedge core_clk);
+    ahb_read(ADDR_STATUS, data);
+    if (data[8 + late])
+      fail($sformatf("STATUS shows port %0d running before its pclk starts", late));
+    pclk_run[late] = 1;
+
+    wait (received >= expected_count / 3);
+    hclk_resets();
+
+    wait (received >= expected_count / 2);
+    pclk_run[paused] = 0;
+    #(1000.0);
+    pclk_run[paused] = 1;
+  endtask
+
+  // ahb_hresetn falls in each hclk cycle of a port register read, whose request crosses to core_clk and back
+  task automatic hclk_resets();
+    logic [31:0] data;
+    bit error;
+
+    ahb_lock();
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      realtime fall;
+      fork
+        ahb_transfer(0, PORT_WINDOW + 16'h0800, 32'h0, 3'd2, data, error);
+        begin
+          @(negedge hclk);
+          repeat (cycle)
+            @(negedge hclk);
+          ahb_hresetn = 1'b0;
+          fall = $realtime;
+        end
+      join
+      if ($realtime - fall < HRESETN_LENGTH)
+        #(HRESETN_LENGTH - ($realtime - fall));
+      @(negedge hclk);
+      ahb_hresetn = 1'b1;
+      ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, data, error, 1);
+      if (error || data !== ID_VALUE)
+        fail($sformatf("ID access in the first cycle after ahb_hresetn gave %08h, %s", data,
+                       error ? "ERROR" : "OKAY"));
+    end
+    ahb_unlock();
+  endtask
+
+endmodule
