@@ -26,15 +26,20 @@ proc names {objects} {
   return [lsort -dictionary $result]
 }
 
-# Every mode and corner runs in a session of its own, because a second SDC
-# would add to the first rather than replace it.
+# every mode and corner runs in a session of its own, because a second SDC
+# would add to the first rather than replace it
 if {![info exists ::env(MODE)]} {
+  set seconds [expr {[info exists ::env(SESSION_SECONDS)] ? $::env(SESSION_SECONDS) : 3600}]
   set failed {}
   foreach mode {func shift} {
     foreach corner {SS FF} {
       set ::env(MODE) $mode
       set ::env(CORNER) $corner
-      if {[catch {exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr}]} {
+      if {[catch {exec timeout $seconds [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr} message options]} {
+        set code [dict get $options -errorcode]
+        if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 1} {
+          puts "flat_timing: $mode [string tolower $corner] session ended without a verdict ($code)"
+        }
         lappend failed "$mode [string tolower $corner]"
       }
     }
@@ -81,12 +86,18 @@ if {![llength $partitions]} {
   fail "hopea_pwe holds no pwe_port instance"
 }
 
+
 # parasitics
-read_spef [need TOP_SPEF_$corner]
-set port_spef [need PORT_SPEF_$corner]
-foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $port_spef
+# the two levels are joined into one flat file first, because OpenSTA keeps only
+# one level's network for a net through a partition pin
+set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
+file mkdir $work
+set flat_spef $work/hopea_pwe_${mode}_[string tolower $corner].spef
+if {[catch {exec python3 $checks/stitch_spef.py --top [need TOP_SPEF_$corner] --block [need PORT_SPEF_$corner] \
+    --out $flat_spef {*}[names $partitions]} message]} {
+  fail $message
 }
+read_spef $flat_spef
 set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> unannotated partial]} {
   fail "cannot read the parasitic annotation report"
@@ -128,8 +139,8 @@ foreach clock [names [all_clocks]] {
 }
 
 # clock arrival at every register
-# A register's latency is the mean of its early and late arrival, so that the
-# OCV derates do not count as skew.
+# a register's latency is the mean of its early and late arrival, so that the
+# OCV derates do not count as skew
 proc latencies {clock} {
   set period [get_property [get_clocks $clock] period]
   set found {}
@@ -180,7 +191,7 @@ foreach clock [concat core_clk $pclks] {
 }
 
 if {$partial} {
-  puts "flat_timing: note: $partial drivers have parasitics in part, as a net through a partition pin keeps only its driving level's part"
+  puts "flat_timing: note: $partial drivers have parasitics in part"
 }
 if {$failures} {
   fail "$scene: $failures limits missed"

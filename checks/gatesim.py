@@ -9,7 +9,7 @@ CELL = re.compile(r"^(\s*)([A-Za-z0-9]+)_ASAP7_75t_(?:R|L|SL)(\s)", re.M)
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Known noise from the kit models: Icarus skips their edge-sensitive ifnone paths.
+# icarus reports each edge-sensitive ifnone path of the kit models, which it skips
 COMPILE_NOISE = [
     re.compile(r".*: sorry: ifnone with an edge-sensitive path is not supported\.$"),
 ]
@@ -52,11 +52,6 @@ def macro_models():
 
 
 def prepare(paths, work, modules):
-    """Map every cell to the RVT model of the same function, and flops to a delayed copy.
-
-    Each flop output gets 1 ps. Clock gates add delta cycles to their clocks, so a flop on
-    a gated clock would otherwise take the new value of an ungated neighbour in the same step.
-    """
     sequential = {}
     for module in modules.values():
         for instance in module.instances:
@@ -78,6 +73,8 @@ def prepare(paths, work, modules):
             handle.write(CELL.sub(rename, text))
         prepared.append(target)
 
+    # every flop output is delayed by 1 ps, because a clock gate adds delta cycles to its
+    # clock and a flop behind it would otherwise take its neighbour's new value
     wrappers = os.path.join(work, "delayed_flops.v")
     with open(wrappers, "w") as handle:
         handle.write("`timescale 1ps/1ps\n")

@@ -26,7 +26,7 @@ proc names {objects} {
   return [lsort -dictionary $result]
 }
 
-# {clock edge} -> {rise {early late} fall {early late}} at one pin, from report_arrival
+# early and late arrival at a pin by launching clock edge and transition
 proc arrivals {pin} {
   set text [sta::redirect_string_begin; report_arrival $pin; sta::redirect_string_end]
   set found {}
@@ -48,16 +48,21 @@ proc arrivals {pin} {
 
 set sheet [expr {[info exists ::env(LANE_SHEET)] ? $::env(LANE_SHEET) : "build/checks/lane_timing.txt"}]
 
-# Each corner runs in a session of its own and adds its rows to the sheet.
+# each corner runs in a session of its own and adds its rows to the sheet
 if {![info exists ::env(CORNER)]} {
   file mkdir [file dirname $sheet]
   set handle [open $sheet w]
   puts $handle [format "%-4s  %-10s  %-6s  %-4s  %8s  %8s  %8s  %s" port line corner edge early_ps late_ps limit_ps result]
   close $handle
+  set seconds [expr {[info exists ::env(SESSION_SECONDS)] ? $::env(SESSION_SECONDS) : 3600}]
   set failed {}
   foreach corner {SS FF} {
     set ::env(CORNER) $corner
-    if {[catch {exec [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr}]} {
+    if {[catch {exec timeout $seconds [info nameofexecutable] -no_init -exit $script >@ stdout 2>@ stderr} message options]} {
+      set code [dict get $options -errorcode]
+      if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 1} {
+        puts "lane_report: [string tolower $corner] session ended without a verdict ($code)"
+      }
       lappend failed [string tolower $corner]
     }
   }
@@ -93,11 +98,16 @@ set partitions [get_cells -filter "ref_name == pwe_port" *]
 if {![llength $partitions]} {
   fail "hopea_pwe holds no pwe_port instance"
 }
-read_spef [need TOP_SPEF_$::env(CORNER)]
-set port_spef [need PORT_SPEF_$::env(CORNER)]
-foreach partition $partitions {
-  read_spef -path [get_full_name $partition] $port_spef
+# the two levels are joined into one flat file first, because OpenSTA keeps only
+# one level's network for a net through a partition pin
+set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
+file mkdir $work
+set flat_spef $work/hopea_pwe_$corner.spef
+if {[catch {exec python3 $checks/stitch_spef.py --top [need TOP_SPEF_$::env(CORNER)] --block [need PORT_SPEF_$::env(CORNER)] \
+    --out $flat_spef {*}[names $partitions]} message]} {
+  fail $message
 }
+read_spef $flat_spef
 set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> unannotated partial]} {
   fail "cannot read the parasitic annotation report"
@@ -115,9 +125,8 @@ if {![file isfile $sdc]} {
 set clock_tree_built 1
 read_sdc $sdc
 
-# Each line is compared with the txc edge launched by the same pclk edge, early
-# with early and late with late, so the shared pclk tree cancels out. A line may
-# switch either way, so both of its transitions count.
+# each line is compared with the txc edge launched by the same pclk edge, early
+# with early and late with late, so that the shared pclk tree cancels out
 set handle [open $sheet a]
 set ports 0
 set misses 0
@@ -169,7 +178,7 @@ close $handle
 puts [format "lane_report: %s, %d lanes, worst offset %.1f ps against %.1f ps, %d misses" \
   $corner $ports $worst $window $misses]
 if {$partial} {
-  puts "lane_report: note: $partial drivers have parasitics in part, as a net through a partition pin keeps only its driving level's part"
+  puts "lane_report: note: $partial drivers have parasitics in part"
 }
 if {$misses} {
   fail "$corner: $misses line edges outside the window"

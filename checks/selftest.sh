@@ -27,7 +27,7 @@ if [ -z "${FLOW_HOME:-}" ]; then
   exit 1
 fi
 
-# The small flat case needs only the RVT cells it instantiates, which keeps the runs short.
+# the small flat case reads only the RVT cells it instantiates, to keep the runs short
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 export LIB_SLOW="$kit/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $kit/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 export LIB_FAST="$kit/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $kit/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz $kit/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib"
@@ -35,7 +35,7 @@ export MACRO_LIBS=$kit/fakeram7_256x32.lib
 export TOP_NETLIST=$cases/flat/hopea_pwe.v PORT_NETLIST=$cases/flat/pwe_port.v
 export TOP_SPEF_SS=$cases/flat/hopea_pwe.spef TOP_SPEF_FF=$cases/flat/hopea_pwe.spef
 export PORT_SPEF_SS=$cases/flat/pwe_port.spef PORT_SPEF_FF=$cases/flat/pwe_port.spef
-export SDC_DIR=$cases/flat LANE_SHEET=$work/lane_timing.txt
+export SDC_DIR=$cases/flat LANE_SHEET=$work/lane_timing.txt FLAT_WORK=$work
 lef=$FLOW_HOME/platforms/asap7/lef
 export TECH_LEF=$lef/asap7_tech_1x_201209.lef MACRO_LEFS=$cases/pwe_port_outline.lef
 export CELL_LEFS="$lef/asap7sc7p5t_28_R_1x_220121a.lef $lef/asap7sc7p5t_28_L_1x_220121a.lef $lef/asap7sc7p5t_28_SL_1x_220121a.lef"

@@ -124,8 +124,13 @@ $(FLOW_OUT)/$(LEVEL).lef: $(FLOW_OUT)/abstract.stamp
 	@echo $@; env $(FLOW_ENV) CORNER=SS $(OPENROAD) -log $(FLOW_OUT)/6_abstract_SS.log flow/abstract.tcl
 	@echo $@; env $(FLOW_ENV) CORNER=FF $(OPENROAD) -log $(FLOW_OUT)/6_abstract_FF.log flow/abstract.tcl
 
-check-floorplan: $(FLOW_OUT)/5_place.odb
-	@echo $@; env $(FLOORPLAN_ENV) $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_ENV = $(FLOORPLAN_ENV) PIN_SIDES='$(PIN_SIDES_$(LEVEL))' TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
+  TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER_$(LEVEL)) MACRO_HALO=$(MACRO_HALO) MACRO_ORIENT="$(MACRO_ORIENT)" \
+  SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))"
+
+# The check reads the placed design as it stands and fails when it is missing.
+check-floorplan:
+	env $(CHECK_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

@@ -228,20 +228,29 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
     }
   }
 
-  # stitch
+  # stitch between the port buffers
   set previous [$scan_in getNet]
+  set loads [$previous getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set previous [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
+  }
   foreach inst $order {
     connect_pin $inst SI $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set tie [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  if {[llength [$tie getITerms]] == 1 && ![llength [$tie getBTerms]]} {
-    set cell [[lindex [$tie getITerms] 0] getInst]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $tie
-  } elseif {![llength [$tie getITerms]] && ![llength [$tie getBTerms]]} {
+  set output [driver_of [$scan_out getNet]]
+  if {$output ne "NULL" && [string match BUF* [[[$output getInst] getMaster] getName]]} {
+    set tie [[[$output getInst] findITerm A] getNet]
+    connect_pin [$output getInst] A $previous
+  } else {
+    set tie [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+  }
+  if {![llength [$tie getBTerms]] && [llength [$tie getITerms]] <= 1} {
+    foreach iterm [$tie getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
     odb::dbNet_destroy $tie
   }
   puts "chain $chain ($clock): [llength $order] flops"

@@ -62,13 +62,14 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
-  lassign [$bterm getFirstPinLocation] placed x y
-  if {!$placed} {
+  set box [$bterm getBBox]
+  if {![llength [$bterm getBPins]]} {
     fail "pin $name is not placed"
     incr wrong
     continue
   }
-  set side [expr {$y >= [$die yMax] ? "north" : $y <= [$die yMin] ? "south" : $x <= [$die xMin] ? "west" : $x >= [$die xMax] ? "east" : "inside"}]
+  set side [expr {[$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" :
+    [$box xMin] <= [$die xMin] ? "west" : [$box xMax] >= [$die xMax] ? "east" : "inside"}]
   if {$want eq ""} {
     fail "pin $name has no side in the plan"
     incr wrong
@@ -142,6 +143,37 @@ foreach inst $macros {
 pass "[llength $macros] macros checked for orientation and keep-out"
 
 # scan chains
+# The next scan flop, or the scan output, that a net reaches through buffers and inverters.
+proc chain_step {net} {
+  set block [ord::get_db_block]
+  while {1} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list [$iterm getInst] $net]
+      }
+    }
+    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
+      return [list "" $net]
+    }
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set net [$output getNet]
+            set found 1
+          }
+        }
+        break
+      }
+    }
+    if {!$found} {
+      return [list "" ""]
+    }
+  }
+}
+
 proc scan_enable_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -169,12 +201,7 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
   set length 0
   set last ""
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
+    lassign [chain_step $net] next net
     if {$next eq ""} {
       break
     }
@@ -187,7 +214,7 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
     set last $next
     set net [[$next findITerm QN] getNet]
   }
-  if {[$scan_out getNet] ne $net} {
+  if {$net eq "" || [$scan_out getNet] ne $net} {
     fail "chain $chain does not reach scan_out\[$chain\]"
     continue
   }
@@ -202,7 +229,7 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match DFF*QN* $master]} {
+  if {[regexp {^DFF[HL]QN} $master]} {
     fail "flop [$inst getName] ($master) was not replaced by a scan flop"
   } elseif {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} {
     fail "scan flop [$inst getName] is on no chain"

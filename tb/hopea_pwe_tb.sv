@@ -68,7 +68,7 @@ module hopea_pwe_tb;
 
   for (genvar n = 0; n < PORTS; n++) begin : gen_pclk
     initial begin
-      realtime high = $floor(PCLK_PERIOD[n] * 500.0) / 1000.0;
+      automatic realtime high = $floor(PCLK_PERIOD[n] * 500.0) / 1000.0;
       #(PCLK_PHASE[n]);
       forever begin
         wait (pclk_run[n]);
@@ -296,13 +296,12 @@ module hopea_pwe_tb;
   longint last_taken_cycle = -1;
   int packet_bytes = 0;
   int cells_accepted = 0;
-  int beats_taken = 0;
+  int stalled_cycles = 0;
 
   function automatic void note_beat(logic [79:0] beat);
     if (first_taken_cycle < 0)
       first_taken_cycle = core_cycle;
     last_taken_cycle = core_cycle;
-    beats_taken++;
     if (beat[75])
       packet_bytes = 0;
     packet_bytes += int'(beat[73:70]);
@@ -344,6 +343,8 @@ module hopea_pwe_tb;
         end
       end
       will_take = pkt_valid && pkt_ready === 1'b1;
+      if (pkt_valid && !will_take)
+        stalled_cycles++;
     end
   end
 
@@ -358,7 +359,7 @@ module hopea_pwe_tb;
     first_taken_cycle = -1;
     last_taken_cycle = -1;
     cells_accepted = 0;
-    beats_taken = 0;
+    stalled_cycles = 0;
     will_take = 0;
     stream_on = 1;
   endtask
@@ -804,7 +805,8 @@ module hopea_pwe_tb;
       return;
     end
     per_cell = real'(last_taken_cycle - first_taken_cycle + 1) / real'(cells_accepted);
-    $display("%0d cells accepted in %0d core cycles", cells_accepted, last_taken_cycle - first_taken_cycle + 1);
+    $display("%0d cells accepted in %0d core cycles, %0d of them with a beat held off", cells_accepted,
+             last_taken_cycle - first_taken_cycle + 1, stalled_cycles);
     $display("FIGURE core_cycles_per_cell %0.2f", per_cell);
   endtask
 
@@ -911,7 +913,7 @@ module hopea_pwe_tb;
     ahb_expect_error(1, ADDR_SWEEP_LIMIT, 3'd1, "halfword");
     ahb_expect_error(0, ADDR_FREE_CELLS, 3'd3, "doubleword");
     foreach (UNMAPPED[i])
-      ahb_expect_error(i % 2, UNMAPPED[i], 3'd2, "unmapped");
+      ahb_expect_error(i[0], UNMAPPED[i], 3'd2, "unmapped");
     read_check(ADDR_SWEEP_LIMIT, 32'h0, 32'h0000_FFFF);
     ahb_write(ADDR_ID, 32'h0);
     ahb_write(ADDR_FREE_CELLS, 32'h0);
@@ -919,6 +921,16 @@ module hopea_pwe_tb;
     read_check(ADDR_FREE_CELLS, 32'd512, 32'h0000_03FF);
 
     run_case();
+
+    // port windows after the traffic
+    for (int n = 0; n < PORTS; n++) begin
+      logic [15:0] window = PORT_WINDOW + 16'(n * 16'h1000);
+      read_check(window + 16'h0800, 32'h1, '1);
+      ahb_write(window + 16'h0804, 32'hFF);
+      read_check(window + 16'h0804, 32'h0, 32'h0000_00FF);
+      ahb_write(window + 16'h0814, 32'hFFFF_FFFF);
+      read_check(window + 16'h0814, 32'h0, '1);
+    end
   endtask
 
   task automatic run_resets();
@@ -936,7 +948,8 @@ module hopea_pwe_tb;
     fork
       run_host();
     join_none
-    wait (received >= expected_count / 3);
+    wait (beat_index >= beat_count / 2 && received >= expected_count / 4);
+    $display("rst_n falls with %0d of %0d beats taken and %0d cells out", beat_index, beat_count, received);
     pclk_run[late] = 0;
     repeat (37)
       @(negedge core_clk);
@@ -1019,7 +1032,8 @@ module hopea_pwe_tb;
       fail($sformatf("STATUS shows port %0d running before its pclk starts", late));
     pclk_run[late] = 1;
 
-    wait (received >= expected_count / 3);
+    wait (beat_index >= beat_count / 3);
+    $display("ahb_hresetn falls with %0d of %0d beats taken and %0d cells out", beat_index, beat_count, received);
     hclk_resets();
 
     wait (received >= expected_count / 2);

@@ -49,7 +49,7 @@ module port_shaper
     slot_seen <= slot_now;
   end
 
-  // departure: read, then both sums beside the compare, then pick one
+  // departure: add T to both candidates, then keep the later one
   logic dep_read;
   logic [4:0] dep_vc_read;
   logic [15:0] dep_slot_read;
@@ -88,10 +88,10 @@ module port_shaper
   end
 
   // pass control
-  // A slot change can be seen a cycle before the departure that goes with it,
-  // which then takes three more cycles to reach TAT and the queued count. Passes
-  // hold off after a slot change so that their earliest slot is never one ahead.
-  localparam logic [2:0] SLOT_SETTLE = 3'd4;
+  // A slot change can be seen up to five cycles before its departure reaches TAT
+  // and the queued count, and a pass started in that gap would take an earliest
+  // slot one too late. Passes wait this long after a slot change.
+  localparam logic [2:0] SLOT_SETTLE = 3'd5;
   localparam logic [3:0] LAST_STEP = 4'd8;
 
   logic [2:0] settle;

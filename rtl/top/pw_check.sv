@@ -275,7 +275,7 @@ module pw_check
   logic [ENTRY_BITS-1:0] work_bits;
   logic [15:0]          answer_offset;
 
-  // fifo levels, unused
+  // fifo levels
   logic [$clog2(DATA_DEPTH):0]  data_count;
   logic [2:0]                   header_count;
   logic [$clog2(QUEUE_DEPTH):0] order_count;
@@ -531,7 +531,7 @@ module pw_check
 
   // The line select and its write enable are flops, because both fan out to every bit of a line. A
   // working phase writes its line back every cycle, changed or not. In idle the select points at the
-  // line found flushable a cycle earlier, so the flush checks that line again before writing it.
+  // line found flushable a cycle earlier, and the flush checks that line again before writing it.
   logic in_work;
   logic flush_ok;
 
@@ -769,7 +769,7 @@ module pw_check
       LOOP: begin
         if (passed_seen || (flush && work.state != '0) || (place_pending && distance[15:3] != '0)) begin
           if (!passed_seen && work.state == '0) begin
-            // nothing left in the window: jump so that the packet lands at distance 7
+            // The window is empty here, and the base moves straight to the packet's number less 7.
             work.expected = jump_expected;
             work.history = (excess >= 16'd16) ? 16'd0 : work.history << excess[3:0];
             work.lost_count = work.lost_count + excess;
