@@ -86,13 +86,12 @@ if {![llength $partitions]} {
   fail "hopea_pwe holds no pwe_port instance"
 }
 
-
 # parasitics
 # the two levels are joined into one flat file first, because OpenSTA keeps only
 # one level's network for a net through a partition pin
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
 file mkdir $work
-set flat_spef $work/hopea_pwe_${mode}_[string tolower $corner].spef
+set flat_spef $work/hopea_pwe_[string tolower $corner].spef
 if {[catch {exec python3 $checks/stitch_spef.py --top [need TOP_SPEF_$corner] --block [need PORT_SPEF_$corner] \
     --out $flat_spef {*}[names $partitions]} message]} {
   fail $message
@@ -156,6 +155,21 @@ proc latencies {clock} {
         fail "no $edge arrival of $clock at [get_full_name $pin]"
       }
       lappend found [list [expr {($late + $early) / 2.0 - $offset}] [get_full_name $pin]]
+    }
+  }
+
+  # the SRAM views have no register of their own, so their clock pins are added here
+  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+      if {$clock ni [names [get_property $pin clocks]]} {
+        continue
+      }
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {![string is double -strict $late] || ![string is double -strict $early]} {
+        fail "no rise arrival of $clock at [get_full_name $pin]"
+      }
+      lappend found [list [expr {($late + $early) / 2.0}] [get_full_name $pin]]
     }
   }
   return $found

@@ -90,7 +90,7 @@ foreach lib [concat $cell_libs [need MACRO_LIBS]] {
   read_liberty $lib
 }
 
-# netlists and parasitics
+# netlists
 read_verilog [need TOP_NETLIST]
 read_verilog [need PORT_NETLIST]
 link_design hopea_pwe
@@ -98,6 +98,8 @@ set partitions [get_cells -filter "ref_name == pwe_port" *]
 if {![llength $partitions]} {
   fail "hopea_pwe holds no pwe_port instance"
 }
+
+# parasitics
 # the two levels are joined into one flat file first, because OpenSTA keeps only
 # one level's network for a net through a partition pin
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]

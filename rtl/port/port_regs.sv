@@ -30,6 +30,8 @@ module port_regs
 );
 
   localparam int GROUPS = (PORT_VCS + 7) / 8;
+  localparam int VC_BITS = $clog2(PORT_VCS);
+  localparam int GROUP_BITS = $clog2(GROUPS);
 
   localparam logic [9:0] PORT_STATUS = 10'h200;
   localparam logic [9:0] DEQ_MAX = 10'h201;
@@ -124,7 +126,7 @@ module port_regs
       sent_step <= sent_low;
     end
     sent_vc_read <= depart_vc;
-    sent_old <= vc_sent[depart_vc];
+    sent_old <= vc_sent[depart_vc[VC_BITS-1:0]];
     sent_vc_low <= sent_vc_read;
     sent_high_old <= sent_old[31:16];
     sent_low_new <= sent_old[15:0] + 16'd1;
@@ -234,7 +236,7 @@ module port_regs
       cfg_ack <= read_step;
     end
     if (read_vc) begin
-      cfg_rdata <= group_word[read_group];
+      cfg_rdata <= group_word[read_group[GROUP_BITS-1:0]];
     end else begin
       cfg_rdata <= port_word;
     end

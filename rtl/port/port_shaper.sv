@@ -25,6 +25,7 @@ module port_shaper
   localparam int GROUPS = (PORT_VCS + 7) / 8;
   localparam int LANES = 8;
   localparam int VCS = GROUPS * LANES;
+  localparam int VC_BITS = $clog2(PORT_VCS);
 
   wire [PORT_VCS-1:0][15:0] period;
   wire [PORT_VCS-1:0][15:0] limit;
@@ -80,8 +81,8 @@ module port_shaper
     end
     dep_vc_read <= depart_vc;
     dep_slot_read <= depart_slot;
-    dep_tat_read <= tat[depart_vc];
-    dep_period_read <= period[depart_vc];
+    dep_tat_read <= tat[depart_vc[VC_BITS-1:0]];
+    dep_period_read <= period[depart_vc[VC_BITS-1:0]];
     dep_slot_later <= !dep_difference[15] && dep_difference != 16'd0;
     dep_from_slot <= dep_slot_read + dep_period_read;
     dep_from_tat <= dep_tat_read + dep_period_read;

@@ -84,6 +84,8 @@ module cell_cut
   end
 
   // handshake
+  logic cell_held;
+  logic frag_held;
   logic out_free;
   logic needs_out;
   logic take;
@@ -113,16 +115,18 @@ module cell_cut
       fill <= '0;
       end_pending <= 1'b0;
       cc_valid <= 1'b0;
+      cell_held <= 1'b0;
+      frag_held <= 1'b0;
       cnt_cell_in <= '0;
       cnt_frag <= '0;
     end else begin
       if (take && !is_release)
         fill <= pl_eop ? 4'd0 : fill_after;
 
-      if (take && completes && !is_release)
-        cnt_cell_in <= cnt_cell_in + 32'd1;
-      if (take && pl_eop && !is_release && fragment)
-        cnt_frag <= cnt_frag + 32'd1;
+      cell_held <= take && completes && !is_release;
+      frag_held <= take && pl_eop && !is_release && fragment;
+      cnt_cell_in <= cnt_cell_in + {31'd0, cell_held};
+      cnt_frag <= cnt_frag + {31'd0, frag_held};
 
       if (end_pending && out_free)
         end_pending <= 1'b0;
