@@ -1,18 +1,37 @@
+import re
 from collections import deque
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import atm
 import placer
 
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "top" / "hopea_pkg.sv"
+
+
+def package_value(name, path=PACKAGE):
+    text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(rf"\blocalparam\s+(?:int\s+(?:unsigned\s+)?)?{name}\s*=\s*(\d+)\s*;", text)
+    if len(found) != 1:
+        raise RuntimeError(f"{path}: expected one localparam {name}, found {len(found)}")
+    return int(found[0])
+
+
 PORTS = 8
-PORT_VCS = 32
 QUEUES = 256
 PWS = 64
 BUF_CELLS = 512
 SEQ_SPACE = 65535
 WINDOW = 8
 HISTORY = 16
+LATE_RUN_MAX = 255
 ID_VALUE = 0x48505745
+
+# shaped VCs per port, taken from the RTL package so that the two always agree
+PORT_VCS = package_value("PORT_VCS")
+if not 1 <= PORT_VCS <= placer.BLOCK_ENTRIES:
+    raise RuntimeError(f"{PACKAGE}: PORT_VCS = {PORT_VCS} does not fit a block of {placer.BLOCK_ENTRIES}")
 
 COUNTERS = [
     "pkt_in", "cw_err", "cell_in", "frag", "vc_miss", "buf_full", "qlimit",
@@ -131,10 +150,10 @@ class Engine:
 
     def lookup(self, pw, port, cell):
         vpi, vci, _, _ = atm.unpack_header(cell)
-        base = port * PORT_VCS
-        block = self.vc_table[base:base + PORT_VCS]
+        base = port * placer.BLOCK_ENTRIES
+        block = self.vc_table[base:base + placer.BLOCK_ENTRIES]
         index, _ = placer.bisect(block, placer.make_key(pw, vpi, vci))
-        if index is None:
+        if index is None or self.vc_map[base + index] >= PORT_VCS:
             self.count("vc_miss")
             return None
         return port << 5 | self.vc_map[base + index]
@@ -177,7 +196,7 @@ class Engine:
             return
         self.count("late")
         state.late += 1
-        state.late_run += 1
+        state.late_run = min(state.late_run + 1, LATE_RUN_MAX)
         if self.resync_late and state.late_run >= self.resync_late:
             state.resync = True
             state.late_run = 0
@@ -225,7 +244,9 @@ class Engine:
     def packet(self, pw, data):
         self.count("pkt_in")
         control = int.from_bytes(data[:4], "big")
-        if control >> 28:
+
+        # a packet under 4 bytes has no whole control word
+        if len(data) < 4 or control >> 28:
             self.count("cw_err")
             return
         state = self.pws[pw]
@@ -305,9 +326,9 @@ class Engine:
             self.port_write(address >> 12 & 7, address & 0xFFF, data)
 
     def port_write(self, port, offset, data):
-        if offset >= 0x200:
-            return
         vc, word = offset >> 4, (offset >> 2) & 3
+        if offset >= 0x200 or vc >= PORT_VCS:
+            return
         queue = port << 5 | vc
         out = self.vc_out[queue]
         if word == 0:
@@ -339,7 +360,8 @@ class Engine:
             if word:
                 return None
             state = self.pws[pw]
-            return state.expected << 16 | int(state.resync) << 4 | state.port << 1 | int(state.enable)
+            return (state.expected << 16 | state.late_run << 5 | int(state.resync) << 4
+                    | state.port << 1 | int(state.enable))
         if 0x2000 <= address < 0x2800:
             key = self.vc_table[(address - 0x2000) >> 3]
             return key >> 28 if address & 4 else key & 0x0FFFFFFF
@@ -357,6 +379,8 @@ class Engine:
     def port_read(self, port, offset):
         if offset < 0x200:
             vc, word = offset >> 4, (offset >> 2) & 3
+            if vc >= PORT_VCS:
+                return 0
             out = self.vc_out[port << 5 | vc]
             if word == 0:
                 return out.clp_rule << 28 | out.vpi << 16 | out.vci

@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import atm  # noqa: E402
 import placer  # noqa: E402
-from engine import BUF_CELLS, Engine  # noqa: E402
+from engine import BUF_CELLS, PORT_VCS, Engine  # noqa: E402
 
 OP_END = 0
 OP_WRITE = 1
@@ -57,6 +57,10 @@ class Case:
 
     def write(self, address, data):
         assert self.sent == self.packets, "host write would overtake queued packets"
+        if 0x2800 <= address < 0x2C00:
+            assert data < PORT_VCS, f"{self.name}: VC {data} is not shaped"
+        if address >= PORT_BASE and address & 0xFFF < 0x200:
+            assert (address & 0xFFF) >> 4 < PORT_VCS, f"{self.name}: VC register {address:#06x} is not shaped"
         self.model.write(address, data)
         self.op(OP_WRITE, address, data)
 
@@ -131,6 +135,9 @@ class Case:
 
     def packet(self, pw, number, cells, gap=0, control_top=0, tail=b""):
         data = (control_top << 28 | number).to_bytes(4, "big") + b"".join(cells) + tail
+        self.raw_packet(pw, data, gap)
+
+    def raw_packet(self, pw, data, gap=0):
         self.model.packet(pw, data)
         for offset in range(0, len(data), 8):
             chunk = data[offset:offset + 8]
@@ -193,7 +200,7 @@ def workload():
     rng = case.rng
     streams = []
     for port in range(8):
-        vcs = rng.sample(range(32), 5)
+        vcs = rng.sample(range(PORT_VCS), 5)
         for index, pw in enumerate((2 * port, 2 * port + 1)):
             case.enable_pw(pw, port)
             mine = vcs[:3] if index == 0 else vcs[3:]
@@ -270,6 +277,11 @@ def reorder():
     # beyond the window, counting lost numbers
     send(pw_main, [1050] + list(range(1051, 1058)) + [1058, 1059])
 
+    # beyond the window with a held run that stops short of the packet
+    case.packet(pw_main, 1062, [case.stray_cell(port)])
+    send(pw_main, [1063, 1069])
+    send(pw_main, range(1064, 1069))
+
     # across the wrap
     send(pw_wrap, [65530, 65531, 65532, 65533, 65534, 1, 2, 65535, 3, 4, 6, 5, 7])
 
@@ -291,7 +303,10 @@ def reorder():
 
     # resync after a run of late packets
     case.write(0x000C, 3)
-    send(pw_resync, [60000, 60001, 60002])
+    send(pw_resync, [60000, 60001])
+    case.send()
+    case.check(pw_address(pw_resync))
+    send(pw_resync, [60002])
     case.send()
     case.check(pw_address(pw_resync))
     send(pw_resync, [60003, 60004])
@@ -303,6 +318,7 @@ def reorder():
     assert not any(state.held for state in case.model.pws)
     case.write(0x0008, 2)
     send(pw_timeout, [7000, 7001, 7003, 7005])
+    case.packet(pw_timeout, 7004, [case.stray_cell(port)])
     case.send(SWEEP_WAIT)
     case.model.sweep()
     case.write(0x0008, 0)
@@ -330,12 +346,22 @@ def drops():
     case.packet(21, 504, cells_of(case, port, [2]))
     case.packet(20, 504, cells_of(case, port, [2]), tail=bytes(range(20)))
 
+    # packets shorter than a control word, and a control word error on a disabled PW
+    case.raw_packet(20, bytes([0, 0, 1]))
+    case.raw_packet(21, bytes([0]))
+    case.packet(21, 505, cells_of(case, port, [2]), control_top=0x2)
+
     # held packet whose cells all miss, then its duplicates
     case.packet(22, 10, cells_of(case, port, [5]))
     case.packet(22, 12, [case.stray_cell(port)] * 2)
     case.packet(22, 12, cells_of(case, port, [5]))
     case.packet(22, 11, cells_of(case, port, [5]))
     case.packet(22, 12, cells_of(case, port, [5]))
+
+    # held packet of a control word alone
+    case.raw_packet(22, (14).to_bytes(4, "big"))
+    case.packet(22, 13, cells_of(case, port, [5]))
+    case.packet(22, 14, cells_of(case, port, [5]))
     case.send()
     case.check(queue_address(port << 5 | 0, 0))
     case.check(queue_address(port << 5 | 0, 1))
@@ -388,13 +414,13 @@ def fullset():
         for pw in pws:
             case.enable_pw(pw, port)
         connections = []
-        for vc in range(32):
+        for vc in range(PORT_VCS):
             increment = rng.randrange(1, 13)
             connections.append((pws[vc % 4], vc, increment, rng.randrange(3 * increment + 1)))
         case.open_port(port, connections)
 
     numbers = {pw: rng.randrange(1, 65536) for pw in range(64)}
-    pending = {(port, vc): rng.randrange(1, 3) for port in range(8) for vc in range(32)}
+    pending = {(port, vc): rng.randrange(1, 3) for port in range(8) for vc in range(PORT_VCS)}
     while pending:
         port, vc = rng.choice(sorted(pending))
         pw = case.connections[(port, vc)][0]
@@ -409,8 +435,11 @@ def fullset():
     case.finish()
     for port in range(8):
         case.check(PORT_BASE + port * 0x1000 + 0x808)
-        for vc in (0, 31):
+        for vc in range(PORT_VCS):
             case.check(vc_address(port, vc, 3))
+        for entry in (PORT_VCS - 1, PORT_VCS):
+            case.check(0x2000 + (port * placer.BLOCK_ENTRIES + entry) * 8)
+            case.check(0x2800 + (port * placer.BLOCK_ENTRIES + entry) * 4)
     return case
 
 
@@ -447,14 +476,15 @@ def ahb():
 
     # another port's tables
     traffic(21, 10, [0, 1])
-    connections = [(52, rng.randrange(4096), rng.randrange(1, 65536), vc) for vc in (4, 9, 30)]
+    other_vcs = (4, 9, PORT_VCS - 1)
+    connections = [(52, rng.randrange(4096), rng.randrange(1, 65536), vc) for vc in other_vcs]
     for address, data in placer.place_port(7, connections):
         case.write(address, data)
-    for entry in range(7 * 32, 7 * 32 + 4):
+    for entry in range(7 * placer.BLOCK_ENTRIES, 7 * placer.BLOCK_ENTRIES + 4):
         case.check(0x2000 + entry * 8)
         case.check(0x2004 + entry * 8)
         case.check(0x2800 + entry * 4)
-    for vc in (4, 9, 30):
+    for vc in other_vcs:
         case.write(queue_address(7 << 5 | vc), rng.randrange(1024) << 16 | 0x3FF)
         case.check(queue_address(7 << 5 | vc))
         case.write(vc_address(7, vc, 0), rng.getrandbits(30))
@@ -464,9 +494,9 @@ def ahb():
 
     # live insert into the busy port
     traffic(31, 10, [0, 1])
-    base = port * 32
-    block = case.model.vc_table[base:base + 32]
-    vc_map = case.model.vc_map[base:base + 32]
+    base = port * placer.BLOCK_ENTRIES
+    block = case.model.vc_table[base:base + placer.BLOCK_ENTRIES]
+    vc_map = case.model.vc_map[base:base + placer.BLOCK_ENTRIES]
     _, vpi, vci = case.connections[(port, 0)]
     new_key = placer.make_key(50, vpi, vci - 1 if vci > 1 else vci + 1)
     while new_key in block:

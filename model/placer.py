@@ -1,4 +1,4 @@
-PORT_VCS = 32
+BLOCK_ENTRIES = 32
 VC_KEY_BASE = 0x2000
 VC_MAP_BASE = 0x2800
 
@@ -55,14 +55,14 @@ def place_port(port, connections):
     The block must have been cleared by init. Entries are written in
     ascending key order and the empty ones above them are left alone.
     """
-    assert len(connections) <= PORT_VCS
+    assert len(connections) <= BLOCK_ENTRIES
     keyed = sorted((make_key(pw, vpi, vci), vc) for pw, vpi, vci, vc in connections)
     keys = [key for key, _ in keyed]
     assert len(set(keys)) == len(keys), "duplicate connection key"
     assert all(not is_empty(key) for key in keys), "VCI 0 marks an empty entry"
     writes = []
     for index, (key, vc) in enumerate(keyed):
-        writes += entry_writes(port * PORT_VCS + index, key, vc)
+        writes += entry_writes(port * BLOCK_ENTRIES + index, key, vc)
     return writes
 
 
@@ -86,10 +86,10 @@ def insert_writes(port, block, vc_map, key, vc):
     for index in range(last, position, -1):
         block[index] = block[index - 1]
         vc_map[index] = vc_map[index - 1]
-        writes += entry_writes(port * PORT_VCS + index, block[index], vc_map[index], True)
+        writes += entry_writes(port * BLOCK_ENTRIES + index, block[index], vc_map[index], True)
     block[position] = key
     vc_map[position] = vc
-    writes += entry_writes(port * PORT_VCS + position, key, vc, True)
+    writes += entry_writes(port * BLOCK_ENTRIES + position, key, vc, True)
     return writes
 
 
@@ -106,9 +106,9 @@ def delete_writes(port, block, vc_map, key):
     while index + 1 < len(block) and not is_empty(block[index + 1]):
         block[index] = block[index + 1]
         vc_map[index] = vc_map[index + 1]
-        writes += entry_writes(port * PORT_VCS + index, block[index], vc_map[index])
+        writes += entry_writes(port * BLOCK_ENTRIES + index, block[index], vc_map[index])
         index += 1
     block[index] = 0
     vc_map[index] = 0
-    writes += entry_writes(port * PORT_VCS + index, 0, 0)
+    writes += entry_writes(port * BLOCK_ENTRIES + index, 0, 0)
     return writes

@@ -10,7 +10,7 @@ def test_keys_sharing_low_bits_all_found():
     connections = list({placer.make_key(*c[:3]): c for c in connections}.values())
     while len(connections) < 32:
         connections.append((5, 0x23 + len(connections) * 0x100, 0x100, len(connections)))
-    block = [0] * placer.PORT_VCS
+    block = [0] * placer.BLOCK_ENTRIES
     keyed = sorted(placer.make_key(pw, vpi, vci) for pw, vpi, vci, _ in connections)
     block[:len(keyed)] = keyed
     for key in keyed:

@@ -84,6 +84,18 @@ def test_late_run_broken_by_accepted_packet(harness):
     assert not harness.read(0x1000 + harness.PW * 32) & 0x10
 
 
+def test_late_run_reads_in_word_0(harness):
+    harness.send(40000)
+    for number in range(30000, 30300):
+        harness.send(number)
+    assert harness.read(0x1000 + harness.PW * 32) >> 5 & 0xFF == 255
+    harness.write(0x000C, 255)
+    harness.send(30300)
+    assert harness.read(0x1000 + harness.PW * 32) & 0x1FF0 == 0x10
+    harness.send(30301)
+    assert harness.expected() == 30302
+
+
 def test_host_resync_releases_held_packets(harness):
     harness.send(500)
     harness.send(503)

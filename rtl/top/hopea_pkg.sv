@@ -2,7 +2,7 @@ package hopea_pkg;
 
   // sizes
   localparam int PORTS = 8;
-  localparam int PORT_VCS = 32;
+  localparam int PORT_VCS = 21;
   localparam int QUEUES = 256;
   localparam int PWS = 64;
   localparam int BUF_CELLS = 512;
