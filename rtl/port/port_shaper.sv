@@ -208,8 +208,12 @@ module port_shaper
       eligible <= '0;
       catch_mask <= '0;
     end else begin
-      if (offset_valid) begin
-        eligible[offset_group*LANES +: LANES] <= lane_eligible;
+      // write bit by bit, not as a part-select at offset_group*LANES, because yosys
+      // turns that write into a negative-offset shift that verilator reads as offset 0
+      for (int v = 0; v < VCS; v++) begin
+        if (offset_valid && int'(offset_group) == v / LANES) begin
+          eligible[v] <= lane_eligible[v % LANES];
+        end
       end
       for (int v = 0; v < PORT_VCS; v++) begin
         catch_mask[v] <= offset_valid && int'(offset_group) == v / LANES && lane_behind[v % LANES];
