@@ -20,7 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
+# Scan shifting is off, and every flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
+# The reset synchronisers are not bypassed outside scan.
 set_case_analysis 0 [get_ports scan_mode]
 
 # environment
@@ -31,8 +33,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 # The SRAM views are typical only.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram* */fakeregfile*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram* */fakeregfile*]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 source /opt/signoff/sdc.tcl
 

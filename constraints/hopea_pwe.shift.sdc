@@ -11,7 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
+# Every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The synchronised resets are held inactive so that shifting keeps its data.
 set_case_analysis 1 [get_ports scan_mode]
 
 # environment
@@ -22,8 +24,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 # The SRAM views are typical only.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram* */fakeregfile*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram* */fakeregfile*]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
 
 source /opt/signoff/sdc.tcl
 

@@ -14,7 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
+# Scan shifting is off, and every flop takes its functional input.
 set_case_analysis 0 [get_ports scan_en]
+# The reset synchronisers are not bypassed outside scan.
 set_case_analysis 0 [get_ports scan_mode]
 
 # environment

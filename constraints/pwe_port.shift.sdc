@@ -8,7 +8,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
+# Every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# The synchronised resets are held inactive so that shifting keeps its data.
 set_case_analysis 1 [get_ports scan_mode]
 
 # environment

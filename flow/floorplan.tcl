@@ -24,7 +24,16 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area * 100.0 / $::env(UTILISATION)}]
 set row 0.27
 set site 0.054
-set width [expr {$site * ceil(sqrt($core_area / $::env(ASPECT)) / $site)}]
+set width [expr {sqrt($core_area / $::env(ASPECT))}]
+
+# At the top the width is set by the partitions, which stand in one row with 10 um channels
+# and 10 um at both ends.
+set partitions [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "pwe_port" ? $inst : [continue]} }]
+if {[llength $partitions]} {
+  set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / 1e3}]
+  set width [expr {[llength $partitions] * ($partition_width + 10.0) + 10.0}]
+}
+set width [expr {$site * ceil($width / $site)}]
 set height [expr {$row * ceil($core_area / $width / $row)}]
 set margin $::env(CORE_MARGIN)
 puts [format "outline: cells %.1f um2, core %.2f x %.2f um" $cell_area $width $height]

@@ -10,7 +10,7 @@ proc place_edge {edge groups start end} {
     lappend names {*}$found
   }
   set die [$block getDieArea]
-  set y [expr {$edge eq "north" ? [$die yMax] / 1000.0 : [$die yMin] / 1000.0}]
+  set y [expr {$edge eq "north" ? [$die yMax] / 1000.0 - 0.144 : [$die yMin] / 1000.0 + 0.144}]
   set tracks [expr {int(($end - $start) / 0.048 / [llength $names])}]
   set x [expr {0.012 + 0.048 * ceil(($start - 0.012) / 0.048)}]
   foreach name $names {

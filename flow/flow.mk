@@ -10,6 +10,7 @@ kit_libs = $(foreach vt,$(VT_FLAVOURS),$(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm
   $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 LIB_SLOW := $(call kit_libs,SS)
+LIB_TYPICAL := $(call kit_libs,TT)
 LIB_FAST := $(call kit_libs,FF)
 LIB_FLOPS := $(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -69,7 +70,7 @@ SETUP_MARGIN := 0
 
 FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-  LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" LIB_FLOPS=$(LIB_FLOPS) MACRO_LIBS="$(MACRO_LIBS)" \
+  LIB_SLOW="$(LIB_SLOW)" LIB_TYPICAL="$(LIB_TYPICAL)" LIB_FAST="$(LIB_FAST)" LIB_FLOPS=$(LIB_FLOPS) MACRO_LIBS="$(MACRO_LIBS)" \
   MACRO_LIBS_SLOW="$(MACRO_LIBS_SLOW)" SDC=constraints/$(LEVEL).func.sdc
 SYNTH_ENV = $(FLOW_ENV) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" CLOCK_PS=$(CLOCK_PS) \
   DONT_USE="$(DONT_USE)" ABC_DRIVER=$(ABC_DRIVER) ABC_LOAD_FF=$(ABC_LOAD_FF)
@@ -90,13 +91,20 @@ scan: $(FLOW_OUT)/4_scan.odb
 place: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.func.rpt
 abstract: $(FLOW_OUT)/$(LEVEL).lef
 
+# The top reads the partition's abstract, which is remade first whenever it is out of date.
+ifeq ($(LEVEL),hopea_pwe)
+$(PARTITION_OUT)/pwe_port.lef $(PARTITION_OUT)/pwe_port_SS.lib: FORCE
+	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=pwe_port FLOW_OUT=$(PARTITION_OUT) abstract
+endif
+
 # stamps
+# Each stage depends on a stamp that holds the hash of its inputs and settings.
 $(FLOW_OUT)/synth.stamp: FORCE
 	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(MACRO_LIBS) -- $(SYNTH_ENV)
-$(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/1_synth.v FORCE
+$(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/1_synth.v $(MACRO_LEFS) $(MACRO_LIBS_SLOW) FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/libraries.tcl $(CONSTRAINTS) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) -- $(FLOORPLAN_ENV)
 $(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl -- $(FLOW_ENV)
+	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/pdn_$(LEVEL).tcl) -- $(FLOW_ENV)
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/3_pdn.odb flow/scan.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(PLACE_ENV)
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
@@ -104,7 +112,7 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
 $(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(FLOW_ENV)
 $(FLOW_OUT)/abstract.stamp: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/abstract.tcl $(CONSTRAINTS) -- $(FLOW_ENV)
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/abstract.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(FLOW_ENV)
 
 # stages
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp
@@ -118,10 +126,11 @@ $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/scan.stamp
 $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/place.stamp
 	@echo $@; env $(PLACE_ENV) $(OPENROAD) -log $(FLOW_OUT)/5_place.log flow/place.tcl
 $(FLOW_OUT)/5_place.func.rpt: $(FLOW_OUT)/report.stamp
-	@echo $@; env $(FLOW_ENV) MODE=func $(OPENROAD) -log $(FLOW_OUT)/5_report_func.log flow/report.tcl
+	@echo $@; env $(FLOW_ENV) MODE=func QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/5_report_func.log flow/report.tcl
 	@echo $(FLOW_OUT)/5_place.shift.rpt; env $(FLOW_ENV) MODE=shift $(OPENROAD) -log $(FLOW_OUT)/5_report_shift.log flow/report.tcl
 $(FLOW_OUT)/$(LEVEL).lef: $(FLOW_OUT)/abstract.stamp
 	@echo $@; env $(FLOW_ENV) CORNER=SS $(OPENROAD) -log $(FLOW_OUT)/6_abstract_SS.log flow/abstract.tcl
+	@echo $@; env $(FLOW_ENV) CORNER=TT $(OPENROAD) -log $(FLOW_OUT)/6_abstract_TT.log flow/abstract.tcl
 	@echo $@; env $(FLOW_ENV) CORNER=FF $(OPENROAD) -log $(FLOW_OUT)/6_abstract_FF.log flow/abstract.tcl
 
 CHECK_ENV = $(FLOORPLAN_ENV) PIN_SIDES='$(PIN_SIDES_$(LEVEL))' TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \

@@ -6,9 +6,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# partition grid
-# The M6 straps are the supply pins that the top's M7 straps land on.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# core grid
+# In a partition the M6 straps are the supply pins that the top's M7 straps land on.
+set top [expr {$::env(LEVEL) eq "hopea_pwe"}]
+define_pdn_grid -name core -voltage_domains CORE -pins [expr {$top ? "M9" : "M6"}]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -16,6 +17,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+
+if {$top} {
+  source flow/pdn_hopea_pwe.tcl
+}
 pdngen
 
 write_db $::env(OUT)/3_pdn.odb

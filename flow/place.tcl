@@ -5,14 +5,20 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 
+# The scan controls are left free here, so that repair also buffers their nets, which the
+# functional case analysis would hide.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 # The lane window needs propagated clocks, which come with the tree, so it is left out of repair here.
 set_false_path -to [get_clocks txc*]
 
-# The lane cells stay as built, so that all 19 lines keep the same cells.
+# The nets inside the lane stay unbuffered, so that all 19 lines keep the same cells.
 set lane [[ord::get_db_block] findGroup lane]
 if {$lane ne "NULL"} {
   foreach inst [$lane getInsts] {
-    $inst setDoNotTouch 1
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      [[$inst getFirstOutput] getNet] setDoNotTouch 1
+    }
   }
 }
 

@@ -24,4 +24,22 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   report_checks -path_delay max -to [get_clocks $clock] -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
+
+# threshold voltage share and picture
+if {$mode eq "func"} {
+  set counts {L 0 R 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt] && ![string match TAPCELL* $master]} {
+      dict incr counts $vt
+    }
+  }
+  set cells [tcl::mathop::+ {*}[dict values $counts]]
+  set handle [open $report a]
+  puts $handle [format "utilisation %.1f%% of a %.0f um2 core" [expr {100.0 * [rsz::utilization]}] \
+    [expr {[[[ord::get_db_block] getCoreArea] area] / 1e6}]]
+  puts $handle [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+  close $handle
+  save_image -width 1200 $out/5_place.png
+}

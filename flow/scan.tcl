@@ -14,22 +14,6 @@ proc connect_pin {inst pin net} {
   $iterm connect $net
 }
 
-proc driver_of_inst {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # Follow a clock pin back through buffers, inverters and clock gates to its port.
 proc clock_root {iterm} {
@@ -38,7 +22,7 @@ proc clock_root {iterm} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver [driver_of $net]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
     }
@@ -59,7 +43,7 @@ proc clock_root {iterm} {
 proc source_flop {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
-    set driver [driver_of $net]
+    set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return NULL
     }
@@ -86,7 +70,7 @@ proc loaded_flop {net} {
       return $inst
     }
     if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
-      foreach load [[[driver_of_inst $inst] getNet] getITerms] {
+      foreach load [[[$inst getFirstOutput] getNet] getITerms] {
         if {[string match SDF* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
           return [$load getInst]
         }
@@ -132,7 +116,7 @@ puts "scan flops: [llength $scan_flops]"
 set scan_en [[$block findBTerm scan_en] getNet]
 set loads [$scan_en getITerms]
 if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-  set scan_en [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
+  set scan_en [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
 }
 foreach inst $scan_flops {
   connect_pin $inst SE $scan_en
@@ -147,7 +131,7 @@ foreach inst [$block getInsts] {
 puts "clock gates moved to scan_en: $gates"
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
-    set net [[driver_of_inst $inst] getNet]
+    set net [[$inst getFirstOutput] getNet]
     if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
@@ -232,13 +216,13 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
   set previous [$scan_in getNet]
   set loads [$previous getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set previous [[driver_of_inst [[lindex $loads 0] getInst]] getNet]
+    set previous [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
   }
   foreach inst $order {
     connect_pin $inst SI $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set output [driver_of [$scan_out getNet]]
+  set output [[$scan_out getNet] getFirstOutput]
   if {$output ne "NULL" && [string match BUF* [[[$output getInst] getMaster] getName]]} {
     set tie [[[$output getInst] findITerm A] getNet]
     connect_pin [$output getInst] A $previous

@@ -8,7 +8,6 @@ proc pass {message} {
   puts "pass $message"
 }
 
-set level $::env(LEVEL)
 set database $::env(OUT)/5_place.odb
 if {![file exists $database]} {
   puts "FAIL missing $database"
@@ -83,8 +82,6 @@ if {!$wrong} {
 }
 
 # routing layers
-set top_layer [[$block getTech] findLayer $::env(TOP_LAYER)]
-set top_number [$top_layer getRoutingLevel]
 set high 0
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
@@ -145,35 +142,58 @@ pass "[llength $macros] macros checked for orientation and keep-out"
 # scan chains
 # The next scan flop, or the scan output, that a net reaches through buffers and inverters.
 proc chain_step {net} {
-  set block [ord::get_db_block]
-  while {1} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
         return [list [$iterm getInst] $net]
       }
     }
-    if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getIoType] eq "OUTPUT"} {
-      return [list "" $net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list "" $net]
+      }
     }
-    set found 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
-            set net [$output getNet]
-            set found 1
+            lappend queue [$output getNet]
           }
         }
-        break
       }
     }
-    if {!$found} {
-      return [list "" ""]
-    }
   }
+  return [list "" ""]
 }
 
+# The clock port behind a clock pin, through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The port behind a scan enable pin, through buffers.
 proc scan_enable_root {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -186,6 +206,27 @@ proc scan_enable_root {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
+}
+
+# A synchroniser's first stage takes its D from a flop of another clock.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [expr {[clock_root [$source findITerm CLK]] ne [clock_root [$inst findITerm CLK]]}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
 }
 
 set chains 0
@@ -218,11 +259,12 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
     fail "chain $chain does not reach scan_out\[$chain\]"
     continue
   }
-  if {$last ne ""} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] == 0 && [string match *sync* [$last getName]] && [string match *meta* [$last getName]]} {
-      fail "chain $chain ends on the synchroniser stage [$last getName]"
-    }
+  if {$last ne "" && [first_stage $last]} {
+    fail "chain $chain ends on the synchroniser stage [$last getName]"
+  }
+  set domain [clock_root [$last findITerm CLK]]
+  if {$domain ne $clock} {
+    fail "chain $chain ends on a $domain flop, planned $clock"
   }
   pass "chain $chain ($clock): $length flops"
   incr chains

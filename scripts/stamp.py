@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
-"""Rewrite a stage's stamp only when the hash of its inputs and settings changes.
-
-Usage: stamp.py STAMP [FILE ...] [-- SETTING ...]
-"""
 import hashlib
 import pathlib
 import sys
 
+USAGE = "usage: stamp.py STAMP [FILE ...] [-- SETTING ...]"
+
 
 def main(argv):
     if len(argv) < 2:
-        sys.exit(__doc__)
+        sys.exit(USAGE)
     stamp = pathlib.Path(argv[1])
     words = argv[2:]
-    files, settings = (words[:words.index("--")], words[words.index("--") + 1:]) if "--" in words else (words, [])
+    if "--" in words:
+        split = words.index("--")
+        files, settings = words[:split], words[split + 1:]
+    else:
+        files, settings = words, []
 
     digest = hashlib.sha256()
     for name in files:
@@ -26,6 +28,7 @@ def main(argv):
         digest.update(b"\1" + setting.encode())
     line = digest.hexdigest() + "\n"
 
+    # The stamp keeps its date while the hash stands, so make redoes nothing downstream.
     if not stamp.is_file() or stamp.read_text() != line:
         stamp.parent.mkdir(parents=True, exist_ok=True)
         stamp.write_text(line)

@@ -36,6 +36,12 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# the partition, hardened once and placed eight times
+[[macro]]
+name = "pwe_port"
+lef = "build/flow/pwe_port/pwe_port.lef"
+lib = { slow = "build/flow/pwe_port/pwe_port_SS.lib", typical = "build/flow/pwe_port/pwe_port_TT.lib", fast = "build/flow/pwe_port/pwe_port_FF.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

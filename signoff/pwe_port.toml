@@ -15,6 +15,21 @@ name = "shift"
 sdc = ["constraints/pwe_port.shift.sdc"]
 
 # port budgets of the partition, set by the top's budgeting
+# Every core_clk pin has a flop behind it, so 700 ps of the cycle is left to the top's wires.
+[[timing.port]]
+name = ["cb_*", "enq_*", "cfg_*", "core_rst_n", "deq_*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+# every lane line within 70 ps of its txc edge at the pins
+[[timing.port]]
+name = ["txd*", "txsoc", "txpar"]
+modes = ["func"]
+output_ns = [0.070, -0.070]
+against = "pin"
+both_edges = true
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
