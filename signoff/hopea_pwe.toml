@@ -3,9 +3,9 @@ design = "designs/hopea_pwe.json"
 patience = 4
 
 [files]
-synth = "build/hopea_pwe/1_synth.v"
-odb = "build/hopea_pwe/6_final.odb"
-gds = "build/hopea_pwe/6_final.gds"
+synth = "build/flow/hopea_pwe/1_synth.v"
+odb = "build/flow/hopea_pwe/6_final.odb"
+gds = "build/flow/hopea_pwe/6_final.gds"
 
 [[mode]]
 name = "func"

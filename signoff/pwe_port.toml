@@ -2,9 +2,9 @@ include = "signoff/pwe_port.limits.toml"
 design = "designs/pwe_port.json"
 
 [files]
-synth = "build/pwe_port/1_synth.v"
-odb = "build/pwe_port/6_final.odb"
-gds = "build/pwe_port/6_final.gds"
+synth = "build/flow/pwe_port/1_synth.v"
+odb = "build/flow/pwe_port/6_final.odb"
+gds = "build/flow/pwe_port/6_final.gds"
 
 [[mode]]
 name = "func"

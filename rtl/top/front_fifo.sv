@@ -20,31 +20,56 @@ module front_fifo #(
   logic [WIDTH-1:0]    storage [DEPTH];
   logic [PTR_BITS-1:0] write_ptr;
   logic [PTR_BITS-1:0] read_ptr;
+  logic [PTR_BITS-1:0] read_ptr_plus_one;
+  logic [PTR_BITS:0]   count_next;
 
-  always_ff @(posedge core_clk) begin
-    if (push)
-      storage[write_ptr] <= push_data;
+  assign read_ptr_plus_one = read_ptr + 1'b1;
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop)
+      count_next = count + 1'b1;
+    else if (pop && !push)
+      count_next = count - 1'b1;
   end
 
+  // The slot at the write pointer is written in every cycle. It never holds a value still to be read,
+  // because the entry at the read pointer is already copied into head, and this keeps the handshake off
+  // the storage enables.
+  always_ff @(posedge core_clk)
+    storage[write_ptr] <= push_data;
+
+  // head register
+  // head is a flop copy of storage[read_ptr]. The entry behind it is read ahead, so a pop only switches
+  // between two ready values.
+  always_ff @(posedge core_clk) begin
+    if (pop) begin
+      if (count == (PTR_BITS + 1)'(1))
+        head <= push_data;
+      else
+        head <= storage[read_ptr_plus_one];
+    end else if (empty) begin
+      head <= push_data;
+    end
+  end
+
+  // full and empty are flops, because they fan out into the handshakes on both sides
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       write_ptr <= '0;
       read_ptr  <= '0;
       count     <= '0;
+      empty     <= 1'b1;
+      full      <= 1'b0;
     end else begin
       if (push)
         write_ptr <= write_ptr + 1'b1;
       if (pop)
-        read_ptr <= read_ptr + 1'b1;
-      if (push && !pop)
-        count <= count + 1'b1;
-      else if (pop && !push)
-        count <= count - 1'b1;
+        read_ptr <= read_ptr_plus_one;
+      count <= count_next;
+      empty <= (count_next == '0);
+      full  <= (count_next == (PTR_BITS + 1)'(DEPTH));
     end
   end
-
-  assign head  = storage[read_ptr];
-  assign empty = (count == '0);
-  assign full  = (count == ($clog2(DEPTH) + 1)'(DEPTH));
 
 endmodule

@@ -117,8 +117,11 @@ module pw_check
     SWEEP_CHECK,
     HOST_ACT,
     ANSWER_DIST,
-    ANSWER_APPLY
+    ANSWER_APPLY,
+    COUNT
   } phase_t;
+
+  localparam int PHASES = int'(COUNT) + 1;
 
   typedef enum logic [1:0] {
     OP_PACKET,
@@ -216,6 +219,7 @@ module pw_check
 
   // control state
   phase_t               phase;
+  logic [PHASES-1:0]    phase_hot;
   phase_t               resume;
   op_t                  op;
   logic [LINE_BITS-1:0] cur;
@@ -224,6 +228,7 @@ module pw_check
   logic [15:0]          jump_expected;
   logic [15:0]          distance;
   logic                 distance_zero;
+  logic                 distance_far;
   logic [15:0]          excess;
   logic [2:0]           answer_distance;
   logic                 passed_seen;
@@ -232,6 +237,9 @@ module pw_check
   logic                 timeout_op;
   logic                 resync_phase;
   logic                 place_pending;
+  logic                 drop_late;
+  logic                 jump_high;
+  logic                 jump_carry;
 
   phase_t               phase_next;
   phase_t               resume_next;
@@ -241,6 +249,8 @@ module pw_check
   logic [15:0]          op_seq_next;
   logic [15:0]          distance_next;
   logic                 distance_zero_next;
+  logic                 distance_far_next;
+  logic [15:0]          check_distance;
   logic [15:0]          excess_next;
   logic [2:0]           answer_distance_next;
   logic                 passed_seen_next;
@@ -249,9 +259,16 @@ module pw_check
   logic                 timeout_op_next;
   logic                 resync_phase_next;
   logic                 place_pending_next;
+  logic                 drop_late_next;
+  logic                 jump_high_next;
+  logic                 jump_carry_next;
+  logic [8:0]           jump_low_sum;
+  logic [7:0]           jump_high_sum;
 
   logic [LINE_BITS-1:0] sel;
+  logic [LINE_BITS-1:0] sel_next;
   entry_t               work;
+  entry_t               work_copy;
   logic [2:0]           work_pending;
   logic                 line_load;
   logic                 line_alloc;
@@ -271,6 +288,7 @@ module pw_check
   logic                 behind_recent;
   logic [3:0]           history_index;
   logic [15:0]          age_next;
+  logic                 age_due;
   logic [8:0]           late_run_next;
   logic [ENTRY_BITS-1:0] work_bits;
   logic [15:0]          answer_offset;
@@ -531,7 +549,7 @@ module pw_check
 
   // The line select and its write enable are flops, because both fan out to every bit of a line. A
   // working phase writes its line back every cycle, changed or not. In idle the select points at the
-  // line found flushable a cycle earlier, and the flush checks that line again before writing it.
+  // line chosen a cycle earlier, and the flush checks that line before writing it.
   logic in_work;
   logic flush_ok;
 
@@ -555,6 +573,7 @@ module pw_check
     op_seq_next = op_seq;
     distance_next = distance;
     distance_zero_next = distance_zero;
+    distance_far_next = distance_far;
     excess_next = excess;
     answer_distance_next = answer_distance;
     passed_seen_next = passed_seen;
@@ -563,8 +582,11 @@ module pw_check
     timeout_op_next = timeout_op;
     resync_phase_next = resync_phase;
     place_pending_next = place_pending;
+    drop_late_next = drop_late;
+    jump_high_next = 1'b0;
+    jump_carry_next = jump_carry;
 
-    work = line_entry[sel];
+    work = work_copy;
     work_pending = line_pending[sel];
     line_load = 1'b0;
     line_alloc = 1'b0;
@@ -601,12 +623,16 @@ module pw_check
     behind_recent = (behind <= 16'd16);
     history_index = behind[3:0] - 4'd1;
     age_next = work.age + 16'd1;
+    age_due = sweep_limit != 16'd0 && work.age >= sweep_limit;
     late_run_next = {1'b0, work.late_run} + 9'd1;
     work_bits = pack_entry(work);
-    answer_offset = distance_of(track_seq, work.expected);
+    check_distance = distance_of(op_seq, work.expected);
+    answer_offset = distance_of(track_seq, line_entry[track_line].expected);
+    jump_low_sum = {1'b0, work.lost_count[7:0]} + {1'b0, excess[7:0]};
+    jump_high_sum = work.lost_count[15:8] + excess[15:8] + {7'd0, jump_carry};
 
-    unique case (phase)
-      IDLE: begin
+    unique case (1'b1)
+      phase_hot[IDLE]: begin
         if (init_busy) begin
           table_ce = 1'b1;
           table_we = 1'b1;
@@ -658,7 +684,7 @@ module pw_check
         end
       end
 
-      LOAD: begin
+      phase_hot[LOAD]: begin
         line_load = 1'b1;
         unique case (op)
           OP_HOST: phase_next = HOST_ACT;
@@ -667,7 +693,7 @@ module pw_check
         endcase
       end
 
-      CHECK: begin
+      phase_hot[CHECK]: begin
         if (!work.enable || op_seq == 16'd0) begin
           if (order_full) begin
             stall = 1'b1;
@@ -686,15 +712,17 @@ module pw_check
           passed_seen_next = 1'b0;
           distance_next = '0;
           distance_zero_next = 1'b1;
+          distance_far_next = 1'b0;
           phase_next = LOOP;
         end else begin
-          distance_next = distance_of(op_seq, work.expected);
+          distance_next = check_distance;
           distance_zero_next = (op_seq == work.expected);
+          distance_far_next = (check_distance[15:3] != '0);
           phase_next = DECIDE;
         end
       end
 
-      DECIDE: begin
+      phase_hot[DECIDE]: begin
         if (distance_zero) begin
           if (order_full) begin
             stall = 1'b1;
@@ -714,15 +742,14 @@ module pw_check
               phase_next = LOOP;
             end
           end
-        end else if (distance[15:3] == '0) begin
+        end else if (!distance_far) begin
           if (order_full || track_full) begin
             stall = 1'b1;
           end else if (slot_at_distance != SLOT_EMPTY) begin
             order_push = 1'b1;
             inc_dup = 1'b1;
-            work.dup_count = work.dup_count + 16'd1;
-            work.late_run = '0;
-            phase_next = IDLE;
+            drop_late_next = 1'b0;
+            phase_next = COUNT;
           end else begin
             order_push = 1'b1;
             order_item = '{kind: ORDER_HOLD, pw: op_pw, port: work.port, head: '0};
@@ -747,37 +774,32 @@ module pw_check
             stall = 1'b1;
           end else begin
             order_push = 1'b1;
-            phase_next = IDLE;
+            phase_next = COUNT;
             if (behind_recent && work.history[history_index]) begin
               inc_dup = 1'b1;
-              work.dup_count = work.dup_count + 16'd1;
-              work.late_run = '0;
+              drop_late_next = 1'b0;
             end else begin
               inc_late = 1'b1;
-              work.late_count = work.late_count + 16'd1;
-              if (resync_late != 8'd0 && late_run_next >= {1'b0, resync_late}) begin
-                work.synced = 1'b0;
-                work.late_run = '0;
-              end else if (!late_run_next[8]) begin
-                work.late_run = late_run_next[7:0];
-              end
+              drop_late_next = 1'b1;
             end
           end
         end
       end
 
-      LOOP: begin
-        if (passed_seen || (flush && work.state != '0) || (place_pending && distance[15:3] != '0)) begin
+      phase_hot[LOOP]: begin
+        if (passed_seen || (flush && work.state != '0) || (place_pending && distance_far)) begin
           if (!passed_seen && work.state == '0) begin
             // The window is empty here, and the base moves straight to the packet's number less 7.
             work.expected = jump_expected;
             work.history = (excess >= 16'd16) ? 16'd0 : work.history << excess[3:0];
-            work.lost_count = work.lost_count + excess;
+            work.lost_count[7:0] = jump_low_sum[7:0];
+            jump_carry_next = jump_low_sum[8];
+            jump_high_next = 1'b1;
             work.age = '0;
             lost_add = excess;
             distance_next = 16'd7;
             distance_zero_next = 1'b0;
-            excess_next = '0;
+            distance_far_next = 1'b0;
           end else if (slot_first == SLOT_PENDING || (slot_first == SLOT_HELD && order_full)) begin
             stall = 1'b1;
           end else begin
@@ -792,6 +814,7 @@ module pw_check
             if (!distance_zero) begin
               distance_next = distance - 16'd1;
               distance_zero_next = (distance == 16'd1);
+              distance_far_next = (distance > 16'd8);
             end
             excess_next = excess - 16'd1;
             if (slot_first == SLOT_EMPTY && !(flush && work.state != '0) && !place_pending && !resync_phase)
@@ -807,15 +830,18 @@ module pw_check
           flush_next = 1'b0;
           distance_next = '0;
           distance_zero_next = 1'b1;
+          distance_far_next = 1'b0;
           phase_next = PLACE;
         end else if (place_pending) begin
+          if (jump_high)
+            work.lost_count[15:8] = jump_high_sum;
           phase_next = PLACE;
         end else begin
           phase_next = IDLE;
         end
       end
 
-      PLACE: begin
+      phase_hot[PLACE]: begin
         if (distance_zero) begin
           if (order_full) begin
             stall = 1'b1;
@@ -841,12 +867,12 @@ module pw_check
         end
       end
 
-      SWEEP_CHECK: begin
+      phase_hot[SWEEP_CHECK]: begin
         if (work.state == '0) begin
           line_free = 1'b1;
           occupied_write = 1'b1;
           phase_next = IDLE;
-        end else if (sweep_limit != 16'd0 && work.age >= sweep_limit) begin
+        end else if (age_due) begin
           flush_next = 1'b1;
           count_lost_next = 1'b1;
           timeout_op_next = 1'b1;
@@ -855,14 +881,18 @@ module pw_check
           passed_seen_next = 1'b0;
           distance_next = '0;
           distance_zero_next = 1'b1;
+          distance_far_next = 1'b0;
           phase_next = LOOP;
         end else begin
-          work.age = age_next;
           phase_next = IDLE;
         end
+        // The age is counted up even when the packet times out, because the first step of the flush
+        // clears it again. This keeps the age compare off the entry data.
+        if (work.state != '0)
+          work.age = age_next;
       end
 
-      HOST_ACT: begin
+      phase_hot[HOST_ACT]: begin
         host_rdata_next = work_bits[{host_word, 5'd0} +: 32];
         if (host_word == 3'd0)
           host_rdata_next[SYNCED_BIT] = !work.synced;
@@ -876,12 +906,12 @@ module pw_check
         phase_next = IDLE;
       end
 
-      ANSWER_DIST: begin
+      phase_hot[ANSWER_DIST]: begin
         answer_distance_next = answer_offset[2:0];
         phase_next = ANSWER_APPLY;
       end
 
-      ANSWER_APPLY: begin
+      phase_hot[ANSWER_APPLY]: begin
         work.state = with_slot_state(work.state, answer_distance, answer_cells_empty ? SLOT_SEEN : SLOT_HELD);
         work.head = with_slot_chain(work.head, answer_distance, answer_head);
         work.tail = with_slot_chain(work.tail, answer_distance, answer_tail);
@@ -890,19 +920,84 @@ module pw_check
         phase_next = resume;
       end
 
+      phase_hot[COUNT]: begin
+        if (drop_late) begin
+          work.late_count = work.late_count + 16'd1;
+          if (resync_late != 8'd0 && late_run_next >= {1'b0, resync_late}) begin
+            work.synced = 1'b0;
+            work.late_run = '0;
+          end else if (!late_run_next[8]) begin
+            work.late_run = late_run_next[7:0];
+          end
+        end else begin
+          work.dup_count = work.dup_count + 16'd1;
+          work.late_run = '0;
+        end
+        phase_next = IDLE;
+      end
+
       default: phase_next = IDLE;
     endcase
 
     // Chain answers are taken while the sequence waits, because the wait may be for that very answer.
-    if (stall && answer_valid && phase != IDLE) begin
+    if (stall && answer_valid && !phase_hot[IDLE]) begin
       resume_next = phase;
       phase_next = ANSWER_DIST;
+    end
+  end
+
+  // The next line select is decoded from the present phase and never from phase_next, because it steers
+  // every bit of the working copy. A working phase that ends or waits keeps its line selected. The idle
+  // phase moves to a flushable line a cycle later when that line is another one, and a chain answer
+  // switches lines only after its distance is taken from the line register.
+  always_comb begin
+    if (phase_hot[IDLE]) begin
+      if (answer_valid)
+        sel_next = track_line;
+      else if (flush_found)
+        sel_next = flush_line;
+      else if (hit_found)
+        sel_next = hit_line;
+      else
+        sel_next = free_line;
+    end else if (phase_hot[ANSWER_DIST]) begin
+      sel_next = track_line;
+    end else if (phase_hot[ANSWER_APPLY]) begin
+      sel_next = (resume == IDLE) ? flush_line : cur;
+    end else begin
+      sel_next = cur;
+    end
+  end
+
+  // The working copy holds the entry of line sel, so the update logic starts at flops and not at the line
+  // mux. The line register is written from work in every working phase and lags the copy for one cycle
+  // after a table load. A switch to another line reads that line's register, which is current because
+  // only line sel is written.
+  entry_t line_update [LINES];
+  entry_t work_copy_next;
+
+  always_comb begin
+    if (line_load)
+      work_copy_next = unpack_entry(table_rd_data);
+    else if (sel_next != sel)
+      work_copy_next = line_entry[sel_next];
+    else
+      work_copy_next = work;
+  end
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      if (in_work && sel == LINE_BITS'(line))
+        line_update[line] = work;
+      else
+        line_update[line] = line_entry[line];
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       phase <= IDLE;
+      phase_hot <= PHASES'(1) << IDLE;
       resume <= IDLE;
       in_work <= 1'b0;
       sel <= '0;
@@ -912,14 +1007,10 @@ module pw_check
       end
     end else begin
       phase <= phase_next;
+      phase_hot <= PHASES'(1) << phase_next;
       resume <= resume_next;
       in_work <= (phase_next != IDLE && phase_next != LOAD);
-      if (phase_next == ANSWER_DIST || phase_next == ANSWER_APPLY)
-        sel <= track_line;
-      else if (phase_next == IDLE)
-        sel <= flush_line;
-      else
-        sel <= cur_next;
+      sel <= sel_next;
       if (line_alloc) begin
         line_valid[cur_next] <= 1'b1;
         line_pending[cur_next] <= '0;
@@ -937,6 +1028,7 @@ module pw_check
     op_pw <= op_pw_next;
     op_seq <= op_seq_next;
     distance <= distance_next;
+    distance_far <= distance_far_next;
     distance_zero <= distance_zero_next;
     excess <= excess_next;
     answer_distance <= answer_distance_next;
@@ -946,17 +1038,19 @@ module pw_check
     timeout_op <= timeout_op_next;
     resync_phase <= resync_phase_next;
     place_pending <= place_pending_next;
+    drop_late <= drop_late_next;
+    jump_high <= jump_high_next;
+    jump_carry <= jump_carry_next;
     if (line_alloc)
       line_pw[cur_next] <= start_pw;
-    if (line_load)
-      line_entry[cur] <= unpack_entry(table_rd_data);
-    else if (in_work)
-      line_entry[sel] <= work;
+    for (int line = 0; line < LINES; line++)
+      line_entry[line] <= line_update[line];
+    work_copy <= work_copy_next;
   end
 
   // window base for a jump
   always_ff @(posedge core_clk) begin
-    if (phase == IDLE)
+    if (phase_hot[IDLE])
       jump_expected <= (header_seq > 16'd7) ? header_seq - 16'd7 : header_seq + 16'd65528;
   end
 
@@ -1013,48 +1107,74 @@ module pw_check
   end
 
   // counters
-  // Increments are registered first and counted a cycle late, to keep the decision logic out of the
-  // 32-bit adders.
-  logic        pkt_in_held;
-  logic        cw_err_held;
-  logic        late_held;
-  logic        dup_held;
-  logic        timeout_held;
-  logic        disabled_held;
-  logic [15:0] lost_add_held;
+  // Each count is added in stages of 8, 8 and 16 bits with registered carries, so no carry chain is
+  // longer than one stage. The upper byte of an increment follows its carry a cycle later, and the
+  // lower bytes are shown late by the same amounts, so a count is read whole and consistent.
+  localparam int COUNTERS = 7;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      pkt_in_held <= 1'b0;
-      cw_err_held <= 1'b0;
-      late_held <= 1'b0;
-      dup_held <= 1'b0;
-      timeout_held <= 1'b0;
-      disabled_held <= 1'b0;
-      lost_add_held <= '0;
-      cnt_pkt_in <= '0;
-      cnt_cw_err <= '0;
-      cnt_late <= '0;
-      cnt_dup <= '0;
-      cnt_lost <= '0;
-      cnt_timeout <= '0;
-      cnt_disabled <= '0;
-    end else begin
-      pkt_in_held <= beat_take && ing_sop;
-      cw_err_held <= inc_cw_err;
-      late_held <= inc_late;
-      dup_held <= inc_dup;
-      timeout_held <= inc_timeout;
-      disabled_held <= inc_disabled;
-      lost_add_held <= lost_add;
-      cnt_pkt_in <= cnt_pkt_in + {31'd0, pkt_in_held};
-      cnt_cw_err <= cnt_cw_err + {31'd0, cw_err_held};
-      cnt_late <= cnt_late + {31'd0, late_held};
-      cnt_dup <= cnt_dup + {31'd0, dup_held};
-      cnt_lost <= cnt_lost + {16'd0, lost_add_held};
-      cnt_timeout <= cnt_timeout + {31'd0, timeout_held};
-      cnt_disabled <= cnt_disabled + {31'd0, disabled_held};
+  logic [15:0] count_add   [COUNTERS];
+  logic [15:0] count_held  [COUNTERS];
+  logic [7:0]  count_upper [COUNTERS];
+  logic [7:0]  count_low   [COUNTERS];
+  logic [7:0]  count_mid   [COUNTERS];
+  logic [15:0] count_high  [COUNTERS];
+  logic        carry_low   [COUNTERS];
+  logic        carry_mid   [COUNTERS];
+  logic [7:0]  low_late    [COUNTERS];
+  logic [7:0]  low_shown   [COUNTERS];
+  logic [7:0]  mid_shown   [COUNTERS];
+  logic [8:0]  low_sum     [COUNTERS];
+  logic [8:0]  mid_sum     [COUNTERS];
+
+  assign count_add[0] = {15'd0, beat_take && ing_sop};
+  assign count_add[1] = {15'd0, inc_cw_err};
+  assign count_add[2] = {15'd0, inc_late};
+  assign count_add[3] = {15'd0, inc_dup};
+  assign count_add[4] = lost_add;
+  assign count_add[5] = {15'd0, inc_timeout};
+  assign count_add[6] = {15'd0, inc_disabled};
+
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      low_sum[k] = {1'b0, count_low[k]} + {1'b0, count_held[k][7:0]};
+      mid_sum[k] = {1'b0, count_mid[k]} + {1'b0, count_upper[k]} + {8'd0, carry_low[k]};
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (!core_rst_n) begin
+        count_held[k] <= '0;
+        count_upper[k] <= '0;
+        count_low[k] <= '0;
+        count_mid[k] <= '0;
+        count_high[k] <= '0;
+        carry_low[k] <= 1'b0;
+        carry_mid[k] <= 1'b0;
+        low_late[k] <= '0;
+        low_shown[k] <= '0;
+        mid_shown[k] <= '0;
+      end else begin
+        count_held[k] <= count_add[k];
+        count_upper[k] <= count_held[k][15:8];
+        count_low[k] <= low_sum[k][7:0];
+        carry_low[k] <= low_sum[k][8];
+        count_mid[k] <= mid_sum[k][7:0];
+        carry_mid[k] <= mid_sum[k][8];
+        count_high[k] <= count_high[k] + {15'd0, carry_mid[k]};
+        low_late[k] <= count_low[k];
+        low_shown[k] <= low_late[k];
+        mid_shown[k] <= count_mid[k];
+      end
+    end
+  end
+
+  assign cnt_pkt_in = {count_high[0], mid_shown[0], low_shown[0]};
+  assign cnt_cw_err = {count_high[1], mid_shown[1], low_shown[1]};
+  assign cnt_late = {count_high[2], mid_shown[2], low_shown[2]};
+  assign cnt_dup = {count_high[3], mid_shown[3], low_shown[3]};
+  assign cnt_lost = {count_high[4], mid_shown[4], low_shown[4]};
+  assign cnt_timeout = {count_high[5], mid_shown[5], low_shown[5]};
+  assign cnt_disabled = {count_high[6], mid_shown[6], low_shown[6]};
 
 endmodule
