@@ -27,8 +27,8 @@ model:
 
 # function checks of the sign-off command
 signoff-function:
-	$(SIGNOFF) run signoff/pwe_port.toml --only lock,design,bench,mutants --out build/ci/pwe_port.function
-	$(SIGNOFF) run signoff/hopea_pwe.toml --only lock,design,bench,mutants --out build/ci/hopea_pwe.function
+	$(SIGNOFF) run signoff/pwe_port.toml --only lock,design,bench,coverage,mutants,goals --out build/ci/pwe_port.function
+	$(SIGNOFF) run signoff/hopea_pwe.toml --only lock,design,bench,coverage,mutants,goals --out build/ci/hopea_pwe.function
 
 bench:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench --out build/ci/$(LEVEL).bench
