@@ -67,6 +67,16 @@ module buf_mgr
     STEP_ISSUE
   } walk_step_t;
 
+  // dequeue stages
+  logic         deq_fetch;
+  logic [7:0]   deq_fetch_queue;
+  logic         deq_update;
+  logic [7:0]   deq_update_queue;
+  logic [8:0]   deq_cell;
+  logic [9:0]   deq_count;
+  queue_state_t qs_now;
+  link_entry_t  link_now;
+
   // free list
   logic        alloc_en;
   logic        alloc_group;
@@ -89,8 +99,9 @@ module buf_mgr
     .free_cells  (free_cells)
   );
 
+  // a cell accepted while a dequeue reads its row goes to the other group
   assign buffer_full = spare_valid == 2'b00;
-  assign alloc_group = !spare_valid[0];
+  assign alloc_group = deq_fetch ? !qs_now.head[8] : !spare_valid[0];
   assign alloc_cell = alloc_group ? {1'b1, spare_row[15:8]} : {1'b0, spare_row[7:0]};
 
   // command accept
@@ -104,33 +115,6 @@ module buf_mgr
   assign cell_store = cmd_take && cmd_cell && !buffer_full;
   assign cell_full = cmd_take && cmd_cell && buffer_full;
   assign alloc_en = cell_store;
-
-  // dequeue stages
-  logic         deq_fetch;
-  logic [7:0]   deq_fetch_queue;
-  logic         deq_update;
-  logic [7:0]   deq_update_queue;
-  logic [8:0]   deq_cell;
-  logic [9:0]   deq_count;
-  queue_state_t qs_now;
-  link_entry_t  link_now;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      deq_fetch <= 1'b0;
-      deq_update <= 1'b0;
-    end else begin
-      deq_fetch <= dq_valid;
-      deq_update <= deq_fetch;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    deq_fetch_queue <= dq_queue;
-    deq_update_queue <= deq_fetch_queue;
-    deq_cell <= qs_now.head;
-    deq_count <= qs_now.count;
-  end
 
   // pending command
   logic       op_valid;
@@ -154,6 +138,8 @@ module buf_mgr
   logic append_issue;
   logic op_done;
 
+  // an append never reads queue state in a dequeue's first two cycles, so the dequeue write-back
+  // cannot fall between the append's read and its commit (a read and write in one cycle is bypassed).
   assign qs_free = !dq_valid && !deq_fetch;
   assign link_free = !deq_fetch;
   assign op_link = op_valid && op_kind == CMD_LINK;
@@ -204,13 +190,21 @@ module buf_mgr
     end
   end
 
-  // Ready is registered, so it is computed a cycle early. It stays low after an accept and after a
-  // dequeue start, which keeps the bank write of an accepted cell out of the dequeue's bank read cycle.
+  // ready is computed a cycle early and stays low after an accept, and after a dequeue start it also
+  // needs a free row in both groups and no accept two cycles back, so that the cell avoids the group
+  // being read.
+  logic cmd_took;
+  logic bank_clear;
+
+  assign bank_clear = !dq_valid || (spare_valid == 2'b11 && !cmd_took);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cmd_ready <= 1'b0;
+      cmd_took <= 1'b0;
     end else begin
-      cmd_ready <= !init_busy && !cmd_take && !dq_valid && (!op_valid || op_done);
+      cmd_ready <= !init_busy && !cmd_take && bank_clear && (!op_valid || op_done);
+      cmd_took <= cmd_take;
     end
   end
 
@@ -250,35 +244,71 @@ module buf_mgr
     end
   end
 
-  // append stage
-  logic       append_valid;
-  logic [7:0] append_queue;
-  logic [8:0] append_cell;
-  logic       append_full;
-  logic       append_empty;
-  logic       append_link;
-  logic       append_drop;
+  // append stages
+  // the tail's link entry is written before the limit decision, because a tail's next pointer is
+  // only read by the dequeue that empties the queue, which discards it.
+  // the queue state is written one cycle later from registers to keep the limit compare away from
+  // the register file output.
+  logic         append_valid;
+  logic [7:0]   append_queue;
+  logic [8:0]   append_cell;
+  logic         append_empty;
+  logic         commit_valid;
+  logic [7:0]   commit_queue;
+  logic [8:0]   commit_cell;
+  queue_state_t commit_state;
+  logic         commit_full;
+  logic         commit_link;
+  logic         commit_drop;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       append_valid <= 1'b0;
+      commit_valid <= 1'b0;
     end else begin
       append_valid <= append_issue;
+      commit_valid <= append_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     append_queue <= op_queue;
     append_cell <= op_cell;
+    commit_queue <= append_queue;
+    commit_cell <= append_cell;
+    commit_state <= qs_now;
   end
 
-  assign append_full = qs_now.count >= qs_now.limit;
   assign append_empty = qs_now.count == 10'd0;
-  assign append_link = append_valid && !append_full;
-  assign append_drop = append_valid && append_full;
+  assign commit_full = commit_state.count >= commit_state.limit;
+  assign commit_link = commit_valid && !commit_full;
+  assign commit_drop = commit_valid && commit_full;
 
-  assign free_en = append_drop || deq_update;
-  assign free_cell = deq_update ? deq_cell : append_cell;
+  assign free_en = commit_drop || deq_update;
+  assign free_cell = deq_update ? deq_cell : commit_cell;
+
+  // dequeue pipeline
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      deq_fetch <= 1'b0;
+      deq_update <= 1'b0;
+    end else begin
+      deq_fetch <= dq_valid;
+      deq_update <= deq_fetch;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    deq_fetch_queue <= dq_queue;
+    deq_update_queue <= deq_fetch_queue;
+    deq_cell <= qs_now.head;
+    deq_count <= qs_now.count;
+    // a dequeue that reads one cycle after an append of its queue misses that append's count, while
+    // its head is unaffected because the queue already held the cell being dequeued.
+    if (commit_link && commit_queue == deq_fetch_queue) begin
+      deq_count <= qs_now.count + 10'd1;
+    end
+  end
 
   // host access
   logic       host_pending;
@@ -292,7 +322,7 @@ module buf_mgr
   logic       host_read_wait;
 
   assign host_read_go = host_pending && !host_write && !dq_valid && !append_issue && !init_busy;
-  assign host_write_go = host_pending && host_write && !host_word && !deq_update && !append_valid && !init_busy;
+  assign host_write_go = host_pending && host_write && !host_word && !deq_update && !commit_valid && !init_busy;
   assign host_skip = host_pending && host_write && host_word;
 
   always_ff @(posedge core_clk) begin
@@ -331,7 +361,7 @@ module buf_mgr
   logic         qs_read;
   logic [7:0]   qs_read_queue;
   logic         qs_read_file;
-  logic [1:0][63:0] qs_read_data;
+  logic [127:0] qs_read_data;
   queue_state_t qs_raw;
 
   assign qs_read = dq_valid || append_issue || host_read_go;
@@ -350,7 +380,7 @@ module buf_mgr
     qs_read_file <= qs_read_queue[7];
   end
 
-  assign qs_raw = qs_read_data[qs_read_file];
+  assign qs_raw = qs_read_file ? qs_read_data[127:64] : qs_read_data[63:0];
 
   // queue state write port
   logic         qs_write;
@@ -374,20 +404,23 @@ module buf_mgr
       qs_write_data.count = deq_count - 10'd1;
       qs_write_mask.head = '1;
       qs_write_mask.count = '1;
-    end else if (append_valid) begin
+    end else if (commit_valid) begin
       qs_write = 1'b1;
-      qs_write_queue = append_queue;
-      if (append_full) begin
-        qs_write_data.drops = qs_now.drops + 16'd1;
-        qs_write_mask.drops = '1;
+      qs_write_queue = commit_queue;
+      qs_write_data = commit_state;
+      if (commit_full) begin
+        qs_write_data.drops = commit_state.drops + 16'd1;
       end else begin
-        qs_write_data.head = append_cell;
-        qs_write_data.tail = append_cell;
-        qs_write_data.count = qs_now.count + 10'd1;
-        qs_write_mask.head = {9{append_empty}};
-        qs_write_mask.tail = '1;
-        qs_write_mask.count = '1;
+        qs_write_data.tail = commit_cell;
+        qs_write_data.count = commit_state.count + 10'd1;
       end
+      if (!commit_full && commit_state.count == 10'd0) begin
+        qs_write_data.head = commit_cell;
+      end
+      qs_write_mask.head = '1;
+      qs_write_mask.tail = '1;
+      qs_write_mask.count = '1;
+      qs_write_mask.drops = '1;
     end else if (host_write_go) begin
       qs_write = 1'b1;
       qs_write_data.limit = host_limit;
@@ -396,7 +429,7 @@ module buf_mgr
   end
 
   // same-cycle bypass
-  // The register file returns the old word when a row is read and written in one cycle, so the
+  // the register file returns the old word when a row is read and written in one cycle, so the
   // written fields are kept for one cycle and merged over the read data.
   queue_state_t qs_bypass_data;
   queue_state_t qs_bypass_mask;
@@ -415,10 +448,10 @@ module buf_mgr
   for (genvar file = 0; file < 2; file++) begin : g_qs
     rf_queue_state u_rf (
       .clk     (core_clk),
-      .rd_en   (qs_read && qs_read_queue[7] == file),
+      .rd_en   (qs_read && qs_read_queue[7] == 1'(file)),
       .rd_addr (qs_read_queue[6:0]),
-      .rd_data (qs_read_data[file]),
-      .wr_en   (qs_write && (init_busy || qs_write_queue[7] == file)),
+      .rd_data (qs_read_data[file * 64 +: 64]),
+      .wr_en   (qs_write && (init_busy || qs_write_queue[7] == 1'(file))),
       .wr_addr (qs_write_queue[6:0]),
       .wr_data (qs_write_data),
       .wr_mask (qs_write_mask)
@@ -431,7 +464,7 @@ module buf_mgr
   logic [8:0]  link_cell;
   link_entry_t link_write_data;
   logic        link_read_group;
-  logic [1:0][31:0] link_read_data;
+  logic [63:0] link_read_data;
 
   always_comb begin
     link_read = 1'b0;
@@ -441,7 +474,7 @@ module buf_mgr
     if (deq_fetch) begin
       link_read = 1'b1;
       link_cell = qs_now.head;
-    end else if (append_link && !append_empty) begin
+    end else if (append_valid && !append_empty) begin
       link_write = 1'b1;
       link_cell = qs_now.tail;
       link_write_data.queue_number = append_queue;
@@ -454,7 +487,9 @@ module buf_mgr
       link_write_data.next = op_kind == CMD_HOLD_END ? 9'd0 : op_cell;
     end else if (walk_fetch) begin
       link_read = 1'b1;
-    end else if (walk_issue && !op_last) begin
+    end else if (op_release && op_step == STEP_ISSUE && !op_last) begin
+      // read on every waiting cycle to keep the arbiter off the link port, only the read made in
+      // the issue cycle is loaded
       link_read = 1'b1;
       link_cell = op_next;
     end
@@ -464,38 +499,43 @@ module buf_mgr
     link_read_group <= link_cell[8];
   end
 
-  assign link_now = link_read_data[link_read_group];
+  assign link_now = link_read_group ? link_read_data[63:32] : link_read_data[31:0];
 
   for (genvar group = 0; group < 2; group++) begin : g_link
     sram_link u_link (
       .clk     (core_clk),
-      .ce      ((link_read || link_write) && link_cell[8] == group),
+      .ce      ((link_read || link_write) && link_cell[8] == 1'(group)),
       .we      (link_write),
       .addr    (link_cell[7:0]),
       .wr_data (link_write_data),
-      .rd_data (link_read_data[group])
+      .rd_data (link_read_data[group * 32 +: 32])
     );
   end
 
   // cell banks
-  // A cell is one row across the four stripes of its group. The last stripe holds bytes 48..51 in
-  // its upper 32 bits.
-  logic [8:0]   bank_cell;
-  logic [511:0] bank_write_data;
-  logic [1:0][511:0] bank_read_data;
+  // a cell is one row across the four stripes of its group, and the last stripe holds bytes 48..51
+  // in its upper 32 bits.
+  logic [1:0]    bank_read;
+  logic [1:0]    bank_write;
+  logic [15:0]   bank_row;
+  logic [511:0]  bank_write_data;
+  logic [1023:0] bank_read_data;
 
-  assign bank_cell = deq_fetch ? qs_now.head : alloc_cell;
   assign bank_write_data = {cmd_data, 96'd0};
 
   for (genvar group = 0; group < 2; group++) begin : g_group
+    assign bank_read[group] = deq_fetch && qs_now.head[8] == 1'(group);
+    assign bank_write[group] = cell_store && alloc_group == 1'(group);
+    assign bank_row[group * 8 +: 8] = bank_read[group] ? qs_now.head[7:0] : spare_row[group * 8 +: 8];
+
     for (genvar stripe = 0; stripe < 4; stripe++) begin : g_stripe
       sram_bank u_bank (
         .clk     (core_clk),
-        .ce      ((deq_fetch || cell_store) && bank_cell[8] == group),
-        .we      (!deq_fetch),
-        .addr    (bank_cell[7:0]),
+        .ce      (bank_read[group] || bank_write[group]),
+        .we      (bank_write[group]),
+        .addr    (bank_row[group * 8 +: 8]),
         .wr_data (bank_write_data[511 - stripe * 128 -: 128]),
-        .rd_data (bank_read_data[group][511 - stripe * 128 -: 128])
+        .rd_data (bank_read_data[group * 512 + 384 - stripe * 128 +: 128])
       );
     end
   end
@@ -503,8 +543,8 @@ module buf_mgr
   assign row_valid = deq_update;
   assign row_group = deq_cell[8];
   assign row_queue = deq_update_queue;
-  assign row_data0 = bank_read_data[0][511 -: CELL_BITS];
-  assign row_data1 = bank_read_data[1][511 -: CELL_BITS];
+  assign row_data0 = bank_read_data[511 -: CELL_BITS];
+  assign row_data1 = bank_read_data[1023 -: CELL_BITS];
 
   // enqueue events
   always_ff @(posedge core_clk) begin
@@ -512,13 +552,13 @@ module buf_mgr
       enq_valid <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        enq_valid[port] <= append_link && append_queue[7:5] == 3'(port);
+        enq_valid[port] <= commit_link && commit_queue[7:5] == 3'(port);
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    enq_vc <= append_queue[4:0];
+    enq_vc <= commit_queue[4:0];
   end
 
   // counters
@@ -530,8 +570,8 @@ module buf_mgr
       cnt_cell_deq <= '0;
     end else begin
       cnt_buf_full <= cnt_buf_full + 32'(cell_full);
-      cnt_qlimit <= cnt_qlimit + 32'(append_drop);
-      cnt_cell_enq <= cnt_cell_enq + 32'(append_link);
+      cnt_qlimit <= cnt_qlimit + 32'(commit_drop);
+      cnt_cell_enq <= cnt_cell_enq + 32'(|enq_valid);
       cnt_cell_deq <= cnt_cell_deq + 32'(deq_update);
     end
   end

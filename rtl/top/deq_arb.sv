@@ -70,38 +70,43 @@ module deq_arb
   end
 
   // round robin
-  logic [2:0] last_port;
-  logic [2:0] winner;
-  logic       found;
-  logic [2:0] gap;
+  // above marks the ports after the last winner, and the lowest pending port among them wins
+  // before the lowest pending port overall
+  logic [PORTS-1:0] above;
+  logic [PORTS-1:0] upper;
+  logic [PORTS-1:0] candidates;
+  logic [PORTS-1:0] first;
+  logic [2:0]       winner;
+  logic [4:0]       winner_vc;
+  logic [2:0]       gap;
+
+  assign upper = pending & above;
+  assign candidates = upper != '0 ? upper : pending;
+  assign first = candidates & (~candidates + PORTS'(1));
 
   always_comb begin
-    winner = last_port;
-    found = 1'b0;
-    for (int offset = 1; offset <= PORTS; offset++) begin
-      if (!found && pending[3'(last_port + offset)]) begin
-        found = 1'b1;
-        winner = 3'(last_port + offset);
+    winner = 3'd0;
+    winner_vc = 5'd0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (first[port]) begin
+        winner = winner | 3'(port);
+        winner_vc = winner_vc | pending_vc[port * 5 +: 5];
       end
     end
   end
 
-  assign dq_valid = found && gap == 3'd0;
-  assign dq_queue = {winner, pending_vc[winner * 5 +: 5]};
+  assign dq_valid = pending != '0 && gap == 3'd0;
+  assign dq_queue = {winner, winner_vc};
+  assign grant = dq_valid ? first : '0;
 
-  always_comb begin
-    grant = '0;
-    grant[winner] = dq_valid;
-  end
-
-  // Issues are spaced by one cell slot because egress sends one cell over seven beats and holds
+  // issues are spaced by one cell slot because egress sends one cell over seven beats and holds
   // no second cell.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      last_port <= 3'd7;
+      above <= '1;
       gap <= 3'd0;
     end else if (dq_valid) begin
-      last_port <= winner;
+      above <= ~((first << 1) - PORTS'(1));
       gap <= 3'(SLOT_CYCLES - 1);
     end else if (gap != 3'd0) begin
       gap <= gap - 3'd1;

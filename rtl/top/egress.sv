@@ -17,17 +17,24 @@ module egress
 );
 
   // cell register
+  // the register shifts up one beat per cycle and fills with zeros from below, which also
+  // supplies the 32 zero bits after byte 51 in the last beat.
   logic [CELL_BITS-1:0] cell_data;
   logic [7:0]           cell_queue;
   logic                 cell_busy;
   logic [2:0]           beat;
+  logic [BEAT_BITS-1:0] beat_data;
 
   always_ff @(posedge core_clk) begin
     if (row_valid) begin
       cell_data <= row_group ? row_data1 : row_data0;
       cell_queue <= row_queue;
+    end else begin
+      cell_data <= {cell_data[CELL_BITS-BEAT_BITS-1:0], {BEAT_BITS{1'b0}}};
     end
   end
+
+  assign beat_data = cell_data[CELL_BITS-1 -: BEAT_BITS];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -42,38 +49,30 @@ module egress
     end
   end
 
-  // beat select
-  // The cell is 6.5 beats long, so the last beat carries bytes 48..51 over 32 zero bits.
-  logic [CELL_BEATS*BEAT_BITS-1:0] cell_beats;
-  logic [BEAT_BITS-1:0]            beat_data;
-
-  assign cell_beats = {cell_data, 32'd0};
-  assign beat_data = cell_beats[CELL_BEATS * BEAT_BITS - 1 - beat * BEAT_BITS -: BEAT_BITS];
-
   // spine, one register per direction
-  logic [1:0]           sp_valid;
-  logic [1:0]           sp_first;
-  logic [1:0][2:0]      sp_port;
-  logic [1:0][4:0]      sp_vc;
-  logic [1:0][63:0]     sp_data;
+  logic [1:0]       sp_load;
+  logic [1:0]       sp_valid;
+  logic [1:0]       sp_first;
+  logic [1:0][2:0]  sp_port;
+  logic [1:0][4:0]  sp_vc;
+  logic [1:0][63:0] sp_data;
 
-  for (genvar side = 0; side < 2; side++) begin : g_side
-    logic load;
+  assign sp_load[0] = cell_busy && !cell_queue[7];
+  assign sp_load[1] = cell_busy && cell_queue[7];
 
-    assign load = cell_busy && cell_queue[7] == 1'(side);
-
-    always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
-        sp_valid[side] <= 1'b0;
-        sp_first[side] <= 1'b0;
-      end else begin
-        sp_valid[side] <= load;
-        sp_first[side] <= load && beat == 3'd0;
-      end
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sp_valid <= 2'b00;
+      sp_first <= 2'b00;
+    end else begin
+      sp_valid <= sp_load;
+      sp_first <= beat == 3'd0 ? sp_load : 2'b00;
     end
+  end
 
-    always_ff @(posedge core_clk) begin
-      if (load) begin
+  always_ff @(posedge core_clk) begin
+    for (int side = 0; side < 2; side++) begin
+      if (sp_load[side]) begin
         sp_port[side] <= cell_queue[7:5];
         sp_vc[side] <= cell_queue[4:0];
         sp_data[side] <= beat_data;

@@ -30,11 +30,10 @@ module store_cb #(
     end
   end
 
+  // data follows the spine, the partition takes it only with cb_valid
   always_ff @(posedge core_clk) begin
-    if (selected) begin
-      cb_vc <= sp_vc;
-      cb_data <= sp_data;
-    end
+    cb_vc <= sp_vc;
+    cb_data <= sp_data;
   end
 
 endmodule

@@ -23,6 +23,7 @@ module store_free_list
       found[i] = map[i];
       index[i] = 8'd0;
     end
+    // pairwise reduction, the lower row wins
     for (int level = 0; level < 8; level++) begin
       for (int i = 0; i < (128 >> level); i++) begin
         index[i] = found[2 * i] ? index[2 * i] : index[2 * i + 1] | (8'd1 << level);
@@ -46,8 +47,8 @@ module store_free_list
   end
 
   // next free row per group
-  // The search reads the registered map, so a row taken in cycle n is still offered in n + 1.
-  // The command side never allocates in two consecutive cycles to avoid handing it out twice.
+  // the search reads the registered map and still offers a row taken in the cycle before, so the
+  // command side never allocates in two consecutive cycles.
   logic [1:0]  search_found;
   logic [15:0] search_row;
 
