@@ -126,7 +126,8 @@
     "fakeram7_256x34",
     "fakeram_256x128",
     "fakeram7_256x32",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "pwe_port"
   ],
   "platform": "asap7",
   "flow": {
