@@ -1,9 +1,11 @@
 # top straps
-# M8 and M9 carry the supply across the die. The M6 to M7 and M8 to M9 cuts get a pitch of their
-# own, because pdngen's default via arrays there break the kit's via spacing rules.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# M8 and M9 carry the supply across the die. M7 straps stand twice as close here as over the
+# partitions, because the top's logic and SRAMs draw their current in the north band. The M6 to
+# M7 and M8 to M9 cuts get a pitch of their own, since pdngen's default via arrays there break
+# the kit's via spacing rules.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -27,7 +27,8 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 # electrical and setup repair on placement parasitics
 estimate_parasitics -placement
-repair_design
+# long top-level wires (scan and reset pins to the far partitions) get buffers every 150 um
+repair_design -max_wire_length 150
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 
 # legal placement
