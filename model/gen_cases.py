@@ -17,11 +17,17 @@ OP_READ_MASK = 3
 OP_WAIT = 4
 OP_SEND = 5
 OP_DRAIN = 6
+OP_HOLD_LINE = 7
+OP_FREE_LINE = 8
+OP_READ_AT_MOST = 9
+OP_CHECK_SPACING = 10
 
 INIT_WAIT = 400
 SETTLE_WAIT = 600
 SLOT_CORE_CYCLES = 49
 SWEEP_WAIT = 12000
+GRANT_WAIT = 150
+DEQUEUE_CYCLES = 10
 PORT_BASE = 0x8000
 
 
@@ -48,6 +54,7 @@ class Case:
         self.sent = 0
         self.unsent_beats = 0
         self.connections = {}
+        self.held_once = set()
         self.wait(INIT_WAIT)
 
     # host operations
@@ -73,6 +80,20 @@ class Case:
             self.op(OP_READ_MASK, address, value & mask)
             self.op(OP_READ_MASK, address, mask)
 
+    def check_pw(self, pw):
+        """Read all eight words of a PW entry.
+
+        Chain ends are compared only while the PW has never held a packet,
+        because the specification leaves those of an empty position open.
+        """
+        for word, (value, mask) in enumerate(pw_words(self.model, pw, pw in self.held_once)):
+            address = pw_address(pw, word)
+            if mask == 0xFFFFFFFF:
+                self.op(OP_READ, address, value)
+            else:
+                self.op(OP_READ_MASK, address, value & mask)
+                self.op(OP_READ_MASK, address, mask)
+
     def wait(self, cycles):
         self.op(OP_WAIT, 0, cycles)
 
@@ -86,6 +107,10 @@ class Case:
         self.sent = self.packets
         self.wait(self.unsent_beats + settle)
         self.unsent_beats = 0
+
+    def drain(self):
+        """Wait for the cells expected so far, while later ones are still to come."""
+        self.op(OP_DRAIN, 0, sum(len(cells) for cells in self.model.line.values()))
 
     def finish(self):
         self.send()
@@ -139,6 +164,8 @@ class Case:
 
     def raw_packet(self, pw, data, gap=0):
         self.model.packet(pw, data)
+        if self.model.pws[pw].held:
+            self.held_once.add(pw)
         for offset in range(0, len(data), 8):
             chunk = data[offset:offset + 8]
             sop = offset == 0
@@ -172,6 +199,27 @@ class Case:
         (folder / "cells.hex").write_text("\n".join(lines) + "\n" if lines else "")
         lines = [f"{value:08x}" for value in self.model.counter_values()]
         (folder / "counters.hex").write_text("\n".join(lines) + "\n")
+
+
+def pw_words(model, pw, chains_unknown):
+    """Words 0 to 7 of a PW entry as (value, mask), with the age taken as 0."""
+    state = model.pws[pw]
+    entry = model.read(pw_address(pw))
+    unknown = 0
+    for k in range(1, 8):
+        number = seq_after(state.expected, k)
+        if number in state.held:
+            entry |= (1 if state.held[number] else 2) << (32 + 2 * (k - 1))
+        if chains_unknown:
+            unknown |= (1 << 18) - 1 << (128 + 18 * (k - 1))
+    entry |= (state.history & 0xFFFF) << 48
+    entry |= (state.late & 0xFFFF) << 80 | (state.dup & 0xFFFF) << 96 | (state.lost & 0xFFFF) << 112
+    words = []
+    for word in range(8):
+        value = entry >> (32 * word) & 0xFFFFFFFF
+        mask = ~unknown >> (32 * word) & 0xFFFFFFFF
+        words.append((value & mask, mask))
+    return words
 
 
 def cells_of(case, port, vcs):
@@ -282,37 +330,40 @@ def reorder():
     send(pw_main, [1063, 1069])
     send(pw_main, range(1064, 1069))
 
+    # far beyond an empty window, so the PW's own lost count carries into its upper byte
+    send(pw_main, [4100] + list(range(4093, 4100)))
+
     # across the wrap
     send(pw_wrap, [65530, 65531, 65532, 65533, 65534, 1, 2, 65535, 3, 4, 6, 5, 7])
 
     # expected 65535 and 7 share a slot when slots are indexed by number modulo 8
     send(pw_slots, [65534, 7, 65535, 1, 2, 3, 4, 5, 6, 8])
     case.send()
-    case.check(pw_address(pw_main))
-    case.check(pw_address(pw_wrap))
-    case.check(pw_address(pw_slots))
+    case.check_pw(pw_main)
+    case.check_pw(pw_wrap)
+    case.check_pw(pw_slots)
 
     # resync after init, then by the host with a packet held
     send(pw_resync, [40000, 40001, 40002, 40004])
     case.send()
     case.write(pw_address(pw_resync), port << 1 | 1 | 0x10)
-    case.check(pw_address(pw_resync))
+    case.check_pw(pw_resync)
     send(pw_resync, [100, 101, 102])
     case.send()
-    case.check(pw_address(pw_resync))
+    case.check_pw(pw_resync)
 
     # resync after a run of late packets
     case.write(0x000C, 3)
     send(pw_resync, [60000, 60001])
     case.send()
-    case.check(pw_address(pw_resync))
+    case.check_pw(pw_resync)
     send(pw_resync, [60002])
     case.send()
-    case.check(pw_address(pw_resync))
+    case.check_pw(pw_resync)
     send(pw_resync, [60003, 60004])
     case.send()
     case.write(0x000C, 0)
-    case.check(pw_address(pw_resync))
+    case.check_pw(pw_resync)
 
     # timeout of held packets
     assert not any(state.held for state in case.model.pws)
@@ -322,7 +373,7 @@ def reorder():
     case.send(SWEEP_WAIT)
     case.model.sweep()
     case.write(0x0008, 0)
-    case.check(pw_address(pw_timeout))
+    case.check_pw(pw_timeout)
     send(pw_timeout, [7006, 7007])
     case.finish()
     return case
@@ -409,6 +460,7 @@ def drops():
 def fullset():
     case = Case("fullset", 106)
     rng = case.rng
+    gcra = {}
     for port in range(8):
         pws = [8 * port + index for index in range(4)]
         for pw in pws:
@@ -418,25 +470,87 @@ def fullset():
             increment = rng.randrange(1, 13)
             connections.append((pws[vc % 4], vc, increment, rng.randrange(3 * increment + 1)))
         case.open_port(port, connections)
+        for _, vc, increment, limit in connections:
+            gcra[(port, vc)] = (increment, limit)
 
     numbers = {pw: rng.randrange(1, 65536) for pw in range(64)}
+
+    def packet(port, vcs):
+        pw = case.connections[(port, vcs[0])][0]
+        case.packet(pw, numbers[pw], cells_of(case, port, vcs))
+        numbers[pw] = seq_after(numbers[pw], 1)
+
     pending = {(port, vc): rng.randrange(1, 3) for port in range(8) for vc in range(PORT_VCS)}
     while pending:
         port, vc = rng.choice(sorted(pending))
         pw = case.connections[(port, vc)][0]
         vcs = [key[1] for key in pending if key[0] == port and case.connections[key][0] == pw]
         chosen = rng.sample(vcs, min(len(vcs), rng.randrange(1, 5)))
-        case.packet(pw, numbers[pw], cells_of(case, port, chosen))
-        numbers[pw] = seq_after(numbers[pw], 1)
+        packet(port, chosen)
         for key in chosen:
             pending[(port, key)] -= 1
             if not pending[(port, key)]:
                 del pending[(port, key)]
+    case.send()
+    case.drain()
+
+    # one backlogged VC per port at T = 2 to 9, alone on its line
+    spaced = {port: rng.randrange(PORT_VCS) for port in range(8)}
+    for port in range(8):
+        case.set_increment(port, spaced[port], 2 + port)
+    for count in (3, 3, 2):
+        for port in range(8):
+            packet(port, [spaced[port]] * count)
+    case.send()
+    case.drain()
+    case.op(OP_CHECK_SPACING)
+
+    # the other VCs wait at T = 0 while the slot count passes their TAT, even ones with one cell, odd ones with four
+    others = {port: [vc for vc in range(PORT_VCS) if vc != spaced[port]] for port in range(8)}
+    singles = {port: [vc for vc in others[port] if vc % 2 == 0] for port in range(8)}
+    quads = {port: [vc for vc in others[port] if vc % 2] for port in range(8)}
+    for port in range(8):
+        for vc in others[port]:
+            case.set_increment(port, vc, 0)
+    for port in range(8):
+        for pw in range(8 * port, 8 * port + 4):
+            vcs = [vc for vc in singles[port] if case.connections[(port, vc)][0] == pw]
+            for first in range(0, len(vcs), 4):
+                packet(port, vcs[first:first + 4])
+            for vc in quads[port]:
+                if case.connections[(port, vc)][0] == pw:
+                    packet(port, [vc] * 4)
+    case.send()
+    case.wait(4 * SLOT_CORE_CYCLES)
+    for port in range(8):
+        case.write(PORT_BASE + port * 0x1000 + 0x804, 0)
+
+    # each VC with one cell gets its T back in turn while its port's pclk is stopped, so the cell stays in flight
+    for turn in range(max(len(vcs) for vcs in singles.values())):
+        for port in range(8):
+            vcs = sum(1 << vc for vc in others[port]) if turn == 0 else 0
+            case.op(OP_HOLD_LINE, PORT_BASE + port * 0x1000, vcs)
+        for port in range(8):
+            if turn < len(singles[port]):
+                case.set_increment(port, singles[port][turn], *gcra[(port, singles[port][turn])])
+        case.wait(GRANT_WAIT)
+        for port in range(8):
+            vcs = 1 << singles[port][turn] if turn < len(singles[port]) else 0
+            case.op(OP_FREE_LINE, PORT_BASE + port * 0x1000, vcs)
+
+    # the grants of a turn are a host write apart, so no port met another in the dequeue
+    for port in range(8):
+        case.op(OP_READ_AT_MOST, PORT_BASE + port * 0x1000 + 0x804, DEQUEUE_CYCLES)
+
+    # the VCs with four cells kept their TAT all along, then drain
+    for port in range(8):
+        case.op(OP_FREE_LINE, PORT_BASE + port * 0x1000, sum(1 << vc for vc in quads[port]))
+    for port in range(8):
+        for vc in quads[port]:
+            case.set_increment(port, vc, *gcra[(port, vc)])
     case.finish()
     for port in range(8):
         case.check(PORT_BASE + port * 0x1000 + 0x808)
-        for vc in range(PORT_VCS):
-            case.check(vc_address(port, vc, 3))
         for entry in (PORT_VCS - 1, PORT_VCS):
             case.check(0x2000 + (port * placer.BLOCK_ENTRIES + entry) * 8)
             case.check(0x2800 + (port * placer.BLOCK_ENTRIES + entry) * 4)
@@ -470,9 +584,9 @@ def ahb():
     traffic(11, 10, [0, 1])
     for pw in (0, 17, 51, 63):
         case.write(pw_address(pw), rng.randrange(8) << 1 | rng.randrange(2))
-        case.check(pw_address(pw))
+        case.check_pw(pw)
     case.write(pw_address(63), 0x10 | 7 << 1)
-    case.check(pw_address(63))
+    case.check_pw(63)
 
     # another port's tables
     traffic(21, 10, [0, 1])
@@ -487,6 +601,9 @@ def ahb():
     for vc in other_vcs:
         case.write(queue_address(7 << 5 | vc), rng.randrange(1024) << 16 | 0x3FF)
         case.check(queue_address(7 << 5 | vc))
+        case.write(queue_address(7 << 5 | vc, 1), 0xFFFF)
+        case.check(queue_address(7 << 5 | vc))
+        case.check(queue_address(7 << 5 | vc, 1))
         case.write(vc_address(7, vc, 0), rng.getrandbits(30))
         case.check(vc_address(7, vc, 0))
         case.write(vc_address(7, vc, 1), 0)
@@ -512,7 +629,7 @@ def ahb():
 
     for address in [0x0020 + 4 * index for index in range(14)]:
         case.check(address)
-    case.check(pw_address(50))
+    case.check_pw(50)
     for vc in range(3):
         case.check(vc_address(port, vc, 3))
         case.check(queue_address(port << 5 | vc))

@@ -18,6 +18,7 @@ module hopea_pwe_tb;
   localparam logic [15:0] ADDR_COUNTERS = 16'h0020;
   localparam logic [15:0] PORT_WINDOW = 16'h8000;
   localparam logic [11:0] OFFSET_DEQ_MAX = 12'h804;
+  localparam logic [11:0] OFFSET_SLOT_COUNT = 12'h810;
 
   localparam logic [3:0] OP_END = 4'd0;
   localparam logic [3:0] OP_WRITE = 4'd1;
@@ -26,6 +27,10 @@ module hopea_pwe_tb;
   localparam logic [3:0] OP_WAIT = 4'd4;
   localparam logic [3:0] OP_SEND = 4'd5;
   localparam logic [3:0] OP_DRAIN = 4'd6;
+  localparam logic [3:0] OP_HOLD_LINE = 4'd7;
+  localparam logic [3:0] OP_FREE_LINE = 4'd8;
+  localparam logic [3:0] OP_READ_AT_MOST = 4'd9;
+  localparam logic [3:0] OP_CHECK_SPACING = 4'd10;
 
   // reset lengths and the init bound
   localparam realtime RST_N_LENGTH = 12.0;
@@ -83,6 +88,7 @@ module hopea_pwe_tb;
   // design under test
   logic        rst_n = 1'b1;
   logic        ahb_hresetn = 1'b1;
+  logic        scan_mode = 1'b0;
   logic        pkt_valid = 1'b0;
   logic        pkt_sop = 1'b0;
   logic        pkt_eop = 1'b0;
@@ -171,7 +177,7 @@ module hopea_pwe_tb;
     .txc6          (txc[6]),
     .txc7          (txc[7]),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (18'd0),
     .scan_out      (scan_out)
   );
@@ -370,7 +376,7 @@ module hopea_pwe_tb;
   int core_cycles_out_of_reset = 0;
 
   always @(negedge core_clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !scan_mode) begin
       core_cycles_in_reset++;
       core_cycles_out_of_reset = 0;
       if (core_cycles_in_reset > 4 && pkt_ready !== 1'b0)
@@ -389,7 +395,7 @@ module hopea_pwe_tb;
   int hclk_cycles_in_reset = 0;
 
   always @(negedge hclk) begin
-    if (!rst_n || !ahb_hresetn) begin
+    if ((!rst_n && !scan_mode) || !ahb_hresetn) begin
       hclk_cycles_in_reset++;
       if (hclk_cycles_in_reset > 2 && ahb_hreadyout !== 1'b1)
         fail("ahb_hreadyout is not high while the hclk side is in reset");
@@ -503,6 +509,7 @@ module hopea_pwe_tb;
   logic [15:0] gcra_increment [PORTS][VCS];
   logic [15:0] gcra_limit [PORTS][VCS];
   int gcra_grace [PORTS][VCS];
+  bit gcra_written [PORTS][VCS];
 
   function automatic void note_host_write(logic [15:0] address, logic [31:0] data);
     int port;
@@ -512,7 +519,10 @@ module hopea_pwe_tb;
       vc = int'(address[8:4]);
       gcra_increment[port][vc] = data[15:0];
       gcra_limit[port][vc] = data[31:16];
+      gcra_written[port][vc] = 1;
       theoretical_time[port][vc] = -(64'sd1 << 40);
+      widest_spacing[port][vc] = 0;
+      spaced_cells[port][vc] = 0;
 
       // cells granted under the old setting can still be in flight
       if (cells_of_vc[port][vc] != 0)
@@ -521,6 +531,9 @@ module hopea_pwe_tb;
   endfunction
 
   // scoreboard
+  localparam longint NO_TAT = -(64'sd1 << 40);
+  localparam int OFFSET_UNKNOWN = 1 << 30;
+
   logic [431:0] lane_cell [PORTS];
   realtime lane_cell_start [PORTS];
   int lane_cell_slot [PORTS];
@@ -534,8 +547,12 @@ module hopea_pwe_tb;
   int received = 0;
   int received_on_port [PORTS];
   longint theoretical_time [PORTS][VCS];
+  longint departure_tat [PORTS][VCS];
+  int offset_low [PORTS];
+  int offset_high [PORTS];
   int last_slot [PORTS][VCS];
   int widest_spacing [PORTS][VCS];
+  int spaced_cells [PORTS][VCS];
   int cells_of_vc [PORTS][VCS];
   realtime first_cell_time [PORTS];
   realtime last_cell_time [PORTS];
@@ -577,11 +594,16 @@ module hopea_pwe_tb;
         theoretical_time[port][vc] = -(64'sd1 << 40);
         last_slot[port][vc] = 0;
         widest_spacing[port][vc] = 0;
+        spaced_cells[port][vc] = 0;
         cells_of_vc[port][vc] = 0;
         gcra_increment[port][vc] = 16'd0;
         gcra_limit[port][vc] = 16'd0;
         gcra_grace[port][vc] = 0;
+        gcra_written[port][vc] = 0;
+        departure_tat[port][vc] = NO_TAT;
       end
+      offset_low[port] = -OFFSET_UNKNOWN;
+      offset_high[port] = OFFSET_UNKNOWN;
     end
     for (int i = 0; i < expected_count; i++)
       expected_queue[int'(expected_cells[i][439:437])][int'(expected_cells[i][436:432])].push_back(i);
@@ -646,10 +668,14 @@ module hopea_pwe_tb;
     if (theoretical_time[port][vc] < longint'(slot))
       theoretical_time[port][vc] = longint'(slot);
     theoretical_time[port][vc] += longint'(gcra_increment[port][vc]);
+    if (departure_tat[port][vc] < longint'(slot))
+      departure_tat[port][vc] = longint'(slot);
+    departure_tat[port][vc] += longint'(gcra_increment[port][vc]);
 
-    if (cells_of_vc[port][vc] != 0 && slot - last_slot[port][vc] > widest_spacing[port][vc])
+    if (spaced_cells[port][vc] != 0 && slot - last_slot[port][vc] > widest_spacing[port][vc])
       widest_spacing[port][vc] = slot - last_slot[port][vc];
     last_slot[port][vc] = slot;
+    spaced_cells[port][vc]++;
     cells_of_vc[port][vc]++;
   endfunction
 
@@ -683,6 +709,19 @@ module hopea_pwe_tb;
           packet_allowance = int'(data);
         OP_DRAIN:
           drain(int'(data));
+        OP_HOLD_LINE:
+          hold_line(int'(address[14:12]), data);
+        OP_FREE_LINE:
+          free_line(int'(address[14:12]), data);
+        OP_READ_AT_MOST: begin
+          logic [31:0] value;
+          ahb_read(address, value);
+          if (value > data)
+            fail($sformatf("read %04h = %0d, expected at most %0d", address, value, data));
+        end
+        OP_CHECK_SPACING:
+          for (int port = 0; port < PORTS; port++)
+            check_spacing(port);
         default:
           fail($sformatf("host.hex line %0d holds unknown operation %0d", line, op));
       endcase
@@ -717,46 +756,131 @@ module hopea_pwe_tb;
     check_port_registers();
   endtask
 
-  // idle cells and slots keep running during a read, and the partition counts a slot or two before the lane
-  // monitor aligns
+  // slot count against the lane
+  function automatic logic [15:0] port_address(int port, logic [11:0] offset);
+    return PORT_WINDOW + 16'(port * 16'h1000) + 16'(offset);
+  endfunction
+
+  // the partition counts from its own reset and the monitor from its first aligned cell, so only their
+  // difference is fixed, and the partition moves to the next slot a little before word 0 reaches the pins
+  task automatic read_slot_count(input int port, output logic [15:0] slot);
+    int lane_first = lane_slots[port];
+    logic [31:0] data;
+    int low;
+    int high;
+
+    ahb_read(port_address(port, OFFSET_SLOT_COUNT), data);
+    slot = data[15:0];
+    high = int'(signed'(16'(slot - 16'(lane_first))));
+    low = int'(signed'(16'(slot - 16'(lane_slots[port])))) - 1;
+    if (low > offset_low[port])
+      offset_low[port] = low;
+    if (high < offset_high[port])
+      offset_high[port] = high;
+    if (offset_low[port] > offset_high[port])
+      fail($sformatf("SLOT_COUNT of port %0d reads %0d with the lane at slot %0d to %0d, out of step with before",
+                     port, slot, lane_first, lane_slots[port]));
+  endtask
+
+  // an idle VC holds the TAT of its last departure until the slot count passes it, then follows the count
+  task automatic check_vc_state(int port, int vc);
+    logic [31:0] data;
+    int lane_first;
+    longint lowest;
+    longint highest;
+    longint lowest_read;
+    longint highest_read;
+
+    lane_first = lane_slots[port];
+    ahb_read(port_address(port, 12'(vc * 16 + 8)), data);
+    if (data[25:16] !== 10'd0)
+      fail($sformatf("port %0d VC %0d backlog reads %0d with its queue empty", port, vc, data[25:16]));
+    if (data[31:26] !== 6'd0)
+      fail($sformatf("port %0d VC %0d VC_STATE reads %08h, reserved bits set", port, vc, data));
+
+    // the monitor numbers a cell by the slots it saw before it, one below the partition's number
+    highest_read = longint'(lane_first) + longint'(signed'(16'(data[15:0] - 16'(lane_first + offset_low[port]))));
+    lowest_read = highest_read - longint'(offset_high[port] - offset_low[port]);
+    lowest = longint'(lane_first) - 2;
+    highest = longint'(lane_slots[port]) + 1;
+    if (departure_tat[port][vc] + 1 > highest) begin
+      lowest = departure_tat[port][vc] + 1;
+      highest = lowest;
+    end
+    if (highest_read < lowest || lowest_read > highest)
+      fail($sformatf("port %0d VC %0d TAT reads %0d, expected lane slot %0d to %0d plus %0d", port, vc, data[15:0],
+                     lowest, highest, offset_low[port]));
+  endtask
+
   task automatic check_port_registers();
     int port = busiest_port();
-    logic [15:0] window;
     logic [31:0] data;
+    logic [15:0] slot;
     int earlier;
-    logic signed [15:0] ahead;
-    int checked = 0;
 
     for (int n = 0; n < PORTS; n++) begin
-      ahb_read(PORT_WINDOW + 16'(n * 16'h1000) + 16'h0808, data);
+      ahb_read(port_address(n, 12'h808), data);
       if (data !== 32'(lane_user_cells[n]))
         fail($sformatf("CELLS_SENT of port %0d reads %0d, the lane showed %0d", n, data, lane_user_cells[n]));
+      read_check(port_address(n, 12'h800), 32'h1, '1);
+      read_slot_count(n, slot);
     end
 
-    window = PORT_WINDOW + 16'(port * 16'h1000);
-    read_check(window + 16'h0800, 32'h1, 32'h1);
-
     earlier = lane_idle_cells[port];
-    ahb_read(window + 16'h080C, data);
+    ahb_read(port_address(port, 12'h80C), data);
     if (int'(data) < earlier - 1 || int'(data) > lane_idle_cells[port] + 3)
       fail($sformatf("IDLE_SENT of port %0d reads %0d, the lane showed %0d to %0d", port, data, earlier,
                      lane_idle_cells[port]));
 
-    earlier = lane_slots[port];
-    ahb_read(window + 16'h0810, data);
-    ahead = data[15:0] - 16'(earlier);
-    if (ahead < -16'sd1 || int'(ahead) > lane_slots[port] - earlier + 3)
-      fail($sformatf("SLOT_COUNT of port %0d reads %0d, the lane showed %0d to %0d", port, data[15:0], earlier,
-                     lane_slots[port]));
-
-    for (int vc = 0; vc < VCS && checked < 4; vc++) begin
-      if (cells_of_vc[port][vc] == 0)
-        continue;
-      checked++;
-      read_check(window + 16'(vc * 16 + 12), 32'(cells_of_vc[port][vc]), '1);
-      if (gcra_increment[port][vc] != 0)
-        read_check(window + 16'(vc * 16 + 8), 32'h0, 32'h03FF_0000);
+    for (int n = 0; n < PORTS; n++) begin
+      for (int vc = 0; vc < VCS; vc++) begin
+        if (!gcra_written[n][vc])
+          continue;
+        read_check(port_address(n, 12'(vc * 16 + 12)), 32'(cells_of_vc[n][vc]), '1);
+        check_vc_state(n, vc);
+      end
     end
+  endtask
+
+  // VC_STATE while a port's pclk is stopped, against a reference read earlier
+  logic [31:0] held_state [PORTS][VCS];
+
+  task automatic hold_line(int port, logic [31:0] vcs);
+    pclk_run[port] = 0;
+    repeat (20)
+      @(negedge core_clk);
+    for (int vc = 0; vc < VCS; vc++)
+      if (vcs[vc])
+        ahb_read(port_address(port, 12'(vc * 16 + 8)), held_state[port][vc]);
+  endtask
+
+  // a VC granted while its pclk is stopped keeps its cell in flight, so its TAT must not move even at backlog 0,
+  // and the frozen slot takes one grant at most
+  task automatic free_line(int port, logic [31:0] vcs);
+    logic [31:0] data;
+    int grants = 0;
+    bit shaped = 0;
+
+    for (int vc = 0; vc < VCS; vc++) begin
+      if (!vcs[vc])
+        continue;
+      ahb_read(port_address(port, 12'(vc * 16 + 8)), data);
+      if (data[15:0] !== held_state[port][vc][15:0])
+        fail($sformatf("port %0d VC %0d TAT moved from %0d to %0d with pclk stopped and backlog %0d to %0d", port,
+                       vc, held_state[port][vc][15:0], data[15:0], held_state[port][vc][25:16], data[25:16]));
+      if (data[25:16] != held_state[port][vc][25:16])
+        grants++;
+      if (data[25:16] + 10'd1 < held_state[port][vc][25:16] || data[25:16] > held_state[port][vc][25:16])
+        fail($sformatf("port %0d VC %0d backlog went from %0d to %0d with pclk stopped", port, vc,
+                       held_state[port][vc][25:16], data[25:16]));
+      if (gcra_increment[port][vc] != 16'd0 && held_state[port][vc][25:16] != 10'd0)
+        shaped = 1;
+    end
+    if (grants > 1)
+      fail($sformatf("port %0d made %0d grants in one slot", port, grants));
+    if (shaped && grants == 0)
+      fail($sformatf("port %0d made no grant with pclk stopped and an eligible VC", port));
+    pclk_run[port] = 1;
   endtask
 
   task automatic run_case();
@@ -820,13 +944,17 @@ module hopea_pwe_tb;
     per_cell = (last_cell_time[port] - first_cell_time[port]) / PCLK_PERIOD[port] / real'(received_on_port[port] - 1);
     $display("port %0d sent %0d cells", port, received_on_port[port]);
     $display("FIGURE line_cycles_per_cell %0.2f", per_cell);
+    check_spacing(port);
+  endtask
 
-    // a lone backlogged VC must get one cell every T slots
+  // a run of cells since T was set must leave one cell every T slots, so callers check only after such a run
+  // on one VC of a port at a time
+  function automatic void check_spacing(int port);
     for (int vc = 0; vc < VCS; vc++)
-      if (cells_of_vc[port][vc] > 1 && widest_spacing[port][vc] > int'(gcra_increment[port][vc]))
+      if (spaced_cells[port][vc] > 2 && widest_spacing[port][vc] > int'(gcra_increment[port][vc]))
         fail($sformatf("port %0d VC %0d left a gap of %0d slots with T = %0d", port, vc,
                        widest_spacing[port][vc], gcra_increment[port][vc]));
-  endtask
+  endfunction
 
   task automatic report_dequeue();
     int port = busiest_port();
@@ -850,10 +978,15 @@ module hopea_pwe_tb;
   realtime time_limit = 0.0;
 
   function automatic realtime case_time_limit();
-    realtime limit = 30_000.0 + 50.0 * real'(expected_count);
-    for (int i = 0; i < host_count; i++)
+    realtime limit = 30_000.0 + 50.0 * real'(expected_count) + 60.0 * real'(host_count);
+    for (int i = 0; i < host_count; i++) begin
       if (host_ops[i][63:60] == OP_WAIT)
         limit += real'(host_ops[i][31:0]) * core_period;
+
+      // each VC the host shapes is read back at the end
+      if (host_ops[i][63:60] == OP_WRITE && host_ops[i][47] && host_ops[i][35:32] == 4'h4)
+        limit += 100.0;
+    end
     return test_name == "resets" ? 2.0 * limit : limit;
   endfunction
 
@@ -934,7 +1067,7 @@ module hopea_pwe_tb;
   endtask
 
   task automatic run_resets();
-    int late = 3;
+    int late = 0;
     int paused = 5;
     logic [31:0] data;
 
@@ -969,6 +1102,9 @@ module hopea_pwe_tb;
     ahb_read(ADDR_STATUS, data);
     if (data[8 + late])
       fail($sformatf("STATUS shows port %0d running while its pclk is stopped", late));
+    read_check(port_address(late, 12'h800), 32'h0, '1);
+    for (int vc = 0; vc < VCS; vc++)
+      read_check(port_address(late, 12'(vc * 16 + 8)), 32'h0, '1);
     read_counters(counter_base);
     for (int i = 0; i < COUNTERS; i++) begin
       logic [31:0] expected = i == 0 || i == 13 ? 32'd1 : 32'd0;
@@ -1040,6 +1176,37 @@ module hopea_pwe_tb;
     pclk_run[paused] = 0;
     #(1000.0);
     pclk_run[paused] = 1;
+
+    wait (received >= expected_count * 3 / 4);
+    $display("rst_n pulses under scan_mode with %0d of %0d beats taken and %0d cells out", beat_index, beat_count,
+             received);
+    scan_pulse();
+  endtask
+
+  // under scan_mode a pulse on rst_n must leave every domain running
+  // scan_mode stays high until every synchroniser has seen two edges after the release, because the pulse cleared
+  // their flops and they would assert the reset as scan_mode falls
+  task automatic scan_pulse();
+    logic [31:0] data;
+    bit error;
+
+    scan_mode = 1'b1;
+    @(negedge hclk);
+    rst_n = 1'b0;
+    fork
+      #(RST_N_LENGTH);
+      begin
+        ahb_lock();
+        ahb_transfer(0, ADDR_STATUS, 32'h0, 3'd2, data, error);
+        ahb_unlock();
+        if (error || data[15:0] !== 16'hFF01)
+          fail($sformatf("STATUS during rst_n under scan_mode gave %08h, %s", data, error ? "ERROR" : "OKAY"));
+      end
+    join
+    rst_n = 1'b1;
+    #(4.0 * HCLK_PERIOD);
+    scan_mode = 1'b0;
+    read_check(ADDR_ID, ID_VALUE, '1);
   endtask
 
   // ahb_hresetn falls in each hclk cycle of a port register read, whose request crosses to core_clk and back
