@@ -41,7 +41,7 @@ ci-model: model-test
 ci-function: signoff-function
 
 ci-flow:
-	$(MAKE) LEVEL=pwe_port THREADS=$(JOBS) place
+	$(MAKE) LEVEL=pwe_port THREADS=$(JOBS) place abstract
 	$(MAKE) LEVEL=hopea_pwe THREADS=$(JOBS) synth
 
 ci-early: ci-flow
