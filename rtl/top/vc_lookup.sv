@@ -32,14 +32,23 @@ module vc_lookup
 );
 
   logic        searching;
+  logic        started;
   logic        waiting;
+  logic        pending;
+  logic        resolving;
   logic        ready_q;
   logic [4:0]  step;
   logic [4:0]  low;
+  logic        low_equal;
+  logic        first_needed;
   logic [2:0]  port;
   logic [33:0] key;
-  logic        hit_hold;
-  logic [4:0]  vc_hold;
+  logic        result_equal;
+  logic [4:0]  result_vc;
+  logic [2:0]  result_port;
+  logic        result_hit;
+  logic        result_here;
+  logic        result_to_output;
 
   logic        table_ce;
   logic        table_we;
@@ -48,8 +57,9 @@ module vc_lookup
   logic [33:0] table_rdata;
 
   logic [4:0]  vc_map [256];
-  logic [7:0]  map_index;
-  logic [4:0]  map_value;
+  logic [6:0]  map_row;
+  logic [4:0]  pair_even;
+  logic [4:0]  pair_odd;
 
   logic        host_pending;
   logic        host_write;
@@ -58,6 +68,7 @@ module vc_lookup
   logic        host_is_map;
   logic        host_word1;
   logic [7:0]  host_entry;
+  logic        host_exclusive;
   logic        between_lookups;
   logic        host_go;
   logic        host_table_read;
@@ -68,104 +79,137 @@ module vc_lookup
   // cell key and control
   logic [33:0] cell_key;
   logic        is_cell;
-  logic        start;
-  logic        probing;
   logic        final_step;
+  logic        first_probe;
+  logic        probing;
+  logic        engine_free;
+  logic        start;
   logic        take;
-  logic        output_free;
 
   assign cell_key = {cc_pw, cc_data[415:404], cc_data[403:388]};
   assign is_cell = !cc_kind[1];
-  assign start = cc_valid && !searching && !waiting && !ready_q && !init_busy;
-  assign probing = searching && (step != 5'd0);
-  assign final_step = searching && (step == 5'd0);
+  assign final_step = searching && (step == 5'd0 || (step[0] && !first_needed));
+  assign first_probe = searching && step[0] && first_needed;
+  assign probing = searching && !final_step;
+  assign engine_free = !searching || final_step;
   assign take = cc_valid && ready_q;
-  assign output_free = !cmd_valid || cmd_ready;
   assign cc_ready = ready_q;
 
-  // bisection step
+  // a cell taken on arrival starts even with the host waiting, as its key is held nowhere else,
+  // and the host then gets the table in the final step of that lookup
+  assign start = cc_valid && is_cell && !started && engine_free && !init_busy && (take || !host_exclusive);
+
+  // bisection step on the table read
   logic        entry_live;
   logic        moved;
+  logic        read_equal;
   logic [4:0]  low_next;
   logic [7:0]  probe_addr;
 
   assign entry_live = table_rdata[15:0] != 16'd0;
   assign moved = entry_live && (table_rdata <= key);
+  assign read_equal = entry_live && (table_rdata == key);
   assign low_next = moved ? (low | step) : low;
-  assign probe_addr = {port, low_next | (step >> 1)};
+  assign probe_addr = first_probe ? {port, 5'd0} : {port, low_next | (step >> 1)};
 
-  // lookup result
-  logic        hit_live;
-  logic        result_hit;
-  logic [4:0]  result_vc;
+  // entry 0 is never a bisection probe, so a lookup still at entry 0 after the probe of entry 2
+  // reads it in one extra step, decided a cycle early to keep it off the table read path
+  logic        take_odd;
+  logic        final_equal;
 
-  // vc numbers at or above PORT_VCS never map
-  assign map_index = final_step ? {port, low} : host_entry;
-  assign map_value = vc_map[map_index];
-  assign hit_live = entry_live && (table_rdata == key) && (int'(map_value) < PORT_VCS);
-  assign result_hit = waiting ? hit_hold : hit_live;
-  assign result_vc = waiting ? vc_hold : map_value;
+  assign take_odd = step[0] ? moved : low[0];
+  assign final_equal = step[0] ? (moved ? read_equal : low_equal) : (low[0] ? low_equal : read_equal);
 
+  // a cell moves to the command register once that is free and waits there, not yet valid,
+  // until its lookup resolves, so the next item of the stream can already be presented
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       searching <= 1'b0;
+      started <= 1'b0;
       waiting <= 1'b0;
+      pending <= 1'b0;
+      resolving <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      ready_q <= 1'b0;
-
-      if (start && is_cell) begin
-        searching <= 1'b1;
-      end else if (start) begin
-        waiting <= 1'b1;
-        ready_q <= output_free;
-      end
-
-      if (probing && step[0] && output_free) begin
-        ready_q <= 1'b1;
-      end
+      ready_q <= !init_busy && !take && !pending && (!cmd_valid || cmd_ready);
+      resolving <= final_step;
 
       if (final_step) begin
         searching <= 1'b0;
-        waiting <= !take;
-        ready_q <= !take && output_free;
       end
 
-      if (waiting && !ready_q && output_free) begin
-        ready_q <= 1'b1;
+      if (resolving) begin
+        pending <= 1'b0;
+        waiting <= !pending && !take;
       end
 
-      if (waiting && take) begin
+      if (start) begin
+        searching <= 1'b1;
+        started <= 1'b1;
+      end
+
+      if (take) begin
+        started <= 1'b0;
         waiting <= 1'b0;
+        pending <= is_cell && !result_here;
       end
     end
   end
 
+  // low_equal tells whether entry low holds the key
   always_ff @(posedge core_clk) begin
     if (start) begin
       port <= cc_port;
       key <= cell_key;
       low <= 5'd0;
+      low_equal <= 1'b0;
       step <= 5'b10000;
-      hit_hold <= !is_cell;
     end
 
     if (probing) begin
       low <= low_next;
       step <= step >> 1;
+      if (moved) begin
+        low_equal <= read_equal;
+      end
+    end
+
+    if (probing && step[1]) begin
+      first_needed <= low_next == 5'd0;
     end
 
     if (final_step) begin
-      hit_hold <= hit_live;
-      vc_hold <= map_value;
+      result_equal <= final_equal;
+      result_vc <= take_odd ? pair_odd : pair_even;
+      result_port <= port;
     end
   end
+
+  // the map row is registered so that the map mux starts from flops, and it follows the host
+  // entry except from the last bisection probe to the final step
+  always_ff @(posedge core_clk) begin
+    if (probing && step[1]) begin
+      map_row <= {port, low_next[4:1]};
+    end else if (!first_probe) begin
+      map_row <= vct_req ? (vct_addr[11] ? vct_addr[9:3] : vct_addr[10:4]) : host_entry[7:1];
+    end
+  end
+
+  assign pair_even = vc_map[{map_row, 1'b0}];
+  assign pair_odd = vc_map[{map_row, 1'b1}];
+
+  // result one cycle after the final step, vc numbers at or above PORT_VCS never map
+  assign result_hit = result_equal && (int'(result_vc) < PORT_VCS);
+  assign result_here = waiting || (resolving && !pending);
+  assign result_to_output = (resolving && pending) || (take && is_cell && result_here);
 
   // command register
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cmd_valid <= 1'b0;
     end else if (take) begin
+      cmd_valid <= !is_cell || (result_here && result_hit);
+    end else if (resolving && pending) begin
       cmd_valid <= result_hit;
     end else if (cmd_ready) begin
       cmd_valid <= 1'b0;
@@ -175,13 +219,16 @@ module vc_lookup
   always_ff @(posedge core_clk) begin
     if (take) begin
       cmd_kind <= cc_kind;
-      cmd_queue <= {port, result_vc};
       cmd_data <= cc_data;
       cmd_head <= cc_head;
     end
+
+    if (result_to_output) begin
+      cmd_queue <= {result_port, result_vc};
+    end
   end
 
-  // miss count, one cycle late to keep the adder off the table read path
+  // miss count, one cycle late to keep the adder off the result path
   logic miss;
 
   always_ff @(posedge core_clk) begin
@@ -189,7 +236,7 @@ module vc_lookup
       miss <= 1'b0;
       cnt_vc_miss <= 32'd0;
     end else begin
-      miss <= take && is_cell && !result_hit;
+      miss <= result_to_output && !result_hit;
       if (miss) begin
         cnt_vc_miss <= cnt_vc_miss + 32'd1;
       end
@@ -200,6 +247,7 @@ module vc_lookup
   assign host_is_map = host_addr[11];
   assign host_word1 = host_addr[2];
   assign host_entry = host_is_map ? host_addr[9:2] : host_addr[10:3];
+  assign host_exclusive = host_pending && !(host_is_map && !host_write) && !(!host_is_map && host_write && !host_word1);
   assign between_lookups = !start && !probing && !host_read_wait && !init_busy;
 
   // map reads need only the map mux, so they may overlap a probe
@@ -207,7 +255,7 @@ module vc_lookup
     host_go = 1'b0;
     if (host_pending) begin
       if (host_is_map && !host_write) begin
-        host_go = !final_step;
+        host_go = !final_step && !first_probe;
       end else if (!host_is_map && host_write && !host_word1) begin
         host_go = 1'b1;
       end else begin
@@ -252,7 +300,7 @@ module vc_lookup
     end
 
     if (host_go && host_is_map && !host_write) begin
-      vct_rdata <= {27'd0, map_value};
+      vct_rdata <= {27'd0, host_entry[0] ? pair_odd : pair_even};
     end else if (host_read_wait) begin
       vct_rdata <= host_word1 ? {26'd0, table_rdata[33:28]} : {4'd0, table_rdata[27:0]};
     end else if (host_go && host_write) begin
@@ -269,23 +317,23 @@ module vc_lookup
     end
   end
 
-  // vc table port
+  // vc table port, probes first as they carry the table read path
   always_comb begin
     table_ce = 1'b0;
     table_we = 1'b0;
     table_addr = host_entry;
     table_wdata = {host_wdata[5:0], staged};
-    if (init_busy) begin
+    if (probing) begin
+      table_ce = 1'b1;
+      table_addr = probe_addr;
+    end else if (init_busy) begin
       table_ce = 1'b1;
       table_we = 1'b1;
       table_addr = init_row;
       table_wdata = 34'd0;
-    end else if (start && is_cell) begin
+    end else if (start) begin
       table_ce = 1'b1;
       table_addr = {cc_port, 5'b10000};
-    end else if (probing) begin
-      table_ce = 1'b1;
-      table_addr = probe_addr;
     end else if (host_table_read || host_table_write) begin
       table_ce = 1'b1;
       table_we = host_table_write;
