@@ -5,17 +5,22 @@ Hopea-PWE design review
 The plan was reviewed against the requirements by working concrete cases through
 it. Every finding was shown with a failing case and is fixed in the plan. R1 to
 R15 come from the review of the first plan and R16 to R18 from the review of the
-fixed plan. The bench runs named below are those of ``tb/``.
+fixed plan. The runs named below are those of the testbench in ``tb/``. The
+status gives the state of the design as it stands after the first placement of
+both levels. A finding is met when its test or run has passed, and open
+otherwise. The bench figures are those printed by the testbench's runs on the
+RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 9 36 30 20
+   :widths: 4 7 28 24 17 20
 
    * - #
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Status
    * - R1
      - critical
      - Port 0 alone, with its request arriving one cycle after the queue-state
@@ -26,12 +31,14 @@ fixed plan. The bench runs named below are those of ``tb/``.
        reaches the arbiter. HEC is computed after the FIFO. The loop has nine
        stages.
      - ``dequeue`` run, ``FIGURE dequeue_cycles`` at most 10
+     - Met. The ``dequeue`` run prints ``FIGURE dequeue_cycles 9``.
    * - R2
      - high
      - The port FIFO was sized at three cells or more, and the requirements fix
        two.
      - Two-cell flop FIFO, with grants limited to the room for whole cells.
      - ``linerate`` run, ``FIGURE line_cycles_per_cell`` at most 13.5
+     - Met. The ``linerate`` run prints ``FIGURE line_cycles_per_cell 13.50``.
    * - R3
      - critical
      - PW 3 expects 100. Packet 101 is held, then 100 arrives and releases
@@ -45,6 +52,7 @@ fixed plan. The bench runs named below are those of ``tb/``.
      - Murphi pipeline model, ``reorder`` run (back-to-back packets of one PW
        with hold and release, a timeout during a packet, a register write
        during traffic)
+     - Met. Both Murphi models find no error, and the ``reorder`` run passes.
    * - R4
      - high
      - 32 connections hashed into 256 single entries have a 13% chance of no
@@ -53,6 +61,7 @@ fixed plan. The bench runs named below are those of ``tb/``.
      - A lookup searches the 32 entries of its port's block in up to six reads.
        The final form of the search is given in R18.
      - ``fullset`` run
+     - Met in the form of R18.
    * - R5
      - medium
      - All ports busy. VC A (T = 2 slots, L = 0) is picked in slot s, waits 49
@@ -62,6 +71,7 @@ fixed plan. The bench runs named below are those of ``tb/``.
        has at most one cell between grant and departure.
      - GCRA check of every VC on the lanes in the ``workload`` and ``linerate``
        runs with all ports loaded
+     - Met. The GCRA check passes in the ``workload`` and ``linerate`` runs.
    * - R6
      - medium
      - 5% of one-cell packets arrive one place early. A release needs two more
@@ -71,6 +81,9 @@ fixed plan. The bench runs named below are those of ``tb/``.
        uses no SRAM access.
      - ``workload`` run with reordered packets, ``FIGURE core_cycles_per_cell``
        at most 7
+     - Met. The ``workload`` run prints ``FIGURE core_cycles_per_cell 6.86``,
+       where the stream itself allows 6.81. The two-cycle release walk and the
+       overlapped lookups are part of this figure.
    * - R7
      - critical
      - Buffer full. Packet 502 (3 cells, distance 2) is held at SOP and all its
@@ -80,6 +93,7 @@ fixed plan. The bench runs named below are those of ``tb/``.
      - A position can be seen with no cells. Its release only advances E.
      - ``drops`` run (held packet with every cell dropped by a full buffer or
        a VC miss, then its duplicate)
+     - Met. The ``drops`` run passes.
    * - R8
      - high
      - ``rst_n`` is low for 1 us at power-up and pclk5 starts 1 ms later. The
@@ -90,6 +104,7 @@ fixed plan. The bench runs named below are those of ``tb/``.
        grants and FIFO writes, and its arrival clears the TATs.
      - ``resets`` run (a pclk started late, a pclk stopped during traffic, each
        reset alone)
+     - Met. The ``resets`` run passes.
    * - R9
      - high
      - The 16-bit slot count wraps every 2.83 ms. VC 7, idle for 1.5 ms, reads its
@@ -98,6 +113,8 @@ fixed plan. The bench runs named below are those of ``tb/``.
      - Every slot, an idle VC whose TAT is behind the current slot gets TAT =
        current slot.
      - Reference model test ``test_idle_vc_across_count_wrap``
+     - Met in the reference model. The RTL has not been run across a whole count
+       wrap (2.83 ms).
    * - R10
      - high
      - PW 4 expects 65,535 and packet 1 arrives first. Modulo 65,536 the
@@ -107,6 +124,8 @@ fixed plan. The bench runs named below are those of ``tb/``.
        numbers.
      - Murphi message model across the wrap, ``reorder`` run at the sequence
        wrap
+     - Met. The message model finds no error across the wrap, and the
+       ``reorder`` run passes.
    * - R11
      - medium
      - A register write made just after reset is erased when the initialisation
@@ -114,6 +133,7 @@ fixed plan. The bench runs named below are those of ``tb/``.
      - The register bus answers with ERROR until the initialisation ends.
      - ``ahb`` and ``resets`` runs (an access in the first cycle after each
        reset ends)
+     - Met. The ``ahb`` and ``resets`` runs pass.
    * - R12
      - critical
      - TXD0 against txc0 at SS with 3% setup uncertainty on txc (96 ps) has
@@ -123,6 +143,8 @@ fixed plan. The bench runs named below are those of ``tb/``.
        10 ps of uncertainty on txc on both sides, applied in func. In shift the
        lanes are ordinary pclk outputs.
      - Lane report from extracted parasitics at SS and FF, top sign-off run
+     - Open. The constraints carry the fix, but the lane report needs the clock
+       tree, routing and extraction, which have not been done.
    * - R13
      - critical
      - The kit has no MUX2. An AO22 mux with pclk as data gives 21 ps of skew at
@@ -131,6 +153,11 @@ fixed plan. The bench runs named below are those of ``tb/``.
        alike, all on one leaf clock net.
      - Lane report, partition timing at both corners, every lane bit checked on
        both edges in every bench run
+     - Open. The lane structure is built and every lane bit passes on both edges
+       in every run. In the first placement of both levels, with ideal pclk, the
+       18 data lines of the partition arrive within 15 ps of each other on
+       rising launches and 20 ps on falling launches. Partition timing after the
+       clock tree and the lane report have not been run.
    * - R14
      - high
      - The stock tree put the SRAMs 150 ps before the flops and block flops
@@ -141,6 +168,10 @@ fixed plan. The bench runs named below are those of ``tb/``.
        measured insertion. Hold buffers are counted at the top.
      - Flat timing (core_clk skew and insertion across levels), hold at FF, the
        top's cell count
+     - Open. No clock tree has been built and flat timing has not been run. The
+       top synthesised to 34,822 cells and placed at 37,582 before any hold
+       buffer (first placement of both levels), above the 36,000 cells of its
+       sign-off limit.
    * - R15
      - high
      - Partition straps end on M6 and the top's supply is on M8 and M9, with M7
@@ -149,6 +180,9 @@ fixed plan. The bench runs named below are those of ``tb/``.
      - M7 supply straps over each partition join M8 to the M6 straps. The limit
        is shared as 0.75% in a partition and 1.75% at the top.
      - Sign-off grid and ir checks at both levels
+     - Open. The top grid has M7 straps over the partitions from the first
+       placement of both levels. The grid and IR checks of the sign-off run have
+       not been run.
    * - R16
      - medium
      - A VC with T = 4 and L = 0 alone on its port becomes eligible in slot TAT,
@@ -158,6 +192,9 @@ fixed plan. The bench runs named below are those of ``tb/``.
        now can start (current slot + 1 + whole cells in the FIFO or granted).
      - GCRA check in the ``linerate`` and ``workload`` runs, ``FIGURE
        line_cycles_per_cell``
+     - Met. The GCRA check passes in the ``linerate``, ``workload`` and
+       ``fullset`` runs, where ``fullset`` checks runs of eight cells at T = 2
+       to 9.
    * - R17
      - high
      - After a reset the PW's window restarts at 1. A sender continuing at
@@ -167,12 +204,15 @@ fixed plan. The bench runs named below are those of ``tb/``.
      - Per-PW resync. After reset, after a host request or after a run of
        ``RESYNC_LATE`` late packets, the next sequenced packet sets E.
      - ``reorder`` and ``resets`` runs
+     - Met. The ``reorder`` and ``resets`` runs pass.
    * - R18
      - high
-     - Six hashed probes cannot place every set of 32 connections of one port.
+     - Six hashed probes cannot place every set of connections of one port.
        Seven keys whose probes fall on the same six entries leave the seventh
        without a place.
      - The host keeps each block sorted and a map table gives each entry's VC.
        The lookup is a bisection of at most six reads.
      - ``fullset`` run, reference model tests ``test_insert_keeps_every_key_findable``
        and ``test_delete_keeps_other_keys_findable``
+     - Met. The ``fullset`` run places ``PORT_VCS`` (21) connections on every
+       port and passes, and so do the reference model tests.

@@ -55,8 +55,8 @@ Port               Dir   Width Meaning
 ================== ===== ===== ===============================================
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are 1,
-and ``ahb_haddr[1:0]`` are ignored. The bridge inserts wait states while the access crosses to core_clk and back,
-and it takes one transfer at a time. IDLE and BUSY transfers get a zero-wait
+and ``ahb_haddr[1:0]`` are ignored. The bridge inserts wait states while the
+access crosses to core_clk and back, and it takes one transfer at a time. IDLE and BUSY transfers get a zero-wait
 OKAY response. An ERROR response takes the standard two cycles and has no effect
 on any register. ERROR is returned for
 
@@ -67,8 +67,10 @@ on any register. ERROR is returned for
   initialised.
 
 A write to a read-only register or field is ignored with an OKAY response.
-While the hclk side is in reset ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no
-transfer is taken.
+The hclk side of the bridge stays in reset for two hclk edges after the reset
+pins rise. A transfer seen on the first hclk edge of a reset is ignored. A
+transfer seen later in the reset is held in wait states and run once the hclk
+side is out of reset, or answered with ERROR if the core side is not ready.
 
 Lanes
 -----
@@ -83,8 +85,10 @@ Port              Dir   Width   Meaning
 ================= ===== ======= ==============================================
 
 One word is sent per pclkN edge, the first on the rising-edge half. At the pins
-every line switches within 70 ps of its ``txcN`` edge, on both edges. Until the
-partition's pclk side is out of reset, the lane sends no user cell.
+every line switches within 70 ps of its ``txcN`` edge, on both edges. The lane
+flops are not reset. ``txcN`` is held low while the partition's pclk side is in
+reset, and the lane carries valid words from about 2 pclkN cycles after that
+reset ends.
 
 Clocks, resets and test
 -----------------------
@@ -126,12 +130,12 @@ Port              Dir   Width Meaning
 ``enq_valid``     in    1     One cell was linked into queue {port, ``enq_vc``}
 ``enq_vc``        in    5     VC of the enqueued cell
 ``deq_valid``     out   1     One-cycle grant of the head cell of VC ``deq_vc``
-``deq_vc``        out   5     VC of the grant
+``deq_vc``        out   5     VC of the grant. It changes every cycle while ``deq_valid`` is 0.
 ``cfg_req``       in    1     One-cycle register request
 ``cfg_write``     in    1     Write when 1
 ``cfg_addr``      in    10    Word address in the port window (byte offset bits 11:2)
 ``cfg_wdata``     in    32    Write data
-``cfg_ack``       out   1     One-cycle acknowledge, 1 to 4 cycles after ``cfg_req``
+``cfg_ack``       out   1     One-cycle acknowledge, 3 cycles after ``cfg_req``
 ``cfg_rdata``     out   32    Read data, valid with ``cfg_ack``
 ``txd``           out   16    Line word
 ``txsoc``         out   1     Start of cell
@@ -164,7 +168,8 @@ Address  Name             Bits   Access  Reset      Meaning
 ======== ================ ====== ======= ========== ===========================================
 0x0000   ID               31:0   RO      0x48505745 Block identifier
 0x0004   STATUS           0      RO      1          Initialisation done
-\                         15:8   RO      0          Bit 8 + n is 1 while port n is running
+\                         15:8   RO      0          Bit 8 + n is ``PORT_STATUS`` bit 0 of port
+                                                    n, read from the eight partitions at once
 0x0008   SWEEP_LIMIT      15:0   RW      0          Sweep rounds without progress before a
                                                     PW's window is flushed, 0 = never
 0x000C   RESYNC_LATE      7:0    RW      0          Consecutive late packets that set a PW's
@@ -176,7 +181,10 @@ Counters
 --------
 
 Every counter is 32 bits, read-only, reset to 0 and wraps. A packet or cell is
-counted once, at the place named.
+counted once, at the place named. The counters of ``pw_check`` (``CNT_PKT_IN``,
+``CNT_CW_ERR``, ``CNT_LATE``, ``CNT_DUP``, ``CNT_LOST``, ``CNT_TIMEOUT`` and
+``CNT_DISABLED``) show an event about 3 core cycles after it, and a late or
+duplicate drop one cycle later than that.
 
 ======== ================ ==========================================================
 Address  Name             Counts
@@ -235,7 +243,8 @@ Address                Name         Bits   Access Reset Meaning
 \                                   25:16  RW     0     Limit. A cell is accepted while the count
                                                         is below it, so 0 accepts none.
 0x3004 + 8 q           QSTATE       15:0   RO     0     Cells dropped at the limit of queue q,
-                       word 1                           wrapping
+                       word 1                           wrapping. Buffer-full drops are not
+                                                        counted here.
 ====================== ============ ====== ====== ===== =========================================
 
 Here pw is 0 to 63, e is 0 to 255 (entry i of port n is e = 32 n + i) and q is 0
@@ -248,7 +257,10 @@ Port windows
 
 The window of port n starts at 0x8000 + 0x1000 n. The partition sees the byte
 offset bits 11:2 on ``cfg_addr``. Unmapped offsets, and the VC registers of
-v at or above ``PORT_VCS``, read 0 and ignore writes.
+v at or above ``PORT_VCS`` (21), read 0 and ignore writes. ``CELLS_SENT`` and
+``IDLE_SENT`` are copied from the pclk side and are at most about 20 ns old.
+While pclk is stopped, ``PORT_STATUS`` stays 1 and ``SLOT_COUNT``,
+``CELLS_SENT`` and ``IDLE_SENT`` hold their values.
 
 ============== ============ ====== ====== ===== =============================================
 Offset         Name         Bits   Access Reset Meaning
@@ -260,12 +272,14 @@ Offset         Name         Bits   Access Reset Meaning
 \                           31:16  RW     0     L in slots
 0x008 + 16 v   VC_STATE     15:0   RO     0     TAT
 \                           25:16  RO     0     Backlog
-0x00C + 16 v   VC_SENT      31:0   RO     0     Cells of VC v sent on the line
+0x00C + 16 v   VC_SENT      31:0   RO     0     Cells of VC v started on the line
 0x800          PORT_STATUS  0      RO     0     pclk side running, as seen in core_clk
 0x804          DEQ_MAX      7:0    RW     0     Longest grant to first FIFO word in core
-                                                cycles since the last write. Any write
-                                                clears it.
-0x808          CELLS_SENT   31:0   RO     0     User cells sent on the line
+                                                cycles since the last write, counting
+                                                the edge that sets ``deq_valid`` and
+                                                the edge that writes the first FIFO
+                                                word. Any write clears it.
+0x808          CELLS_SENT   31:0   RO     0     User cells started on the line
 0x80C          IDLE_SENT    31:0   RO     0     Idle cells sent on the line
 0x810          SLOT_COUNT   15:0   RO     0     Line slot count as seen in core_clk
 ============== ============ ====== ====== ===== =============================================
@@ -289,14 +303,19 @@ Host read of a PW entry during     The read returns the entry between two comman
 traffic                            mix. Which commands it follows is free.
 Timeout sweep and a packet of the  The sweep skips a PW with a packet in flight and visits it
 same PW                            again in the next round.
-Host write of a VC key or map      The write is executed between two lookups, so a cell sees
-entry while a cell of that port    the block wholly before or wholly after it. Which one is
-is looked up                       free. With the insertion and deletion order of the
-                                   specification every live key is found with its own VC.
+Host write of a VC key or map      The write is executed between two lookups, at most 7
+entry while a cell of that port    cycles after its request, so a cell sees the block wholly
+is looked up                       before or wholly after it. Which one is free. With the
+                                   insertion and deletion order of the specification every
+                                   live key is found with its own VC.
 QSTATE limit write while a cell    The write changes only the limit field (masked write), so
-of that queue is enqueued or       head, tail, count and drop count are never lost. The cell
-dequeued                           is checked against the old or the new limit, which is
-                                   free. A limit below the count removes no cell.
+of that queue is enqueued or       head, tail, count and drop count are never lost. The new
+dequeued                           limit applies to every append that reads the queue state
+                                   after the write. A limit below the count removes no cell.
+QSTATE read while a cell of that   The read is a snapshot of the queue state, which may be up
+queue is appended                  to two cycles older than the append in flight.
+Cell when the buffer is full and   The buffer is checked first, so the cell counts in
+its queue is at its limit          ``CNT_BUF_FULL`` only.
 DEQ_MAX write while a dequeue      The clear wins over a measurement that completes in the
 completes                          same cycle. Every measurement completed after it is kept.
 Counter read while it increments   The value is captured in one cycle and is either the value
@@ -310,12 +329,15 @@ the PW has held packets            and are released into them. A disabled PW's h
                                    are released by the timeout sweep.
 AHB access while the core side is  ERROR response, no effect.
 in reset or initialising
-AHB access during hclk reset       Not taken. ``ahb_hreadyout`` stays 1.
+AHB access during hclk reset       Ignored on the first hclk edge of the reset. Later in the
+                                   reset it is held in wait states and run when the hclk side
+                                   leaves reset, or answered ERROR if the core side is not
+                                   ready.
 AHB access in the first cycle      Taken normally after ``ahb_hresetn``. After ``rst_n``, ERROR
 after a reset ends                 until the initialisation has ended (STATUS bit 0).
-``ahb_hresetn`` while an access is If the request has reached core_clk the access completes
-in flight                          there and a write takes effect, otherwise it is not made.
-                                   Which one is free. The answer is discarded.
+``ahb_hresetn`` while an access is The transfer gets an ERROR response. If the request has
+in flight                          reached core_clk the access completes there and a write
+                                   takes effect, otherwise it is not made. Which one is free.
 Stream beat offered during core    Not taken, ``pkt_ready`` is 0.
 reset or initialisation
 SWEEP_LIMIT or RESYNC_LATE write   The new value applies from the next sweep visit or the

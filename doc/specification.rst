@@ -165,23 +165,34 @@ VC lookup
 
 The VC table (one 256x34 macro) is split into eight blocks of 32 entries, one per
 port. Entry e = 32 x port + i holds a connection key {PW, VPI, VCI}, and the flop
-table ``VC_MAP[e]`` holds the VC number of that key. The host keeps each block
+table ``VC_MAP[e]`` holds the VC number of that key. ``PORT_VCS`` is 21, so VC
+numbers 21 to 31 are never mapped. The host keeps each block
 sorted in ascending key order with the empty entries (VCI = 0) last. A cell is
 looked up in the block of its PW's port. The lookup finds the highest entry whose
-key is less than or equal to the cell's key, in six reads of the table (five
-bisection steps over 32 entries and a final read of the entry found). The cell is
-a hit when that entry's key equals the cell's key, and its queue number is then
-{port, ``VC_MAP[e]``}. A miss, or a hit whose map value is at or above
-``PORT_VCS``, is dropped and counted in ``CNT_VC_MISS``. A cell with VCI 0 always
-misses because an empty entry compares above every key.
+key is less than or equal to the cell's key by bisection. It reads entry 16 and
+then one entry for each of the steps 8, 4, 2 and 1, five reads in all. Entry 0 is
+never a bisection probe, so when the search is still at entry 0 after the probe
+of entry 2 it reads entry 0 as a sixth read. The cell is a hit when the entry
+found holds the cell's key, which is known from the probe that set the final
+position, and its queue number is then {port, ``VC_MAP[e]``}. A miss, or a hit
+whose map value is at or above ``PORT_VCS``, is dropped and counted in
+``CNT_VC_MISS``. A cell with VCI 0 always misses because an empty entry compares
+above every key.
 
-Host writes to the VC table and the VC map are executed between two lookups, so a
-lookup sees one state of the block. A key is committed whole by the write of its
-word 1. To insert a key at position p of a block holding n keys, the host moves
-entries n - 1 down to p up by one place, for each entry writing the map first and
-then the key, and finally writes the new map value and key at p. To delete the key
-at p, it moves entries p + 1 up to n - 1 down by one place, for each entry writing
-the key first and then the map, and then writes an empty key to entry n - 1.
+The first read of the next lookup is made in the final cycle of the previous
+one, and a cell reaches ``cmd_valid`` 7 cycles after it arrives. A RELEASE or
+HOLD_END waits in the command register behind a cell that is being looked up,
+so the order of the stream is kept.
+
+Host accesses to the VC table and writes to the VC map are made between two
+lookups, in the cycle in which the next lookup would start, so a lookup sees one
+state of the block. Under traffic a host access waits at most 7 cycles. A key is
+committed whole by the write of its word 1. To insert a key at position p of a
+block holding n keys, the host moves entries n - 1 down to p up by one place,
+for each entry writing the map first and then the key, and finally writes the
+new map value and key at p. To delete the key at p, it moves entries p + 1 up to
+n - 1 down by one place, for each entry writing the key first and then the map,
+and then writes an empty key to entry n - 1.
 
 During these sequences one key can be present twice in adjacent entries, and the
 higher of the two always carries the key's own VC, so every live key is found
@@ -204,20 +215,24 @@ Command          Action
 ================ =================================================================
 LINK             Allocate a cell, write its row and link entry, and append it to
                  its queue. A cell is dropped when the buffer is full
-                 (``CNT_BUF_FULL``) or its queue count has reached the limit
-                 (``CNT_QLIMIT`` and the queue's own drop count).
+                 (``CNT_BUF_FULL``), and otherwise when its queue count has
+                 reached the limit (``CNT_QLIMIT`` and the queue's own drop
+                 count, which wraps at 16 bits).
 HOLD             Allocate a cell, write its row and link entry, and append it to
                  the chain of the held packet. Only a full buffer drops it.
 HOLD_END         Close the chain and report its head and tail, or that it is
                  empty, to ``pw_check``.
 RELEASE          Walk a held chain from its head and link each cell into its
-                 queue, one cell per slot. The queue limit is checked here and a
+                 queue, one cell every 2 cycles. The queue limit is checked here and a
                  cell over the limit is freed and counted. Later commands wait
                  until the walk ends.
 ================ =================================================================
 
-Every cell linked into a queue is counted in ``CNT_CELL_ENQ`` and produces an
-enqueue event (``enq_valid[port]`` with ``enq_vc``) to its partition.
+``buf_mgr`` accepts at most one command every 2 cycles. Every cell linked into
+a queue is counted in ``CNT_CELL_ENQ`` and produces an enqueue event
+(``enq_valid[port]`` with ``enq_vc``) to its partition. A buffer row and a link
+entry are always written before they are read, so the initialisation clears only
+the queue state.
 
 Dequeue and spine
 -----------------
@@ -235,7 +250,8 @@ every grant, and a partition has at most two grants outstanding.
 
 The dequeue loop is counted from the partition's grant flop to the first word of
 the cell in the port FIFO. The requirement is at most 10 core cycles without
-contention, and the planned loop takes nine.
+contention, and the loop takes nine. The cell's first beat reaches the ``cb_*``
+register 6 edges after the grant flop is set.
 
 ===== =======================================================
 Cycle Stage
@@ -257,22 +273,31 @@ in ``DEQ_MAX``.
 Model checking
 --------------
 
-The reorder window's messages between ``pw_check`` and ``buf_mgr`` are checked
-in the Murphi model ``model/murphi/reorder_messages.m``. It holds one PW whose
-sender starts at 65,532, so the numbers cross the wrap, and sends five one-cell
-packets, one of them after a jump of nine numbers. The network reorders the
-packets freely, duplicates one and loses one. ``buf_mgr`` has three cells and may
-drop any held cell, which covers a held packet left with no cells. The timeout
-may flush the window whenever no hold answer is outstanding. The model checks
-that every accepted cell leaves once and in sequence order, that no buffer cell
-leaks, that every hold answer finds its position waiting, that the history
-agrees with the numbers accepted, and that no state deadlocks.
+The reorder window is checked in two Murphi models under ``model/murphi``, run
+by ``make model``. ``reorder_messages.m`` follows the messages between
+``pw_check`` and ``buf_mgr`` for one PW whose sender starts at 65,532, so the
+numbers cross the wrap. It sends five one-cell packets, one of them after a jump
+of nine numbers, and the network reorders them freely, copies one and loses one.
+``buf_mgr`` has three cells and may drop any held cell, which covers a held
+packet left with no cells, and the timeout may flush the window whenever no hold
+answer is outstanding. ``reorder_pipeline.m`` fires one rule per core cycle over
+the PW table with its one-cycle read, the entry register, the command stream,
+the free list, the link memory and the release walk, with a packet, a sweep
+visit or a host write arriving in any cycle. Both models check that every
+accepted cell leaves once and in sequence order, that no buffer cell leaks and
+that no state deadlocks. The message model also checks that every hold answer
+finds its position waiting and that the history agrees with the numbers
+accepted, and the pipeline model that every hold answer lands in the register
+of its own PW and that a host write survives every later write back.
 
-The model keeps the positions in a ring that rotates with E, because 65,535
+The models keep the positions in a ring that rotates with E, because 65,535
 numbers do not divide into eight positions. The RTL shifts the positions down as
-E advances, which gives the same order. The model leaves out resync with held
-packets, host writes, queue limits and VC misses at release, and more than one
-PW.
+E advances, which gives the same order. To stay within five minutes the
+pipeline model has two PWs, a window of 4 positions and sequence numbers 1 to 3
+without the wrap. Both leave out resync by the host or after late packets, queue
+limits, VC misses at release and the dequeue side, and the message model has a
+single PW. Each counterexample found while the models were written is a case of
+the ``reorder`` or ``workload`` run.
 
 Partition
 =========
@@ -281,7 +306,7 @@ Per-VC table
 ------------
 
 The core side of ``pwe_port`` captures ``cb_*`` and ``enq_*`` in flops at the
-pins and holds a per-VC table in flops. Each of the 32 VCs has its outgoing
+pins and holds a per-VC table in flops. Each of the ``PORT_VCS`` (21) VCs has its outgoing
 VPI/VCI, its CLP rule, the GCRA increment T and limit L, its TAT, its backlog
 count and a count of cells sent. Backlog rises by one on each enqueue event and
 falls by one at each grant. As a cell enters the FIFO its VPI and VCI are
@@ -306,7 +331,7 @@ A VC is eligible when
 
 Round robin picks one eligible VC per line slot at most, and only while the FIFO
 has room for a whole cell, counting the cells granted and not yet written. This
-limits a port to two outstanding grants. The 32-way compare is pipelined over
+limits a port to two outstanding grants. The 21-way compare is pipelined over
 several of the 48.6 core cycles of a line slot.
 
 TAT advances at the cell's departure, which the core side sees through the FIFO
@@ -325,9 +350,17 @@ with Gray-coded pointers. The slot count crosses back as a Gray count, and the
 start slot of each FIFO entry is read in core_clk only after the read pointer
 that covers it has crossed. A flag that the pclk side is out of reset crosses to
 core_clk as well. Until that flag is set, the core side makes no grant and writes
-no FIFO word, and the TATs are cleared when it arrives. The line counters are
-copied whole to core_clk under a toggle handshake, so ``CELLS_SENT`` and
-``IDLE_SENT`` lag the line by a few cycles.
+no FIFO word, and the TATs are cleared when it arrives. ``CELLS_SENT`` and
+``VC_SENT`` count a cell when it starts on the line. The pclk side's counts of
+user and idle cells are copied whole to core_clk under a handshake, so
+``CELLS_SENT`` and ``IDLE_SENT`` are at most about 20 ns old.
+
+When pclk stops, the two-cell FIFO fills and grants stop, so the backlog grows
+in the top. Register access still works, ``PORT_STATUS`` stays 1 and
+``SLOT_COUNT``, ``CELLS_SENT`` and ``IDLE_SENT`` freeze. Traffic resumes with no
+loss when pclk starts again. The pclk flag is the output of the partition's pclk
+reset synchroniser, so it falls at once when ``rst_n`` is asserted, even with
+pclk stopped.
 
 Line format
 -----------
@@ -363,10 +396,15 @@ a rising-edge flop (DFFHQNx1_ASAP7_75t_R) and a falling-edge flop
 instantiated by name. At a rising edge the rising flop loads the new word XOR
 the falling flop's value, and at a falling edge the falling flop loads the next
 word XOR the rising flop's value, so the XOR output shows each word for one half
-cycle. TXC is built the same way with a fixed pattern. All 38 flops sit on one
-leaf clock net in one cluster at the south edge, so every edge of every line
-passes the same clock-to-output and XOR arc, no clock is used as data and no line
-glitches.
+cycle. TXC is built the same way with a fixed pattern. The 38 flops, the 19 XORs
+and the output buffers are fenced in one cluster above the lane pins on the
+south edge, and the flops are to share one leaf clock net, so every edge of
+every line passes the same clock-to-output and XOR arc. No clock is used as data
+and no line glitches.
+
+The lane flops are not reset. ``txc`` is held low while the pclk side is in
+reset, and the lane carries valid words from about 2 pclk cycles after that
+reset ends.
 
 Ports
 =====
@@ -486,7 +524,8 @@ Bits       Field
            (head in the lower 9 bits)
 ========== ======================================================================
 
-The other bits are 0. The per-PW counts are 16 bits wide and wrap. When E
+The other bits are 0, and so are the head and tail of an empty position. The
+per-PW counts are 16 bits wide and wrap. The late run stops at 255. When E
 advances, the state, heads and tails shift down by one position, the history
 shifts up by one and the age returns to 0.
 
@@ -562,10 +601,11 @@ at SS and FF. The txc clocks carry 10 ps of uncertainty on both sides because th
 lane window is a skew check between outputs of one pclk edge, where the source
 jitter is common. In shift the lanes are timed as ordinary pclk outputs.
 
-SRAM clock pins are taken off the core_clk tree after the tree is built, 40 to
-60 ps ahead of the flops that drive them. This covers the macros' 55 ps hold
-without hold buffers on every input. Each partition's core_clk pin is reached
-earlier by the partition's measured internal insertion.
+SRAM clock pins are to be taken off the core_clk tree after the tree is built,
+40 to 60 ps ahead of the flops that drive them. This covers the macros' 55 ps
+hold without hold buffers on every input. Each partition's core_clk pin is to be
+reached earlier by the partition's measured internal insertion. No clock tree has
+been built yet at either level, so the skew and insertion above are targets.
 
 =========== ============= ===============
 Mode        ``scan_en``   ``scan_mode``
@@ -576,14 +616,24 @@ shift       1             1
 
 Clock domains meet only at the AHB request and acknowledge, the port FIFO with
 its start slots, the slot count, the pclk flag, the line counters and the reset
-synchronisers. There are no multicycle paths.
+synchronisers. The SDC bounds each crossing with ``set_max_delay
+-ignore_clock_latency`` of one core_clk period and removes its hold check with
+``set_false_path -hold``, and it declares no clock groups. The reset pins are
+bounded at 1.6 ns in the same way. The lane outputs are checked against txc in
+the same edge with a multicycle of 0 for setup and -1 for hold, and the paths
+from a pclk rising edge to a txc falling edge and the reverse are false. The
+testbench's lane monitor checks every lane bit on both edges, which covers
+these exceptions in simulation.
 
 Resets
 ======
 
 Every domain has its own 2-flop reset synchroniser with asynchronous assertion
-and synchronous release. ``scan_mode`` holds every synchronised reset inactive.
-Only the synchronisers have asynchronous reset flops. Control state is reset
+and synchronous release. ``scan_mode`` holds every synchronised reset inactive,
+so with ``scan_mode`` at 1 and ``scan_en`` at 0 a pulse on ``rst_n`` leaves every
+domain running. The pulse still clears the synchroniser flops, and
+``scan_mode`` must therefore stay at 1 for two edges of every clock after
+``rst_n`` rises. Only the synchronisers have asynchronous reset flops. Control state is reset
 synchronously and data path registers are not reset.
 
 =============== ================================================================
@@ -593,21 +643,23 @@ Reset           Effect
                 the top and reaches each partition as ``core_rst_n``. Each
                 partition synchronises ``rst_n`` to its own pclk. The hclk side
                 uses ``rst_n`` AND ``ahb_hresetn``. After release
-                ``table_init`` clears the PW table, the VC table, the VC map,
-                the link memories and the queue state, one row per cycle for
-                256 cycles. Counters read 0, ``FREE_CELLS`` reads 512, every
+                ``table_init`` clears the PW table, the VC table, the VC map
+                and the queue state, one row per cycle for 256 cycles. Counters read 0, ``FREE_CELLS`` reads 512, every
                 queue limit is 0 and every PW is disabled and in resync.
 ``ahb_hresetn`` The hclk side of ``ahb_bridge`` only. Tables, counters and
-                traffic are not affected. An access whose request has reached
-                core_clk completes there and its answer is discarded.
+                traffic are not affected. A transfer in flight when the reset
+                starts gets an ERROR response. If its request has already
+                reached core_clk, the access still completes there.
 =============== ================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
 ``pkt_ready`` is 0 during core reset and while ``table_init`` runs. The bridge
 answers every access with an ERROR response while the core side is in reset or
-initialising, which it learns from a synchronised core-ready flag. While the hclk
-side itself is in reset, ``ahb_hreadyout`` is held high and no transfer is
-taken.
+initialising, which it learns from a synchronised core-ready flag. The hclk
+side stays in reset for two hclk edges after the reset pins rise. A transfer
+seen on the first hclk edge of a reset is ignored. A transfer seen later in the
+reset is held in wait states and run once the hclk side is out of reset, or
+answered with ERROR if the core side is not ready.
 
 The minimum length of each reset follows from the longest chain it must clear.
 A chain is cleared when its source flop has been reset in its own clock and the
@@ -672,45 +724,62 @@ to 0 and the flow stitches them. The top's bits 2 to 17 connect to the partition
 Floorplan
 =========
 
-The figures in this section are first estimates and are recomputed from the
-first synthesis.
+The sizes below come from the run record "First placement of both levels". The
+architecture's first estimate was a partition of 65 x 115 um and a die of about
+600 x 240 um.
 
-The partition's core is sized at 58% cell utilisation. 25,000 cells at an
-assumed average of 0.17 um2 need 4,300 um2, which gives a core of 7,400 um2
-(65 x 115 um). The top's utilisation is (top cells + SRAMs +
-partition outlines) / top core, at 54%.
+For the first placement the partition's core was sized at 58% cell utilisation
+of its synthesised area. It synthesised to 24,697 cells and was placed at 25,130
+in a core of 60.0 x 106.1 um (59.7% after placement repair, SLVT 8.4%), which is
+above the 58% limit before any clock tree or hold buffer is added. The
+partition's outline is 62.154 x 108.27 um.
 
-============================== ===========
-Item                           Area (um2)
-============================== ===========
-Top cells (18,000)             3,100
-SRAMs (14 macros)              14,400
-Partitions (8 x 65 x 115)      59,800
-Total                          77,300
-Top core at 54%                143,000
-============================== ===========
+The top's utilisation is (top cells + SRAMs + partition outlines) / top core.
 
-The die is therefore about 600 x 240 um, 2.5 to 1. The eight partitions and seven
-10 um channels span 590 um.
+=================================== ===========
+Item                                Area (um2)
+=================================== ===========
+Top cells (34,822 at synthesis)     6,013
+SRAMs (14 macros)                   14,431
+Partitions (8 x 62.154 x 108.27)    53,835
+Total                               74,279
+Top core (587.25 x 233.01 um)       136,835
+Utilisation                         54.3%
+=================================== ===========
 
-The partitions stand along the south edge in port order, 8 to 10 um above the die
-edge so that the top's port buffers fit below them. Lane N's pins and pclkN sit
-on the die's south edge under partition N. The north band, about 110 um high,
-holds the eight banks in one row at the centre with group 0 west of group 1, each
-bank with its pin channel on its west side. The group mux, the egress register and
-``deq_arb`` sit south of the banks at the centre, and the spine runs east to west
-along the partitions' north edges, where their ``cb_*``, ``enq_*``, ``deq_*`` and
-``cfg_*`` pins are. The packet pins are on the north edge above ``ingress``, the
-PW table and ``cell_cut``, north-west of the banks, with the VC table, links and
-queue state between ``cell_cut`` and the banks. The AHB-Lite pins, hclk, core_clk,
-the resets and the scan pins are on the west edge beside the bridge. All SRAM pins
-are on their west edge on M4.
+The die is 589.41 x 235.17 um (2.51 to 1). The partitions stand along the south
+edge in port order at y = 8.64 um and x = 11.088 + 72.144 n um, with 10 um
+channels between them. 8.64 um is a whole number of rows and of M4 and M6
+pitches, and the channel below the partitions holds a few rows of cells. Lane
+N's pins and pclkN sit on the die's south edge straight under the partition's
+own lane pins, on M5. Each lane line is the partition's output buffer and one
+8.64 um wire, and the top marks these nets do-not-touch so that no buffer is
+added to them. This departs from the architecture's first plan, which placed
+top port buffers below the partitions.
+
+The north band holds the eight banks in one row at the centre (R0, at
+y = 144.336 um), group 0 from x = 185.808 to 277.968 um and group 1 from
+x = 308.688 to 400.848 um, each bank with a 14 um pin channel on its west side.
+West of the banks stand the links, the queue state and the VC table, and the PW
+table is mirrored (MX) at (62.928, 181.560) so that its read data faces
+``pw_check`` and the packet pins. The group mux, the egress register and
+``deq_arb`` sit south of the banks, and the spine runs east to west along the
+partitions' north edges, where their ``cb_*``, ``enq_*``, ``deq_*`` and
+``cfg_*`` pins are. The packet pins are on the north edge on M5, from x = 11.1
+to 166.3 um. The west edge carries M4 pins in the north band, with the scan pins
+lowest, then the clocks and resets, then the AHB-Lite pins. All SRAM pins are on
+their west edge on M4.
 
 Partitions route M1 to M6 and carry supply straps up to M6. The top routes to M7
 and carries supply on M8 and M9. Over each partition the top lays M7 supply
 straps that join M8 to the partition's M6 straps, and its own M7 signals run
 between them. Top wiring running east to west stays in the north band or the
 south channel. Plain channels are no wider than 12 um.
+
+As placed, the top's M7 straps stand at 5.4 um pitch in the north band and at
+10.8 um over the partitions, and M8 and M9 straps are 1.6 um wide at 10.8 um
+pitch. The vias use a cut pitch of 0.078 um from M6 to M7 and 0.114 um from M8
+to M9. The static IR drop has not been analysed for sign-off at either level.
 
 Budgets
 =======
@@ -731,7 +800,9 @@ Partition pins
   Every partition pin has a flop right behind it. The partition is constrained
   with 700 ps outside each core_clk pin, which leaves 889 - 700 - 27 = 162 ps
   between the pin and its flop. The top's long wires get the 700 ps, with a
-  spine stage where that is not enough.
+  spine stage where that is not enough. In the first placement of both levels
+  the partition missed this budget by 16.7 ps on ``deq_vc[1]`` (a flop, an
+  inverter and the port buffer), so the split is to be moved to 650 ps outside.
 
 Lane
   Every line must switch within 70 ps of its TXC edge at the pins, on both edges,
@@ -746,10 +817,31 @@ IR drop
   SRAMs are taken at 4 mW per 256x128 bank and 2 mW per other macro, 44 mW in all.
 
 Cells
-  25,000 per partition and 18,000 at the top, about 218,000 in all. ``PORT_VCS``
-  (16 to 32, planned at 32) is set after the first synthesis to land nearest
-  25,000 per partition. Hold buffers on the 1,784 SRAM inputs are counted at the
-  top. At most 25% of cells are SLVT.
+  The first estimate was 25,000 per partition and 18,000 at the top, about
+  218,000 in all. ``PORT_VCS`` sets the partition's size at about 785 cells per
+  shaped VC, and the first synthesis put it at 21, which gives 24,785 cells (run
+  record "Partition size and PORT_VCS"). The top synthesised to 34,822 cells,
+  about twice its estimate, and placed at 37,582 before the clock tree and hold
+  repair (run record "First placement of both levels"). Hold buffers on the
+  1,784 SRAM inputs are counted at the top. At most 25% of cells are SLVT.
 
 Utilisation
   58% in the partitions and 54% at the top.
+
+Status
+======
+
+Both levels have been taken from RTL to a placed database at full size. The
+testbench's eight runs (``workload``, ``linerate``, ``dequeue``, ``reorder``,
+``drops``, ``fullset``, ``resets`` and ``ahb``) pass on the RTL. The following
+have not been built or run yet:
+
+* the clock trees of both levels, and hold repair after them,
+* routing and extraction of both levels, so there is no SPEF,
+* the GDS of the partition and of the top, and the final netlists,
+* the lane data sheet and the lane report from extracted parasitics,
+* the full sign-off run (``make signoff``).
+
+Every timing figure in this document therefore rests on placement parasitics
+and ideal clocks, and every figure that depends on an SRAM path rests on the
+kit's typical-only macro views and is an estimate.
