@@ -45,8 +45,8 @@ module buf_mgr
   output logic [9:0]           free_cells
 );
 
+  // register file word, bits 63:54 unused
   typedef struct packed {
-    logic [9:0]  unused;
     logic [15:0] drops;
     logic [9:0]  limit;
     logic [9:0]  count;
@@ -55,27 +55,63 @@ module buf_mgr
   } queue_state_t;
 
   typedef struct packed {
+    logic drops;
+    logic limit;
+    logic count;
+    logic tail;
+    logic head;
+  } field_set_t;
+
+  typedef struct packed {
     logic [13:0] unused;
     logic        last;
     logic [7:0]  queue_number;
     logic [8:0]  next;
   } link_entry_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     STEP_FETCH,
-    STEP_LOAD,
     STEP_ISSUE
   } walk_step_t;
 
-  // dequeue stages
+  function automatic queue_state_t field_bits(input field_set_t fields);
+    queue_state_t bits;
+    bits.drops = {16{fields.drops}};
+    bits.limit = {10{fields.limit}};
+    bits.count = {10{fields.count}};
+    bits.tail = {9{fields.tail}};
+    bits.head = {9{fields.head}};
+    return bits;
+  endfunction
+
+  function automatic queue_state_t merge_fields(input queue_state_t base, input queue_state_t update,
+                                                input field_set_t fields);
+    queue_state_t mask;
+    mask = field_bits(fields);
+    return (base & ~mask) | (update & mask);
+  endfunction
+
+  // dequeue and append stages
   logic         deq_fetch;
-  logic [7:0]   deq_fetch_queue;
-  logic         deq_update;
-  logic [7:0]   deq_update_queue;
+  logic         deq_link;
+  logic         deq_write;
+  logic [7:0]   deq_link_queue;
+  logic [7:0]   deq_write_queue;
   logic [8:0]   deq_cell;
   logic [9:0]   deq_count;
-  queue_state_t qs_now;
+  logic [1:0]   fetch_file;
+  logic [8:0]   fetch_head;
   link_entry_t  link_now;
+  logic         append_load;
+  logic         append_commit;
+
+  // queue state as read, merged and held
+  logic [127:0] qs_read_data;
+  queue_state_t qs_raw;
+  queue_state_t qs_loaded;
+  queue_state_t qs_held;
+  logic         commit_full;
+  logic         commit_empty;
 
   // free list
   logic        alloc_en;
@@ -99,9 +135,8 @@ module buf_mgr
     .free_cells  (free_cells)
   );
 
-  // a cell accepted while a dequeue reads its row goes to the other group
   assign buffer_full = spare_valid == 2'b00;
-  assign alloc_group = deq_fetch ? !qs_now.head[8] : !spare_valid[0];
+  assign alloc_group = !spare_valid[0];
   assign alloc_cell = alloc_group ? {1'b1, spare_row[15:8]} : {1'b0, spare_row[7:0]};
 
   // command accept
@@ -121,38 +156,47 @@ module buf_mgr
   logic [1:0] op_kind;
   logic [7:0] op_queue;
   logic [8:0] op_cell;
-  logic [8:0] op_next;
-  logic       op_last;
   walk_step_t op_step;
 
-  logic qs_free;
+  // release walk entry
+  link_entry_t walk_entry;
+  link_entry_t entry_now;
+  logic        walk_fresh;
+  logic [7:0]  issue_queue;
+
+  logic append_ready;
   logic link_free;
+  logic append_link;
   logic op_link;
   logic op_hold;
   logic op_release;
   logic link_issue;
   logic hold_step;
   logic walk_fetch;
-  logic walk_load;
   logic walk_issue;
   logic append_issue;
   logic op_done;
 
-  // an append never reads queue state in a dequeue's first two cycles, so the dequeue write-back
-  // cannot fall between the append's read and its commit (a read and write in one cycle is bypassed).
-  assign qs_free = !dq_valid && !deq_fetch;
-  assign link_free = !deq_fetch;
   assign op_link = op_valid && op_kind == CMD_LINK;
   assign op_hold = op_valid && (op_kind == CMD_HOLD || op_kind == CMD_HOLD_END);
   assign op_release = op_valid && op_kind == CMD_RELEASE;
 
-  assign link_issue = op_link && qs_free;
+  // an append never reads queue state in the first two cycles of a dequeue, so their register file
+  // writes and link accesses never fall in the same cycle
+  assign append_ready = (op_link || (op_release && op_step == STEP_ISSUE)) && !deq_fetch;
+  assign append_issue = append_ready && !dq_valid;
+  assign link_free = !deq_link && !append_commit;
+
+  assign link_issue = append_issue && op_link;
   assign hold_step = op_hold && link_free;
   assign walk_fetch = op_release && op_step == STEP_FETCH && link_free;
-  assign walk_load = op_release && op_step == STEP_LOAD;
-  assign walk_issue = op_release && op_step == STEP_ISSUE && qs_free;
-  assign append_issue = link_issue || walk_issue;
-  assign op_done = link_issue || hold_step || (walk_issue && op_last);
+  assign walk_issue = append_issue && op_release;
+  assign op_done = link_issue || hold_step || (walk_issue && entry_now.last);
+
+  // a walk step issues straight from the link read data when the queue state port is free in the
+  // cycle after the read, and from the registered entry when it has to wait
+  assign entry_now = walk_fresh ? link_now : walk_entry;
+  assign issue_queue = op_release ? entry_now.queue_number : op_queue;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -165,13 +209,25 @@ module buf_mgr
       if (op_done) begin
         op_valid <= 1'b0;
       end
-      if (walk_fetch || walk_issue) begin
-        op_step <= STEP_LOAD;
-      end
-      if (walk_load) begin
+      if (walk_fetch) begin
         op_step <= STEP_ISSUE;
       end
+      if (walk_issue) begin
+        op_step <= STEP_FETCH;
+      end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      walk_fresh <= 1'b0;
+    end else begin
+      walk_fresh <= walk_fetch;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    walk_entry <= entry_now;
   end
 
   always_ff @(posedge core_clk) begin
@@ -180,31 +236,16 @@ module buf_mgr
       op_queue <= cmd_queue;
       op_cell <= cmd_kind == CMD_RELEASE ? cmd_head : alloc_cell;
     end
-    if (walk_load) begin
-      op_queue <= link_now.queue_number;
-      op_next <= link_now.next;
-      op_last <= link_now.last;
-    end
     if (walk_issue) begin
-      op_cell <= op_next;
+      op_cell <= entry_now.next;
     end
   end
-
-  // ready is computed a cycle early and stays low after an accept, and after a dequeue start it also
-  // needs a free row in both groups and no accept two cycles back, so that the cell avoids the group
-  // being read.
-  logic cmd_took;
-  logic bank_clear;
-
-  assign bank_clear = !dq_valid || (spare_valid == 2'b11 && !cmd_took);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       cmd_ready <= 1'b0;
-      cmd_took <= 1'b0;
     end else begin
-      cmd_ready <= !init_busy && !cmd_take && bank_clear && (!op_valid || op_done);
-      cmd_took <= cmd_take;
+      cmd_ready <= !init_busy && !cmd_take && (!op_valid || op_done);
     end
   end
 
@@ -245,69 +286,69 @@ module buf_mgr
   end
 
   // append stages
-  // the tail's link entry is written before the limit decision, because a tail's next pointer is
-  // only read by the dequeue that empties the queue, which discards it.
-  // the queue state is written one cycle later from registers to keep the limit compare away from
-  // the register file output.
-  logic         append_valid;
-  logic [7:0]   append_queue;
-  logic [8:0]   append_cell;
-  logic         append_empty;
-  logic         commit_valid;
-  logic [7:0]   commit_queue;
-  logic [8:0]   commit_cell;
-  queue_state_t commit_state;
-  logic         commit_full;
-  logic         commit_link;
-  logic         commit_drop;
+  logic [7:0] append_queue;
+  logic [8:0] append_cell;
+  logic [7:0] commit_queue;
+  logic [8:0] commit_cell;
+  logic       commit_link;
+  logic       commit_drop;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      append_valid <= 1'b0;
-      commit_valid <= 1'b0;
+      append_load <= 1'b0;
+      append_commit <= 1'b0;
     end else begin
-      append_valid <= append_issue;
-      commit_valid <= append_valid;
+      append_load <= append_issue;
+      append_commit <= append_load;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    append_queue <= op_queue;
+    append_queue <= issue_queue;
     append_cell <= op_cell;
     commit_queue <= append_queue;
     commit_cell <= append_cell;
-    commit_state <= qs_now;
   end
 
-  assign append_empty = qs_now.count == 10'd0;
-  assign commit_full = commit_state.count >= commit_state.limit;
-  assign commit_link = commit_valid && !commit_full;
-  assign commit_drop = commit_valid && commit_full;
+  assign commit_link = append_commit && !commit_full;
+  assign commit_drop = append_commit && commit_full;
+  assign append_link = commit_link && !commit_empty;
 
-  assign free_en = commit_drop || deq_update;
-  assign free_cell = deq_update ? deq_cell : commit_cell;
+  assign free_en = commit_drop || deq_link;
+  assign free_cell = deq_link ? deq_cell : commit_cell;
 
   // dequeue pipeline
+  // the head goes to the banks without forwarding. a write in flight changes a head only when it
+  // appends to an empty queue, and such a queue has no cell to dequeue yet.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       deq_fetch <= 1'b0;
-      deq_update <= 1'b0;
+      deq_link <= 1'b0;
+      deq_write <= 1'b0;
     end else begin
       deq_fetch <= dq_valid;
-      deq_update <= deq_fetch;
+      deq_link <= deq_fetch;
+      deq_write <= deq_link;
     end
   end
 
+  // the head reaches the bank address through one and-or level, because the file selects are
+  // registered with the read and the head is zero outside a dequeue
   always_ff @(posedge core_clk) begin
-    deq_fetch_queue <= dq_queue;
-    deq_update_queue <= deq_fetch_queue;
-    deq_cell <= qs_now.head;
-    deq_count <= qs_now.count;
-    // a dequeue that reads one cycle after an append of its queue misses that append's count, while
-    // its head is unaffected because the queue already held the cell being dequeued.
-    if (commit_link && commit_queue == deq_fetch_queue) begin
-      deq_count <= qs_now.count + 10'd1;
+    if (!core_rst_n) begin
+      fetch_file <= 2'b00;
+    end else begin
+      fetch_file[0] <= dq_valid && !dq_queue[7];
+      fetch_file[1] <= dq_valid && dq_queue[7];
     end
+  end
+
+  assign fetch_head = ({9{fetch_file[1]}} & qs_read_data[72:64]) | ({9{fetch_file[0]}} & qs_read_data[8:0]);
+
+  always_ff @(posedge core_clk) begin
+    deq_cell <= fetch_head;
+    deq_count <= qs_held.count;
+    deq_write_queue <= deq_link_queue;
   end
 
   // host access
@@ -321,8 +362,8 @@ module buf_mgr
   logic       host_skip;
   logic       host_read_wait;
 
-  assign host_read_go = host_pending && !host_write && !dq_valid && !append_issue && !init_busy;
-  assign host_write_go = host_pending && host_write && !host_word && !deq_update && !commit_valid && !init_busy;
+  assign host_read_go = host_pending && !host_write && !init_busy && !dq_valid && !append_ready;
+  assign host_write_go = host_pending && host_write && !host_word && !deq_write && !append_commit && !init_busy;
   assign host_skip = host_pending && host_write && host_word;
 
   always_ff @(posedge core_clk) begin
@@ -351,110 +392,157 @@ module buf_mgr
     if (!host_read_wait) begin
       qst_rdata <= 32'd0;
     end else if (host_word) begin
-      qst_rdata <= {16'd0, qs_now.drops};
+      qst_rdata <= {16'd0, qs_loaded.drops};
     end else begin
-      qst_rdata <= {6'd0, qs_now.limit, 6'd0, qs_now.count};
+      qst_rdata <= {6'd0, qs_loaded.limit, 6'd0, qs_loaded.count};
     end
   end
 
   // queue state read port
-  logic         qs_read;
-  logic [7:0]   qs_read_queue;
-  logic         qs_read_file;
-  logic [127:0] qs_read_data;
-  queue_state_t qs_raw;
+  logic       other_read;
+  logic [7:0] other_queue;
+  logic [7:0] qs_read_queue;
+  logic [7:0] load_queue;
 
-  assign qs_read = dq_valid || append_issue || host_read_go;
-
-  always_comb begin
-    if (dq_valid) begin
-      qs_read_queue = dq_queue;
-    end else if (append_issue) begin
-      qs_read_queue = op_queue;
-    end else begin
-      qs_read_queue = host_queue;
-    end
-  end
+  assign other_read = append_ready || (host_pending && !host_write && !init_busy);
+  assign other_queue = append_ready ? issue_queue : host_queue;
+  assign qs_read_queue = dq_valid ? dq_queue : other_queue;
 
   always_ff @(posedge core_clk) begin
-    qs_read_file <= qs_read_queue[7];
+    load_queue <= qs_read_queue;
+    deq_link_queue <= load_queue;
   end
 
-  assign qs_raw = qs_read_file ? qs_read_data[127:64] : qs_read_data[63:0];
+  assign qs_raw = load_queue[7] ? qs_read_data[117:64] : qs_read_data[53:0];
 
-  // queue state write port
-  logic         qs_write;
-  logic [7:0]   qs_write_queue;
-  queue_state_t qs_write_data;
-  queue_state_t qs_write_mask;
+  // queue state write register
+  // the register file pins are driven straight from these flops, and each file has its own mask
+  // flop per field so that no mask net reaches more than one field of one file. the unused bits
+  // 63:54 are written as zeros together with the head and tail.
+  logic             write_valid;
+  logic [7:0]       write_queue_next;
+  queue_state_t     write_data_next;
+  field_set_t       write_fields_next;
+  logic [1:0]       write_file;
+  logic [7:0]       write_queue;
+  queue_state_t     write_data;
+  field_set_t       write_fields;
+  field_set_t [1:0] write_mask;
 
   always_comb begin
-    qs_write = 1'b0;
-    qs_write_queue = host_queue;
-    qs_write_data = '0;
-    qs_write_mask = '0;
-    if (init_busy) begin
-      qs_write = 1'b1;
-      qs_write_queue = {1'b0, init_row[6:0]};
-      qs_write_mask = '1;
-    end else if (deq_update) begin
-      qs_write = 1'b1;
-      qs_write_queue = deq_update_queue;
-      qs_write_data.head = link_now.next;
-      qs_write_data.count = deq_count - 10'd1;
-      qs_write_mask.head = '1;
-      qs_write_mask.count = '1;
-    end else if (commit_valid) begin
-      qs_write = 1'b1;
-      qs_write_queue = commit_queue;
-      qs_write_data = commit_state;
-      if (commit_full) begin
-        qs_write_data.drops = commit_state.drops + 16'd1;
+    write_valid = deq_write || append_commit || host_write_go;
+    write_queue_next = host_queue;
+    write_fields_next = '0;
+    write_data_next.drops = qs_held.drops + 16'd1;
+    write_data_next.limit = host_limit;
+    write_data_next.tail = commit_cell;
+    if (deq_write) begin
+      write_queue_next = deq_write_queue;
+      write_data_next.head = link_now.next;
+      write_data_next.count = deq_count - 10'd1;
+      write_fields_next.head = 1'b1;
+      write_fields_next.count = 1'b1;
+    end else begin
+      write_data_next.head = commit_cell;
+      write_data_next.count = qs_held.count + 10'd1;
+      if (append_commit) begin
+        write_queue_next = commit_queue;
+        write_fields_next.drops = commit_full;
+        write_fields_next.tail = !commit_full;
+        write_fields_next.count = !commit_full;
+        write_fields_next.head = !commit_full && commit_empty;
       end else begin
-        qs_write_data.tail = commit_cell;
-        qs_write_data.count = commit_state.count + 10'd1;
+        write_fields_next.limit = host_write_go;
       end
-      if (!commit_full && commit_state.count == 10'd0) begin
-        qs_write_data.head = commit_cell;
-      end
-      qs_write_mask.head = '1;
-      qs_write_mask.tail = '1;
-      qs_write_mask.count = '1;
-      qs_write_mask.drops = '1;
-    end else if (host_write_go) begin
-      qs_write = 1'b1;
-      qs_write_data.limit = host_limit;
-      qs_write_mask.limit = '1;
     end
   end
 
-  // same-cycle bypass
-  // the register file returns the old word when a row is read and written in one cycle, so the
-  // written fields are kept for one cycle and merged over the read data.
-  queue_state_t qs_bypass_data;
-  queue_state_t qs_bypass_mask;
+  // write register with init clear
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_file <= 2'b00;
+    end else if (init_busy) begin
+      write_file <= 2'b11;
+    end else begin
+      write_file[0] <= write_valid && !write_queue_next[7];
+      write_file[1] <= write_valid && write_queue_next[7];
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    qs_bypass_data <= qs_write_data;
-    if (qs_read && qs_write && qs_read_queue == qs_write_queue) begin
-      qs_bypass_mask <= qs_write_mask;
+    if (init_busy) begin
+      write_queue <= init_row;
+      write_data <= '0;
+      write_fields <= '1;
+      write_mask <= '1;
     end else begin
-      qs_bypass_mask <= '0;
+      write_queue <= write_queue_next;
+      write_data <= write_data_next;
+      write_fields <= write_fields_next;
+      write_mask[0] <= write_queue_next[7] ? '0 : write_fields_next;
+      write_mask[1] <= write_queue_next[7] ? write_fields_next : '0;
     end
   end
 
-  assign qs_now = (qs_raw & ~qs_bypass_mask) | (qs_bypass_data & qs_bypass_mask);
+  // forwarding
+  // a read does not see the write made in its own cycle, and an append decides two cycles after
+  // its read, so the writes on the pins in those three cycles are merged into the held copy. the
+  // last of them is taken from the write register input.
+  logic [1:0]   previous_file;
+  logic [6:0]   previous_row;
+  queue_state_t previous_data;
+  field_set_t   previous_fields;
+  logic         previous_hit;
+  logic         load_hit;
+  logic         next_hit;
+  queue_state_t qs_merged;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      previous_file <= 2'b00;
+    end else begin
+      previous_file <= write_file;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    previous_row <= write_queue[6:0];
+    previous_data <= write_data;
+    previous_fields <= write_fields;
+  end
+
+  assign previous_hit = previous_file[load_queue[7]] && previous_row == load_queue[6:0];
+  assign load_hit = write_file[load_queue[7]] && write_queue[6:0] == load_queue[6:0];
+  assign next_hit = write_valid && write_queue_next == load_queue;
+
+  always_comb begin
+    qs_loaded = qs_raw;
+    if (previous_hit) begin
+      qs_loaded = merge_fields(qs_loaded, previous_data, previous_fields);
+    end
+    if (load_hit) begin
+      qs_loaded = merge_fields(qs_loaded, write_data, write_fields);
+    end
+  end
+
+  assign qs_merged = next_hit ? merge_fields(qs_loaded, write_data_next, write_fields_next) : qs_loaded;
+
+  always_ff @(posedge core_clk) begin
+    qs_held <= qs_merged;
+    commit_full <= qs_merged.count >= qs_merged.limit;
+    commit_empty <= qs_merged.count == 10'd0;
+  end
 
   for (genvar file = 0; file < 2; file++) begin : g_qs
     rf_queue_state u_rf (
       .clk     (core_clk),
-      .rd_en   (qs_read && qs_read_queue[7] == 1'(file)),
+      .rd_en   (dq_valid ? dq_queue[7] == 1'(file) : other_read && other_queue[7] == 1'(file)),
       .rd_addr (qs_read_queue[6:0]),
       .rd_data (qs_read_data[file * 64 +: 64]),
-      .wr_en   (qs_write && (init_busy || qs_write_queue[7] == 1'(file))),
-      .wr_addr (qs_write_queue[6:0]),
-      .wr_data (qs_write_data),
-      .wr_mask (qs_write_mask)
+      .wr_en   (write_file[file]),
+      .wr_addr (write_queue[6:0]),
+      .wr_data ({10'd0, write_data}),
+      .wr_mask ({{5{write_mask[file].tail}}, {5{write_mask[file].head}}, field_bits(write_mask[file])})
     );
   end
 
@@ -471,14 +559,14 @@ module buf_mgr
     link_write = 1'b0;
     link_cell = op_cell;
     link_write_data = '0;
-    if (deq_fetch) begin
+    if (deq_link) begin
       link_read = 1'b1;
-      link_cell = qs_now.head;
-    end else if (append_valid && !append_empty) begin
+      link_cell = deq_cell;
+    end else if (append_link) begin
       link_write = 1'b1;
-      link_cell = qs_now.tail;
-      link_write_data.queue_number = append_queue;
-      link_write_data.next = append_cell;
+      link_cell = qs_held.tail;
+      link_write_data.queue_number = commit_queue;
+      link_write_data.next = commit_cell;
     end else if (chain_write) begin
       link_write = 1'b1;
       link_cell = chain_tail;
@@ -487,11 +575,6 @@ module buf_mgr
       link_write_data.next = op_kind == CMD_HOLD_END ? 9'd0 : op_cell;
     end else if (walk_fetch) begin
       link_read = 1'b1;
-    end else if (op_release && op_step == STEP_ISSUE && !op_last) begin
-      // read on every waiting cycle to keep the arbiter off the link port, only the read made in
-      // the issue cycle is loaded
-      link_read = 1'b1;
-      link_cell = op_next;
     end
   end
 
@@ -513,20 +596,45 @@ module buf_mgr
   end
 
   // cell banks
-  // a cell is one row across the four stripes of its group, and the last stripe holds bytes 48..51
-  // in its upper 32 bits.
-  logic [1:0]    bank_read;
-  logic [1:0]    bank_write;
-  logic [15:0]   bank_row;
-  logic [511:0]  bank_write_data;
-  logic [1023:0] bank_read_data;
+  // an accepted cell is written from flops in the next cycle, or one cycle later when that cycle
+  // is a dequeue's bank read. the flops load whenever a command can be taken and the ready that
+  // follows an accept is low, so they hold the cell until its write.
+  logic                 store_pending;
+  logic                 store_write;
+  logic [8:0]           store_cell;
+  logic [CELL_BITS-1:0] store_data;
+  logic [1:0]           bank_read;
+  logic [1:0]           bank_write;
+  logic [15:0]          bank_row;
+  logic [511:0]         bank_write_data;
+  logic [1023:0]        bank_read_data;
 
-  assign bank_write_data = {cmd_data, 96'd0};
+  assign store_write = store_pending && !deq_fetch;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      store_pending <= 1'b0;
+    end else if (cell_store) begin
+      store_pending <= 1'b1;
+    end else if (store_write) begin
+      store_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (cmd_ready) begin
+      store_cell <= alloc_cell;
+      store_data <= cmd_data;
+    end
+  end
+
+  // the last stripe holds bytes 48..51 in its upper 32 bits
+  assign bank_write_data = {store_data, 96'd0};
 
   for (genvar group = 0; group < 2; group++) begin : g_group
-    assign bank_read[group] = deq_fetch && qs_now.head[8] == 1'(group);
-    assign bank_write[group] = cell_store && alloc_group == 1'(group);
-    assign bank_row[group * 8 +: 8] = bank_read[group] ? qs_now.head[7:0] : spare_row[group * 8 +: 8];
+    assign bank_read[group] = deq_fetch && fetch_head[8] == 1'(group);
+    assign bank_write[group] = store_write && store_cell[8] == 1'(group);
+    assign bank_row[group * 8 +: 8] = fetch_head[7:0] | ({8{!deq_fetch}} & store_cell[7:0]);
 
     for (genvar stripe = 0; stripe < 4; stripe++) begin : g_stripe
       sram_bank u_bank (
@@ -540,9 +648,9 @@ module buf_mgr
     end
   end
 
-  assign row_valid = deq_update;
+  assign row_valid = deq_link;
   assign row_group = deq_cell[8];
-  assign row_queue = deq_update_queue;
+  assign row_queue = deq_link_queue;
   assign row_data0 = bank_read_data[511 -: CELL_BITS];
   assign row_data1 = bank_read_data[1023 -: CELL_BITS];
 
@@ -562,17 +670,26 @@ module buf_mgr
   end
 
   // counters
+  // buffer-full and limit drops are counted a cycle late to keep the accept and limit decisions
+  // out of the counter carry
+  logic full_event;
+  logic drop_event;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      full_event <= 1'b0;
+      drop_event <= 1'b0;
       cnt_buf_full <= '0;
       cnt_qlimit <= '0;
       cnt_cell_enq <= '0;
       cnt_cell_deq <= '0;
     end else begin
-      cnt_buf_full <= cnt_buf_full + 32'(cell_full);
-      cnt_qlimit <= cnt_qlimit + 32'(commit_drop);
+      full_event <= cell_full;
+      drop_event <= commit_drop;
+      cnt_buf_full <= cnt_buf_full + 32'(full_event);
+      cnt_qlimit <= cnt_qlimit + 32'(drop_event);
       cnt_cell_enq <= cnt_cell_enq + 32'(|enq_valid);
-      cnt_cell_deq <= cnt_cell_deq + 32'(deq_update);
+      cnt_cell_deq <= cnt_cell_deq + 32'(deq_link);
     end
   end
 

@@ -70,33 +70,37 @@ module deq_arb
   end
 
   // round robin
-  // above marks the ports after the last winner, and the lowest pending port among them wins
-  // before the lowest pending port overall
-  logic [PORTS-1:0] above;
-  logic [PORTS-1:0] upper;
-  logic [PORTS-1:0] candidates;
-  logic [PORTS-1:0] first;
-  logic [2:0]       winner;
-  logic [4:0]       winner_vc;
-  logic [2:0]       gap;
-
-  assign upper = pending & above;
-  assign candidates = upper != '0 ? upper : pending;
-  assign first = candidates & (~candidates + PORTS'(1));
-
-  always_comb begin
-    winner = 3'd0;
-    winner_vc = 5'd0;
-    for (int port = 0; port < PORTS; port++) begin
-      if (first[port]) begin
-        winner = winner | 3'(port);
-        winner_vc = winner_vc | pending_vc[port * 5 +: 5];
+  // above marks the ports after the last winner. the doubled vector puts those ports ahead of the
+  // rest, and a tree of 2:1 picks carries the queue number of its lowest pending entry to the
+  // root, so the queue-state address never waits for a one-hot winner.
+  function automatic logic [8:0] lowest_pending(input logic [2*PORTS-1:0] valid,
+                                                input logic [PORTS*5-1:0] vcs);
+    logic       level_valid [2*PORTS];
+    logic [7:0] level_queue [2*PORTS];
+    for (int i = 0; i < 2 * PORTS; i++) begin
+      level_valid[i] = valid[i];
+      level_queue[i] = {3'(i % PORTS), vcs[(i % PORTS) * 5 +: 5]};
+    end
+    for (int width = PORTS; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level_queue[i] = level_valid[2 * i] ? level_queue[2 * i] : level_queue[2 * i + 1];
+        level_valid[i] = level_valid[2 * i] || level_valid[2 * i + 1];
       end
     end
-  end
+    return {level_valid[0], level_queue[0]};
+  endfunction
 
-  assign dq_valid = pending != '0 && gap == 3'd0;
-  assign dq_queue = {winner, winner_vc};
+  logic [PORTS-1:0] above;
+  logic             any_pending;
+  logic [7:0]       winner_queue;
+  logic [PORTS-1:0] first;
+  logic [2:0]       gap;
+
+  assign {any_pending, winner_queue} = lowest_pending({pending, pending & above}, pending_vc);
+  assign first = any_pending ? PORTS'(1) << winner_queue[7:5] : '0;
+
+  assign dq_valid = any_pending && gap == 3'd0;
+  assign dq_queue = winner_queue;
   assign grant = dq_valid ? first : '0;
 
   // issues are spaced by one cell slot because egress sends one cell over seven beats and holds

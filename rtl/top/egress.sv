@@ -17,24 +17,24 @@ module egress
 );
 
   // cell register
-  // the register shifts up one beat per cycle and fills with zeros from below, which also
-  // supplies the 32 zero bits after byte 51 in the last beat.
-  logic [CELL_BITS-1:0] cell_data;
-  logic [7:0]           cell_queue;
-  logic                 cell_busy;
-  logic [2:0]           beat;
-  logic [BEAT_BITS-1:0] beat_data;
+  // the row is held under a load enable and the beats are picked from it, so the row strobe drives
+  // a clock gate instead of a mux on every bit. the padding supplies the 32 zero bits after byte 51.
+  logic [CELL_BITS-1:0]                 cell_data;
+  logic [7:0]                           cell_queue;
+  logic                                 cell_busy;
+  logic [2:0]                           beat;
+  logic [CELL_BEATS-1:0][BEAT_BITS-1:0] cell_beats;
+  logic [BEAT_BITS-1:0]                 beat_data;
 
   always_ff @(posedge core_clk) begin
     if (row_valid) begin
       cell_data <= row_group ? row_data1 : row_data0;
       cell_queue <= row_queue;
-    end else begin
-      cell_data <= {cell_data[CELL_BITS-BEAT_BITS-1:0], {BEAT_BITS{1'b0}}};
     end
   end
 
-  assign beat_data = cell_data[CELL_BITS-1 -: BEAT_BITS];
+  assign cell_beats = {cell_data, {CELL_BEATS * BEAT_BITS - CELL_BITS{1'b0}}};
+  assign beat_data = cell_beats[3'(CELL_BEATS - 1) - beat];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
