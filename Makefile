@@ -50,3 +50,4 @@ ci-early: ci-flow
 
 ci-checks: ci-flow
 	$(MAKE) LEVEL=pwe_port check-floorplan
+	bash checks/selftest.sh
