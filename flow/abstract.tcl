@@ -1,8 +1,7 @@
 source flow/libraries.tcl
 set out $::env(OUT)
 set level $::env(LEVEL)
-set corner $::env(CORNER)
-read_db $out/5_place.odb
+read_db $out/6_final.odb
 
 # Timing views leave out the port driver, which write_timing_model would count into every arc.
 # They also leave out the txc clock, so that txc stays a pclk output in the view and the top
@@ -15,12 +14,16 @@ regsub -all -line {^.*txc.*$} $constraints {} constraints
 set handle [open $out/abstract.sdc w]
 puts $handle $constraints
 close $handle
+set ::clock_tree_built 1
 read_sdc $out/abstract.sdc
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }
+
+# The extractor drops the router's patches, which is harmless here because nothing is written back.
+# Its result reaches the timer only through a SPEF file.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/${level}_$corner.spef
+read_spef $out/${level}_$corner.spef
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

@@ -42,7 +42,9 @@ ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD_FF := 3.898
 
 # floorplan
-UTILISATION_pwe_port := 58
+# The partition starts at 51% so that it ends under its 58% ceiling once the tree, the hold
+# buffers and the repairs are in. They added seven points in the first routed run.
+UTILISATION_pwe_port := 51
 ASPECT_pwe_port := 1.77
 UTILISATION_hopea_pwe := 54
 ASPECT_hopea_pwe := 0.4
@@ -68,6 +70,19 @@ SCAN_CHAINS_hopea_pwe := core_clk 0 hclk 1
 PLACE_DENSITY := 0.66
 SETUP_MARGIN := 0
 
+# clock tree
+CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+CLOCK_CLUSTER_SIZE := 20
+CLOCK_CLUSTER_DIAMETER := 40
+HOLD_BUFFER := BUFx2_ASAP7_75t_L
+HOLD_MARGIN := 5
+
+# routing and fill
+MIN_LAYER := M2
+MIN_CLOCK_LAYER := M4
+LAYER_ADJUSTMENT := 0.25
+FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
   LIB_SLOW="$(LIB_SLOW)" LIB_TYPICAL="$(LIB_TYPICAL)" LIB_FAST="$(LIB_FAST)" LIB_FLOPS=$(LIB_FLOPS) MACRO_LIBS="$(MACRO_LIBS)" \
@@ -77,19 +92,33 @@ SYNTH_ENV = $(FLOW_ENV) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" CLOC
 FLOORPLAN_ENV = $(FLOW_ENV) UTILISATION=$(UTILISATION_$(LEVEL)) ASPECT=$(ASPECT_$(LEVEL)) \
   CORE_MARGIN=$(CORE_MARGIN) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE)
 PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))" PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN)
+CTS_ENV = $(PLACE_ENV) CORNERS="SS FF" CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) \
+  CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) HOLD_BUFFER=$(HOLD_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN)
+ROUTE_ENV = $(CTS_ENV) MIN_LAYER=$(MIN_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
+  LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT)
+FINISH_ENV = $(FLOW_ENV) FILL_CELLS="$(FILL_CELLS)"
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 STAMP := python3 scripts/stamp.py
+# The thread count changes no result, so it stays out of the stamps.
+settings = $(filter-out THREADS=%,$(1))
 CONSTRAINTS := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
-.PHONY: synth floorplan pdn scan place abstract check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco finish gds views abstract report check-floorplan flow-clean FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 pdn: $(FLOW_OUT)/3_pdn.odb
 scan: $(FLOW_OUT)/4_scan.odb
-place: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.func.rpt
-abstract: $(FLOW_OUT)/$(LEVEL).lef
+place: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.func.ss.rpt
+cts: $(FLOW_OUT)/6_1_cts.odb $(FLOW_OUT)/6_1_cts.func.ss.rpt
+route: $(FLOW_OUT)/6_3_route.odb
+eco: $(FLOW_OUT)/6_4_eco.odb
+finish: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
+views: $(FLOW_OUT)/$(LEVEL).lef
+abstract: views
+report: $(FLOW_OUT)/6_final.func.ss.rpt
 
 # The top reads the partition's abstract, which is remade first whenever it is out of date.
 ifeq ($(LEVEL),hopea_pwe)
@@ -100,19 +129,33 @@ endif
 # stamps
 # Each stage depends on a stamp that holds the hash of its inputs and settings.
 $(FLOW_OUT)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(MACRO_LIBS) -- $(SYNTH_ENV)
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(MACRO_LIBS) -- $(call settings,$(SYNTH_ENV))
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/1_synth.v $(MACRO_LEFS) $(MACRO_LIBS_SLOW) FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/libraries.tcl $(CONSTRAINTS) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) -- $(FLOORPLAN_ENV)
+	@$(STAMP) $@ $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/libraries.tcl $(CONSTRAINTS) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) -- $(call settings,$(FLOORPLAN_ENV))
 $(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/pdn_$(LEVEL).tcl) -- $(FLOW_ENV)
+	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/pdn_$(LEVEL).tcl) -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/3_pdn.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/3_pdn.odb flow/scan.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(PLACE_ENV)
+	@$(STAMP) $@ $(FLOW_OUT)/3_pdn.odb flow/scan.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(PLACE_ENV))
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(PLACE_ENV)
+	@$(STAMP) $@ $(FLOW_OUT)/4_scan.odb flow/place.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(PLACE_ENV))
 $(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(FLOW_ENV)
-$(FLOW_OUT)/abstract.stamp: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/abstract.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(FLOW_ENV)
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
+$(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/cts.tcl flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
+$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb flow/route.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+$(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef flow/eco.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+$(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb flow/finish.tcl flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
+$(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/6_final.def FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_final.def flow/gds.py -- $(call settings,$(FLOW_ENV))
+$(FLOW_OUT)/cts_report.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb flow/report.tcl flow/clock_report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
+$(FLOW_OUT)/final_report.stamp: $(FLOW_OUT)/6_final.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_final.odb flow/report.tcl flow/clock_report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
+$(FLOW_OUT)/abstract.stamp: $(FLOW_OUT)/6_final.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_final.odb flow/abstract.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
 
 # stages
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.stamp
@@ -125,13 +168,35 @@ $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/scan.stamp
 	@echo $@; env $(PLACE_ENV) $(OPENROAD) -log $(FLOW_OUT)/4_scan.log flow/scan.tcl
 $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/place.stamp
 	@echo $@; env $(PLACE_ENV) $(OPENROAD) -log $(FLOW_OUT)/5_place.log flow/place.tcl
-$(FLOW_OUT)/5_place.func.rpt: $(FLOW_OUT)/report.stamp
-	@echo $@; env $(FLOW_ENV) MODE=func QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/5_report_func.log flow/report.tcl
-	@echo $(FLOW_OUT)/5_place.shift.rpt; env $(FLOW_ENV) MODE=shift $(OPENROAD) -log $(FLOW_OUT)/5_report_shift.log flow/report.tcl
+$(FLOW_OUT)/5_place.func.ss.rpt: $(FLOW_OUT)/report.stamp
+	@echo $@; env $(FLOW_ENV) STAGE=5_place MODE=func QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/5_report_func.log flow/report.tcl
+	@echo $(FLOW_OUT)/5_place.shift.ss.rpt; env $(FLOW_ENV) STAGE=5_place MODE=shift $(OPENROAD) -log $(FLOW_OUT)/5_report_shift.log flow/report.tcl
+
+# The tree, the route and the ECO repair setup and hold with SS and FF loaded together.
+$(FLOW_OUT)/6_1_cts.odb: $(FLOW_OUT)/cts.stamp
+	@echo $@; env $(CTS_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/6_1_cts.log flow/cts.tcl
+$(FLOW_OUT)/6_1_cts.func.ss.rpt: $(FLOW_OUT)/cts_report.stamp
+	@echo $@; env $(FLOW_ENV) STAGE=6_1_cts MODE=func QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/6_1_report.log flow/report.tcl
+$(FLOW_OUT)/6_3_route.odb: $(FLOW_OUT)/route.stamp
+	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_3_route.log flow/route.tcl
+$(FLOW_OUT)/6_4_eco.odb: $(FLOW_OUT)/eco.stamp
+	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco.log flow/eco.tcl
+$(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/finish.stamp
+	@echo $@; env $(FINISH_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_final.log flow/finish.tcl
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
+	@echo $@; env $(FLOW_ENV) klayout -zz -rd def_file=$(FLOW_OUT)/6_final.def -rd gds_file=$@ -r flow/gds.py > $(FLOW_OUT)/6_final_gds.log
+
+# Each timing view is written in a session that holds its corner alone.
 $(FLOW_OUT)/$(LEVEL).lef: $(FLOW_OUT)/abstract.stamp
-	@echo $@; env $(FLOW_ENV) CORNER=SS $(OPENROAD) -log $(FLOW_OUT)/6_abstract_SS.log flow/abstract.tcl
-	@echo $@; env $(FLOW_ENV) CORNER=TT $(OPENROAD) -log $(FLOW_OUT)/6_abstract_TT.log flow/abstract.tcl
-	@echo $@; env $(FLOW_ENV) CORNER=FF $(OPENROAD) -log $(FLOW_OUT)/6_abstract_FF.log flow/abstract.tcl
+	@echo $@; env $(FLOW_ENV) CORNER=SS $(OPENROAD) -log $(FLOW_OUT)/7_views_SS.log flow/abstract.tcl
+	@echo $@; env $(FLOW_ENV) CORNER=TT $(OPENROAD) -log $(FLOW_OUT)/7_views_TT.log flow/abstract.tcl
+	@echo $@; env $(FLOW_ENV) CORNER=FF $(OPENROAD) -log $(FLOW_OUT)/7_views_FF.log flow/abstract.tcl
+$(FLOW_OUT)/6_final.func.ss.rpt: $(FLOW_OUT)/final_report.stamp
+	@for run in func:SS shift:SS func:FF shift:FF; do \
+	  echo $(FLOW_OUT)/6_final.$${run%:*}.$${run#*:}.rpt; \
+	  env $(FLOW_ENV) STAGE=6_final MODE=$${run%:*} CORNER=$${run#*:} QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -log $(FLOW_OUT)/7_report_$${run%:*}_$${run#*:}.log flow/report.tcl || exit 1; \
+	done
 
 CHECK_ENV = $(FLOORPLAN_ENV) PIN_SIDES='$(PIN_SIDES_$(LEVEL))' TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
   TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER_$(LEVEL)) MACRO_HALO=$(MACRO_HALO) MACRO_ORIENT="$(MACRO_ORIENT)" \

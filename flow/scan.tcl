@@ -217,6 +217,16 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
   set loads [$previous getITerms]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set previous [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+  } else {
+    # A scan input that the RTL leaves unread got no port buffer, so it gets one here.
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_in_${chain}_buffer]
+    set net [odb::dbNet_create $block scan_in_${chain}_buffered]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    lassign [$scan_in getFirstPinLocation] placed x y
+    $buffer setLocation $x [expr {$y > $middle ? $y - 2000 : $y + 2000}]
+    $buffer setPlacementStatus PLACED
+    set previous $net
   }
   foreach inst $order {
     connect_pin $inst SI $previous
@@ -240,4 +250,5 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
   puts "chain $chain ($clock): [llength $order] flops"
 }
 
+global_connect
 write_db $out/4_scan.odb

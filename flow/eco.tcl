@@ -1,0 +1,70 @@
+source flow/libraries.tcl
+set out $::env(OUT)
+read_db $out/6_3_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -to [get_clocks txc]
+source flow/lane.tcl
+set lane_cells [lane_masters]
+foreach corner $corners {
+  read_spef -corner $corner $out/6_3_route.spef
+}
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(TOP_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(TOP_LAYER)
+
+# misses left after routing
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup >= $::env(SETUP_MARGIN) && $hold >= 0} {
+  write_db $out/6_4_eco.odb
+  exit
+}
+
+# pins and places of every signal net, to find the wires that the repair leaves stale
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# The global route restarts from the guides of the routing stage. A fresh one would count the
+# detailed wires as well and overflow.
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(TOP_LAYER) $::env(LAYER_ADJUSTMENT)
+read_guides $out/6_2_route.guide
+global_route -start_incremental
+
+# Buffers are never removed, so that every port keeps its buffer.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_design
+detailed_placement
+check_placement -verbose
+check_lane $lane_cells
+
+set changed 0
+dict for {name pins} [net_pins] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $out/6_4_congestion.rpt
+detailed_route -output_drc $out/6_4_eco_drc.rpt -verbose 1
+
+write_db $out/6_4_eco.odb

@@ -1,0 +1,46 @@
+import os
+import sys
+
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+top_name = os.environ["LEVEL"]
+lefs = [os.path.abspath(path) for path in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")]
+cell_gds += os.environ.get("MACRO_GDS", "").split()
+
+# The platform's layer map, with the LEF files given by absolute path. The .lyt names its LEF
+# relative to the DEF's folder, and a DEF read from elsewhere would lose its vias.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(top_name)
+
+# The DEF gives every standard cell as an empty abstract. They are emptied and read again
+# from the kit's GDS, so that each stays an instance of its own cell.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds:
+    layout.read(path)
+
+stream = pya.Layout()
+stream.dbu = layout.dbu
+stream.create_cell(top_name).copy_tree(top)
+
+errors = 0
+for cell in stream.each_cell():
+    if cell.is_empty():
+        print(f"gds: cell {cell.name} has no layout")
+        errors += 1
+    elif cell.name != top_name and cell.parent_cells() == 0:
+        print(f"gds: orphan cell {cell.name}")
+        errors += 1
+stream.write(gds_file)
+print(f"gds: {gds_file} with {stream.cells()} cells, {errors} errors")
+sys.exit(1 if errors else 0)

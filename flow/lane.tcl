@@ -1,0 +1,18 @@
+# Repair may not resize a lane cell, since every line must keep the same cells.
+proc lane_masters {} {
+  set masters {}
+  foreach inst [[[ord::get_db_block] findGroup lane] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc check_lane {masters} {
+  set block [ord::get_db_block]
+  dict for {name master} $masters {
+    set now [[[$block findInst $name] getMaster] getName]
+    if {$now ne $master} {
+      error "repair changed lane cell $name from $master to $now"
+    }
+  }
+}
