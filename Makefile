@@ -28,7 +28,7 @@ model:
 # function checks of the sign-off command
 signoff-function:
 	$(SIGNOFF) run signoff/pwe_port.toml --only lock,design,bench,coverage,mutants,goals --out build/ci/pwe_port.function
-	$(SIGNOFF) run signoff/hopea_pwe.toml --only lock,design,bench,coverage,mutants,goals --out build/ci/hopea_pwe.function
+	$(SIGNOFF) run signoff/hopea_pwe.toml -D partition=ports --only lock,design,bench,coverage,mutants,goals --out build/ci/hopea_pwe.function
 
 bench:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench --out build/ci/$(LEVEL).bench
@@ -41,12 +41,12 @@ ci-model: model-test
 ci-function: signoff-function
 
 ci-flow:
-	$(MAKE) LEVEL=pwe_port THREADS=$(JOBS) place abstract
+	$(MAKE) LEVEL=pwe_port THREADS=$(JOBS) place
 	$(MAKE) LEVEL=hopea_pwe THREADS=$(JOBS) synth
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/pwe_port.toml --early build/flow/pwe_port/5_place.odb --out build/ci/pwe_port.early
-	$(SIGNOFF) run signoff/hopea_pwe.toml --early build/flow/hopea_pwe/1_synth.v --out build/ci/hopea_pwe.early
+	$(SIGNOFF) run signoff/hopea_pwe.toml -D partition=ports --early build/flow/hopea_pwe/1_synth.v --out build/ci/hopea_pwe.early
 
 ci-checks: ci-flow
 	$(MAKE) LEVEL=pwe_port check-floorplan

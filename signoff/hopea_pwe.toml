@@ -1,6 +1,10 @@
-include = "signoff/hopea_pwe.limits.toml"
+include = ["signoff/hopea_pwe.limits.toml", "signoff/hopea_pwe.$partition.toml"]
 design = "designs/hopea_pwe.json"
 patience = 4
+
+# the partition as a routed block, or by its ports alone before it has views
+[vars]
+partition = "routed"
 
 [files]
 synth = "build/flow/hopea_pwe/1_synth.v"
@@ -35,12 +39,6 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
-
-# the partition, hardened once and placed eight times
-[[macro]]
-name = "pwe_port"
-lef = "build/flow/pwe_port/pwe_port.lef"
-lib = { slow = "build/flow/pwe_port/pwe_port_SS.lib", typical = "build/flow/pwe_port/pwe_port_TT.lib", fast = "build/flow/pwe_port/pwe_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

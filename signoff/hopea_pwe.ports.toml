@@ -1,0 +1,3 @@
+# the partition by its ports alone, for an early run before its views are built
+[[macro]]
+name = "pwe_port"
