@@ -631,7 +631,9 @@ module pw_check
     jump_low_sum = {1'b0, work.lost_count[7:0]} + {1'b0, excess[7:0]};
     jump_high_sum = work.lost_count[15:8] + excess[15:8] + {7'd0, jump_carry};
 
-    unique case (1'b1)
+    // plain case: before reset acts the one-hot phase can hold any value, and a unique
+    // case would then stop a simulation that starts from a random state
+    case (1'b1)
       phase_hot[IDLE]: begin
         if (init_busy) begin
           table_ce = 1'b1;
