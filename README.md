@@ -11,21 +11,64 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 
 ![hopea_pwe placed](runs/images/hopea_pwe_place.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock
-trees, routing, GDS and the full sign-off run are open (see below).
+The design is **not signed off**. Both levels are placed at full size, the
+partition is routed to GDS and has had one full sign-off run, and the top has a
+first clock tree. Routing and sign-off of the top are open (see below).
 
 ## Targets and results
 
-Figures are from commit `COMMIT` unless a row names another run. Timing at
+Each figure comes from the run record in `runs/` that the row names, and the
+record gives its commit. Timing at
 placement uses placement parasitics, scan flops, clock gates, 5% OCV and the
 specification's uncertainties, at SS (0.63 V, 100 C). SRAM timing rests on the
 kit's typical-only views and is an estimate.
 
-TARGET_TABLE
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| bench: core cycles per cell, workload | at most 7.0 | 6.86 | Bench figures |
+| bench: line cycles per cell, one port | at most 13.5 | 13.50 | Bench figures |
+| bench: grant to first FIFO word | at most 10 | 9 | Bench figures |
+| partition cells (`PORT_VCS` chosen nearest 25,000) | about 25,000 | 24,697 at synthesis with `PORT_VCS` = 21; 27,880 routed | Partition size and PORT_VCS; First routed pwe_port |
+| top cells | about 18,000 | 39,196 placed (before the tree) | Top placement and first clock tree |
+| partition core_clk setup, func, SS | 0 ps | -16.7 ps placed (port budget); -40.5 ps routed and extracted, 35 endpoints | First placement of both levels; First routed pwe_port |
+| partition pclk setup, func, SS | 0 ps | +90 ps placed | First placement of both levels |
+| partition shift mode, SS | 0 ps | +694 ps (core_clk), +760 ps (pclk) placed | First placement of both levels |
+| partition hold, FF | 0 ps | -1.3 ps routed (one scan input) | First routed pwe_port |
+| top core_clk setup, func, SS | 0 ps (-45 ps goal at placement) | -39.5 ps placed; -205 ps after the first tree (port budgets) | Top placement and first clock tree |
+| top pclk and hclk setup, func, SS | 0 ps | pclk6 -5.6 ps (west scan pin), others +57 to +414 ps, hclk +590 ps placed | Top placement and first clock tree |
+| top shift mode | 0 ps | met at placement and after the tree, SS and FF | Top placement and first clock tree |
+| lane window, each port | 70 ps, both edges, SS and FF | partition routed: -48.5 ps setup, -25.6 ps hold at SS (constraint pairs a txc edge with the other flop); top estimate -22.0 ps SS, +27.8 ps FF | First routed pwe_port; Top placement and first clock tree |
+| core_clk skew / insertion, all levels | 100 / 595 ps | partition 54 / 283 ps; top and partitions together 212 / 610 ps after the first tree | First routed pwe_port; Top placement and first clock tree |
+| pclk skew / insertion per port | 80 / 595 ps | 23 / 175 ps (partition, SS) | First routed pwe_port |
+| SLVT share | at most 25% | partition 8.3% routed; top 16.4% placed | First routed pwe_port; Top placement and first clock tree |
+| utilisation | 58% partition, 54% top | partition 56.4% routed (core sized at 51% of the scanned cells); top 54.4% placed | First routed pwe_port; Top placement and first clock tree |
+| channels between partitions | at most 12 um | 10 um | Top placement and first clock tree |
+| static IR drop | 0.75% partition, 1.75% top | partition 0.29% (sign-off ir); top not run | First routed pwe_port |
+| DRC, LVS | clean | partition clean; top not routed | First routed pwe_port |
+
 
 ## Open items
 
-OPEN_ITEMS
+The sign-off command has run in full on the partition once; its misses are listed
+in `signoff/pending` with their figures. CI runs the function checks of both
+levels (design, bench, coverage, mutants, goals), which pass, and the early
+checks of both levels.
+
+| class | open item |
+|---|---|
+| setup | partition -40.5 ps after extraction (register read mux), the ECO stage stopped in its incremental global route; top -205 ps after its first tree, all but one path port budgets |
+| hold | partition -1.3 ps at FF; top -4.1 ps at FF after the tree (8,428 hold buffers) |
+| lane | the lane check pairs a txc edge with the other edge's flop (42 ps of tree and 10 ps of flop difference between the two edges); the constraint or the two flop paths must change |
+| skew | the top's tree reaches the east partitions 30 to 112 ps late: 212 ps of skew against 100 |
+| slew | 110 partition pins over 320 ps at SS |
+| crossings | no `[[crossing]]` entries yet (4,151 crossings unlisted) |
+| gatesim, rtl | gate-level runs stopped at a unique case in `pw_check` (now a plain case, not run again); 494 partition registers differ from the RTL in the rtl check, not analysed |
+| top | not routed: no GDS, DRC, LVS, IR or full sign-off at the top; no flat timing or lane report from extracted parasitics |
+| size | the top is about twice the 18,000 cells estimated |
+| scan pins | the west-edge scan pins reach the east partitions over 530 um and miss their budgets by up to 40 ps |
+
+RTL freeze has not been declared.
+
 
 ## Repository
 
