@@ -54,3 +54,36 @@ overflow, DRC the router's markers.
      - 37,582
      - 136,835 um2 core, 54.3%
      - place_first.rst
+   * - hopea_pwe
+     - store change (working tree)
+     - placement
+     - -39.5
+     - -21,900
+     - met
+     - 0 after 11 extra iterations
+     -
+     - 39,196
+     - 150,636 um2 core, 54.4%
+     - top_place_cts.rst
+   * - hopea_pwe
+     - store change (working tree)
+     - clock tree
+     - -205.2
+     - -1,230
+     - -4.1 at FF
+     -
+     -
+     - 49,877
+     - 55.1%
+     - top_place_cts.rst
+   * - pwe_port
+     - partition back-end commit
+     - routed, extracted, signed off once
+     - -40.5
+     - -526 (core_clk)
+     - -1.3 at FF
+     - 0
+     - 0
+     - 27,880
+     - 64.0 x 113.1 um core, 56.4%
+     - pwe_port_first_route.rst
