@@ -10,9 +10,11 @@ foreach port {0 1 2 3 4 5 6 7} {
 set_clock_uncertainty -hold 10 [get_clocks {core_clk hclk pclk*}]
 
 # Each txc is forwarded through its partition's flop and XOR pair, so its edges follow pclk at the pin.
+# Its rising edge is traced from the rising pclk edge only and its falling edge from the falling
+# one. As a divide-by-one clock it took each edge's early and late latency through different arcs.
 # It gets that latency only once pclk is propagated.
 foreach port {0 1 2 3 4 5 6 7} {
-  create_generated_clock -name txc$port -source [get_ports pclk$port] -divide_by 1 [get_ports txc$port]
+  create_generated_clock -name txc$port -source [get_ports pclk$port] -edges {1 2 3} [get_ports txc$port]
   set_clock_uncertainty 10 [get_clocks txc$port]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

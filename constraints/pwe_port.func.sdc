@@ -6,8 +6,10 @@ set_clock_uncertainty -setup 96 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk pclk}]
 
 # txc is forwarded through the lane's own flop and XOR pair, so its edges follow pclk at the pin.
+# Its rising edge is traced from the rising pclk edge only and its falling edge from the falling
+# one. As a divide-by-one clock it took each edge's early and late latency through different flops.
 # It gets that latency only once pclk is propagated.
-create_generated_clock -name txc -source [get_ports pclk] -divide_by 1 [get_ports txc]
+create_generated_clock -name txc -source [get_ports pclk] -edges {1 2 3} [get_ports txc]
 set_clock_uncertainty 10 [get_clocks txc]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
