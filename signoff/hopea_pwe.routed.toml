@@ -4,3 +4,10 @@ name = "pwe_port"
 lef = "build/flow/pwe_port/pwe_port.lef"
 lib = { slow = "build/flow/pwe_port/pwe_port_SS.lib", typical = "build/flow/pwe_port/pwe_port_TT.lib", fast = "build/flow/pwe_port/pwe_port_FF.lib" }
 gds = "build/flow/pwe_port/6_final.gds"
+
+# The reset scheme stops at the partition pins, so the partition's own run checks the pclk synchroniser behind them.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_port*.rst_n"]
+reason = "each partition takes the raw rst_n and releases it into its pclk through a two-flop reset synchroniser of its own"

@@ -45,3 +45,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ahb_hresetn"]
+to = ["u_core_reset.stages", "u_hclk_reset.stages"]
+modes = ["func"]
+reason = "rst_n and ahb_hresetn are asynchronous inputs, asserted at once and released through the two-flop reset synchroniser of core_clk (rst_n) and of hclk (their AND)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ahb_hresetn"]
+to = ["u_core_reset.stages", "u_hclk_reset.stages"]
+modes = ["shift"]
+reason = "scan_mode holds the core_clk and hclk resets inactive in test, and the synchroniser stages are loaded only through the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request", "u_ahb_bridge.acknowledge", "u_ahb_bridge.core_ready"]
+reason = "request and acknowledge of the AHB bridge and the core ready flag, each taken into the other clock by a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.write_h", "u_ahb_bridge.addr_h", "u_ahb_bridge.wdata_h"]
+gated_by = ["u_ahb_bridge.u_to_core"]
+reason = "the transfer's payload is held in hclk from before the request until the acknowledge returns, and core_clk loads it only after the request has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.rdata_c", "u_ahb_bridge.error_c"]
+gated_by = ["u_ahb_bridge.u_to_hclk"]
+reason = "read data and error are held in core_clk from before the acknowledge until the next request, and hclk takes them only after the acknowledge has crossed"

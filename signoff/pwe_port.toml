@@ -73,3 +73,61 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_line_reset.stages"]
+modes = ["func"]
+reason = "rst_n is asynchronous to both clocks and is released into pclk through the two flops of the line reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_line_reset.stages"]
+modes = ["shift"]
+reason = "scan_mode holds the pclk reset inactive in test, and the synchroniser stages are loaded only through the chain"
+
+# Synthesis merges the top Gray bit with the top bit of its binary count, which then names the crossing.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_write.write_gray", "u_line.take_gray", "u_line.take_count[1]", "u_line.free_gray", "u_line.free_count[1]"]
+reason = "Gray write, take and free pointers of the two-cell FIFO, each taken into the other clock by a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line.slot_gray", "u_line.slot_count[15]"]
+reason = "the line's cell-slot count crosses to core_clk as a Gray count through a two-flop synchroniser and is decoded after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_reset.stages[1]"]
+to = ["u_line_up_sync.meta"]
+reason = "the pclk side running flag is the released pclk reset, taken into core_clk by a two-flop synchroniser before it enables grants and FIFO writes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.snap_req", "u_line.snap_ack"]
+reason = "toggle request and acknowledge of the line counter copy, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_write.g_entry[*].g_beat[*].stored"]
+to = ["u_line.high_word", "u_line.low_word"]
+gated_by = ["u_line.u_write_sync"]
+reason = "a FIFO entry is written in core_clk before the write pointer moves, is read by pclk only after that pointer has crossed, and is not written again until the free pointer returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line.start_slot"]
+to = ["u_fifo_write.depart_slot"]
+gated_by = ["u_fifo_write.u_take_sync"]
+reason = "an entry's start slot is written on the pclk edge that moves the take pointer, and core_clk uses it only for the departure that the crossed pointer starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_line.cells_hold", "u_line.idle_hold"]
+to = ["u_regs.cells_sent", "u_regs.idle_sent"]
+gated_by = ["u_regs.u_snap_sync"]
+reason = "the line counters are held in pclk before the acknowledge toggles, and core_clk copies them only after the acknowledge has crossed"
