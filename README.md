@@ -37,7 +37,7 @@ kit's typical-only views and is an estimate.
 | top core_clk setup, func, SS | 0 ps (-45 ps goal at placement) | -39.5 ps placed; -205 ps after the first tree (port budgets) | Top placement and first clock tree |
 | top pclk and hclk setup, func, SS | 0 ps | pclk6 -5.6 ps (west scan pin), others +57 to +414 ps, hclk +590 ps placed | Top placement and first clock tree |
 | top shift mode | 0 ps | met at placement and after the tree, SS and FF | Top placement and first clock tree |
-| lane window, each port | 70 ps, both edges, SS and FF | partition routed: -48.5 ps setup, -25.6 ps hold at SS (constraint pairs a txc edge with the other flop); top estimate -22.0 ps SS, +27.8 ps FF | First routed pwe_port; Top placement and first clock tree |
+| lane window, each port | 70 ps, both edges, SS and FF | routed partition, with txc now following pclk edge for edge (OpenSTA on the sign-off database): -9.6 ps setup on txd[1] falling and +4.7 ps hold at SS, +32.0 / +34.6 ps at FF; the sign-off run itself, before that change, read -48.5 / -25.6 ps | First routed pwe_port; the lane constraint commit |
 | core_clk skew / insertion, all levels | 100 / 595 ps | partition 54 / 283 ps; top and partitions together 212 / 610 ps after the first tree | First routed pwe_port; Top placement and first clock tree |
 | pclk skew / insertion per port | 80 / 595 ps | 23 / 175 ps (partition, SS) | First routed pwe_port |
 | SLVT share | at most 25% | partition 8.3% routed; top 16.4% placed | First routed pwe_port; Top placement and first clock tree |
@@ -58,10 +58,10 @@ checks of both levels.
 |---|---|
 | setup | partition -40.5 ps after extraction (register read mux), the ECO stage stopped in its incremental global route; top -205 ps after its first tree, all but one path port budgets |
 | hold | partition -1.3 ps at FF; top -4.1 ps at FF after the tree (8,428 hold buffers) |
-| lane | the lane check pairs a txc edge with the other edge's flop (42 ps of tree and 10 ps of flop difference between the two edges); the constraint or the two flop paths must change |
+| lane | txd[1] on the falling edge at SS misses by 9.6 ps (its flop-to-XOR net); the sign-off has not run again since txc was redefined |
 | skew | the top's tree reaches the east partitions 30 to 112 ps late: 212 ps of skew against 100 |
 | slew | 110 partition pins over 320 ps at SS |
-| crossings | no `[[crossing]]` entries yet (4,151 crossings unlisted) |
+| crossings | the partition's check passes (4,151 crossings, nine entries); the top's runs once the top is routed |
 | gatesim, rtl | gate-level runs stopped at a unique case in `pw_check` (now a plain case, not run again); 494 partition registers differ from the RTL in the rtl check, not analysed |
 | top | not routed: no GDS, DRC, LVS, IR or full sign-off at the top; no flat timing or lane report from extracted parasitics |
 | size | the top is about twice the 18,000 cells estimated |
