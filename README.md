@@ -37,7 +37,7 @@ kit's typical-only views and is an estimate.
 | top core_clk setup, func, SS | 0 ps (-45 ps goal at placement) | -39.5 ps placed; -205 ps after the first tree (port budgets) | Top placement and first clock tree |
 | top pclk and hclk setup, func, SS | 0 ps | pclk6 -5.6 ps (west scan pin), others +57 to +414 ps, hclk +590 ps placed | Top placement and first clock tree |
 | top shift mode | 0 ps | met at placement and after the tree, SS and FF | Top placement and first clock tree |
-| lane window, each port | 70 ps, both edges, SS and FF | routed partition, with txc now following pclk edge for edge (OpenSTA on the sign-off database): -9.6 ps setup on txd[1] falling and +4.7 ps hold at SS, +32.0 / +34.6 ps at FF; the sign-off run itself, before that change, read -48.5 / -25.6 ps | First routed pwe_port; the lane constraint commit |
+| lane window, each port | 70 ps, both edges, SS and FF | routed partition, with txc now following pclk edge for edge (OpenSTA on the sign-off database): -9.6 ps setup on txd[1] falling and +4.7 ps hold at SS, +32.0 / +34.6 ps at FF; the sign-off run itself, before that change, read -48.5 / -25.6 ps | First routed pwe_port; Lane window constraint |
 | core_clk skew / insertion, all levels | 100 / 595 ps | partition 54 / 283 ps; top and partitions together 212 / 610 ps after the first tree | First routed pwe_port; Top placement and first clock tree |
 | pclk skew / insertion per port | 80 / 595 ps | 23 / 175 ps (partition, SS) | First routed pwe_port |
 | SLVT share | at most 25% | partition 8.3% routed; top 16.4% placed | First routed pwe_port; Top placement and first clock tree |
