@@ -39,16 +39,18 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# The global route restarts from the guides of the routing stage. A fresh one would count the
-# detailed wires as well and overflow.
-set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(TOP_LAYER) $::env(LAYER_ADJUSTMENT)
-read_guides $out/6_2_route.guide
+# The routed wires already take their tracks out of the incremental route's capacity (M3 keeps
+# about half), so no further adjustment is made. At 0.25 on top, the route overflowed (GRT-0116).
+set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(TOP_LAYER) 0
 global_route -start_incremental
+
+# Slew is repaired first. The resizer builds its buffer trees from the guides in the database,
+# and those of a net that an earlier repair has changed no longer reach its pins (RSZ-0074).
+repair_design
 
 # Buffers are never removed, so that every port keeps its buffer.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_design
 detailed_placement
 check_placement -verbose
 check_lane $lane_cells
@@ -64,7 +66,7 @@ dict for {name pins} [net_pins] {
   }
 }
 puts "eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $out/6_4_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/6_4_congestion.rpt -verbose
 detailed_route -output_drc $out/6_4_eco_drc.rpt -verbose 1
 
 write_db $out/6_4_eco.odb
