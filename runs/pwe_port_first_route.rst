@@ -5,7 +5,9 @@ The partition was taken from the scanned netlist to GDS with the new back-end
 stages (clock tree, route, finish and stream-out), and the whole sign-off was
 run on the result. The run was made with ``make -f flow/flow.mk
 LEVEL=pwe_port THREADS=8`` into a scratch folder and copied to
-``build/flow/pwe_port`` for ``signoff run signoff/pwe_port.toml -j 8``.
+``build/flow/pwe_port`` for ``signoff run signoff/pwe_port.toml -j 8``. The partition's RTL is that of commit 8364cc0,
+unchanged since, and the back-end scripts are those committed as "Partition back
+end: clock tree, route, ECO, finish and stream-out".
 
 Floorplan
 ---------
