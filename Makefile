@@ -55,7 +55,7 @@ ci-checks: ci-flow
 # whole sign-off: every level to GDS, the sign-off command, then the own checks
 PORT := build/flow/pwe_port
 TOP := build/flow/hopea_pwe
-CHECK_ENV = LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" MACRO_LIBS="$(MACRO_LIBS)" \
+OWN_CHECK_ENV = LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" MACRO_LIBS="$(MACRO_LIBS)" \
   TOP_NETLIST=$(TOP)/6_final.v PORT_NETLIST=$(PORT)/6_final.v \
   TOP_SPEF_SS=$(TOP)/6_final_SS.spef TOP_SPEF_FF=$(TOP)/6_final_FF.spef \
   PORT_SPEF_SS=$(PORT)/pwe_port_SS.spef PORT_SPEF_FF=$(PORT)/pwe_port_FF.spef
@@ -67,8 +67,8 @@ signoff:
 	$(SIGNOFF) run signoff/hopea_pwe.toml -j $(JOBS) --out build/signoff/hopea_pwe
 	checks/reset_xcheck $(TOP)/1_synth.v $(PORT)/1_synth.v
 	checks/scan_shift $(TOP)/6_final.v $(PORT)/6_final.v
-	env $(CHECK_ENV) sta -no_init -exit checks/flat_timing.tcl
-	env $(CHECK_ENV) sta -no_init -exit checks/lane_report.tcl
+	env $(OWN_CHECK_ENV) sta -no_init -exit checks/flat_timing.tcl
+	env $(OWN_CHECK_ENV) sta -no_init -exit checks/lane_report.tcl
 	openroad -no_init -python checks/level_figures.py $(PORT)/6_final.odb
 	openroad -no_init -python checks/level_figures.py $(TOP)/6_final.odb
 	bash checks/selftest.sh
