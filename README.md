@@ -99,6 +99,7 @@ needed for every check below.
 | `make ci` | the test command: model tests, the sign-off command's function checks on both levels, the partition's flow through placement, the top's synthesis, early sign-off runs of both levels, and the floorplan and scan check |
 | `make LEVEL=pwe_port place` | partition from RTL to a placed database in `build/flow/pwe_port/` |
 | `make LEVEL=hopea_pwe place` | the top through placement (rebuilds the partition's views first) |
+| `make signoff` | every level to GDS, the sign-off command on each, then the own checks (hours; outside CI) |
 | `make model` | both Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
