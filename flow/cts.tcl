@@ -92,7 +92,7 @@ foreach inst [$lane_group getInsts] {
   [[$inst getFirstOutput] getNet] setDoNotTouch 1
 }
 $lane_net setDoNotTouch 1
-set_false_path -to [get_clocks txc]
+set_false_path -to [get_clocks txc*]
 source flow/lane.tcl
 set lane_cells [lane_masters]
 

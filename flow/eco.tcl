@@ -6,9 +6,9 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set_false_path -to [get_clocks txc]
+set_false_path -to [get_clocks txc*]
 source flow/lane.tcl
-set lane_cells [lane_masters]
+set lane_cells [expr {[[ord::get_db_block] findGroup lane] ne "NULL" ? [lane_masters] : {}}]
 foreach corner $corners {
   read_spef -corner $corner $out/6_3_route.spef
 }
@@ -19,7 +19,7 @@ set_routing_layers -signal $::env(MIN_LAYER)-$::env(TOP_LAYER) -clock $::env(MIN
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: extracted setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup >= $::env(SETUP_MARGIN) && $hold >= 0} {
+if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0} {
   write_db $out/6_4_eco.odb
   exit
 }
@@ -46,10 +46,10 @@ global_route -start_incremental
 
 # Slew is repaired first. The resizer builds its buffer trees from the guides in the database,
 # and those of a net that an earlier repair has changed no longer reach its pins (RSZ-0074).
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Buffers are never removed, so that every port keeps its buffer.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

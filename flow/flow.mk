@@ -68,20 +68,32 @@ MACRO_ORIENT := R0 MX
 SCAN_CHAINS_pwe_port := core_clk 0 pclk 1
 SCAN_CHAINS_hopea_pwe := core_clk 0 hclk 1
 PLACE_DENSITY := 0.66
-SETUP_MARGIN := 0
+# Repair aims 40 ps past zero, because the first routed partition lost about 40 ps from its
+# global-route estimate to extraction on the register write decode.
+SETUP_MARGIN := 40
+SLEW_MARGIN := 20
 
 # clock tree
 CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 CLOCK_CLUSTER_SIZE := 20
 CLOCK_CLUSTER_DIAMETER := 40
 HOLD_BUFFER := BUFx2_ASAP7_75t_L
-HOLD_MARGIN := 5
+HOLD_MARGIN := 10
+ECO_SETUP_MARGIN := 0
 
 # routing and fill
 MIN_LAYER := M2
 MIN_CLOCK_LAYER := M4
 LAYER_ADJUSTMENT := 0.25
 FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# level scripts
+# A level may bring its own script for a stage, named after the stage and the level.
+level_script = $(or $(wildcard flow/$(1)_$(LEVEL).tcl),flow/$(1).tcl)
+CTS_SCRIPT := $(call level_script,cts)
+ROUTE_SCRIPT := $(call level_script,route)
+ECO_SCRIPT := $(call level_script,eco)
+FINISH_SCRIPT := $(call level_script,finish)
 
 FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
@@ -91,11 +103,12 @@ SYNTH_ENV = $(FLOW_ENV) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" CLOC
   DONT_USE="$(DONT_USE)" ABC_DRIVER=$(ABC_DRIVER) ABC_LOAD_FF=$(ABC_LOAD_FF)
 FLOORPLAN_ENV = $(FLOW_ENV) UTILISATION=$(UTILISATION_$(LEVEL)) ASPECT=$(ASPECT_$(LEVEL)) \
   CORE_MARGIN=$(CORE_MARGIN) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE)
-PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))" PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN)
+PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))" PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN) \
+  SLEW_MARGIN=$(SLEW_MARGIN)
 CTS_ENV = $(PLACE_ENV) CORNERS="SS FF" CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) \
   CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) HOLD_BUFFER=$(HOLD_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN)
 ROUTE_ENV = $(CTS_ENV) MIN_LAYER=$(MIN_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
-  LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT)
+  LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 FINISH_ENV = $(FLOW_ENV) FILL_CELLS="$(FILL_CELLS)"
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -141,13 +154,13 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
 $(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/cts.tcl flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb flow/route.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef flow/eco.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb flow/finish.tcl flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb $(FINISH_SCRIPT) flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/6_final.def FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_final.def flow/gds.py -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/cts_report.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
@@ -174,15 +187,15 @@ $(FLOW_OUT)/5_place.func.ss.rpt: $(FLOW_OUT)/report.stamp
 
 # The tree, the route and the ECO repair setup and hold with SS and FF loaded together.
 $(FLOW_OUT)/6_1_cts.odb: $(FLOW_OUT)/cts.stamp
-	@echo $@; env $(CTS_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/6_1_cts.log flow/cts.tcl
+	@echo $@; env $(CTS_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/6_1_cts.log $(CTS_SCRIPT)
 $(FLOW_OUT)/6_1_cts.func.ss.rpt: $(FLOW_OUT)/cts_report.stamp
 	@echo $@; env $(FLOW_ENV) STAGE=6_1_cts MODE=func QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/6_1_report.log flow/report.tcl
 $(FLOW_OUT)/6_3_route.odb: $(FLOW_OUT)/route.stamp
-	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_3_route.log flow/route.tcl
+	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_3_route.log $(ROUTE_SCRIPT)
 $(FLOW_OUT)/6_4_eco.odb: $(FLOW_OUT)/eco.stamp
-	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco.log flow/eco.tcl
+	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco.log $(ECO_SCRIPT)
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/finish.stamp
-	@echo $@; env $(FINISH_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_final.log flow/finish.tcl
+	@echo $@; env $(FINISH_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_final.log $(FINISH_SCRIPT)
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 	@echo $@; env $(FLOW_ENV) klayout -zz -rd def_file=$(FLOW_OUT)/6_final.def -rd gds_file=$@ -r flow/gds.py > $(FLOW_OUT)/6_final_gds.log
 

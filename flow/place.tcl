@@ -28,8 +28,11 @@ global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 # electrical and setup repair on placement parasitics
 estimate_parasitics -placement
 # long top-level wires (scan and reset pins to the far partitions) get buffers every 150 um
-repair_design -max_wire_length 150
+repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+
+# Buffer removal in the timing repair can leave a long wire behind a single driver.
+repair_design -max_wire_length 150 -slew_margin $::env(SLEW_MARGIN)
 
 # legal placement
 detailed_placement

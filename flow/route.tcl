@@ -6,9 +6,9 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set_false_path -to [get_clocks txc]
+set_false_path -to [get_clocks txc*]
 source flow/lane.tcl
-set lane_cells [lane_masters]
+set lane_cells [expr {[[ord::get_db_block] findGroup lane] ne "NULL" ? [lane_masters] : {}}]
 
 # layers
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(TOP_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(TOP_LAYER)
@@ -20,7 +20,7 @@ global_route -congestion_iterations 30 -congestion_report_file $out/6_2_congesti
 
 # repair on global route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_2_congestion_design.rpt
