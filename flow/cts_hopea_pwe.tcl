@@ -5,6 +5,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set_wire_rc -clock -layer M5
 
 # rising core_clk edge at a pin in ps, midway between early and late, or empty off the tree
@@ -17,40 +18,18 @@ proc clock_arrival {pin corner} {
   return [expr {[dict get $times core_clk $corner] * 1e12}]
 }
 
-# The tree net whose arrival, plus a buffer and the wire from it, comes nearest the target.
-# Wires are counted at 0.5 ps/um, which includes the repeaters that a long one gets.
-proc nearest_feed {x y target} {
-  global tree_nets
-  set best {}
-  foreach candidate $tree_nets {
-    lassign $candidate net arrival net_x net_y
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
-    set error [expr {abs($arrival + 25.0 + 0.5 * $distance - $target)}]
-    if {![llength $best] || $error < [lindex $best 0]} {
-      set best [list $error $net $net_x $net_y]
-    }
-  }
-  return [lrange $best 1 end]
-}
-
-# Hangs the clock pins of one instance on a buffer of their own.
-proc hang_on_tree {name pins target} {
+# A clock buffer at x, y (um) on net input, driving a new clock net of its own name.
+proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
-  lassign [nearest_feed $x $y $target] net net_x net_y
-  set buffer_name [string map {. _ [ _ ] _ \\ {}} $name]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BUFFER)] $buffer_name]
-  set feed [odb::dbNet_create $block $buffer_name]
-  $feed setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet $net]
-  [$buffer findITerm Y] connect $feed
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $feed
-  }
-  $buffer setLocation [expr {($x + $net_x) / 2}] [expr {($y + $net_y) / 2}]
+  set dbu [$block getDefUnits]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  return $buffer_name
+  return $net
 }
 
 # The flops that drive each SRAM are found while it is still clocked.
@@ -71,7 +50,8 @@ dict for {name found} $starts {
 
 # macros off the tree
 # The tree builder would put SRAMs and partitions on its macro tree, far from the flops. Their
-# clock pins come off the net here and are hung on the register tree once it is built.
+# clock pins come off the net here. SRAMs are hung on the register tree once it is built, and
+# the partitions get a trunk of their own.
 set core_net [[$block findBTerm core_clk] getNet]
 set memories {}
 set partitions {}
@@ -79,7 +59,7 @@ foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {[$master getName] eq "pwe_port"} {
-    dict lappend partitions [$inst getName] [[$iterm getMTerm] getName]
+    dict set partitions [$inst getName] [$iterm getMTerm]
   } elseif {[$master isBlock]} {
     dict lappend memories [$inst getName] [[$iterm getMTerm] getName]
   } else {
@@ -88,12 +68,55 @@ foreach iterm [$core_net getITerms] {
   $iterm disconnect
 }
 
-# tree
+# register tree
 clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -no_obstruction_aware \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# wide leaves
+# The tree builder left a leaf of 14 registers spread over 160 um of the south channel, 60 ps
+# behind the rest. Flops more than 30 um along x from their leaf buffer go to a buffer of
+# their own beside it, fed from the same parent, one per 40 um of the row.
+set split 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_BUFFER) || ![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  lassign [[$inst findITerm Y] getAvgXY] found leaf_x leaf_y
+  set groups {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set offset [expr {($x - $leaf_x) / double($dbu)}]
+    if {abs($offset) > 30.0} {
+      dict lappend groups [expr {int(floor($offset / 40.0))}] $iterm
+    }
+  }
+  set parent [[$inst findITerm A] getNet]
+  dict for {group iterms} $groups {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set count [llength $iterms]
+    set net [clock_buffer [$inst getName]_split_$group $::env(CLOCK_BUFFER) [expr {$x / $count / double($dbu)}] \
+      [expr {$y / $count / double($dbu)}] $parent]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr split
+  }
+}
+puts "wide leaves: $split buffers added"
+global_connect
 detailed_placement
 estimate_parasitics -placement
 
@@ -120,7 +143,232 @@ foreach inst [$block getInsts] {
   }
 }
 
-# partitions
+# The instance that drives a net, and the clock gate or port above it.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc gate_of {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set input [$driver findITerm A]
+    if {[string match ICG* [[$driver getMaster] getName]] || $input eq "NULL"} {
+      return [$driver getName]
+    }
+    set net [$input getNet]
+  }
+  return port
+}
+
+# late branches
+# The tree builder left the registers along the partitions' north edges up to 115 ps behind the
+# mean, on long wires in the narrow channel. Each clock gate, and each leaf buffer that no
+# moved gate drives, whose registers come more than 25 ps after the mean takes a tree net
+# under the same gate that arrives that much earlier, counting 0.3 ps/um of wire. A branch
+# with no such net within 100 um and 15 ps stays where it is.
+set leaf_times {}
+set gate_times {}
+dict for {pin time} $registers {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  dict lappend leaf_times [[driver_of $net] getName] $time
+  set gate [gate_of $net]
+  if {$gate ne "port"} {
+    dict lappend gate_times $gate $time
+  }
+}
+set feeds_by_gate {}
+foreach candidate $tree_nets {
+  dict lappend feeds_by_gate [gate_of [$block findNet [lindex $candidate 0]]] $candidate
+}
+set late {}
+dict for {gate times} $gate_times {
+  set shift [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  if {$shift > 25.0} {
+    dict set late $gate [list CLK $shift]
+  }
+}
+dict for {leaf times} $leaf_times {
+  set shift [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+  set inst [$block findInst $leaf]
+  if {$shift > 25.0 && [$inst findITerm A] ne "NULL" && [gate_of [[$inst findITerm A] getNet]] ni [dict keys $late]} {
+    dict set late $leaf [list A $shift]
+  }
+}
+set moved 0
+dict for {name record} $late {
+  lassign $record pin shift
+  set inst [$block findInst $name]
+  set input [$inst findITerm $pin]
+  set own [[$inst getFirstOutput] getNet]
+  set desired [expr {[clock_arrival $name/$pin SS] - $shift}]
+  lassign [$input getAvgXY] found x y
+  set best {}
+  set gate [gate_of [$input getNet]]
+  foreach candidate [expr {[dict exists $feeds_by_gate $gate] ? [dict get $feeds_by_gate $gate] : {}}] {
+    lassign $candidate net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    if {$net eq [$own getName] || $distance > 100.0} {
+      continue
+    }
+    set error [expr {abs($arrival + 0.3 * $distance - $desired)}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  if {[llength $best] && [lindex $best 0] <= 15.0 && [lindex $best 1] ne [[$input getNet] getName]} {
+    set output [[$inst getFirstOutput] getMTerm]
+    dict set late $name [list $pin $shift [[$input getNet] getName] [clock_arrival $name/[$output getName] SS] [$output getName]]
+    $input disconnect
+    $input connect [$block findNet [lindex $best 1]]
+    incr moved
+  }
+}
+estimate_parasitics -placement
+
+# The wire estimate is rough, so a move that brought a branch more than 20 ps ahead of the
+# mean is taken back.
+set reverted 0
+dict for {name record} $late {
+  lassign $record pin shift old before output
+  if {$old eq ""} {
+    continue
+  }
+  if {[clock_arrival $name/$output SS] < $before - $shift - 20.0} {
+    set input [[$block findInst $name] findITerm $pin]
+    $input disconnect
+    $input connect [$block findNet $old]
+    incr reverted
+  }
+}
+puts "late branches: [dict size $late] found, $moved moved, $reverted taken back"
+estimate_parasitics -placement
+
+# arrivals once more, for the targets below
+set registers {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  dict set registers [get_full_name $pin] [expr {[dict get $corners SS] * 1e12}]
+}
+set times [dict values $registers]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set tree_nets [lmap candidate $tree_nets {
+  lreplace $candidate 1 1 [clock_arrival [[driver_of [$block findNet [lindex $candidate 0]]] getName]/Y SS]
+}]
+puts [format "top registers: mean %.1f ps, from %.1f to %.1f ps" $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+
+# memories
+# Each SRAM is clocked 40 to 60 ps ahead of the flops that drive it, which covers its 55 ps hold.
+# Its buffer stands beside the clock pin and takes the tree net whose arrival, plus the buffer and
+# the wire to it at 0.5 ps/um, comes nearest the target. Nets within 80 um are preferred, because
+# a longer wire slows the edge more than the estimate allows for. Where there is none, the
+# buffer stands midway, so that each half of the wire keeps its slew.
+proc memory_feeds {x y} {
+  global tree_nets dbu
+  set near {}
+  set far {}
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    if {$distance <= 80.0} {
+      lappend near [list $net [expr {$arrival + 20.0 + 0.5 * $distance}]]
+    } else {
+      lappend far [list $net [expr {$arrival + 20.0 + 0.5 * $distance}]]
+    }
+  }
+  return [expr {[llength $near] ? $near : $far}]
+}
+
+proc nearest_feed {feeds target bias tried} {
+  set best {}
+  foreach feed $feeds {
+    lassign $feed net estimate
+    set error [expr {abs($estimate + $bias - $target)}]
+    if {$net ni $tried && (![llength $best] || $error < [lindex $best 0])} {
+      set best [list $error $net $estimate]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set lead 50.0
+set hung {}
+dict for {name pins} $memories {
+  set drivers {}
+  foreach start [dict get $starts $name] {
+    if {[dict exists $registers $start]} {
+      lappend drivers [dict get $registers $start]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $lead}]
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
+  set feeds [memory_feeds $x $y]
+  lassign [nearest_feed $feeds $target 0.0 {}] net estimate
+  set buffer_name [string map {. _ [ _ ] _ \\ {}} $name]_clock
+  set buffer_x [expr {$x / double($dbu) - 3.0}]
+  set buffer_y [expr {$y / double($dbu)}]
+  lassign [[driver_of [$block findNet $net]] getLocation] net_x net_y
+  if {abs($net_x - $x) + abs($net_y - $y) > 80 * $dbu} {
+    set buffer_x [expr {($x + $net_x) / 2.0 / $dbu}]
+    set buffer_y [expr {($y + $net_y) / 2.0 / $dbu}]
+  }
+  set feed [clock_buffer $buffer_name $::env(CLOCK_BUFFER) $buffer_x $buffer_y [$block findNet $net]]
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $feed
+  }
+  dict set hung $name [list $pins $target $buffer_name $feeds]
+  dict set trial $name [list $net $estimate]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Every SRAM that misses its target by more than 8 ps corrects the estimate by what it measured
+# and takes the feed that then comes nearest, all at once, for three rounds. Each keeps the best
+# feed it has seen.
+set best {}
+set tried {}
+foreach round {0 1 2 3} {
+  set trying {}
+  dict for {name record} $hung {
+    lassign $record pins target buffer_name feeds
+    lassign [dict get $trial $name] net estimate
+    set arrival [clock_arrival $name/[lindex $pins 0] SS]
+    set error [expr {abs($arrival - $target)}]
+    dict lappend tried $name $net
+    if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 0]} {
+      dict set best $name [list $error $net]
+    }
+    if {[lindex [dict get $best $name] 0] <= 8.0 || $round == 3} {
+      continue
+    }
+    set next [nearest_feed $feeds $target [expr {$arrival - $estimate}] [dict get $tried $name]]
+    if {![llength $next]} {
+      continue
+    }
+    dict set trial $name $next
+    set input [[$block findInst $buffer_name] findITerm A]
+    $input disconnect
+    $input connect [$block findNet [lindex $next 0]]
+    lappend trying $name
+  }
+  puts "memory feeds, round $round: [llength $trying] SRAMs try another feed"
+  if {![llength $trying]} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {name record} $hung {
+  set input [[$block findInst [lindex $record 2]] findITerm A]
+  $input disconnect
+  $input connect [$block findNet [lindex [dict get $best $name] 1]]
+}
+estimate_parasitics -placement
+
+# partition trunk
 # Each partition pin is reached earlier than the top's flops by the partition's own insertion,
 # taken midway between the shortest and longest clock tree path of its timing view.
 set handle [open [lsearch -inline $::env(MACRO_LIBS_SLOW) *pwe_port*]]
@@ -130,58 +378,168 @@ foreach side {min max} {
   set pattern [format {pin\("core_clk"\).*?%s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
   regexp $pattern $view -> insertion($side)
 }
-set hung {}
-dict for {name pins} $partitions {
-  set target [expr {$mean - ($insertion(min) + $insertion(max)) / 2}]
-  dict set hung $name [list $pins $target [hang_on_tree $name $pins $target]]
-}
+set trunk_target [expr {$mean - ($insertion(min) + $insertion(max)) / 2}]
 
-# memories
-# Each SRAM is clocked 40 to 60 ps ahead of the flops that drive it, which covers its 55 ps hold.
-set lead 50.0
-dict for {name pins} $memories {
-  set drivers {}
-  foreach start [dict get $starts $name] {
-    if {[dict exists $registers $start]} {
-      lappend drivers [dict get $registers $start]
+# The eight pins stand in one row at equal spacing, so a binary tree along the partitions' north
+# edges has the same wire and buffers to every pin. Each leaf buffer sits over its pin, which
+# keeps the edge at the pin sharp. The root chain runs from the core_clk pin to the centre.
+set pins {}
+foreach name [lsort -dictionary [dict keys $partitions]] {
+  set iterm [[$block findInst $name] findITerm [[dict get $partitions $name] getName]]
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+if {[llength $pins] != 8} {
+  error "[llength $pins] partition clock pins, not 8"
+}
+set pitch [expr {([lindex $pins 7 1] - [lindex $pins 0 1]) / 7.0}]
+set trunk_y [expr {[lindex $pins 0 2] + 3.0}]
+set centre [expr {([lindex $pins 0 1] + [lindex $pins 7 1]) / 2.0}]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+set port_x [expr {$port_x / double($dbu)}]
+set port_y [expr {$port_y / double($dbu)}]
+
+# The chain starts at the pin, so the port's driver sees only a short wire, and has a buffer
+# every 160 um or less. The trunk is built of SLVT buffers, which at SS take 20 ps a stage where
+# LVT took 30. Even so it reaches the pins about 100 ps after the target, and the register
+# tree is delayed below to meet it.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set length [expr {abs($centre - $port_x) + abs($trunk_y + 6.0 - $port_y)}]
+set stages [expr {max(1, int(ceil($length / 160.0)))}]
+set net $core_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set share [expr {double($stage - 1) / $stages}]
+  set net [clock_buffer trunk_root_$stage $trunk_buffer [expr {$port_x + 2.0 + ($centre - $port_x - 2.0) * $share}] \
+    [expr {$port_y + ($trunk_y + 6.0 - $port_y) * $share}] $net]
+}
+set centre_net [clock_buffer trunk_centre $trunk_buffer $centre [expr {$trunk_y + 6.0}] $net]
+set leaves {}
+foreach side {0 1} sign {-1 1} {
+  set quarter [expr {$centre + 2 * $sign * $pitch}]
+  set quad [clock_buffer trunk_quarter_$side $trunk_buffer $quarter [expr {$trunk_y + 6.0}] $centre_net]
+  foreach half {0 1} half_sign {-1 1} {
+    set pair_x [expr {$quarter + $half_sign * $pitch}]
+    set pair [clock_buffer trunk_pair_${side}_$half $trunk_buffer $pair_x [expr {$trunk_y + 3.0}] $quad]
+    foreach leaf {0 1} leaf_sign {-1 1} {
+      set index [expr {4 * $side + 2 * $half + $leaf}]
+      lassign [lindex $pins $index] name pin_x pin_y
+      set leaf_net [clock_buffer ${name}_clock BUFx12_ASAP7_75t_SL [expr {$pin_x - 1.0}] $trunk_y $pair]
+      [[$block findInst $name] findITerm [[dict get $partitions $name] getName]] connect $leaf_net
+      dict set leaves $name ${name}_clock
     }
   }
-  set target [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $lead}]
-  dict set memories $name [list $pins $target]
-  dict set hung $name [list $pins $target [hang_on_tree $name $pins $target]]
 }
 global_connect
-estimate_parasitics -placement
-repair_clock_nets
 detailed_placement
+estimate_parasitics -placement
 
-# Two rounds move each buffer that missed its target by more than 10 ps to another tree net,
-# aimed as far off the target the other way.
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  dict for {name record} $hung {
-    lassign $record pins target buffer_name
-    set arrival [clock_arrival $name/[lindex $pins 0] SS]
-    if {$arrival eq ""} {
-      error "$name/[lindex $pins 0] is not on the core_clk tree"
-    }
-    set error [expr {$arrival - $target}]
-    if {abs($error) <= 10.0} {
-      continue
-    }
-    set buffer [$block findInst $buffer_name]
-    lassign [[[$block findInst $name] findITerm [lindex $pins 0]] getAvgXY] found x y
-    lassign [nearest_feed $x $y [expr {$target - $error}]] net net_x net_y
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [$block findNet $net]
-    $buffer setLocation [expr {($x + $net_x) / 2}] [expr {($y + $net_y) / 2}]
-    incr moved
+# trunk arrivals, less the target
+proc trunk_errors {} {
+  global leaves partitions trunk_target
+  set errors {}
+  dict for {name buffer} $leaves {
+    dict set errors $name [expr {[clock_arrival $name/[[dict get $partitions $name] getName] SS] - $trunk_target}]
   }
-  puts "round $round: $moved clock buffers moved"
-  estimate_parasitics -placement
-  repair_clock_nets
+  return $errors
+}
+
+# An early trunk gets delay buffers ahead of its root, and a late one puts them ahead of the
+# register tree instead, which moves the flops, the SRAMs and the target alike. One is put in
+# to measure its delay, then as many as that makes up. The register tree takes three at most,
+# so that its insertion stays under the limit.
+proc add_delays {count where} {
+  global delays block port_x port_y core_net
+  for {set added 0} {$added < $count} {incr added} {
+    incr delays($where)
+    set name ${where}_delay_$delays($where)
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BUFFER)] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$core_net getITerms] {
+      set inst [[$iterm getInst] getName]
+      if {($where eq "trunk") == [string match trunk_* $inst]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $core_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round(($port_x + 4.0) * $::dbu)}] [expr {round(($port_y - 1.0 - $delays($where)) * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
+  global_connect
   detailed_placement
+  estimate_parasitics -placement
+}
+
+proc trunk_mean {} {
+  global mean trunk_target insertion registers
+  set probe [lindex [dict keys $registers] 0]
+  set shift [expr {[clock_arrival $probe SS] - [dict get $registers $probe]}]
+  set trunk_target [expr {$mean + $shift - ($insertion(min) + $insertion(max)) / 2}]
+  set errors [dict values [trunk_errors]]
+  set error [expr {[tcl::mathop::+ {*}$errors] / 8.0}]
+  puts [format "trunk: delays %d at the trunk and %d at the register tree, target %.1f ps, mean error %.1f ps, from %.1f to %.1f ps" \
+    $::delays(trunk) $::delays(registers) $trunk_target $error [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+  return $error
+}
+
+array set delays {trunk 0 registers 0}
+set error [trunk_mean]
+set where [expr {$error < 0 ? "trunk" : "registers"}]
+if {abs($error) > 8.0} {
+  add_delays 1 $where
+  set next [trunk_mean]
+  set step [expr {abs($next - $error)}]
+  set error $next
+  set more [expr {$step > 1.0 ? int(round(abs($error) / $step)) : 0}]
+  if {$where eq "registers"} {
+    set more [expr {min($more, 2)}]
+  }
+  if {$more > 0} {
+    add_delays $more $where
+    set error [trunk_mean]
+  }
+}
+
+# Each leaf off the mean by more than 4 ps tries every buffer size, all leaves at once, and keeps
+# the one that brings it nearest.
+set sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set errors [trunk_errors]
+set error [expr {[tcl::mathop::+ {*}[dict values $errors]] / 8.0}]
+set trims {}
+dict for {name buffer_name} $leaves {
+  set miss [expr {abs([dict get $errors $name] - $error)}]
+  if {$miss > 4.0} {
+    dict set trims $name [list $miss [[[$block findInst $buffer_name] getMaster] getName]]
+  }
+}
+if {[dict size $trims]} {
+  foreach size $sizes {
+    dict for {name trim} $trims {
+      [$block findInst [dict get $leaves $name]] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {name trim} $trims {
+      set miss [expr {abs([clock_arrival $name/[[dict get $partitions $name] getName] SS] - $trunk_target - $error)}]
+      if {$miss < [lindex $trim 0]} {
+        dict set trims $name [list $miss $size]
+      }
+    }
+  }
+  dict for {name trim} $trims {
+    [$block findInst [dict get $leaves $name]] swapMaster [[ord::get_db] findMaster [lindex $trim 1]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The trunk and the SRAM feeds stay as built.
+set kept [concat [dict values $leaves] [lmap record [dict values $hung] { lindex $record 2 }]]
+foreach inst [$block getInsts] {
+  if {[string match trunk_* [$inst getName]] || [$inst getName] in $kept} {
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
 }
 report_cts -out_file $out/6_1_cts.cts.rpt
 
@@ -193,20 +551,26 @@ foreach corner {SS FF} {
   set times [lmap pin [dict keys $registers] { clock_arrival $pin $corner }]
   set early [tcl::mathfunc::min {*}$times]
   set late [tcl::mathfunc::max {*}$times]
+  set top_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts $handle [format "%s top registers %d, mean %.1f ps, from %.1f to %.1f ps" $corner [llength $times] \
-    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $early $late]
+    $top_mean $early $late]
   if {$corner eq "SS"} {
-    dict for {name pins} $partitions {
-      set arrival [clock_arrival $name/core_clk SS]
-      puts $handle [format "  %-8s pin %6.1f ps, flops from %6.1f to %6.1f ps" $name $arrival \
-        [expr {$arrival + $insertion(min)}] [expr {$arrival + $insertion(max)}]]
+    puts $handle [format "  partition pin target %.1f ps, delay buffers %d ahead of the trunk and %d ahead of the register tree" \
+      $trunk_target $delays(trunk) $delays(registers)]
+    dict for {name buffer_name} $leaves {
+      set arrival [clock_arrival $name/[[dict get $partitions $name] getName] SS]
+      puts $handle [format "  %-8s pin %6.1f ps (%+5.1f), flops from %6.1f to %6.1f ps, leaf %s" $name $arrival \
+        [expr {$arrival - $trunk_target}] [expr {$arrival + $insertion(min)}] [expr {$arrival + $insertion(max)}] \
+        [[[$block findInst $buffer_name] getMaster] getName]]
       set early [expr {min($early, $arrival + $insertion(min))}]
       set late [expr {max($late, $arrival + $insertion(max))}]
     }
-    dict for {name record} $memories {
+    dict for {name record} $hung {
       lassign $record pins target
+      set drivers [lmap start [dict get $starts $name] { expr {[dict exists $registers $start] ? [clock_arrival $start SS] : [continue]} }]
       set arrival [clock_arrival $name/[lindex $pins 0] SS]
-      puts $handle [format "  %-52s %6.1f ps, %5.1f ps ahead of its drivers" $name $arrival [expr {$target + $lead - $arrival}]]
+      puts $handle [format "  %-52s %6.1f ps, %5.1f ps ahead of its drivers" $name $arrival \
+        [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $arrival}]]
     }
     puts $handle [format "core_clk SS insertion %.1f ps, skew %.1f ps over top and partition flops" $late [expr {$late - $early}]]
   }

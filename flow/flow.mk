@@ -25,6 +25,9 @@ MACRO_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_OUT
 MACRO_LIBS := $(foreach m,$(SRAMS),$(KIT_LIB)/$(m).lib)
 MACRO_LIBS_SLOW := $(MACRO_LIBS) $(PARTITION_OUT)/pwe_port_SS.lib
 DEFAULT_RTL := rtl/top/hopea_pkg.sv $(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/port/*.sv)
+# The stream takes the partition's own layout. The kit has none for its SRAMs, which stay black boxes.
+export MACRO_GDS := $(PARTITION_OUT)/6_final.gds
+export GDS_ALLOW_EMPTY := fakeram* fakeregfile*
 else
 BLACKBOXES :=
 MACRO_LEFS :=

@@ -1,9 +1,9 @@
 # the partition, hardened once and placed eight times
 [[macro]]
 name = "pwe_port"
-lef = "build/flow/pwe_port/pwe_port.lef"
-lib = { slow = "build/flow/pwe_port/pwe_port_SS.lib", typical = "build/flow/pwe_port/pwe_port_TT.lib", fast = "build/flow/pwe_port/pwe_port_FF.lib" }
-gds = "build/flow/pwe_port/6_final.gds"
+lef = "$port/pwe_port.lef"
+lib = { slow = "$port/pwe_port_SS.lib", typical = "$port/pwe_port_TT.lib", fast = "$port/pwe_port_FF.lib" }
+gds = "$port/6_final.gds"
 
 # The reset scheme stops at the partition pins, so the partition's own run checks the pclk synchroniser behind them.
 [[crossing]]

@@ -3,13 +3,17 @@ design = "designs/hopea_pwe.json"
 patience = 4
 
 # the partition as a routed block, or by its ports alone before it has views
+# top and port name the build folders of the two levels, so that a trial layout can be judged
+# with -D top=... -D port=...
 [vars]
 partition = "routed"
+top = "build/flow/hopea_pwe"
+port = "build/flow/pwe_port"
 
 [files]
-synth = "build/flow/hopea_pwe/1_synth.v"
-odb = "build/flow/hopea_pwe/6_final.odb"
-gds = "build/flow/hopea_pwe/6_final.gds"
+synth = "$top/1_synth.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,25 @@
+source flow/libraries.tcl
+set out $::env(OUT)
+read_db $out/6_4_eco.odb
+
+# fill
+# Every row is filled with plain fillers. Decaps added after routing can break spacing to wires.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# final database, DEF and netlist
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_verilog -include_pwr_gnd $out/6_final_pg.v
+
+# area
+report_design_area
+
+# parasitics for flat timing and the lane report
+# The kit has one set of extraction rules, so the fast corner's file is the same extraction.
+# The extractor drops the router's patches, so it runs only after the database is written.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/6_final_SS.spef
+file copy -force $out/6_final_SS.spef $out/6_final_FF.spef
