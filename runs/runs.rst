@@ -87,3 +87,36 @@ overflow, DRC the router's markers.
      - 27,880
      - 64.0 x 113.1 um core, 56.4%
      - pwe_port_first_route.rst
+   * - pwe_port
+     - 951d2b3
+     - routed, ECO, extracted, full sign-off
+     - -12.6
+     - -429 (core_clk)
+     - +1.9 at FF
+     - 0
+     - 0
+     - 29,643
+     - 64.0 x 113.1 um core, 58.4%
+     - pwe_port_second_route.rst
+   * - hopea_pwe
+     - 4369a6d
+     - clock tree
+     - +3.6
+     -
+     - +10.2
+     -
+     -
+     - 52,804
+     - 150,637 um2 core
+     - top_trunk_global_route.rst
+   * - hopea_pwe
+     - 4369a6d
+     - global route
+     - -137.7
+     - -2,026
+     - -4.8
+     - 0 after 11 extra iterations
+     -
+     - 55,168
+     - 150,637 um2 core, 55.3%
+     - top_trunk_global_route.rst

@@ -9,66 +9,69 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 1.125 GHz as a top, `hopea_pwe`, which holds the 14 SRAMs, and a partition,
 `pwe_port`, hardened once and placed eight times.
 
-![hopea_pwe placed](runs/images/hopea_pwe_place.png)
+![hopea_pwe at global route](runs/images/hopea_pwe_6_2_grt.png)
 
-The design is **not signed off**. Both levels are placed at full size, the
-partition is routed to GDS and has had one full sign-off run, and the top has a
-first clock tree. Routing and sign-off of the top are open (see below).
+The design is **not signed off**. The partition has been rebuilt from its
+frozen RTL to GDS and has had a full sign-off run, which leaves setup at
+-12.6 ps, one lane line at -12.6 ps and the rtl check open. The top has been
+taken through placement, its clock tree and global routing with the routed
+partition's views; its detailed routing, GDS and full sign-off are open. The
+figures below come from the commits that the run records name; the
+partition's run and the top's run were made from the scripts of commit 4369a6d.
+
+## RTL freeze
+
+The RTL is frozen at commit 3fec31d. Line and branch coverage there is 99.1% and
+98.7% on the partition and 98.4% and 97.5% on the top (the sign-off command's
+coverage check, which CI runs). From this commit on, an RTL change needs a
+reason from a report, a review finding or a failing test, recorded in `runs/`.
 
 ## Targets and results
 
-Each figure comes from the run record in `runs/` that the row names, and the
-record gives its commit. Timing at
-placement uses placement parasitics, scan flops, clock gates, 5% OCV and the
-specification's uncertainties, at SS (0.63 V, 100 C). SRAM timing rests on the
-kit's typical-only views and is an estimate.
+Each figure comes from the run record in `runs/` that the row names. Timing
+uses scan flops, clock gates, 5% OCV and the specification's uncertainties, at
+SS (0.63 V, 100 C) unless stated. Partition figures after routing rest on
+extracted parasitics and come from the sign-off command. Top figures at global
+route rest on the router's estimate and on the partition's timing views. SRAM
+timing rests on the kit's typical-only views and is an estimate.
 
-| target (specification) | limit | measured | run |
-|---|---|---|---|
-| bench: core cycles per cell, workload | at most 7.0 | 6.86 | Bench figures |
-| bench: line cycles per cell, one port | at most 13.5 | 13.50 | Bench figures |
-| bench: grant to first FIFO word | at most 10 | 9 | Bench figures |
-| partition cells (`PORT_VCS` chosen nearest 25,000) | about 25,000 | 24,697 at synthesis with `PORT_VCS` = 21; 27,880 routed | Partition size and PORT_VCS; First routed pwe_port |
-| top cells | about 18,000 | 39,196 placed (before the tree) | Top placement and first clock tree |
-| partition core_clk setup, func, SS | 0 ps | -16.7 ps placed (port budget); -40.5 ps routed and extracted, 35 endpoints | First placement of both levels; First routed pwe_port |
-| partition pclk setup, func, SS | 0 ps | +90 ps placed | First placement of both levels |
-| partition shift mode, SS | 0 ps | +694 ps (core_clk), +760 ps (pclk) placed | First placement of both levels |
-| partition hold, FF | 0 ps | -1.3 ps routed (one scan input) | First routed pwe_port |
-| top core_clk setup, func, SS | 0 ps (-45 ps goal at placement) | -39.5 ps placed; -205 ps after the first tree (port budgets) | Top placement and first clock tree |
-| top pclk and hclk setup, func, SS | 0 ps | pclk6 -5.6 ps (west scan pin), others +57 to +414 ps, hclk +590 ps placed | Top placement and first clock tree |
-| top shift mode | 0 ps | met at placement and after the tree, SS and FF | Top placement and first clock tree |
-| lane window, each port | 70 ps, both edges, SS and FF | routed partition, with txc now following pclk edge for edge (OpenSTA on the sign-off database): -9.6 ps setup on txd[1] falling and +4.7 ps hold at SS, +32.0 / +34.6 ps at FF; the sign-off run itself, before that change, read -48.5 / -25.6 ps | First routed pwe_port; Lane window constraint |
-| core_clk skew / insertion, all levels | 100 / 595 ps | partition 54 / 283 ps; top and partitions together 212 / 610 ps after the first tree | First routed pwe_port; Top placement and first clock tree |
-| pclk skew / insertion per port | 80 / 595 ps | 23 / 175 ps (partition, SS) | First routed pwe_port |
-| SLVT share | at most 25% | partition 8.3% routed; top 16.4% placed | First routed pwe_port; Top placement and first clock tree |
-| utilisation | 58% partition, 54% top | partition 56.4% routed (core sized at 51% of the scanned cells); top 54.4% placed | First routed pwe_port; Top placement and first clock tree |
-| channels between partitions | at most 12 um | 10 um | Top placement and first clock tree |
-| static IR drop | 0.75% partition, 1.75% top | partition 0.29% (sign-off ir); top not run | First routed pwe_port |
-| DRC, LVS | clean | partition clean; top not routed | First routed pwe_port |
-
+| target (specification) | limit | partition `pwe_port` | top `hopea_pwe` | run |
+|---|---|---|---|---|
+| bench: core cycles per cell, workload | at most 7.0 | 6.86 (RTL and final netlist) | 6.86 (RTL) | Second routed pwe_port |
+| bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Second routed pwe_port |
+| bench: grant to first FIFO word | at most 10 | 9 | 9 | Second routed pwe_port |
+| cells | about 25,000 / 18,000 | 24,697 synthesized, 29,643 routed | 55,168 at global route | Second routed pwe_port; Top clock trunk and global route |
+| setup, func | 0 ps | -12.6 ps on 78 input-budget endpoints; TT +14.5 ps, FF +30.4 ps | -137.7 ps at global route (west-edge scan outputs), TNS -2.0 ns | Second routed pwe_port; Top clock trunk and global route |
+| hold | 0 ps | +1.9 ps (FF) | -4.8 ps at global route | Second routed pwe_port; Top clock trunk and global route |
+| shift mode | 0 ps | setup +86.7 ps, hold +1.9 ps | met after the tree | Second routed pwe_port; Top clock trunk and global route |
+| lane window, each port | 70 ps, both edges, SS and FF | -12.6 ps on txd[1] falling at SS; met at TT and FF and for hold | flat lane report not run | Second routed pwe_port |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 54 / 280 ps inside the partition | 158.8 / 622.8 ps over top and partition flops after the tree | Second routed pwe_port; Top clock trunk and global route |
+| pclk skew / insertion per port | 80 / 595 ps | 25 / 180 ps | not measured at the top | Second routed pwe_port |
+| SLVT share | at most 25% | 8.7% | 7.6% | Second routed pwe_port; Top clock trunk and global route |
+| utilisation | 58% partition, 54% top | 58.4% | 55.3% | Second routed pwe_port; Top clock trunk and global route |
+| channels between partitions | at most 12 um | | 10 um | Top clock trunk and global route |
+| static IR drop | 0.75% partition, 1.75% top | 0.30% | not run | Second routed pwe_port |
+| DRC, LVS | clean | clean | not routed | Second routed pwe_port |
+| power, workload at TT | | 5.0 mW | not run | Second routed pwe_port |
 
 ## Open items
 
-The sign-off command has run in full on the partition once; its misses are listed
-in `signoff/pending` with their figures. CI runs the function checks of both
-levels (design, bench, coverage, mutants, goals), which pass, and the early
-checks of both levels.
+Every miss of a sign-off run stands in `signoff/pending` with its figure.
+CI runs the function checks of both levels (design, bench, coverage,
+mutants, goals) and the early checks of both levels, which pass.
 
 | class | open item |
 |---|---|
-| setup | partition -40.5 ps after extraction (register read mux), the ECO stage stopped in its incremental global route; top -205 ps after its first tree, all but one path port budgets |
-| hold | partition -1.3 ps at FF; top -4.1 ps at FF after the tree (8,428 hold buffers) |
-| lane | txd[1] on the falling edge at SS misses by 9.6 ps (its flop-to-XOR net); the sign-off has not run again since txc was redefined |
-| skew | the top's tree reaches the east partitions 30 to 112 ps late: 212 ps of skew against 100 |
-| slew | 110 partition pins over 320 ps at SS |
-| crossings | the partition's check passes (4,151 crossings, nine entries); the top's runs once the top is routed |
-| gatesim, rtl | gate-level runs stopped at a unique case in `pw_check` (now a plain case, not run again); 494 partition registers differ from the RTL in the rtl check, not analysed |
-| top | not routed: no GDS, DRC, LVS, IR or full sign-off at the top; no flat timing or lane report from extracted parasitics |
-| size | the top is about twice the 18,000 cells estimated |
-| scan pins | the west-edge scan pins reach the east partitions over 530 um and miss their budgets by up to 40 ps |
-
-RTL freeze has not been declared.
-
+| setup | partition -12.6 ps on the cb_data input paths: hold buffers for the 0 ps minimum budget and a capture clock 39 ps ahead of the mean arrival; top -137.7 ps at global route on the eastern partitions' scan outputs, which cross 530 um to the west-edge scan pins |
+| hold | top -4.8 ps at global route on the ingress pin flops |
+| lane | txd[1] on the falling edge at SS misses by 12.6 ps (placement skew inside the lane fence); the flat lane report across both levels has not run |
+| skew | the top's own register tree spreads over 160 ps, so skew over all flops is 158.8 ps and insertion 622.8 ps against 100 and 595 |
+| routing | the top's detailed routing does not finish in a working session (first pass about 45 minutes at 4 threads, 19,132 markers, mostly M2 and M3) |
+| top | no routed top yet: no GDS, DRC, LVS, IR or full sign-off at the top; flat timing and the lane report from extracted parasitics not run |
+| rtl | the partition's rtl check finds 494 registers whose next state differs from the RTL, while equiv and the gate-level benches pass |
+| reset | the four-state reset run finds the AHB outputs unknown during reset and the lane outputs unknown from about 275 ns after it |
+| utilisation | partition 58.4% against 58%, top 55.3% against 54% |
+| size | the top holds about three times the 18,000 cells estimated |
 
 ## Repository
 
