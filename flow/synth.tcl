@@ -20,6 +20,15 @@ read_slang -j $::env(THREADS) --top $level -D SYNTHESIS --ignore-assertions \
 setattr -unset init
 hierarchy -check -top $level
 
+# Arrays become flops word by word ahead of synth, so that every register keeps its RTL
+# name. The memory pass inside synth packs several words into one row named after a single
+# word, and the rtl sign-off check pairs registers by name.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis
 synth -top $level -flatten -noabc
 chformal -remove

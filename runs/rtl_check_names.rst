@@ -56,6 +56,6 @@ Fix
 No RTL change is needed. Mapping the arrays to flops word by word ahead of
 ``synth`` (``proc``, ``flatten``, ``memory_collect``, ``memory_map``) keeps
 every RTL name, and the same comparison then proves every point without
-renaming, with only the five merged pairs under other names. The change needs
-a new synthesis and layout of both levels, so it waits for the next build.
-The sign-off command has not run on it.
+renaming, with only the five merged pairs under other names. ``flow/synth.tcl``
+now does this. The layouts of both levels predate the change, and the sign-off
+command has not run on it.

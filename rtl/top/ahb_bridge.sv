@@ -122,6 +122,14 @@ module ahb_bridge (
     if (!hrst_n) begin
       request <= 1'b0;
     end
+
+    // An idle bus during reset clears the state machine. It has no plain reset, because a
+    // transfer taken late in the reset is held until the reset ends.
+    if (!hrst_n && ahb_hready && !take) begin
+      state <= IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+    end
   end
 
   // payload stays stable from the request until the acknowledge is seen

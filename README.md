@@ -26,6 +26,13 @@ The RTL is frozen at commit 3fec31d. Line and branch coverage there is 99.1% and
 coverage check, which CI runs). From this commit on, an RTL change needs a
 reason from a report, a review finding or a failing test, recorded in `runs/`.
 
+One change has been made since. The AHB bridge's state machine now clears
+during reset, because the four-state reset run found it unknown and its X
+reached every lane (runs: four-state reset run and the AHB bridge). The
+synthesis script also maps arrays to flops word by word, so that the rtl check
+pairs registers correctly (runs: rtl check and register names). The layouts
+described below predate both changes.
+
 ## Targets and results
 
 Each figure comes from the run record in `runs/` that the row names. Timing
