@@ -26,7 +26,7 @@ The RTL is frozen at commit 3fec31d. Line and branch coverage there is 99.1% and
 coverage check, which CI runs). From this commit on, an RTL change needs a
 reason from a report, a review finding or a failing test, recorded in `runs/`.
 
-One change has been made since. The AHB bridge's state machine now clears
+One RTL change has been made since. The AHB bridge's state machine now clears
 during reset, because the four-state reset run found it unknown and its X
 reached every lane (runs: four-state reset run and the AHB bridge). The
 synthesis script also maps arrays to flops word by word, so that the rtl check
@@ -75,8 +75,8 @@ mutants, goals) and the early checks of both levels, which pass.
 | skew | the top's own register tree spreads over 160 ps, so skew over all flops is 158.8 ps and insertion 622.8 ps against 100 and 595 |
 | routing | the top's detailed routing does not finish in a working session (first pass about 45 minutes at 4 threads, 19,132 markers, mostly M2 and M3) |
 | top | no routed top yet: no GDS, DRC, LVS, IR or full sign-off at the top; flat timing and the lane report from extracted parasitics not run |
-| rtl | the partition's rtl check finds 494 registers whose next state differs from the RTL, while equiv and the gate-level benches pass |
-| reset | the four-state reset run finds the AHB outputs unknown during reset and the lane outputs unknown from about 275 ns after it |
+| rtl | the partition's rtl check finds 494 registers whose next state differs from the RTL. They are register names that synthesis gave to packed array rows and merged pairs, and all 6,285 points prove equal when paired by content. The synthesis script now keeps the names; the layouts predate it |
+| reset | the four-state reset run failed on the frozen RTL (AHB bridge without reset, every lane unknown from 475 ns) and passes with the fix, which the layouts do not contain yet. The shaper's backlog flops may stay unknown in a netlist run that sets T |
 | utilisation | partition 58.4% against 58%, top 55.3% against 54% |
 | size | the top holds about three times the 18,000 cells estimated |
 
