@@ -110,12 +110,40 @@ if {[catch {exec python3 $checks/stitch_spef.py --top [need TOP_SPEF_$::env(CORN
   fail $message
 }
 read_spef $flat_spef
-set annotation [sta::redirect_string_begin; report_parasitic_annotation; sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> unannotated partial]} {
+set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> listed partial]} {
   fail "cannot read the parasitic annotation report"
 }
+
+# A driver whose net has no load needs no parasitics (the tree's dummy loads and unused
+# macro outputs), so only loaded drivers count.
+# the report lists unannotated drivers first, then the partial ones
+set first [string range $annotation 0 [string first "partially" $annotation]]
+set unannotated 0
+foreach line [lrange [split $first \n] 0 end-1] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "cannot find the driver $name of the parasitic annotation report"
+  }
+  if {![llength $net]} {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    incr unannotated
+  }
+}
 if {$unannotated} {
-  fail "$corner: $unannotated drivers have no parasitics"
+  fail "$corner: $unannotated loaded drivers have no parasitics"
 }
 
 # functional constraints

@@ -266,11 +266,15 @@ puts [format "top registers: mean %.1f ps, from %.1f to %.1f ps" $mean [tcl::mat
 # a longer wire slows the edge more than the estimate allows for. Where there is none, the
 # buffer stands midway, so that each half of the wire keeps its slew.
 proc memory_feeds {x y} {
-  global tree_nets dbu
+  global tree_nets dbu block
   set near {}
   set far {}
   foreach candidate $tree_nets {
     lassign $candidate net arrival net_x net_y
+    # the SRAM clocks have no enable, so a net below a clock gate must never feed one
+    if {[gate_of [$block findNet $net]] ne "port"} {
+      continue
+    }
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
     if {$distance <= 80.0} {
       lappend near [list $net [expr {$arrival + 20.0 + 0.5 * $distance}]]

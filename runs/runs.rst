@@ -108,7 +108,7 @@ overflow, DRC the router's markers.
      -
      - 52,804
      - 150,637 um2 core
-     - top_trunk_global_route.rst
+     - hopea_pwe_first_route.rst
    * - hopea_pwe
      - 4369a6d
      - global route
@@ -119,4 +119,4 @@ overflow, DRC the router's markers.
      -
      - 55,168
      - 150,637 um2 core, 55.3%
-     - top_trunk_global_route.rst
+     - hopea_pwe_first_route.rst

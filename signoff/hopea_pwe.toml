@@ -50,6 +50,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# The bridge takes word transfers only, so the byte address is not decoded (another size
+# gets an ERROR response), and sequential and non-sequential transfers are taken alike.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "word transfers only, and SEQ is handled as NONSEQ"
+
 # clock domain crossings
 [[crossing]]
 scheme = "reset"

@@ -9,15 +9,15 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 1.125 GHz as a top, `hopea_pwe`, which holds the 14 SRAMs, and a partition,
 `pwe_port`, hardened once and placed eight times.
 
-![hopea_pwe at global route](runs/images/hopea_pwe_6_2_grt.png)
+![hopea_pwe routed](runs/images/hopea_pwe_route.png)
 
-The design is **not signed off**. The partition has been rebuilt from its
-frozen RTL to GDS and has had a full sign-off run, which leaves setup at
--12.6 ps, one lane line at -12.6 ps and the rtl check open. The top has been
-taken through placement, its clock tree and global routing with the routed
-partition's views; its detailed routing, GDS and full sign-off are open. The
-figures below come from the commits that the run records name; the
-partition's run and the top's run were made from the scripts of commit 4369a6d.
+The design is **not signed off**. Both levels have been built from the frozen
+RTL to GDS with the scripts of commit 4ca3eb4 (the partition's stages unchanged
+since 4369a6d), and the sign-off command has run in full on each. The partition
+misses setup by 12.6 ps and one lane line by 12.6 ps. The top's final netlist
+fails the gate-level benches, because its tree script hung five buffer SRAMs
+on gated clock nets. The script is fixed but the top has not been rebuilt.
+Every miss is listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -31,34 +31,36 @@ during reset, because the four-state reset run found it unknown and its X
 reached every lane (runs: four-state reset run and the AHB bridge). The
 synthesis script also maps arrays to flops word by word, so that the rtl check
 pairs registers correctly (runs: rtl check and register names). The layouts
-described below predate both changes.
+described below predate both changes, and the top's tree script has been
+fixed since its run (see Open items).
 
 ## Targets and results
 
 Each figure comes from the run record in `runs/` that the row names. Timing
 uses scan flops, clock gates, 5% OCV and the specification's uncertainties, at
-SS (0.63 V, 100 C) unless stated. Partition figures after routing rest on
-extracted parasitics and come from the sign-off command. Top figures at global
-route rest on the router's estimate and on the partition's timing views. SRAM
-timing rests on the kit's typical-only views and is an estimate.
+SS (0.63 V, 100 C) unless stated, on extracted parasitics. Partition figures
+come from the sign-off command, top figures from the flow's final report on the
+partition's timing views. SRAM timing rests on the kit's typical-only views and
+is an estimate.
 
 | target (specification) | limit | partition `pwe_port` | top `hopea_pwe` | run |
 |---|---|---|---|---|
-| bench: core cycles per cell, workload | at most 7.0 | 6.86 (RTL and final netlist) | 6.86 (RTL) | Second routed pwe_port |
+| bench: core cycles per cell, workload | at most 7.0 | 6.86 (RTL and final netlist) | 6.86 (RTL and synthesized netlist) | Second routed pwe_port; First routed hopea_pwe |
 | bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Second routed pwe_port |
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Second routed pwe_port |
-| cells | about 25,000 / 18,000 | 24,697 synthesized, 29,643 routed | 55,168 at global route | Second routed pwe_port; Top clock trunk and global route |
-| setup, func | 0 ps | -12.6 ps on 78 input-budget endpoints; TT +14.5 ps, FF +30.4 ps | -137.7 ps at global route (west-edge scan outputs), TNS -2.0 ns | Second routed pwe_port; Top clock trunk and global route |
-| hold | 0 ps | +1.9 ps (FF) | -4.8 ps at global route | Second routed pwe_port; Top clock trunk and global route |
-| shift mode | 0 ps | setup +86.7 ps, hold +1.9 ps | met after the tree | Second routed pwe_port; Top clock trunk and global route |
-| lane window, each port | 70 ps, both edges, SS and FF | -12.6 ps on txd[1] falling at SS; met at TT and FF and for hold | flat lane report not run | Second routed pwe_port |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 54 / 280 ps inside the partition | 158.8 / 622.8 ps over top and partition flops after the tree | Second routed pwe_port; Top clock trunk and global route |
-| pclk skew / insertion per port | 80 / 595 ps | 25 / 180 ps | not measured at the top | Second routed pwe_port |
-| SLVT share | at most 25% | 8.7% | 7.6% | Second routed pwe_port; Top clock trunk and global route |
-| utilisation | 58% partition, 54% top | 58.4% | 55.3% | Second routed pwe_port; Top clock trunk and global route |
-| channels between partitions | at most 12 um | | 10 um | Top clock trunk and global route |
-| static IR drop | 0.75% partition, 1.75% top | 0.30% | not run | Second routed pwe_port |
-| DRC, LVS | clean | clean | not routed | Second routed pwe_port |
+| cells | about 25,000 / 18,000 | 24,697 synthesized, 29,643 routed | 37,022 synthesized, 55,168 routed | Second routed pwe_port; First routed hopea_pwe |
+| setup, func | 0 ps | -12.6 ps on 78 input-budget endpoints; TT +14.5 ps, FF +30.4 ps | -47.9 ps (`scan_out[16]`), -44.9 ps (`u_cell_cut`), TNS -2.2 ns; FF +33.7 ps | Second routed pwe_port; First routed hopea_pwe |
+| hold | 0 ps | +1.9 ps (FF) | +4.3 ps (SS), -9.2 ps (FF) | Second routed pwe_port; First routed hopea_pwe |
+| shift mode | 0 ps | setup +86.7 ps, hold +1.9 ps | setup +677 ps (SS), hold +16.7 ps (SS) | Second routed pwe_port; First routed hopea_pwe |
+| lane window, each port | 70 ps, both edges, SS and FF | -12.6 ps on txd[1] falling at SS (sign-off); met at TT and FF and for hold | flat lane report across both levels at SS: 8 lanes, worst offset 33.6 ps, no miss | Second routed pwe_port; First routed hopea_pwe |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 54 / 280 ps inside the partition | flat timing over the 46,840 registers of both levels at SS: 282.3 / 613.3 ps | Second routed pwe_port; First routed hopea_pwe |
+| pclk skew / insertion per port | 80 / 595 ps | 25 / 180 ps | flat timing at SS: 25.2 / 183 ps on every port | Second routed pwe_port; First routed hopea_pwe |
+| SLVT share | at most 25% | 8.7% | 7.6% | Second routed pwe_port; First routed hopea_pwe |
+| utilisation | 58% partition, 54% top | 58.4% | 55.3% | Second routed pwe_port; First routed hopea_pwe |
+| channels between partitions | at most 12 um | | 10 um | First routed hopea_pwe |
+| scan chains | shift through every chain | | 18 chains, 49,628 flops, pass | First routed hopea_pwe |
+| static IR drop | 0.75% partition, 1.75% top | 0.30% | not run (needs the workload on the final netlist) | Second routed pwe_port |
+| DRC, LVS | clean | clean | DRC clean; LVS one short | Second routed pwe_port; First routed hopea_pwe |
 | power, workload at TT | | 5.0 mW | not run | Second routed pwe_port |
 
 ## Open items
@@ -69,16 +71,18 @@ mutants, goals) and the early checks of both levels, which pass.
 
 | class | open item |
 |---|---|
-| setup | partition -12.6 ps on the cb_data input paths: hold buffers for the 0 ps minimum budget and a capture clock 39 ps ahead of the mean arrival; top -137.7 ps at global route on the eastern partitions' scan outputs, which cross 530 um to the west-edge scan pins |
-| hold | top -4.8 ps at global route on the ingress pin flops |
-| lane | txd[1] on the falling edge at SS misses by 12.6 ps (placement skew inside the lane fence); the flat lane report across both levels has not run |
-| skew | the top's own register tree spreads over 160 ps, so skew over all flops is 158.8 ps and insertion 622.8 ps against 100 and 595 |
-| routing | the top's detailed routing does not finish in a working session (first pass about 45 minutes at 4 threads, 19,132 markers, mostly M2 and M3) |
-| top | no routed top yet: no GDS, DRC, LVS, IR or full sign-off at the top; flat timing and the lane report from extracted parasitics not run |
-| rtl | the partition's rtl check finds 494 registers whose next state differs from the RTL. They are register names that synthesis gave to packed array rows and merged pairs, and all 6,285 points prove equal when paired by content. The synthesis script now keeps the names; the layouts predate it |
+| function | the top's final netlist fails every gate-level bench run: five buffer SRAMs hang on clock nets below unrelated clock gates. The tree script now offers only ungated nets, and the top must be rebuilt. Power and IR of the top wait for this |
+| setup | partition -12.6 ps on the cb_data input paths (hold buffers for the 0 ps minimum budget, and a capture clock 39 ps ahead of the mean arrival); top -47.9 ps on the eastern partitions' scan outputs, which cross 530 um to the west-edge scan pins, and -44.9 ps in `u_cell_cut` |
+| hold | top -9.2 ps at FF on `u_egress` cell-buffer flags |
+| lane | txd[1] on the falling edge at SS misses by 12.6 ps (placement skew inside the lane fence) |
+| skew | the top's own register tree spreads over 160 to 190 ps, so flat timing reads 282.3 ps of skew and 613.3 ps of insertion over both levels against 100 and 595. One port register misses its 44.5 ps port skew by 51 ps, and 25 clock pins break the 60 ps clock slew limit at TT |
+| routing | the top's detailed route stops after five passes with two markers, one of which is the LVS short. The top's ECO stage repairs no timing, slew or hold yet (31 slew pins at SS) |
+| lane ports | the top's 152 lane ports have no top buffer, because the lane nets are kept untouched |
+| flat timing | the own flat timing check's setup and hold figures (core_clk +734.9 / -366.7 ps) disagree with each level's own timing and have not been analysed |
+| rtl | the rtl check's differing registers are names that synthesis gave to packed array rows and merged pairs (all 6,285 partition points prove equal when paired by content). The synthesis script now keeps the names; the layouts predate it |
 | reset | the four-state reset run failed on the frozen RTL (AHB bridge without reset, every lane unknown from 475 ns) and passes with the fix, which the layouts do not contain yet. The shaper's backlog flops may stay unknown in a netlist run that sets T |
 | utilisation | partition 58.4% against 58%, top 55.3% against 54% |
-| size | the top holds about three times the 18,000 cells estimated |
+| size | the top holds three times the 18,000 cells estimated |
 
 ## Repository
 
