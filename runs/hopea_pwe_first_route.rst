@@ -132,9 +132,14 @@ finish, GDS     2 min
 Sign-off
 --------
 
-``signoff run signoff/hopea_pwe.toml -j 10`` took 34 minutes up to its timing
-checks. Lock, size, design, bench, coverage, mutants, placement, grid,
-crossings, DRC, parasitics and corners pass. These items fail:
+``signoff run signoff/hopea_pwe.toml -j 10`` took 53 minutes and ended with::
+
+    SIGNOFF FAIL hopea_pwe (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, routing,
+    power, ir, lvs, slack, clocks, electrical, levels, record
+
+Lock, size, design, bench, coverage, mutants, placement, grid, crossings, DRC,
+parasitics, corners, constrained, exceptions, sdc, macros and goals pass.
+These items fail:
 
 ======================== =================================================== ==========================================
 item                     figure                                              cause
@@ -148,7 +153,10 @@ hold/func/FF             -9.2 ps on 9 endpoints                              ``u
 hold/func/TT             -0.3 ps on one scan input
 slew                     31 pins over 320 ps at SS, worst 447 ps             no ECO repair yet
 port_buffers             152 lane ports without a top buffer                 lane nets kept untouched at the top
-lvs shorts               one short                                           a marker left by the capped route
+lvs shorts, routing      one M2 short, one M3 spacing marker                 the markers left by the capped route
+clocks                   port skew 96 ps on one register, clock slew 92 ps   late leaves of the top's register tree
+levels                   the partition's report fails                        it also predates the AHB bridge change
+record                   no row in runs/signoff.csv                          recorded once the gate-level runs pass
 rtl                      188 registers and 469 macro inputs differ           layout older than the RTL, packed rows
 structure                three unread AHB inputs                             an [[allow]] entry was added after the run
 ======================== =================================================== ==========================================

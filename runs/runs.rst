@@ -120,3 +120,14 @@ overflow, DRC the router's markers.
      - 55,168
      - 150,637 um2 core, 55.3%
      - hopea_pwe_first_route.rst
+   * - hopea_pwe
+     - 4ca3eb4
+     - routed (five passes), extracted, full sign-off
+     - -44.9 (sign-off)
+     - -2,173 (flow report)
+     - -9.2 at FF
+     - 0
+     - 2
+     - 55,168
+     - 150,637 um2 core, 55.3%
+     - hopea_pwe_first_route.rst

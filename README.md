@@ -52,8 +52,8 @@ is an estimate.
 | setup, func | 0 ps | -12.6 ps on 78 input-budget endpoints; TT +14.5 ps, FF +30.4 ps | -47.9 ps (`scan_out[16]`), -44.9 ps (`u_cell_cut`), TNS -2.2 ns; FF +33.7 ps | Second routed pwe_port; First routed hopea_pwe |
 | hold | 0 ps | +1.9 ps (FF) | +4.3 ps (SS), -9.2 ps (FF) | Second routed pwe_port; First routed hopea_pwe |
 | shift mode | 0 ps | setup +86.7 ps, hold +1.9 ps | setup +677 ps (SS), hold +16.7 ps (SS) | Second routed pwe_port; First routed hopea_pwe |
-| lane window, each port | 70 ps, both edges, SS and FF | -12.6 ps on txd[1] falling at SS (sign-off); met at TT and FF and for hold | flat lane report across both levels at SS: 8 lanes, worst offset 33.6 ps, no miss | Second routed pwe_port; First routed hopea_pwe |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 54 / 280 ps inside the partition | flat timing over the 46,840 registers of both levels at SS: 282.3 / 613.3 ps | Second routed pwe_port; First routed hopea_pwe |
+| lane window, each port | 70 ps, both edges, SS and FF | -12.6 ps on txd[1] falling at SS (sign-off); met at TT and FF and for hold | flat lane report across both levels: worst offset 33.6 ps at SS and 9.4 ps at FF on 8 lanes, no miss (it reads the partition's -12.6 ps sign-off miss differently, not yet analysed) | Second routed pwe_port; First routed hopea_pwe |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 54 / 280 ps inside the partition | flat timing over the 46,840 registers of both levels: 282.3 / 613.3 ps at SS, 180.5 / 415.4 ps at FF | Second routed pwe_port; First routed hopea_pwe |
 | pclk skew / insertion per port | 80 / 595 ps | 25 / 180 ps | flat timing at SS: 25.2 / 183 ps on every port | Second routed pwe_port; First routed hopea_pwe |
 | SLVT share | at most 25% | 8.7% | 7.6% | Second routed pwe_port; First routed hopea_pwe |
 | utilisation | 58% partition, 54% top | 58.4% | 55.3% | Second routed pwe_port; First routed hopea_pwe |
