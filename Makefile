@@ -55,7 +55,8 @@ ci-checks: ci-flow
 # whole sign-off: every level to GDS, the sign-off command, then the own checks
 PORT := build/flow/pwe_port
 TOP := build/flow/hopea_pwe
-OWN_CHECK_ENV = LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" MACRO_LIBS="$(MACRO_LIBS)" \
+# The SRAM views are named here, since MACRO_LIBS belongs to the level that flow.mk is set for.
+OWN_CHECK_ENV = LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" MACRO_LIBS="$(foreach m,$(SRAMS),$(KIT_LIB)/$(m).lib)" \
   TOP_NETLIST=$(TOP)/6_final.v PORT_NETLIST=$(PORT)/6_final.v \
   TOP_SPEF_SS=$(TOP)/6_final_SS.spef TOP_SPEF_FF=$(TOP)/6_final_FF.spef \
   PORT_SPEF_SS=$(PORT)/pwe_port_SS.spef PORT_SPEF_FF=$(PORT)/pwe_port_FF.spef

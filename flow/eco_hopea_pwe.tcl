@@ -56,6 +56,83 @@ foreach inst [$block getInsts] {
   }
 }
 
+# useful skew
+# A top flop whose setup miss after routing is larger than the repair can take back (the cfg
+# read path of the third build: prt_ack -> host_rdata, -68.8 ps at SS, captured 80 ps before its
+# launch) gets its clock later: a chain of delay buffers, about 24 ps each at SS, goes between
+# its tree leaf and its clock pin, one chain per leaf, each flop on the stage that its miss
+# needs, and no chain is longer than four stages. A flop is left alone when the paths it
+# launches could not take the delay; the hold repair below sees the later clocks.
+proc skew_stage {net name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SKEW_BUFFER)] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  return $output
+}
+set skew_step 24.0
+# Path ends are freed by the next search, so the misses are listed first.
+set skew_misses {}
+foreach path [find_timing_paths -path_delay max -slack_max -$::env(SKEW_MISS) -group_path_count 100 -endpoint_path_count 1] {
+  lappend skew_misses [get_property $path endpoint] [get_property $path slack]
+}
+set skew_leaves {}
+foreach {pin slack} $skew_misses {
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {"" NULL}
+      || [[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] findITerm CLK] eq "NULL"} {
+    puts [format "eco: skew %s setup %.1f ps: not a top flop" [get_full_name $pin] $slack]
+    continue
+  }
+  set inst [$iterm getInst]
+  set stages [expr {min(4, int(ceil((-$slack + $::env(SKEW_MARGIN)) / $skew_step)))}]
+  set delay [expr {$stages * $skew_step}]
+  set launched [find_timing_paths -path_delay max -from [get_cells -of_objects $pin] -group_path_count 1 -sort_by_slack]
+  set launch_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 1e6}]
+  set hold_slack [get_property $pin slack_min]
+  puts [format "eco: skew %s setup %.1f ps, launched paths %.1f ps, hold %s ps: %d stages" \
+    [$inst getName] $slack $launch_slack $hold_slack $stages]
+  if {$launch_slack < $delay + $::env(SKEW_MARGIN)} {
+    puts "eco: skew [$inst getName] left alone: its own paths have no room"
+    continue
+  }
+  set leaf [[$inst findITerm CLK] getNet]
+  dict lappend skew_leaves [$leaf getName] [list $inst $stages]
+}
+set skew_cells 0
+dict for {name flops} $skew_leaves {
+  set leaf [$block findNet $name]
+  set stages [tcl::mathfunc::max {*}[lmap flop $flops {lindex $flop 1}]]
+  set xs [lmap flop $flops {lindex [[lindex $flop 0] getLocation] 0}]
+  set ys [lmap flop $flops {lindex [[lindex $flop 0] getLocation] 1}]
+  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  $leaf setDoNotTouch 0
+  set taps [list $leaf]
+  set net $leaf
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set net [skew_stage $net ${name}_skew_$stage $x $y]
+    lappend taps $net
+    incr skew_cells
+  }
+  foreach flop $flops {
+    lassign $flop inst stage
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect [lindex $taps $stage]
+  }
+  foreach net $taps {
+    $net setDoNotTouch 1
+  }
+  puts "eco: skew chain of $stages on $name for [llength $flops] flops"
+}
+puts "eco: $skew_cells skew buffers"
+report_misses skewed
+
 # The routed wires already take their tracks out of the incremental route's capacity.
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(TOP_LAYER) 0
 global_route -start_incremental
@@ -112,50 +189,8 @@ foreach source [lsort -unique $markers] {
 }
 global_route -end_incremental -congestion_report_file $out/6_4_congestion.rpt -verbose
 
-# detailed route
-# The router's first passes go over the whole top however small the change, so this takes about
-# as long as the route stage. Routing only the open nets (single-step INCR mode) was no faster.
-# The stock schedule runs on until no marker is left, or ten passes, so that a route that
-# does not converge still ends and its markers stand in the sign-off reports.
-#
-# The router can stop some minutes in with DRT-1231, a pin without an access point, on a net
-# that the repair did not touch (u_buf_mgr.store_data[241]/SE, seven minutes into the first
-# pass of the third build). The router names the pin only in its messages, which are kept for
-# that; the log file is not yet written out when the error arrives. Every net of that pin's
-# cell then loses its wires, and the route starts again, eight times at most.
-set attempts 0
-utl::teeStringBegin
-while {[catch {detailed_route -output_drc $out/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 10} message]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [utl::teeStringEnd]]
-  utl::teeStringBegin
-  if {![string match *DRT-1231* $message] || ![llength $pins] || [incr attempts] > 8} {
-    error $message
-  }
-  # The database keeps the escapes of the Verilog names, which the message shows as well.
-  set pin [lindex $pins end]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
-  }
-  if {$inst eq "NULL"} {
-    error "$message: no cell for $pin"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "eco: [$net getName] routed again for $pin without access point"
-    }
-  }
-}
-utl::teeStringEnd
-
-write_db $out/6_4_eco.odb
-
-# The extractor drops the router's patches, so it runs only after the database is written.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/6_4_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/6_4_eco.spef
-}
-report_misses routed
+# The detailed route runs in sessions of its own (the ECO route script), so that a route that
+# stops on an error starts again with a fresh router. In the third build the router was kept in
+# one session after DRT-1231: its next route began with the stopped pass's 1,411 markers and
+# ended, five passes later, on the same 1,411, which no later pass changed.
+write_db $out/6_4_eco_open.odb

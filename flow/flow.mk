@@ -94,6 +94,10 @@ CLOCK_CLUSTER_DIAMETER = $(CLOCK_CLUSTER_DIAMETER_$(LEVEL))
 HOLD_BUFFER := BUFx2_ASAP7_75t_L
 HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 0
+# Settings of the top's ECO, which replace those of the route stage: its repair aims 20 ps past
+# zero and its useful skew (flops that miss setup by more than SKEW_MISS ps get a later clock)
+# 30 ps, since the third build lost 30 ps from its ECO estimate to extraction on the cfg read path.
+ECO_SETTINGS_hopea_pwe := ECO_SETUP_MARGIN=20 SKEW_BUFFER=BUFx4_ASAP7_75t_L SKEW_MISS=20 SKEW_MARGIN=30
 
 # routing and fill
 MIN_LAYER := M2
@@ -109,6 +113,8 @@ SCAN_SCRIPT := $(call level_script,scan)
 CTS_SCRIPT := $(call level_script,cts)
 ROUTE_SCRIPT := $(call level_script,route)
 ECO_SCRIPT := $(call level_script,eco)
+# A level whose ECO repair leaves its changed nets open brings the route of its own.
+ECO_ROUTE_SCRIPT := $(wildcard flow/eco_route_$(LEVEL).tcl)
 FINISH_SCRIPT := $(call level_script,finish)
 
 FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -125,6 +131,7 @@ CTS_ENV = $(PLACE_ENV) CORNERS="SS FF" CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_CLUSTE
   CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) HOLD_BUFFER=$(HOLD_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN)
 ROUTE_ENV = $(CTS_ENV) MIN_LAYER=$(MIN_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
   LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+ECO_ENV = $(ROUTE_ENV) $(ECO_SETTINGS_$(LEVEL))
 FINISH_ENV = $(FLOW_ENV) FILL_CELLS="$(FILL_CELLS)"
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -174,7 +181,7 @@ $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
 $(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb $(FINISH_SCRIPT) flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/6_final.def FORCE
@@ -209,7 +216,12 @@ $(FLOW_OUT)/6_1_cts.func.ss.rpt: $(FLOW_OUT)/cts_report.stamp
 $(FLOW_OUT)/6_3_route.odb: $(FLOW_OUT)/route.stamp
 	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_3_route.log $(ROUTE_SCRIPT)
 $(FLOW_OUT)/6_4_eco.odb: $(FLOW_OUT)/eco.stamp
-	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco.log $(ECO_SCRIPT)
+	@echo $@; env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco.log $(ECO_SCRIPT)
+# Status 3 from the route script asks for another attempt in a fresh session.
+	$(if $(ECO_ROUTE_SCRIPT),@rm -f $(FLOW_OUT)/6_4_eco_route*.log; for attempt in 1 2 3 4 5 6 7 8; do \
+	  env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco_route$$attempt.log $(ECO_ROUTE_SCRIPT); rc=$$?; \
+	  [ $$rc = 3 ] || exit $$rc; \
+	done; echo "ECO route: eight attempts stopped on pins without access points"; exit 1)
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/finish.stamp
 	@echo $@; env $(FINISH_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_final.log $(FINISH_SCRIPT)
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
