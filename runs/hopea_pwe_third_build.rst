@@ -144,9 +144,12 @@ reports::
     eco: routed FF setup 133.4 ps, hold -18.8 ps
 
 so the repair's setup gain (-71.4 to -38.9 ps on the estimate) was mostly lost
-in the route. Why the router stopped working on the markers after the fourth
-pass was not analysed. A layout with 1,411 markers cannot pass the sign-off's
-routing, DRC and LVS checks; the ECO as it stands is not fit for the top.
+in the route. When this record was first written, the cause of the stuck
+markers had not been analysed, and the record took them for real. The
+sign-off of this layout (below) found none of them: the second route began its
+first pass with the 1,411 markers that the stopped first route had found at
+30% of its first pass, and ended on the same count, so the router had kept the
+stopped pass's markers, which no later pass revisited.
 
 Tree variant after the build
 ----------------------------
@@ -180,14 +183,53 @@ Findings for the next tree
   ``u_cfg_bus.host_rdata[12]`` through 16 buffers and 5 gates, with the
   launch clock 80 ps after the capture clock.
 
-Not run
+Fill, GDS and sign-off of this layout
+-------------------------------------
+
+The build went on to fill, GDS and the final reports (``make -f flow/flow.mk
+LEVEL=hopea_pwe THREADS=12 gds report``, ECO scripts of 9c0865e). The final
+report reads setup -68.8 ps at SS (TNS -493.8 ps) and hold -10.5 ps at FF (TNS
+-69.5 ps); the shift mode meets both. ``signoff run signoff/hopea_pwe.toml -j
+10`` at commit bc42e8b took 73 minutes and ended SIGNOFF FAIL (18 checks
+passed). Apart from pending rows that no longer had a miss under them
+(gatesim, equiv, power, LVS shorts, routing, electrical slew and port buffers,
+port skew, levels, record), it failed on:
+
+- rtl: ``u_buf_mgr.write_fields`` differs from the RTL, and the partition
+  reset inputs of ``u_port1`` to ``u_port7`` have no partner, because
+  synthesis left one ``port_rst_n`` flop for all eight partitions (below);
+- slack: setup -68.8 ps at SS on ``prt_ack[5]`` to
+  ``u_cfg_bus.host_rdata[12]`` (43 of 22,935 endpoints, -0.494 ns in all);
+  hold -10.5 ps at FF on ``u_pw_check.pl_data[13]`` to the scan input of
+  ``u_cell_cut.cc_data[380]`` (14 endpoints), in both modes;
+- clocks: 68 of 10,019 clock pins over 60 ps at TT, worst 112.3 ps at
+  ``u_vc_lookup.cmd_data[161]``;
+- IR: static drop 1.881% of VDD against 1.75%, 13.2 mV at one register tree
+  buffer (``clkbuf_4_4__f_regs_root_regs`` at 94.9, 202.2 um) on a single M1
+  rail between two via stacks 5.4 um apart; the average drop is 0.13 mV.
+
+DRC, LVS (shorts, opens, pins), routing, gate-level benches, equivalence with
+the synthesized netlist, power (152 mW at the workload) and the electrical
+checks passed. The own checks on this layout with the signed-off partition:
+scan shift through all 18 chains passes; flat timing misses (core_clk setup
+-68.8 ps at SS, hold -15.7 ps at FF on ``pkt_data`` to
+``u_ingress.pin_beat``; core_clk skew 222.6 ps and insertion 619.5 ps at SS,
+counting the SRAM clock pins that the tree hangs early; pclk skew 58.9 ps and
+insertion 144.6 ps on every port); the lane report misses by 1.0 ps at SS
+(txd0[8] falling 71.0 ps after its txc edge, 10 line edges over 70 ps) and
+meets at FF (37.5 ps); the level figures of ``6_final.odb`` pass (53.3%
+utilisation, 15.3% SLVT, 10 um channels).
+
+Synthesis had merged the per-partition reset registers: the word-width
+reduction inside ``synth`` took the eight equal inputs of ``port_rst_n`` for a
+sign extension and kept one flop (``Removed top 7 bits (of 8) from FF cell
+hopea_pwe.$driver$port_rst_n`` in ``1_synth.log``), although every register
+carries the keep attribute.
+
+Sources
 -------
 
-The ECO stage's route ended with 1,411 markers just before this record was
-committed. Fill, GDS, the final netlist and reports, the sign-off command,
-flat timing, the lane report, the scan shift on the final netlists and the
-level figures of the final database had not run on this build by then. Figures
-above that name no other source come from the tree stage's report, the route
+Figures above the sign-off section that name no other source come from the tree stage's report, the route
 stage's log, the ECO stage's log up to its detailed route, and one timing
 session on ``6_3_route.odb`` with ``6_3_route.spef`` at SS and FF (excerpts:
 ``runs/hopea_pwe_third_build_excerpts.txt``). The level figures

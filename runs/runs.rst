@@ -226,7 +226,18 @@ overflow, DRC the router's markers.
      -
      - -18.8 at FF
      -
-     - 1,411
+     - 1,411 router markers kept from a stopped pass; sign-off DRC clean
      - 58,742 before the ECO, 1,570 added
      - 159,490 um2 core
+     - hopea_pwe_third_build.rst
+   * - hopea_pwe
+     - bc42e8b
+     - final (fill, GDS), full sign-off, SIGNOFF FAIL (rtl, setup, hold, clock slew, IR)
+     - -68.8 (sign-off)
+     - -494
+     - -10.5 at FF
+     -
+     - 0 (sign-off DRC and LVS)
+     - 60,312
+     - 159,490 um2 core, 53.3%
      - hopea_pwe_third_build.rst
