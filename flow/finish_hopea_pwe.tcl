@@ -8,6 +8,25 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# names
+# Verilog keeps nets and cells in one name space. The ECO's skew buffers drive nets of their own
+# name, which a netlist reader takes for a second declaration (Icarus stopped on the third
+# build's final netlist), so such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+      append new _
+    }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from cells of the same name"
+
 # final database, DEF and netlist
 write_db $out/6_final.odb
 write_def $out/6_final.def
