@@ -5,6 +5,14 @@ read_db $out/6_4_eco.odb
 # fill
 # Every row is filled with plain fillers. Decaps added after routing can break spacing to wires.
 filler_placement $::env(FILL_CELLS)
+# The ECO's skew buffers are made do-not-touch, which kept the ECO's global_connect off their
+# supply pins (36 pins on no net in the third build's sign-off). Nothing after this stage
+# changes the design, so the flag is cleared for the supply ties.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_placement -verbose
 
