@@ -109,6 +109,8 @@ FILL_CELLS := $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(v
 # A level may bring its own script for a stage, named after the stage and the level.
 level_script = $(or $(wildcard flow/$(1)_$(LEVEL).tcl),flow/$(1).tcl)
 SYNTH_SCRIPT := $(call level_script,synth)
+# techmap files that the top's synthesis reads
+SYNTH_MAPS_hopea_pwe := flow/split_dff.v
 SCAN_SCRIPT := $(call level_script,scan)
 CTS_SCRIPT := $(call level_script,cts)
 ROUTE_SCRIPT := $(call level_script,route)
@@ -165,7 +167,7 @@ endif
 # stamps
 # Each stage depends on a stamp that holds the hash of its inputs and settings.
 $(FLOW_OUT)/synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(MACRO_LIBS) -- $(call settings,$(SYNTH_ENV))
+	@$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SYNTH_MAPS_$(LEVEL)) $(MACRO_LIBS) -- $(call settings,$(SYNTH_ENV))
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/1_synth.v $(MACRO_LEFS) $(MACRO_LIBS_SLOW) FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/libraries.tcl $(CONSTRAINTS) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) -- $(call settings,$(FLOORPLAN_ENV))
 $(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE

@@ -31,7 +31,11 @@ opt_clean
 
 # The top copies some registers once for each partition, so that each copy drives one partition
 # over a short wire. Synthesis would merge the eight equal copies into one, and it would recode
-# the state machines under new flop names. Both are kept as written.
+# the state machines under new flop names. Both are kept as written. The keep attribute alone
+# did not hold the copies: the word-width reduction in synth took the eight equal inputs of
+# port_rst_n for a sign extension and left one flop (third build), so plain registers are split
+# into one-bit cells first.
+techmap -map flow/split_dff.v t:\$dff
 setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$sdffce
 
 # generic synthesis
