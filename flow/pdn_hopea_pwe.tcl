@@ -6,6 +6,11 @@
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+# A second set of M5 straps halfway between the first brings the M2 rails' via stacks 2.7 um
+# apart in the top's cell area. The third build's static IR drop was 1.88% of VDD (1.75%
+# allowed) at one clock buffer of the register tree, on a single rail between two stacks 5.4 um
+# apart, while the average drop was 0.13 mV.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
