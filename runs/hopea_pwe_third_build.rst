@@ -214,8 +214,9 @@ checks passed. The own checks on this layout with the signed-off partition:
 scan shift through all 18 chains passes; flat timing misses (core_clk setup
 -68.8 ps at SS, hold -15.7 ps at FF on ``pkt_data`` to
 ``u_ingress.pin_beat``; core_clk skew 222.6 ps and insertion 619.5 ps at SS,
-counting the SRAM clock pins that the tree hangs early; pclk skew 58.9 ps and
-insertion 144.6 ps on every port); the lane report misses by 1.0 ps at SS
+counting the SRAM clock pins that the tree hangs early; pclk skew 104.1 to
+104.3 ps and insertion 252.3 to 253.0 ps at SS on every port, against 80 ps,
+and 58.9 ps and 144.6 ps at FF); the lane report misses by 1.0 ps at SS
 (txd0[8] falling 71.0 ps after its txc edge, 10 line edges over 70 ps) and
 meets at FF (37.5 ps); the level figures of ``6_final.odb`` pass (53.3%
 utilisation, 15.3% SLVT, 10 um channels).

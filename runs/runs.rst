@@ -241,3 +241,36 @@ overflow, DRC the router's markers.
      - 60,312
      - 159,490 um2 core, 53.3%
      - hopea_pwe_third_build.rst
+   * - hopea_pwe
+     - c13b0ab
+     - second ECO (useful skew, route in fresh sessions), routed and extracted (SS and FF)
+     - -8.7
+     - -9.6
+     - -18.7 at FF
+     -
+     - 0
+     - 60,394 final
+     - 159,490 um2 core
+     - hopea_pwe_third_build_eco.rst
+   * - hopea_pwe
+     - 11bfd24
+     - final (fill, GDS), full sign-off, SIGNOFF FAIL (grid, IR not measured; rtl, setup, hold, clock slew open)
+     - -11.7 (sign-off)
+     - -182.5
+     - -10.6 at FF
+     -
+     - 0 (sign-off DRC and LVS)
+     - 60,394
+     - 159,490 um2 core, 53.3%
+     - hopea_pwe_third_build_eco.rst
+   * - pwe_port
+     - ccf559b
+     - sign-off again of the layout of 25c3d5b, SIGNOFF PASS
+     - +3.5 (sign-off)
+     - 0
+     - +3.5 at FF
+     - 0
+     - 0
+     - 29,609
+     - 64.5 x 114.2 um core, 57.1%
+     - pwe_port_third_route.rst

@@ -13,26 +13,30 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 
 The design is **not signed off**. The partition is: it has been rebuilt from
 the frozen RTL to GDS with the scripts of commit 25c3d5b and passes the
-sign-off command in full (SIGNOFF PASS, 26 checks, configuration of the commit
-that records it). Its pclk skew of 105 ps is over the specification's 80 ps,
+sign-off command in full (SIGNOFF PASS, 26 checks, again at commit ccf559b on
+the same layout). Its pclk skew of 105 ps is over the specification's 80 ps,
 which the project measures itself.
 
-The top's only layout with a GDS and a sign-off run is still the first one
-(scripts of 4369a6d and 4ca3eb4, on the second routed partition), whose
-sign-off failed 13 checks. The third top build (scripts of 4bc96ea, on the
-signed-off partition) has a new clock tree: one buffered chain runs from the
-core_clk pin to the centre, and both the partition trunk and the register tree
-start from its end, so that the registers and the partition flops move
-together from SS to FF. This build passed its global route (setup -93.6 ps,
-hold -16.8 ps after repair) and its detailed route (one marker left), and
-extracted it misses setup by 71.4 ps at SS and hold by 32.7 ps at FF before
-the ECO. Its ECO stage first stopped on a pin without access point; with the
-ECO scripts of 9c0865e it routed through but left 1,411 router markers after
-eleven passes (no progress after the fifth), with setup -68.8 ps at SS and
-hold -18.8 ps at FF. The third build therefore has no clean route, and its GDS,
-final netlist and sign-off run had not been made when this text was
-committed. Every miss is listed below
-and in `signoff/pending` (runs: third top build).
+The top's layout of record is the third build after its second ECO (ECO
+scripts of c13b0ab, final stage of 11bfd24, on the signed-off partition): it
+is routed without a marker, has a GDS, and its full sign-off at 11bfd24 ended
+SIGNOFF FAIL with 24 checks passed. DRC, LVS, routing, the gate-level benches,
+equivalence, power and the electrical checks pass. Setup misses by 11.7 ps at
+SS on 37 ingress pin flops, hold by 10.6 ps at FF on 12 endpoints, 68 clock
+pins are over 60 ps at TT, the rtl check finds the eight partition reset
+copies merged into one flop and `u_buf_mgr.write_fields` different, and the
+supply pins of the ECO's 18 skew buffers are on no net, so the IR check could
+not run (runs: third top build, second ECO). Every miss is listed below and
+in `signoff/pending`.
+
+The scripts at the head of the repository differ from that layout's in three
+places, none of them yet signed off on a whole top: the final stage clears
+do-not-touch before its supply ties (its grid check passes on the same ECO
+database), the top's synthesis splits plain registers into one-bit cells so
+that the reset copies stay apart, and the top's grid has M5 straps twice as
+dense against the IR drop (1.881% on the first ECO's layout). A fourth top
+build with them has been placed and its tree built; its route had not ended
+when this text was committed.
 
 ## RTL freeze
 
@@ -47,37 +51,45 @@ reached every lane (runs: four-state reset run and the AHB bridge). Synthesis
 maps arrays to flops word by word, and the top's synthesis keeps the
 per-partition register copies and the state encodings as written, so that the
 rtl check pairs every register. Both changes are in the synthesis scripts, not
-the RTL.
+the RTL. The keep attribute alone did not hold the eight partition reset
+copies, which the third build's synthesis merged into one flop; the top's
+synthesis now splits plain registers into one-bit cells first (runs: third
+top build).
 
 ## Targets and results
 
 Each figure comes from the run record in `runs/` that the row names. Timing
 uses scan flops, clock gates, 5% OCV and the specification's uncertainties, at
 SS (0.63 V, 100 C) unless stated. Partition figures come from the sign-off
-command on the routed layout. Top figures come from the first routed top (flow
-report and sign-off) unless the row names the third build, whose figures come
-from its detailed route, extracted, before the ECO. SRAM timing rests on the kit's typical-only views and is an
+command on the routed layout. Top figures come from the sign-off command and
+the own checks on the third build after its second ECO (runs: Third top
+build, second ECO), with the signed-off partition, unless the row says
+otherwise. SRAM timing rests on the kit's typical-only views and is an
 estimate.
 
 | target (specification) | limit | partition `pwe_port` | top `hopea_pwe` | run |
 |---|---|---|---|---|
-| bench: core cycles per cell, workload | at most 7.0 | 6.86 (RTL and final netlist) | 6.86 (RTL and synthesized netlist) | Third routed pwe_port; First routed hopea_pwe |
-| bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Third routed pwe_port |
-| bench: grant to first FIFO word | at most 10 | 9 | 9 | Third routed pwe_port |
-| cells | about 25,000 / 18,000 | 24,742 synthesized, 29,609 routed | third build: 41,565 synthesized, 58,742 routed | Third routed pwe_port; Third top build |
-| setup, func | 0 ps | +3.5 ps; FF +101.4 ps | first routed top: -47.9 ps (`scan_out[16]`), -44.9 ps (`u_cell_cut`); third build: -71.4 ps (`prt_ack` to `u_cfg_bus.host_rdata`), FF +137.5 ps | Third routed pwe_port; First routed hopea_pwe; Third top build |
-| hold | 0 ps | +3.5 ps (FF), +20.6 ps (SS) | first routed top: -9.2 ps (FF); third build: -32.7 ps at FF (`pkt_data` to `u_ingress.pin_beat`), +0.7 ps at SS | Third routed pwe_port; First routed hopea_pwe; Third top build |
-| shift mode | 0 ps | setup +64.8 ps, hold +3.5 ps | first routed top: setup +677 ps, hold +16.7 ps (SS) | Third routed pwe_port; First routed hopea_pwe |
-| lane window, each port | 70 ps, both edges, SS and FF | +1.5 ps on txd[8] falling at SS, +2.6 ps hold; FF +34.1 ps | not measured on the third build (no final netlist) | Third routed pwe_port |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 39 / 272 ps inside the partition | third build after the tree at SS (M5 estimate): top registers 510.6 to 625.1 ps, partition flops 544 to 596 ps, so 115 / 625 ps; on the global route before repair, registers 556 to 710 ps at SS and 401 to 539 ps at FF | Third routed pwe_port; Third top build |
-| pclk skew / insertion per port | 80 / 595 ps | 105 / 250 ps inside the partition (39 / 196 ps before the ECO's clock-wire buffers) | first routed top, flat: 25.2 / 183 ps on every port | Third routed pwe_port; First routed hopea_pwe |
-| SLVT share | at most 25% | 7.9% | 15.6% (third build, detailed route) | Third routed pwe_port; Third top build |
-| utilisation | 58% partition, 54% top | 57.1% | 53.3% (third build, detailed route) | Third routed pwe_port; Third top build |
-| channels between partitions | at most 12 um | | 10 um | Third top build |
-| scan chains | shift through every chain | | 18 chains, 50,335 flops, pass (placed top of the second build with the routed partition) | Second top build |
-| static IR drop | 0.75% partition, 1.75% top | 0.25% | not run | Third routed pwe_port |
-| DRC, LVS | clean | clean | first routed top: DRC clean, LVS one short; third build: one router marker (M3 spacing, VDD to a clock net) after the detailed route, before the ECO | Third routed pwe_port; First routed hopea_pwe; Third top build |
-| power, workload at TT | | 5.05 mW | not run | Third routed pwe_port |
+| bench: core cycles per cell, workload | at most 7.0 | 6.86 (RTL and final netlist) | 6.86; the final netlist's benches pass (16 of 16) | Third routed pwe_port; Third top build, second ECO |
+| bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Third routed pwe_port; Third top build, second ECO |
+| bench: grant to first FIFO word | at most 10 | 9 | 9 | Third routed pwe_port; Third top build, second ECO |
+| cells | about 25,000 / 18,000 | 24,742 synthesized, 29,609 routed | 41,565 synthesized, 60,394 final | Third routed pwe_port; Third top build, second ECO |
+| setup, func | 0 ps | +3.5 ps; FF +101.4 ps | -11.7 ps on 37 ingress pin flops (`pkt_data` to `u_ingress.pin_beat`), TNS -0.18 ns; FF +36.4 ps | Third routed pwe_port; Third top build, second ECO |
+| hold | 0 ps | +3.5 ps (FF), +20.6 ps (SS) | -10.6 ps at FF on 12 endpoints (`u_cell_cut.cc_data[380]` scan input, ingress pin flops); +9.1 ps at SS | Third routed pwe_port; Third top build, second ECO |
+| shift mode | 0 ps | setup +64.8 ps, hold +3.5 ps | setup met, hold -10.6 ps at FF (the same endpoints) | Third routed pwe_port; Third top build, second ECO |
+| lane window, each port | 70 ps, both edges, SS and FF | +1.5 ps on txd[8] falling at SS, +2.6 ps hold; FF +34.1 ps | with the partition, extracted: 71.0 ps on txd0[8] falling at SS (10 line edges over 70 ps); FF 37.5 ps | Third routed pwe_port; Third top build, second ECO |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 39 / 272 ps inside the partition | flat, with the partition: 223.0 / 619.9 ps at SS, counting the SRAM clock pins that the tree hangs early; 173.8 / 467.6 ps at FF | Third routed pwe_port; Third top build, second ECO |
+| pclk skew / insertion per port | 80 / 595 ps | 105 / 250 ps inside the partition (39 / 196 ps before the ECO's clock-wire buffers) | flat: 104.1 to 104.3 / 252.3 to 253.0 ps at SS on every port; 58.9 / 144.6 ps at FF | Third routed pwe_port; Third top build, second ECO |
+| clock slew | 60 ps at TT | pass | 68 of 10,019 clock pins over, worst 112.3 ps | Third routed pwe_port; Third top build, second ECO |
+| SLVT share | at most 25% | 7.9% | 15.2% | Third routed pwe_port; Third top build, second ECO |
+| utilisation | 58% partition, 54% top | 57.1% | 53.3% | Third routed pwe_port; Third top build, second ECO |
+| channels between partitions | at most 12 um | | 10 um | Third top build, second ECO |
+| scan chains | shift through every chain | | 18 chains, 50,335 flops, pass (final netlists of both levels) | Third top build, second ECO |
+| static IR drop | 0.75% partition, 1.75% top | 0.25% | not measured (18 cells without supply ties); 1.881% on the first ECO's layout | Third routed pwe_port; Third top build |
+| DRC, LVS | clean | clean | clean (sign-off DRC and LVS; the router left no marker) | Third routed pwe_port; Third top build, second ECO |
+| power, workload | | 5.05 mW at TT | 152.0 mW, with 5.05 mW for each partition; the SRAMs count only what their views state | Third routed pwe_port; Third top build, second ECO |
+
+The die is 625.3 x 258.1 um (159,490 um2 core), with the eight partitions of
+66.6 x 116.4 um each in one row along its south edge, 10 um apart.
 
 ## Open items
 
@@ -87,15 +99,14 @@ mutants, goals) and the early checks of both levels, which pass.
 
 | class | open item |
 |---|---|
-| skew | third build: with the common root, the registers and the partition flops keep their order from SS to FF, but the register tree still spreads over 154 ps at SS on the global route (556 to 710 ps), its insertion is 625 ps at SS on the tree stage's estimate against 595 ps, and the register tree reads about 60 ps later on the global route than on that estimate. 9,389 of the 10,019 top flops stand west of the centre, where the tree now starts (their mean x is 173 um of 625), and the ingress pin flops come 91 ps after the mean arrival at FF on a slow leaf |
-| setup | third build, extracted before the ECO: -71.4 ps at SS on the configuration read path from the partition acknowledge registers (`prt_ack`) to `u_cfg_bus.host_rdata`, about 500 um across the die with 80 ps of clock skew against it; the ECO's repair reached -38.9 ps on that path on its estimate and -68.8 ps once routed |
-| hold | third build, extracted before the ECO: -32.7 ps at FF on `pkt_data` to `u_ingress.pin_beat`; -18.8 ps after the ECO's route |
-| clock slew | third build after the tree: 94 clock pins over 60 ps at SS on the tree stage's estimate (worst 146.6 ps), on long wires at the upper levels of the register tree and on a leaf of the clock gates' tree; sign-off judges 60 ps at TT |
-| pclk skew | partition: 105 ps at SS against 80 ps. The ECO stage buffers clock wires over 50 um, which cured three pins over the clock slew limit (95.7 ps at TT, one leaf spanning 111 um) but delays the sinks behind the four buffers without balancing them. The tree stage should split such leaves and balance them |
-| routing, LVS | third build: the detailed route left one marker, but the ECO stage's route of 3,106 changed nets (1,570 new cells) left 1,411 markers (536 shorts, 531 spacing, 808 on M2; VDD is named in 206 and VSS in 166) and stopped improving after its fifth pass; it had first stopped three times on a pin without access point (fixed in 9c0865e). The cause of the markers was not analysed |
-| function | the first routed top's gate-level benches failed because five SRAMs were clocked from gated nets. The tree script now feeds SRAMs only from ungated nets and checks it; the third build passes that check after the tree but has no final netlist yet |
-| IR, power | the top's IR drop and power have not been measured (no final netlist) |
-| flat timing | with the fixed scripts, on the first routed top and the second routed partition: core_clk setup -74.5 ps, hold +4.3 ps at SS, lane -12.9 ps (txd[1] falling on every lane, the miss that the third partition removes). The third build and the signed-off partition were not run together, since the top has no final netlist yet |
+| setup | top: -11.7 ps at SS on 37 ingress pin flops. Their input arrives 578 ps after the mean clock arrival (the input budget) and passes ten hold buffers to a flop whose clock comes 52 ps before that mean at SS and 67 ps after it at FF, so hold at FF and setup at SS ask for opposite changes. The cfg read path (`prt_ack` to `u_cfg_bus.host_rdata`, -68.8 ps after the first ECO) meets since the ECO's useful skew delays the clocks of six `host_rdata` flops |
+| hold | top: -10.6 ps at FF on 12 endpoints in both modes (the scan input of `u_cell_cut.cc_data[380]` and the ingress pin flops) |
+| skew, insertion | top, flat with the partition: core_clk skew 223.0 ps and insertion 619.9 ps at SS against 100 and 595 ps, counting the SRAM clock pins; pclk skew 104 ps at SS on every port against 80 ps, which is the partition's own 105 ps (its ECO buffers clock wires over 50 um and delays the sinks behind them without balancing them). Why the ingress pin flops' leaf moves against the mean from SS to FF was not analysed |
+| clock slew | top: 68 clock pins over 60 ps at TT on 12 leaf nets, 8 of them leaves of clock gate trees with 26 to 31 sinks whose drivers put out 35 ps; clusters of 20 in place of 30 made the tree stage's estimate worse (233 pins over 60 ps at SS against 139), so the cause lies elsewhere and was not found |
+| lane | top with the partition: 71.0 ps on txd0[8] falling at SS against 70 ps (10 line edges within 1.0 ps of the window's edge); the partition alone passes with 1.5 ps to spare |
+| IR | top: not measured on the layout of record (the 18 skew buffers' supply pins are on no net; the final stage of 383646b ties them, and the grid check on that finish passes). The first ECO's layout read 1.881% against 1.75% at one register tree buffer on a single rail between via stacks 5.4 um apart; the fourth build's grid halves that distance |
+| rtl | top: `u_buf_mgr.write_fields` differs from the RTL (cause not analysed; the gate-level benches and the equivalence with the synthesized netlist pass), and the reset inputs of seven partitions have no partner (one `port_rst_n` flop for eight; the top's synthesis now keeps eight, which the fourth build's placed netlist passes) |
+| fourth build | the head's scripts (one-bit register split, denser M5 straps, the final stage's supply ties) run as a fourth top build; placed and with its tree built from the same scripts, its route and sign-off had not ended when this text was committed. Its tree stage reads 139 clock pins over 60 ps at SS and insertion 629.0 ps (94 and 625.1 ps in the third build) |
 | size | the top holds over twice the 18,000 cells estimated (41,565 synthesized) |
 
 ## Repository
