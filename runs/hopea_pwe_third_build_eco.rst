@@ -124,7 +124,9 @@ and IR failed, and rtl, slack and clocks are open (their misses stand in
   383646b clears the flag before its supply ties; run on a copy of this ECO
   database (``build/flow/hopea_pwe_fin8``) it ties all 36 pins, and
   ``signoff run ... --only grid -D top=build/flow/hopea_pwe_fin8`` passes
-  (7 of 7 items).
+  (7 of 7 items). ``--only ir`` on the same folder reads a static drop of
+  1.8804% of VDD (13.2 mV) against 1.75%, at ``clkbuf_4_4__f_regs_root_regs``
+  (94.9, 202.2 um), the spot of the first ECO's layout.
 - rtl: ``u_buf_mgr.write_fields`` differs and the partition reset inputs of
   ``u_port1`` to ``u_port7`` have no partner (one ``port_rst_n`` flop for
   eight partitions; runs: third top build).

@@ -26,7 +26,8 @@ SS on 37 ingress pin flops, hold by 10.6 ps at FF on 12 endpoints, 68 clock
 pins are over 60 ps at TT, the rtl check finds the eight partition reset
 copies merged into one flop and `u_buf_mgr.write_fields` different, and the
 supply pins of the ECO's 18 skew buffers are on no net, so the IR check could
-not run (runs: third top build, second ECO). Every miss is listed below and
+not run; with those pins tied on the same ECO database it reads 1.880% of VDD
+against 1.75% (runs: third top build, second ECO). Every miss is listed below and
 in `signoff/pending`.
 
 The scripts at the head of the repository differ from that layout's in three
@@ -84,7 +85,7 @@ estimate.
 | utilisation | 58% partition, 54% top | 57.1% | 53.3% | Third routed pwe_port; Third top build, second ECO |
 | channels between partitions | at most 12 um | | 10 um | Third top build, second ECO |
 | scan chains | shift through every chain | | 18 chains, 50,335 flops, pass (final netlists of both levels) | Third top build, second ECO |
-| static IR drop | 0.75% partition, 1.75% top | 0.25% | not measured (18 cells without supply ties); 1.881% on the first ECO's layout | Third routed pwe_port; Third top build |
+| static IR drop | 0.75% partition, 1.75% top | 0.25% | 1.880%, with the supply ties of 383646b on the same ECO database (the layout of record has 18 cells without them, so its IR check could not run); 1.881% on the first ECO's layout | Third routed pwe_port; Third top build, second ECO |
 | DRC, LVS | clean | clean | clean (sign-off DRC and LVS; the router left no marker) | Third routed pwe_port; Third top build, second ECO |
 | power, workload | | 5.05 mW at TT | 152.0 mW, with 5.05 mW for each partition; the SRAMs count only what their views state | Third routed pwe_port; Third top build, second ECO |
 
@@ -104,9 +105,9 @@ mutants, goals) and the early checks of both levels, which pass.
 | skew, insertion | top, flat with the partition: core_clk skew 223.0 ps and insertion 619.9 ps at SS against 100 and 595 ps, counting the SRAM clock pins; pclk skew 104 ps at SS on every port against 80 ps, which is the partition's own 105 ps (its ECO buffers clock wires over 50 um and delays the sinks behind them without balancing them). Why the ingress pin flops' leaf moves against the mean from SS to FF was not analysed |
 | clock slew | top: 68 clock pins over 60 ps at TT on 12 leaf nets, 8 of them leaves of clock gate trees with 26 to 31 sinks whose drivers put out 35 ps; clusters of 20 in place of 30 made the tree stage's estimate worse (233 pins over 60 ps at SS against 139), so the cause lies elsewhere and was not found |
 | lane | top with the partition: 71.0 ps on txd0[8] falling at SS against 70 ps (10 line edges within 1.0 ps of the window's edge); the partition alone passes with 1.5 ps to spare |
-| IR | top: not measured on the layout of record (the 18 skew buffers' supply pins are on no net; the final stage of 383646b ties them, and the grid check on that finish passes). The first ECO's layout read 1.881% against 1.75% at one register tree buffer on a single rail between via stacks 5.4 um apart; the fourth build's grid halves that distance |
+| IR | top: 1.880% against 1.75% at one register tree buffer, on a single M1 rail between via stacks 5.4 um apart (the same spot on both ECO layouts; the average drop is 0.13 mV). On the layout of record the check could not run, since the 18 skew buffers' supply pins are on no net; the final stage of 383646b ties them (grid check passes, IR read on that finish). The fourth build's grid halves the distance between via stacks |
 | rtl | top: `u_buf_mgr.write_fields` differs from the RTL (cause not analysed; the gate-level benches and the equivalence with the synthesized netlist pass), and the reset inputs of seven partitions have no partner (one `port_rst_n` flop for eight; the top's synthesis now keeps eight, which the fourth build's placed netlist passes) |
-| fourth build | the head's scripts (one-bit register split, denser M5 straps, the final stage's supply ties) run as a fourth top build; placed and with its tree built from the same scripts, its route and sign-off had not ended when this text was committed. Its tree stage reads 139 clock pins over 60 ps at SS and insertion 629.0 ps (94 and 625.1 ps in the third build) |
+| fourth build | the head's scripts (one-bit register split, denser M5 straps, the final stage's supply ties) run as a fourth top build; placed and with its tree built from the same scripts, its route and sign-off had not ended when this text was committed. Its tree stage reads 139 clock pins over 60 ps at SS and insertion 629.0 ps (94 and 625.1 ps in the third build); its global route cleared overflow after 12 extra iterations (9 in the third build) with 5% less M5 capacity for the denser straps |
 | size | the top holds over twice the 18,000 cells estimated (41,565 synthesized) |
 
 ## Repository
