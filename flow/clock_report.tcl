@@ -18,3 +18,37 @@ proc report_clock_tree {path} {
   }
   close $handle
 }
+
+# clock nets whose pins span more than limit um (half the perimeter of their box), written to
+# path and to the log, with their count
+proc report_long_clock_nets {path limit} {
+  set handle [open $path a]
+  set long 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$span > $limit} {
+      puts $handle [format "long clock net %-40s %3d pins  %6.1f um" [$net getName] [llength $xs] $span]
+      incr long
+    }
+  }
+  puts $handle [format "clock nets over %.0f um: %d" $limit $long]
+  close $handle
+  puts [format "clock nets over %.0f um: %d" $limit $long]
+  return $long
+}

@@ -42,11 +42,49 @@ $lane_buffer setPlacementStatus PLACED
 $lane_group addInst $lane_buffer
 global_connect
 
+# clock gates
+# Synthesis gives every clock gate as an RVT ICGx1. The partition's tree is built of the same
+# SLVT cells as the top's trunk, register tree and clock gates, so that both levels move alike
+# from SS to FF: in the first full pass an LVT tree here against SLVT at the top put the ingress
+# pin flops 52 ps before the mean at SS and 67 ps after it at FF.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    incr swapped
+  }
+}
+puts "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
+
 # tree
 set_cts_config -skip_nets lane_clock
 clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets
+
+# The builder's latency balancing still put a delay buffer on the skipped lane net in front of
+# 31 of the 38 lane flops (txc then came 76 ps after the lines at SS), and stops on the net when
+# it is do-not-touch (ODB-0372). Any such buffer goes, and every lane flop hangs on the lane
+# buffer again.
+set extra {}
+foreach inst $lane_flops {
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne $lane_net} {
+    lappend extra [[[[$pin getNet] getFirstOutput] getInst] getName]
+    $pin disconnect
+    $pin connect $lane_net
+  }
+}
+foreach name [lsort -unique $extra] {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1} {
+    error "lane clock: $name drives more than the lane flops"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+puts "lane clock: [llength [lsort -unique $extra]] buffers taken off the lane net"
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -56,6 +94,8 @@ source flow/clock_report.tcl
 set report $out/6_1_cts.clock.rpt
 file delete $report
 report_clock_tree $report
+# Every leaf stays within 50 um, so that no clock wire needs a buffer after the tree.
+report_long_clock_nets $report 50
 report_cts -out_file $out/6_1_cts.cts.rpt
 
 # Port budgets count from the mean clock arrival, which exists only now.
@@ -64,10 +104,10 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # The scan path leaves each lane flop through a buffer of its own, so that hold repair can
-# work on it while the lane nets stay untouched. The buffer stands right above the fence over
-# its flop, so that every lane flop drives the same short wire whichever flop comes next.
+# work on it while the lane nets stay untouched. The buffer stands in the fence's top rows
+# over its flop, so that every lane flop drives the same short wire whichever flop comes next.
 set master [[ord::get_db] findMaster $::env(HOLD_BUFFER)]
-set fence_top [[lindex [[$lane_group getRegion] getBoundaries] 0] yMax]
+set fence_top [expr {[[lindex [[$lane_group getRegion] getBoundaries] 0] yMax] - 2 * 270}]
 foreach inst $lane_flops {
   set net [[$inst getFirstOutput] getNet]
   $net setDoNotTouch 0
@@ -82,8 +122,10 @@ foreach inst $lane_flops {
     $load connect $scan_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $scan_net
-    $buffer setLocation [lindex [$inst getLocation] 0] $fence_top
+    set row [expr {[string match SDFH* [[$inst getMaster] getName]] ? 0 : 270}]
+    $buffer setLocation [lindex [$inst getLocation] 0] [expr {$fence_top + $row}]
     $buffer setPlacementStatus PLACED
+    $lane_group addInst $buffer
   }
 }
 global_connect
@@ -91,7 +133,9 @@ global_connect
 # The nets inside the lane stay as they are. The lane window is judged one corner at a time,
 # because txc mixes the corners in a session that holds both.
 foreach inst [$lane_group getInsts] {
-  [[$inst getFirstOutput] getNet] setDoNotTouch 1
+  if {![string match *_scan_buffer [$inst getName]]} {
+    [[$inst getFirstOutput] getNet] setDoNotTouch 1
+  }
 }
 $lane_net setDoNotTouch 1
 set_false_path -to [get_clocks txc*]

@@ -32,11 +32,13 @@ proc clock_buffer {name master x y input} {
   return $net
 }
 
-# A chain of delay buffers at x, y (um) behind net input, each about 24 ps at SS.
+# A chain of delay buffers at x, y (um) behind net input, each about delay_step ps at SS. They
+# are SLVT like the rest of the tree (an LVT BUFx4 took about 24 ps).
+set delay_step 20.0
 proc delay_chain {name count x y input} {
   set net $input
   for {set stage 1} {$stage <= $count} {incr stage} {
-    set net [clock_buffer ${name}_delay_$stage BUFx4_ASAP7_75t_L $x $y $net]
+    set net [clock_buffer ${name}_delay_$stage BUFx4_ASAP7_75t_SL $x $y $net]
   }
   return $net
 }
@@ -304,7 +306,7 @@ dict for {name record} $late {
     dict set late $name [list $pin $shift [[$input getNet] getName] [clock_arrival $name/[$output getName] SS] [$output getName]]
     $input disconnect
     set chain [string map {. _ [ _ ] _ \\ {}} $name]
-    $input connect [delay_chain $chain [expr {int(round([lindex $best 0] / 24.0))}] [expr {$x / double($dbu)}] \
+    $input connect [delay_chain $chain [expr {int(round([lindex $best 0] / $::delay_step))}] [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu)}] [$block findNet [lindex $best 1]]]
     incr moved
   }
@@ -373,7 +375,7 @@ proc balance_registers {pass} {
     foreach candidate [expr {[dict exists $feeds_by_gate $gate] ? [dict get $feeds_by_gate $gate] : {}}] {
       lassign $candidate net arrival net_x net_y
       set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-      set error [expr {$mean + 10.0 - $arrival - 0.3 * $distance - 24.0}]
+      set error [expr {$mean + 10.0 - $arrival - 0.3 * $distance - $::delay_step}]
       set full [expr {[dict exists $loads $net] && [dict get $loads $net] >= 3}]
       if {!$full && $distance <= 60.0 && $error > -5.0 && (![llength $best] || $error < [lindex $best 0])} {
         set best [list $error $net]
@@ -382,7 +384,7 @@ proc balance_registers {pass} {
     if {![llength $best]} {
       continue
     }
-    set count [expr {1 + int(round([lindex $best 0] / 24.0))}]
+    set count [expr {1 + int(round([lindex $best 0] / $::delay_step))}]
     set key [list [lindex $best 1] $count [$leaf getName]]
     if {![dict exists $groups $key]} {
       dict incr loads [lindex $best 1]
@@ -434,7 +436,7 @@ proc balance_registers {pass} {
     lassign [$input getAvgXY] found x y
     $input disconnect
     set chain [string map {. _ [ _ ] _ \\ {}} $leaf]_early$pass
-    $input connect [delay_chain $chain [expr {int(ceil(($shift - 25.0) / 24.0))}] [expr {$x / double($dbu)}] \
+    $input connect [delay_chain $chain [expr {int(ceil(($shift - 25.0) / $::delay_step))}] [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu)}] $parent]
     incr padded
   }
@@ -600,7 +602,7 @@ proc tune_memories {} {
       set target [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers] - $lead}]
       set error [expr {$target - [clock_arrival $name/[lindex $pins 0] SS]}]
       set count [expr {[dict exists $chains $name] ? [dict get $chains $name] : 0}]
-      set wanted [expr {max(0, $count + int(round($error / 24.0)))}]
+      set wanted [expr {max(0, $count + int(round($error / $::delay_step)))}]
       if {abs($error) <= 8.0 || $wanted == $count} {
         continue
       }

@@ -44,10 +44,12 @@ set before [net_pins]
 set_global_routing_layer_adjustment $::env(MIN_LAYER)-$::env(TOP_LAYER) 0
 global_route -start_incremental
 
-# long clock wires
-# The tree builder can put sinks far apart on one leaf. A pclk leaf that spanned 111 um broke
-# the 60 ps clock slew limit at TT, so clock wires over 50 um get a buffer here.
-repair_clock_nets -max_wire_length 50
+# The clock nets stay as the tree stage built them: buffers on clock wires here balance
+# nothing (in the first full pass they raised pclk skew from 39 to 105 ps). The tree stage
+# keeps every leaf within 50 um; the count is logged here again.
+source flow/clock_report.tcl
+file delete $out/6_4_eco.clock.rpt
+report_long_clock_nets $out/6_4_eco.clock.rpt 50
 
 # Slew is repaired first. The resizer builds its buffer trees from the guides in the database,
 # and those of a net that an earlier repair has changed no longer reach its pins (RSZ-0074).

@@ -5,9 +5,9 @@ read_db $out/6_4_eco.odb
 # fill
 # Every row is filled with plain fillers. Decaps added after routing can break spacing to wires.
 filler_placement $::env(FILL_CELLS)
-# The ECO's skew buffers are made do-not-touch, which kept the ECO's global_connect off their
-# supply pins (36 pins on no net in the third build's sign-off). Nothing after this stage
-# changes the design, so the flag is cleared for the supply ties.
+# global_connect skips do-not-touch cells (ODB-0383), which left the third build's ECO skew
+# buffers with 36 supply pins on no net. Nothing after this stage changes the design, so the
+# flag is cleared for the supply ties.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
@@ -17,9 +17,9 @@ global_connect
 check_placement -verbose
 
 # names
-# Verilog keeps nets and cells in one name space. The ECO's skew buffers drive nets of their own
-# name, which a netlist reader takes for a second declaration (Icarus stopped on the third
-# build's final netlist), so such a net takes a suffix.
+# Verilog keeps nets and cells in one name space. A cell that drives a net of its own name
+# reads as a second declaration (Icarus stopped on the third build's final netlist, on the ECO's
+# skew buffers), so such a net takes a suffix.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

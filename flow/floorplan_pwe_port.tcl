@@ -86,3 +86,45 @@ foreach inst $lane_cells {
   $group addInst $inst
 }
 puts "lane fence: [llength $lane_cells] cells"
+
+# line registers
+# Every other register on pclk, and its clock gates, stand in one band right above the lane
+# fence, so that the tree builds short pclk leaves. In the first full pass the placer put the
+# line counters near the north edge, by the FIFO they read, and the tree stage hung them on
+# one 111 um leaf with lane flops at the south edge; the ECO's buffers on that wire then
+# raised pclk skew from 39 to 105 ps. The band is inclusive: the logic between the registers
+# may share it.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend sinks $inst {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst getFirstOutput] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+set line_cells [lmap inst [clock_sinks [[$block findBTerm pclk] getNet]] {
+  expr {[$inst getGroup] eq "NULL" ? $inst : [continue]}
+}]
+set rows 18
+set line_left [expr {round(($lane_start - 11.0) * $dbu)}]
+set line_right [expr {round(($lane_start + 31.0) * $dbu)}]
+set line_bottom [expr {[$core yMin] + round(8 * 0.27 * $dbu)}]
+set region [odb::dbRegion_create $block line]
+odb::dbBox_create $region $line_left $line_bottom $line_right [expr {$line_bottom + round($rows * 0.27 * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region line]
+foreach inst $line_cells {
+  $group addInst $inst
+}
+puts [format "line band: %d cells in %.1f x %.2f um" [llength $line_cells] \
+  [expr {($line_right - $line_left) / double($dbu)}] [expr {$rows * 0.27}]]

@@ -81,8 +81,8 @@ SLEW_MARGIN := 20
 # clock tree
 # The top's register tree spans 620 um, where SLVT buffers and clusters of 30 within 50 um took
 # about 80 ps off its insertion at SS against LVT and 20 within 40 um, in one trial on the same
-# placement.
-CLOCK_BUFFER_pwe_port := BUFx12_ASAP7_75t_L
+# placement. The partition's tree is SLVT too, so that the two levels move alike from SS to FF.
+CLOCK_BUFFER_pwe_port := BUFx12f_ASAP7_75t_SL
 CLOCK_BUFFER_hopea_pwe := BUFx12f_ASAP7_75t_SL
 CLOCK_CLUSTER_SIZE_pwe_port := 20
 CLOCK_CLUSTER_SIZE_hopea_pwe := 30
@@ -95,9 +95,10 @@ HOLD_BUFFER := BUFx2_ASAP7_75t_L
 HOLD_MARGIN := 10
 ECO_SETUP_MARGIN := 0
 # Settings of the top's ECO, which replace those of the route stage: its repair aims 20 ps past
-# zero and its useful skew (flops that miss setup by more than SKEW_MISS ps get a later clock)
-# 30 ps, since the third build lost 30 ps from its ECO estimate to extraction on the cfg read path.
-ECO_SETTINGS_hopea_pwe := ECO_SETUP_MARGIN=20 SKEW_BUFFER=BUFx4_ASAP7_75t_L SKEW_MISS=20 SKEW_MARGIN=30
+# zero, since the third build lost 30 ps from its ECO estimate to extraction on the cfg read path.
+ECO_SETTINGS_hopea_pwe := ECO_SETUP_MARGIN=20
+# The partition's ECO aims 10 ps past zero, so that the top's flat timing keeps a margin.
+ECO_SETTINGS_pwe_port := ECO_SETUP_MARGIN=10
 
 # routing and fill
 MIN_LAYER := M2
@@ -183,7 +184,7 @@ $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
 $(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb $(FINISH_SCRIPT) flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/6_final.def FORCE

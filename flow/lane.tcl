@@ -1,7 +1,11 @@
-# Repair may not resize a lane cell, since every line must keep the same cells.
+# Repair may not resize a lane cell, since every line must keep the same cells. The lane
+# flops' scan buffers stand in the fence too, but hold repair may size them.
 proc lane_masters {} {
   set masters {}
   foreach inst [[[ord::get_db_block] findGroup lane] getInsts] {
+    if {[string match *_scan_buffer [$inst getName]]} {
+      continue
+    }
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   return $masters
