@@ -123,10 +123,11 @@ set port_x [expr {$port_x / double($dbu)}]
 set port_y [expr {$port_y / double($dbu)}]
 
 # The chain starts at the pin, so the port's driver sees only a short wire, and has a buffer
-# every 160 um or less, of SLVT buffers, which at SS take 20 ps a stage where LVT took 30.
+# every 100 um or less, of SLVT buffers, which at SS take 20 ps a stage where LVT took 30. At
+# 160 um a stage the far end's slew reached 86 ps at SS (the limit is 60 ps at TT).
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set length [expr {abs($centre - $port_x) + abs($trunk_y + 6.0 - $port_y)}]
-set stages [expr {max(1, int(ceil($length / 160.0)))}]
+set stages [expr {max(1, int(ceil($length / 100.0)))}]
 set net $core_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set share [expr {double($stage - 1) / $stages}]
@@ -152,9 +153,12 @@ puts "common root: $stages stages to the centre, $moved_sinks sinks on the regis
 # partition trunk
 set centre_net [clock_buffer trunk_centre $trunk_buffer $centre [expr {$trunk_y + 6.0}] $junction]
 set leaves {}
+# The centre reaches each quarter through a buffer halfway, since a 153 um wire to each side
+# gave 131 ps of slew at SS.
 foreach side {0 1} sign {-1 1} {
   set quarter [expr {$centre + 2 * $sign * $pitch}]
-  set quad [clock_buffer trunk_quarter_$side $trunk_buffer $quarter [expr {$trunk_y + 6.0}] $centre_net]
+  set half_net [clock_buffer trunk_half_$side $trunk_buffer [expr {$centre + $sign * $pitch}] [expr {$trunk_y + 6.0}] $centre_net]
+  set quad [clock_buffer trunk_quarter_$side $trunk_buffer $quarter [expr {$trunk_y + 6.0}] $half_net]
   foreach half {0 1} half_sign {-1 1} {
     set pair_x [expr {$quarter + $half_sign * $pitch}]
     set pair [clock_buffer trunk_pair_${side}_$half $trunk_buffer $pair_x [expr {$trunk_y + 3.0}] $quad]
@@ -197,6 +201,11 @@ clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFE
 delete_clock [get_clocks core_clk]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The builder left upper tree nets of up to 170 um between buffers (133 ps of slew at SS in the
+# fourth build). They get buffers here, ahead of every balancing step below.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 80
 
 global_connect
 detailed_placement
@@ -251,7 +260,8 @@ proc gate_of {net} {
 # mean, on long wires in the narrow channel. Each clock gate, and each leaf buffer that no
 # moved gate drives, whose registers come more than 25 ps after the mean takes a tree net
 # under the same gate that arrives that much earlier, counting 0.3 ps/um of wire. The nearest
-# net within 100 um that is no later than that is taken, and delay buffers make up the rest.
+# net within 60 um that is no later than that is taken, and delay buffers make up the rest.
+# Within 100 um, the wires to the moved branches broke the clock slew limit.
 set leaf_times {}
 set gate_times {}
 dict for {pin time} $registers {
@@ -293,7 +303,7 @@ dict for {name record} $late {
   foreach candidate [expr {[dict exists $feeds_by_gate $gate] ? [dict get $feeds_by_gate $gate] : {}}] {
     lassign $candidate net arrival net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    if {$net eq [$own getName] || $distance > 100.0} {
+    if {$net eq [$own getName] || $distance > 60.0} {
       continue
     }
     set error [expr {$desired - $arrival - 0.3 * $distance}]
@@ -820,6 +830,9 @@ foreach corner {SS FF} {
   }
 }
 close $handle
+source flow/tree_balance.tcl
+report_tree_balance $report tree
+report_clock_slew $report tree
 
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -833,7 +846,11 @@ set_false_path -to [get_clocks txc*]
 # setup, then hold at SS and FF
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+set cells [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set handle [open $report a]
+puts $handle "tree: hold repair added [expr {[llength [$block getInsts]] - $cells}] cells"
+close $handle
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -114,6 +114,8 @@ SYNTH_SCRIPT := $(call level_script,synth)
 SYNTH_MAPS_hopea_pwe := flow/split_dff.v
 SCAN_SCRIPT := $(call level_script,scan)
 CTS_SCRIPT := $(call level_script,cts)
+# the top's tree and route stages report the balance between the levels
+TREE_BALANCE_hopea_pwe := flow/tree_balance.tcl
 ROUTE_SCRIPT := $(call level_script,route)
 ECO_SCRIPT := $(call level_script,eco)
 # A level whose ECO repair leaves its changed nets open brings the route of its own.
@@ -180,9 +182,9 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
 $(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
 $(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE

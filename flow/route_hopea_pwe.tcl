@@ -24,9 +24,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_2_congestion_design.rpt
 
 estimate_parasitics -global_routing
+source flow/tree_balance.tcl
+set report $out/6_2_grt.clock.rpt
+file delete $report
+set block [ord::get_db_block]
+report_tree_balance $report grt
+report_clock_slew $report grt
+
 # Buffers are never removed, so that every port keeps its buffer.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+set cells [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set handle [open $report a]
+puts $handle "grt: hold repair added [expr {[llength [$block getInsts]] - $cells}] cells"
+close $handle
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_2_congestion_timing.rpt

@@ -42,6 +42,13 @@ setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$s
 synth -top $level -flatten -noabc -nofsm
 chformal -remove
 delete t:\$print
+
+# Flops that no output reads are dropped here, where every flop is one bit and merging is over.
+# The keep held them through synth, but the rtl check's reading of the RTL has none of them (the
+# head field of u_buf_mgr.previous_data), and it cannot pair them once the scan chain runs through.
+setattr -unset keep t:\$_*DFF*
+opt_clean
+setattr -set keep 1 t:\$_*DFF*
 yosys rename -wire
 opt -purge
 
