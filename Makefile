@@ -26,9 +26,11 @@ model:
 	bash model/murphi/run.sh
 
 # function checks of the sign-off command
+# The goals include each level's die area, which only a layout gives, so they are judged in the
+# whole sign-off.
 signoff-function:
-	$(SIGNOFF) run signoff/pwe_port.toml --only lock,design,bench,coverage,mutants,goals --out build/ci/pwe_port.function
-	$(SIGNOFF) run signoff/hopea_pwe.toml -D partition=ports --only lock,design,bench,coverage,mutants,goals --out build/ci/hopea_pwe.function
+	$(SIGNOFF) run signoff/pwe_port.toml --only lock,design,bench,coverage,mutants --out build/ci/pwe_port.function
+	$(SIGNOFF) run signoff/hopea_pwe.toml -D partition=ports --only lock,design,bench,coverage,mutants --out build/ci/hopea_pwe.function
 
 bench:
 	$(SIGNOFF) run signoff/$(LEVEL).toml --only lock,design,bench --out build/ci/$(LEVEL).bench
@@ -73,3 +75,11 @@ signoff:
 	openroad -no_init -python checks/level_figures.py $(PORT)/6_final.odb
 	openroad -no_init -python checks/level_figures.py $(TOP)/6_final.odb
 	bash checks/selftest.sh
+
+# hand-off views, copied from the folders that signoff leaves
+# PORT, TOP and HANDOFF_OUT can be set to judge or hand off a saved layout.
+HANDOFF_OUT ?= build/handoff
+
+.PHONY: handoff
+handoff:
+	bash scripts/handoff.sh $(PORT) $(TOP) $(HANDOFF_OUT)

@@ -102,7 +102,7 @@ Port                Dir   Width   Meaning
 ``rst_n``           in    1       Active low, asynchronous, the whole block.
                                   At least 12 ns.
 ``ahb_hresetn``     in    1       Active low, asynchronous, hclk side of the
-                                  bridge only. At least 28 ns.
+                                  bridge only. At least 32 ns.
 ``scan_en``         in    1       0 in func, 1 in shift
 ``scan_mode``       in    1       0 in func, 1 in shift. Holds every synchronised
                                   reset inactive.

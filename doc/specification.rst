@@ -621,12 +621,26 @@ synchronisers. The SDC bounds each crossing with ``set_max_delay
 ``set_false_path -hold``, and it declares no clock groups. The reset pins are
 bounded at 1.6 ns in the same way. The lane outputs are checked against txc in
 the same edge with a multicycle of 0 for setup and -1 for hold, and the paths
-from a pclk rising edge to a txc falling edge and the reverse are false. The
-testbench's lane monitor is the assertion behind these exceptions. At every
-pclk edge it requires txc to be the inverse of pclk, so that each word and the
-txc edge it is judged against were launched by the same pclk edge, and it
-checks the word, TXSOC and TXPAR there. A failure counts as a bench error in
-every RTL and gate-level run of the testbench.
+from a pclk rising edge to a txc falling edge and the reverse are false. These
+exceptions rest on three assertions of the testbench's lane monitor, which are
+checked on every port once the pclk side is out of reset.
+
+==================================================== ====================
+Exception                                            Assertion
+==================================================== ====================
+Multicycle of 0 (setup) and -1 (hold) to the lanes   ``lane_word_edge``
+False from a rising pclk edge to a falling txc edge  ``lane_txc_rise``
+False from a falling pclk edge to a rising txc edge  ``lane_txc_fall``
+==================================================== ====================
+
+``lane_txc_rise`` requires txc to be high after every rising pclk edge and
+``lane_txc_fall`` requires it to be low after every falling one, so a word
+meets the txc edge of the same sense as the pclk edge that launched it.
+``lane_word_edge`` requires the first cell slot after the pclk side's reset to
+start on the rising-edge half and every later slot on the other edge from the
+one before, so each word leaves on the pclk edge that launches its own txc edge.
+The monitor also checks the word, TXSOC and TXPAR at every edge. A failure
+counts as a bench error in every RTL and gate-level run of the testbench.
 
 Resets
 ======
@@ -695,9 +709,9 @@ earlier access to fall before it raises a new request, but an acknowledge that
 is still on its way when the hclk side leaves reset would be taken for the answer
 to the next access. The chain is the request's clearing (1 hclk edge, 4 ns), its
 crossing (2 core_clk edges, 1.8 ns), the longest register access, a port
-register (16 core cycles, 14.2 ns), and the acknowledge's crossing (2 hclk
-edges, 8 ns), 28 ns in all. ``ahb_hresetn`` must therefore be low for at least
-28 ns (seven hclk periods).
+register (17 core cycles, 15.1 ns), and the acknowledge's crossing (2 hclk
+edges, 8 ns), 28.9 ns in all. ``ahb_hresetn`` must therefore be low for at least
+32 ns (eight hclk periods).
 
 After ``rst_n`` is released, the core side leaves reset within 3 core cycles and
 ``table_init`` runs for 256 cycles. ``pkt_ready`` rises within 270 core cycles
@@ -809,7 +823,11 @@ Partition pins
   Every partition pin has a flop right behind it. The partition is constrained
   with 700 ps outside each core_clk pin, which leaves 889 - 700 - 27 = 162 ps
   between the pin and its flop. The top's long wires get the 700 ps, with a
-  spine stage where that is not enough. In the first placement of both levels
+  spine stage where that is not enough. The answer of each partition's
+  register bus passes two flops on its way to ``cfg_bus``, one beside the
+  partition and one that can be placed in the channel, because a single cycle
+  missed setup by 71.4 ps at SS in the third top build (run records "Third top
+  build" and "Configuration read stage"). In the first placement of both levels
   the partition missed this budget by 16.7 ps on ``deq_vc[1]`` (a flop, an
   inverter and the port buffer), so the split is to be moved to 650 ps outside.
 

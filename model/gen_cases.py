@@ -21,6 +21,7 @@ OP_HOLD_LINE = 7
 OP_FREE_LINE = 8
 OP_READ_AT_MOST = 9
 OP_CHECK_SPACING = 10
+OP_READ_NEXT = 11
 
 INIT_WAIT = 400
 SETTLE_WAIT = 600
@@ -79,6 +80,12 @@ class Case:
         else:
             self.op(OP_READ_MASK, address, value & mask)
             self.op(OP_READ_MASK, address, mask)
+
+    def check_next(self, address):
+        """Read back to back with the previous transfer, with the address phase in its last cycle."""
+        value = self.model.read(address)
+        assert value is not None, f"{self.name}: {address:#06x} is not modelled"
+        self.op(OP_READ_NEXT, address, value)
 
     def check_pw(self, pw):
         """Read all eight words of a PW entry.
@@ -633,6 +640,30 @@ def ahb():
     for vc in range(3):
         case.check(vc_address(port, vc, 3))
         case.check(queue_address(port << 5 | vc))
+
+    # reads back to back after each write, on ports at both ends and in the middle
+    written = []
+    for other, vc in ((0, 3), (4, 11), (7, PORT_VCS - 1)):
+        for word, value in ((0, rng.getrandbits(30)), (1, rng.getrandbits(32) | 1)):
+            address = vc_address(other, vc, word)
+            case.write(address, value)
+            for _ in range(4):
+                case.check_next(address)
+            written.append(address)
+    for address in written + written[::-1]:
+        case.check_next(address)
+
+    # the status read goes to every port at once
+    case.write(vc_address(2, 6, 0), rng.getrandbits(30))
+    for _ in range(3):
+        case.check_next(0x0004)
+    case.check_next(vc_address(2, 6, 0))
+    case.write(0x0004, 0xFFFFFFFF)
+    for _ in range(4):
+        case.check_next(0x0004)
+    for address in written[:2]:
+        case.check_next(address)
+        case.check_next(0x0004)
     return case
 
 

@@ -274,3 +274,47 @@ overflow, DRC the router's markers.
      - 29,609
      - 64.5 x 114.2 um core, 57.1%
      - pwe_port_third_route.rst
+   * - pwe_port
+     - 6fb378c (working tree)
+     - RTL with the lane assertions, function checks: lock, design, bench, coverage and mutants pass, goals ERROR (no die area without a layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_exceptions.rst
+   * - hopea_pwe
+     - 6fb378c (working tree)
+     - RTL with the lane assertions, ports stand-in: lock, design and bench pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_exceptions.rst
+   * - hopea_pwe
+     - 2347446 (working tree)
+     - RTL with a second register on the cfg read return, ports stand-in, function checks: lock, design, bench, coverage and mutants pass, goals ERROR (no die area without a layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cfg_read_stage.rst
+   * - pwe_port
+     - 2347446 (working tree)
+     - the same RTL, function checks: lock, design, bench, coverage and mutants pass, goals ERROR (no die area without a layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - cfg_read_stage.rst

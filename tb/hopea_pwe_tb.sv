@@ -31,10 +31,11 @@ module hopea_pwe_tb;
   localparam logic [3:0] OP_FREE_LINE = 4'd8;
   localparam logic [3:0] OP_READ_AT_MOST = 4'd9;
   localparam logic [3:0] OP_CHECK_SPACING = 4'd10;
+  localparam logic [3:0] OP_READ_NEXT = 4'd11;
 
   // reset lengths and the init bound
   localparam realtime RST_N_LENGTH = 12.0;
-  localparam realtime HRESETN_LENGTH = 28.0;
+  localparam realtime HRESETN_LENGTH = 32.0;
   localparam int INIT_CYCLES = 256;
 
   // clocks
@@ -456,10 +457,10 @@ module hopea_pwe_tb;
       fail($sformatf("write of %08h to %04h answered ERROR", data, address));
   endtask
 
-  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data, input bit immediate = 0);
     bit error;
     ahb_lock();
-    ahb_transfer(0, address, 32'h0, 3'd2, data, error);
+    ahb_transfer(0, address, 32'h0, 3'd2, data, error, immediate);
     ahb_unlock();
     if (error)
       fail($sformatf("read of %04h answered ERROR", address));
@@ -498,9 +499,10 @@ module hopea_pwe_tb;
     read_check(ADDR_ID, ID_VALUE, '1);
   endtask
 
-  task automatic read_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask);
+  task automatic read_check(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input bit immediate = 0);
     logic [31:0] data;
-    ahb_read(address, data);
+    ahb_read(address, data, immediate);
     if ((data & mask) !== (expected & mask))
       fail($sformatf("read %04h = %08h, expected %08h under mask %08h", address, data, expected, mask));
   endtask
@@ -722,6 +724,8 @@ module hopea_pwe_tb;
         OP_CHECK_SPACING:
           for (int port = 0; port < PORTS; port++)
             check_spacing(port);
+        OP_READ_NEXT:
+          read_check(address, data, '1, 1);
         default:
           fail($sformatf("host.hex line %0d holds unknown operation %0d", line, op));
       endcase

@@ -480,22 +480,28 @@ module hopea_pwe
     .resync_late(resync_late)
   );
 
-  // port register bus, one stage out and one back beside each partition
+  // port register bus, one stage out beside each partition and two back
+  // The answer passes a second register, which placement can put in the channel, because the
+  // path from beside a partition to cfg_bus does not fit in one core cycle.
   logic [PORTS-1:0] port_req;
   logic [PORTS-1:0] port_write;
   logic [9:0]       port_addr [PORTS];
   logic [31:0]      port_wdata [PORTS];
   logic [PORTS-1:0] port_ack;
   logic [31:0]      port_rdata [PORTS];
+  logic [PORTS-1:0] port_ack_q;
+  logic [31:0]      port_rdata_q [PORTS];
 
   for (genvar n = 0; n < PORTS; n++) begin : g_port_bus
     always_ff @(posedge core_clk) begin
       if (!core_rst_n) begin
         port_req[n] <= 1'b0;
+        port_ack_q[n] <= 1'b0;
         prt_ack[n] <= 1'b0;
       end else begin
         port_req[n] <= prt_req[n];
-        prt_ack[n] <= port_ack[n];
+        port_ack_q[n] <= port_ack[n];
+        prt_ack[n] <= port_ack_q[n];
       end
     end
 
@@ -503,7 +509,8 @@ module hopea_pwe
       port_write[n] <= prt_write;
       port_addr[n] <= prt_addr;
       port_wdata[n] <= prt_wdata;
-      prt_rdata[n * 32 +: 32] <= port_rdata[n];
+      port_rdata_q[n] <= port_rdata[n];
+      prt_rdata[n * 32 +: 32] <= port_rdata_q[n];
     end
   end
 
