@@ -2,148 +2,408 @@
 Hopea-PWE integration notes
 ==============================
 
-Hopea-PWE is delivered as a hardened top, ``hopea_pwe``, containing eight
-instances of the hardened partition ``pwe_port`` and 14 ASAP7 fake SRAM macros.
-The chip sees only the top's ports. The function, register map and port
-behaviour are given in the Hopea-PWE specification and interface documents.
+Hopea-PWE is delivered as one hard block, ``hopea_pwe``, of 625.266 x 258.12 um
+in ASAP7. It contains the 14 SRAMs and eight placements of the hardened
+partition ``pwe_port`` (66.636 x 116.37 um), which stand in one row along the
+south edge at y = 8.64 um with channels of about 10 um between them. The chip
+sees only the ports of ``hopea_pwe``. Function, register map and port behaviour
+are given in the Hopea-PWE specification and the Hopea-PWE interface, and the
+lane timing in the Hopea-PWE lane timing data sheet.
 
-Hand-off views
-==============
+The layout of record is the third top build after its second ECO, on the
+partition layout of commit 25c3d5b (runs: Third top build, second ECO, and
+Third routed pwe_port). Positions and layers below are read from that layout.
+The block is not signed off, and the open items that concern integration are
+listed at the end.
 
-================================= ====================================================== =====================================
-View                              Content                                                State
-================================= ====================================================== =====================================
-GDS                               Top layout with the partitions and macros merged       Not built
-LEF                               Top abstract, partition abstract                       Partition only, written after
-                                                                                         placement
-Liberty                           Top and partition timing models at SS and FF           Partition only (SS, TT and FF),
-                                                                                         written after placement and before
-                                                                                         the clock tree
-Netlist                           Scanned, routed Verilog netlists of both levels        Not built (placed databases only)
-SPEF                              Extracted parasitics of both levels                    Not built
-SDC                               One file per mode and level (``func``, ``shift``)      Written for both levels
-Lane data sheet                   Lane timing per port from extracted parasitics         Not built
-================================= ====================================================== =====================================
+Pins
+====
 
-The views are to be built by the repository's Makefile from a clean checkout. So
-far both levels have been placed at full size (run record "First placement of
-both levels"). The clock trees, routing, extraction, GDS and the full sign-off
-run have not been done at either level, and the block is not signed off. The
-figures in the views rest on the kit's typical-only SRAM views and are marked as
-estimates where they do.
+Every signal pin sits on the die edge. The north and south pins are M5 shapes
+of 0.024 x 0.288 um and the west pins M4 shapes of 0.288 x 0.024 um, each on a
+routing track. The east edge has no pin. Positions are pin centres.
+
+===== ===== ============================================= ======================
+Edge  Layer Pins, from west or from south                 Position (um)
+===== ===== ============================================= ======================
+north M5    ``pkt_valid``, ``pkt_ready``, ``pkt_sop``,    x = 11.100 to 40.428
+            ``pkt_eop``, ``pkt_bcnt``, ``pkt_pw``
+north M5    ``pkt_data``                                  x = 42.684 to 184.812
+south M5    lane N and ``pclkN``, N = 0 to 7              table below
+west  M4    ``scan_in``                                   y = 131.004 to 146.508
+west  M4    ``scan_out``                                  y = 147.420 to 162.924
+west  M4    ``scan_en``, ``scan_mode``, ``core_clk``,     y = 163.836 to 168.396
+            ``rst_n``, ``hclk``, ``ahb_hresetn``
+west  M4    ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite``, y = 169.308 to 190.284
+            ``ahb_htrans``, ``ahb_hsize``, ``ahb_haddr``
+west  M4    ``ahb_hwdata``                                y = 191.196 to 219.468
+west  M4    ``ahb_hreadyout``, ``ahb_hresp``,             y = 220.380 to 250.476
+            ``ahb_hrdata``
+===== ===== ============================================= ======================
+
+Bus bits follow in ascending order from bit 0, the packet pins 2.256 um apart
+and the west pins 0.912 um apart. Each lane's 20 pins stand 0.912 um apart in
+the order ``txdN[15]`` to ``txdN[8]``, ``txsocN``, ``txcN``, ``pclkN``,
+``txparN``, ``txdN[7]`` to ``txdN[0]``, each straight under the partition pin
+that drives it.
+
+==== ============ ======== ========= ===========
+Port ``txdN[15]`` ``txcN`` ``pclkN`` ``txdN[0]``
+==== ============ ======== ========= ===========
+0    34.812       43.020   43.932    52.140
+1    111.420      119.628  120.540   128.748
+2    188.076      196.284  197.196   205.404
+3    264.732      272.940  273.852   282.060
+4    341.340      349.548  350.460   358.668
+5    417.996      426.204  427.116   435.324
+6    494.604      502.812  503.724   511.932
+7    571.260      579.468  580.380   588.588
+==== ============ ======== ========= ===========
+
+The positions are x in um. The constraints assume a BUFx4_ASAP7_75t_R driver on
+every input and a 5 fF load on every output.
+
+============= =============================================================
+Interface     Budget at the pins
+============= =============================================================
+Packet stream 578 ps input delay and 578 ps output delay (``pkt_ready``)
+              against core_clk. The chip's channel has no retiming stage.
+AHB-Lite      2.0 ns input and output delay against hclk.
+Lanes         Every line within 70 ps of its ``txcN`` edge, on both edges,
+              at SS and FF.
+Scan ports    30% of the period on each side against the chain's clock: 267
+              ps on core_clk, 1.2 ns on hclk and 960 ps on pclkN in func
+              mode, 3 ns in shift.
+Resets        ``rst_n`` and ``ahb_hresetn`` reach every synchroniser within
+              1.6 ns of the pin. Hold is not checked, since assertion is
+              asynchronous.
+============= =============================================================
+
+Every packet stream and AHB-Lite input has a flop behind it, and every output
+comes from a flop except the lane outputs, which come from the XOR of the lane
+cluster through the output buffer of the partition and a port buffer of the
+top.
 
 Clocks
 ======
 
-============ ============ ============================== ============================
-Clock        Frequency    Source                         Relation
-============ ============ ============================== ============================
-core_clk     1.125 GHz    Chip PLL                       Main clock
-hclk         250 MHz      Fabric                         Asynchronous
-pclk0..7     312.5 MHz    Framer, one per port           Asynchronous to all and to
-                                                         each other
-txc0..7      312.5 MHz    Forwarded from pclkN           Edge-aligned DDR
-============ ============ ============================== ============================
+======== ======================== ====== =============================================
+Clock    Pin                      Period Tree inside the block
+======== ======================== ====== =============================================
+core_clk west, M4, y = 165.660 um 889 ps one buffered chain from the pin to the middle
+                                         of the partitions' north edges, then a trunk
+                                         to the eight partition pins and the register
+                                         tree, which also clocks the SRAMs
+hclk     west, M4, y = 167.484 um 4 ns   a small tree on the west side
+pclkN    south, M5, in lane N     3.2 ns a wire to the partition pin, then the tree of
+                                         the partition
+txcN     south, M5, in lane N     3.2 ns an output, forwarded from pclkN through the
+                                         lane cluster
+======== ======================== ====== =============================================
 
-In shift mode every clock runs at 100 MHz. The block's own trees have an
-insertion of at most 595 ps on core_clk and on each pclk. The chip must deliver
-core_clk to the west-edge pin and each pclkN to its pin beside lane N. A pclk
-may start after the rest of the block or stop during traffic, and the other
-ports are not affected. While a pclk is stopped its port's FIFO fills, grants
-stop and the backlog grows in the top, and register access still works. Traffic
-resumes with no loss when the pclk starts again, unless a queue limit is reached
-in the meantime.
+In shift mode every clock runs at 10 ns. The clocks are asynchronous to each
+other, and the domains meet only at synchronisers, whose paths are bounded to
+one core cycle.
+
+The port budgets of core_clk and hclk count from one reference register, the
+one nearest the mean clock arrival of the block's registers
+(``at_mean_arrival`` in the SDC procedures of the sign-off command). The chip
+tree must therefore balance its packet stream registers against the core_clk
+arrival at that register, and its AHB-Lite master against the hclk arrival, not
+against the block's pins. pclkN needs no balancing against any other clock,
+because the framer captures the lane on ``txcN`` and the pclk domains meet the
+rest of the block only through synchronisers. The chip must deliver each pclkN
+to its own pin beside lane N. A pclk may start after the rest of the block or
+stop during traffic, and the other ports are not affected.
+
+The figures below are times in ps after the clock edge at the block's pin.
+
+======================================= ============== ============== =================
+Figure                                  SS             FF             Run
+======================================= ============== ============== =================
+core_clk reference of the port budgets  537.7          320.6          Third top build,
+                                                                      second ECO
+core_clk at the top registers, latest   619.9          467.6          Third top build,
+                                                                      second ECO
+core_clk skew over top registers,       223.0          173.8          Third top build,
+partition flops and SRAM clock pins                                   second ECO
+(flat)
+core_clk at the partition pins, tree    326.2 to 328.1 not measured   Third top build
+stage estimate
+core_clk inside the partition, from its 218.0 to 267.9 128.1 to 163.6 Third routed
+pin                                                                   pwe_port
+hclk at the registers, latest           104.5          66.3           Third top build,
+                                                                      second ECO
+hclk skew                               5.0            3.8            Third top build,
+                                                                      second ECO
+pclkN at the registers, latest, every   252.3 to 253.0 144.6          Third top build,
+port (flat)                                                           second ECO
+pclkN skew, every port (flat)           104.1 to 104.3 58.9           Third top build,
+                                                                      second ECO
+pclk inside the partition, from its pin 120.1 to 235.2 70.7 to 137.5  Third routed
+                                                                      pwe_port
+txcN rising edge, early to late         308.1 to 370.8 165.2 to 197.6 Hopea-PWE lane
+                                                                      timing data sheet
+txcN falling edge, early to late        319.0 to 396.5 165.1 to 200.2 Hopea-PWE lane
+                                                                      timing data sheet
+======================================= ============== ============== =================
+
+The reference at SS is the clock arrival of the input paths in the final
+report, and at FF the mean arrival that the run record gives. The figures
+inside the partition are the rising-edge clock tree paths of its timing views.
+The core_clk arrival at the partition pins of the final layout has not been
+measured. The specification asks for at most 100 ps of core_clk skew over all
+levels, 80 ps of pclk skew per port and 595 ps of insertion, so core_clk skew
+and insertion and pclk skew at SS miss on this layout.
 
 Resets
 ======
 
-================= ================================ ======================
-Reset             Domain                           Minimum low time
-================= ================================ ======================
-``rst_n``         Whole block, asynchronous        12 ns
-``ahb_hresetn``   hclk side of the AHB-Lite slave  28 ns
-================= ================================ ======================
+Both resets are active low and asynchronous. Each is asserted at once and
+released inside the block through a two-flop synchroniser per clock domain, so
+the chip need not align the release to any clock. core_clk and hclk must run
+while ``rst_n`` is low, because the minimum lengths count their edges. A pclk
+that is stopped during reset is covered by the partition's pclk flag.
 
-Both are asserted asynchronously and released inside the block through its own
-synchronisers, so the chip need not align the release to any clock. An AHB
-transfer in flight when ``ahb_hresetn`` falls gets an ERROR response. core_clk and
-hclk must run while ``rst_n`` is low. After ``rst_n`` is released the block
-clears its tables for about 256 core cycles. ``pkt_ready`` stays low and every
-AHB access answers ERROR until STATUS bit 0 is set.
+=============== =========== ========================================================
+Reset           Minimum low Effect
+=============== =========== ========================================================
+``rst_n``       12 ns       The whole block. The top registers its core_clk reset
+                            once and passes it to each partition as ``core_rst_n``.
+                            Each partition synchronises ``rst_n`` to its own pclk.
+                            The hclk side takes ``rst_n`` AND ``ahb_hresetn``. After
+                            the release the tables are cleared for 256 core cycles,
+                            ``pkt_ready`` rises within 270 core cycles (240 ns), and
+                            every AHB access answers ERROR until STATUS bit 0 is
+                            set, within 250 ns.
+``ahb_hresetn`` 28 ns       The hclk side of the AHB bridge only. Tables, counters
+                            and traffic are not affected. A transfer in flight gets
+                            an ERROR response.
+=============== =========== ========================================================
 
-The host must then program, before traffic is sent:
+The minimum lengths are derived in the Hopea-PWE specification, section Resets.
+After ``rst_n`` the host must program the PW entries, the VC tables and maps,
+every queue limit and each VC's header and GCRA increment before traffic is
+sent, since their reset values accept no cell.
 
-* the PW entries (enable and port),
-* the VC table and VC map of every port in ascending key order,
-* every queue limit, which is 0 after reset and accepts no cell,
-* each VC's outgoing header and GCRA increment, which is 0 after reset and never
-  makes a VC eligible.
+Scan and test
+=============
 
-Static pins
-===========
+Scan flops replace the flops after synthesis, and the chains are built per
+clock domain and stitched by placement. Clock gates take ``scan_en`` as test
+enable.
 
-``scan_en`` and ``scan_mode`` must be tied to 0 in functional mode and driven to
-1 in shift. ``scan_mode`` holds every synchronised reset inactive, but a pulse
-on ``rst_n`` still clears the synchroniser flops, so after such a pulse
-``scan_mode`` must stay at 1 for two edges of every clock. ``scan_in`` and ``scan_out`` carry 18 chains, one per clock domain
-and level, and are timed at 30% of the 10 ns shift period on each side.
+============= ======================================= ==== =====
+Pin           Use                                     func shift
+============= ======================================= ==== =====
+``scan_en``   shift enable                            0    1
+``scan_mode`` holds every synchronised reset inactive 0    1
+============= ======================================= ==== =====
 
-Pin timing
-==========
+A pulse on ``rst_n`` with ``scan_mode`` at 1 still clears the synchroniser
+flops, so ``scan_mode`` must stay at 1 for two edges of every clock after
+``rst_n`` rises.
 
-=================== ========================================================
-Interface           Budget at the pins
-=================== ========================================================
-Packet stream       578 ps input delay, 578 ps output delay on
-                    ``pkt_ready``, against core_clk. There is no retiming
-                    stage in the chip's channel.
-AHB-Lite            2.0 ns input and output delay against hclk
-Lanes               Every line within 70 ps of its ``txcN`` edge at the pins,
-                    on both edges, at SS and FF
-=================== ========================================================
+================== ======== ===================================== =====
+Chain              Clock    Content                               Flops
+================== ======== ===================================== =====
+0                  core_clk top core_clk flops                    5,277
+1                  hclk     top hclk flops                        90
+2 + 2n, n = 0 to 7 core_clk partition n core_clk flops, then top  5,280
+                            core_clk flops towards the west edge
+3 + 2n, n = 0 to 7 pclkN    partition n pclk flops, 19 of them on 341
+                            the falling edge
+================== ======== ===================================== =====
 
-Every input has a flop behind it and every output comes from a flop, except the
-lane outputs, which come from one XOR2 per line. The lane data sheet gives,
-per port, the largest early and late difference between each line and
-``txcN`` at both corners, and the delay from pclkN to ``txcN``. It needs the
-routed and extracted block and has not been produced yet. The framer must
-capture on both edges of ``txcN``, in the part of each 1.6 ns half period
-outside the 70 ps window on either side of the edge.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chain lengths come
+from the second top build (runs: Second top build). The layout of record has 18
+chains of 50,335 flops in all, the same total, and every chain shifts in the
+scan shift check on its final netlists (runs: Third top build, second ECO). In
+a pclk chain a falling-edge flop followed by a rising-edge flop passes its bit
+on in the same cycle, so the chain's latency is shorter than its flop count.
 
-Every port is specified for a BUFx4_ASAP7_75t_R driver and a 5 fF load.
+Supply
+======
 
-Floorplan and power
-===================
+VDD and VSS are pins on M9, where the chip grid connects. Each has 58 vertical
+straps 1.6 um wide at 10.8 um pitch, centred at x = 8.28 + 10.8 k um for VDD
+and x = 5.08 + 10.8 k um for VSS (k = 0 to 57). They run from y = 1.071 um to
+257.48 um (VDD) and 257.049 um (VSS).
 
-The die is 589.41 x 235.17 um as placed. The lanes and pclk pins are on the
-south edge in port order on M5, each lane pin straight under the partition pin
-that drives it. The packet stream is on the north edge on M5 (x = 11.1 to
-166.3 um). The west edge carries, on M4 and from south to north, the scan pins,
-the clocks and resets, and the AHB-Lite pins.
+====== ================================ =================================
+Layer  Straps                           Level
+====== ================================ =================================
+M1, M2 0.018 um rails on the cell rows, both
+       0.54 um pitch
+M5     0.12 um, 5.4 um pitch            both
+M6     0.288 um, 5.4 um pitch           both, the partition's supply pins
+M7     0.544 um, 5.4 um pitch, and 10.8 top
+       um over the partitions
+M8, M9 1.6 um, 10.8 um pitch            top
+====== ================================ =================================
 
-The block routes signals up to M7 and carries its supply on M8 and M9, where the
-chip grid connects. The static IR drop inside the block is to be at most 2.5% per
-rail, 0.75% inside a partition and 1.75% at the top, computed with 4 mW per
-256x128 bank and 2 mW per other SRAM. It has not yet been analysed for sign-off.
+Each SRAM brings its supply on M4 rails, which M5 straps at 2.7 um pitch over
+the macro join to the top's M6. The top's grid script at the head of the
+repository adds a second set of M5 straps halfway between the first, so that
+the rails of the top's cell area reach a via stack every 2.7 um. The layout of
+record does not have them.
 
-SRAM models
-===========
+The static IR drop may be at most 2.5% of VDD per rail, shared as 0.75% inside
+a partition and 1.75% at the top, because a partition's drop adds to that of
+the top grid feeding it. The analysis counts 4 mW for each 256x128 bank and 2
+mW for each other SRAM, 44 mW in all.
 
-The macros are the kit's fake SRAMs. Each has one typical timing view (218 ps
-clock to output, 50 ps setup and hold), which the flow derates by 10% for the SS
-and FF checks. Every figure that depends on an SRAM path is therefore an
-estimate until real macro views replace them. fakeram7_64x256 and
-fakeregfile_128x64 have behavioural models of our own. The kit's other
-behavioural models OR written data into the old word, which the macros do not
-do, and the design does not depend on it.
+========= ================================================ ===========================
+Level     Static IR drop                                   Run
+========= ================================================ ===========================
+partition 0.25% on each rail, against 0.75%                Third routed pwe_port
+top       Not measured on the layout of record, because    Third top build, second ECO
+          the supply pins of the ECO's 18 skew buffers are
+          on no net. With those pins tied on the same ECO
+          database, 1.880% (13.2 mV) at one register tree
+          buffer, against 1.75%.
+========= ================================================ ===========================
+
+The block draws 152.0 mW at the workload, 5.05 mW of it in each partition, with
+the SRAMs counted only as far as their views state (runs: Third top build,
+second ECO).
+
+Routing and keep-outs
+=====================
+
+The top routes signals on M2 to M7 and clock nets on M4 to M7, and carries its
+supply on M8 and M9. The partitions route M2 to M6 and carry supply up to M6.
+Over each partition the top lays M7 straps that join its M8 to the partition's
+M6, and the top's own M7 signals run between them. Every metal layer from M1 to
+M9 is used, and no routing resource over the block is set aside for the chip.
+
+The core stands 1.08 um inside the die on every side. Every SRAM has a 2 um
+halo without cells. The lane port buffers (BUFx4f_ASAP7_75t_SL) stand fixed in
+the bottom row straight under each partition pin, and their nets are
+do-not-touch. No keep-out around the block is defined.
+
+SRAMs
+=====
+
+The SRAMs are the kit's fake macros. Their placements in the layout of record
+are given below as DEF locations (lower left corner) and orientations. The PW
+table is mirrored so that its read data faces the packet pins.
+
+=================================================== ================== ==================== ======
+Instance                                            Macro              Location (um)        Orient
+=================================================== ================== ==================== ======
+``u_buf_mgr.g_group[g].g_stripe[s].u_bank.u_macro`` fakeram_256x128    (203.760 + 30.72 k,  N
+                                                                       167.040), k = 4g + s
+``u_buf_mgr.g_link[0].u_link.u_macro``              fakeram7_256x32    (171.360, 209.040)   N
+``u_buf_mgr.g_link[1].u_link.u_macro``              fakeram7_256x32    (171.360, 162.048)   N
+``u_buf_mgr.g_qs[0].u_rf.u_macro``                  fakeregfile_128x64 (153.024, 217.440)   N
+``u_buf_mgr.g_qs[1].u_rf.u_macro``                  fakeregfile_128x64 (153.024, 178.848)   N
+``u_vc_lookup.u_vc_table.u_macro``                  fakeram7_256x34    (134.112, 209.040)   N
+``u_pw_check.u_table.u_macro``                      fakeram7_64x256    (80.832, 204.264)    FS
+=================================================== ================== ==================== ======
+
+Each macro has one typical timing view (218 ps clock to output, 50 ps setup and
+hold), which the constraints derate by 10% for SS and FF. Every figure that
+depends on an SRAM path is therefore an estimate until real views replace them.
+The kit has no layout for these macros, so they are empty cells in the top's
+GDS and must be replaced by the chip's own macros at the positions above.
+
+Hand-off views
+==============
+
+``make handoff`` copies the views of both levels into ``build/handoff`` from
+the build folders that ``make signoff`` leaves, and writes ``MANIFEST`` with
+the SHA-256 and source of every file. It fails when an input is missing or a
+source changes while it is copied. ``PORT``, ``TOP`` and ``HANDOFF_OUT`` select
+other folders, for example a saved layout. Nothing of the hand-off is
+committed.
+
+The top's GDS stage already merges the partition's stream (``MACRO_GDS`` in the
+flow), so the top's ``6_final.gds`` is handed off as it is. Before that,
+KLayout checks that the ``pwe_port`` cell in it is placed as often as the top
+netlist places the partition, spans the outline of the partition's LEF and
+equals the partition's own ``6_final.gds`` (``gds_check.log``).
+
+======================== ================================== ========================================
+File                     Made by                            Rests on
+======================== ================================== ========================================
+``hopea_pwe.gds``        KLayout (``flow/gds.py``) from the the kit's cell GDS and the partition's
+                         top's final DEF                    stream, with the SRAMs as empty cells
+``hopea_pwe.v``,         the top's final stage, without and ``pwe_port`` and the SRAMs as instances
+``hopea_pwe_pg.v``       with supply connections            without content, fill and tap cells
+                                                            included
+``pwe_port.v``,          the partition's final stage, in    the routed partition
+``pwe_port_pg.v``        the same way
+``hopea_pwe_SS.spef``,   OpenRCX in the top's final stage   the kit's one set of extraction rules,
+``hopea_pwe_FF.spef``                                       so the FF file is a copy of the SS file.
+                                                            Top nets end at the partition pins.
+``pwe_port_SS.spef``,    OpenRCX in ``flow/abstract.tcl``,  the same rules, so both carry the same
+``pwe_port_FF.spef``     once per corner                    parasitics
+``pwe_port.lef``         ``write_abstract_lef`` in          the routed partition
+                         ``flow/abstract.tcl``, with pin
+                         windows cut into its obstructions
+``pwe_port_SS.lib``,     ``write_timing_model`` in          the partition's parasitics and its func
+``pwe_port_TT.lib``,     ``flow/abstract.tcl``, one session constraints without port drivers and
+``pwe_port_FF.lib``      per corner                         without txc
+``hopea_pwe.func.sdc``,  the committed constraints          ``/opt/signoff/sdc.tcl`` of the sign-off
+``hopea_pwe.shift.sdc``,                                    command for ``at_mean_arrival``
+``pwe_port.func.sdc``,
+``pwe_port.shift.sdc``
+======================== ================================== ========================================
+
+The hand-off has no abstract of the top. The flow writes neither a LEF nor a
+timing model of ``hopea_pwe``, so the chip must place the block from its GDS
+and time it from its netlist, parasitics and constraints.
+
+Limits of the views
+-------------------
+
+- The LEF of the partition obstructs M1 to M6 and the threshold-voltage layers
+  over the whole outline. Each pin has a window on its own layer (M5) and on
+  M6, three pitches wider than the pin on either side and one pitch deep, which
+  the top's router needs for access. The supply pins are the M6 straps.
+- The timing views of the partition hold the func mode alone. ``scan_en`` and
+  ``scan_mode`` have no arcs, because the func constraints hold them at 0, so
+  shift timing through a view is incomplete. ``txc`` is a pclk output with a
+  rising and a falling arc, from which the top derives its own txc clocks.
+  Insertion is given as clock tree paths on ``core_clk`` and ``pclk``.
+- The SPEF of the top covers its own nets only. A flat timing run must join
+  each net that passes a partition pin with the partition's network, as the
+  project's flat timing and lane report do, because OpenSTA keeps only one
+  level's network for such a net.
+- The SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` and
+  propagate the clocks only when ``clock_tree_built`` is set. A tool without
+  that file needs the reference latencies of the clock table in its place.
+- SRAM timing is typical only, and the SRAMs have no layout.
 
 Simulation
 ==========
 
-The lane cells (DFFHQNx1_ASAP7_75t_R, DFFLQNx1_ASAP7_75t_R, XOR2xp5_ASAP7_75t_R)
-and the clock gate ICGx1_ASAP7_75t_R are instantiated by name, so an RTL
-simulation needs models of these kit cells. Verilator 5.046 reads a negative base
-in an indexed part-select (``+:``) as 0, and Yosys writes a part-select write
-with a variable index as such a shift. The RTL therefore writes the shaper's
-eligibility bits one at a time, and RTL added to the block should avoid
-part-select writes with a variable index.
+The lane cells (DFFHQNx1_ASAP7_75t_R, DFFLQNx1_ASAP7_75t_R and
+XOR2xp5_ASAP7_75t_R) and the clock gate ICGx1_ASAP7_75t_R are instantiated by
+name in the RTL, so an RTL simulation needs the kit's models of these cells.
+The SRAMs have behavioural models of the project's own in ``rtl/macros``,
+because the kit's models OR written data into the old word, which the macros do
+not do. Verilator 5.046 reads a negative base in an indexed part-select
+(``+:``) as 0, so RTL added to the block should avoid part-select writes with a
+variable index.
+
+Status
+======
+
+On the layout of record the sign-off ended SIGNOFF FAIL with 24 checks passed
+(runs: Third top build, second ECO). DRC, LVS, routing, the gate-level benches,
+equivalence, power and the electrical checks pass. The partition passes the
+sign-off in full (runs: Third routed pwe_port). The items that concern
+integration are:
+
+- setup misses by 11.7 ps at SS on 37 ingress pin flops behind ``pkt_data``,
+  and hold by 10.6 ps at FF on 12 endpoints,
+- core_clk skew and insertion and pclk skew miss the specification at SS (clock
+  table), and 68 clock pins are over the 60 ps slew limit at TT,
+- the lane window misses at SS by up to 1.0 ps on 10 line edges, the falling
+  edge of ``txdN[8]`` on every port late and of ``txd2[0]`` and ``txd7[0]``
+  early (Hopea-PWE lane timing data sheet),
+- the top's IR drop is not measured on the layout of record (Supply).
+
+Every miss stands with its figure in the sign-off's pending list.
