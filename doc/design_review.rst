@@ -5,7 +5,9 @@ Hopea-PWE design review
 The plan was reviewed against the requirements by working concrete cases through
 it. Every finding was shown with a failing case and is fixed in the plan. R1 to
 R15 come from the review of the first plan and R16 to R18 from the review of the
-fixed plan. The runs named below are those of the testbench in ``tb/``. The
+fixed plan. R19 to R21 come from the review of the configuration read stage, the
+one RTL change made for timing after freeze, which was reviewed against the
+requirements and the specification alone. The runs named below are those of the testbench in ``tb/``. The
 status gives the state of the design as it stands after the first placement of
 both levels. A finding is met when its test or run has passed, and open
 otherwise. The bench figures are those printed by the testbench's runs on the
@@ -216,3 +218,32 @@ RTL.
        and ``test_delete_keeps_other_keys_findable``
      - Met. The ``fullset`` run places ``PORT_VCS`` (21) connections on every
        port and passes, and so do the reference model tests.
+   * - R19
+     - medium
+     - The read stage adds 264 flops to the top (8 x 33), about 96 um2 once
+       scanned. The specification's planned utilisation of the top was 54.28%
+       before the change, over the 54% limit, and 54.35% with it.
+     - None in the outline, which is frozen. The planned figure was an estimate
+       from before layout; the limit is judged on the routed top.
+     - Level figures check on the top's next routed layout
+     - Open. No layout with the change has been routed yet.
+   * - R20
+     - low
+     - The specification counts the longest register access as a port register
+       of 17 core cycles in the ``ahb_hresetn`` minimum, while the change's run
+       record counts 11 cycles from the request in core_clk to the
+       acknowledge. The two count different spans and neither says which.
+     - The 17-cycle figure stays as the bound in the reset derivation, which
+       gives 28.9 ns and a minimum of 32 ns (eight hclk periods). It holds for
+       any access of up to 20 core cycles.
+     - ``ahb`` and ``resets`` runs
+     - Open. The specification does not yet state what the 17 cycles count.
+   * - R21
+     - low
+     - The request direction (``prt_req``, ``prt_write``, ``prt_addr``,
+       ``prt_wdata`` and the synchronous resets of the bus registers) still
+       crosses the die in one core cycle. No failing path was shown; the third
+       top build reported only the answer path.
+     - None unless layout shows a miss. An outgoing stage would add one cycle.
+     - Setup at SS in the top's sign-off and the flat timing check
+     - Open. No layout with the change has been timed yet.

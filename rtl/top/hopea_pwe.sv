@@ -481,8 +481,8 @@ module hopea_pwe
   );
 
   // port register bus, one stage out beside each partition and two back
-  // The answer passes a second register, which placement can put in the channel, because the
-  // path from beside a partition to cfg_bus does not fit in one core cycle.
+  // the answer passes a second register, free to be placed in the channel, since one cycle
+  // from beside a partition to cfg_bus is too short at SS
   logic [PORTS-1:0] port_req;
   logic [PORTS-1:0] port_write;
   logic [9:0]       port_addr [PORTS];
