@@ -78,8 +78,10 @@ foreach port {0 1 2 3 4 5 6 7} {
   set_output_delay -clock txc$port -min 70 $lane
   set_output_delay -clock txc$port -clock_fall -max -70 -add_delay $lane
   set_output_delay -clock txc$port -clock_fall -min 70 -add_delay $lane
+  # lane monitor assertion lane_word_edge
   set_multicycle_path -setup 0 -to $lane
   set_multicycle_path -hold -1 -to $lane
+  # lane monitor assertions lane_txc_rise (first line) and lane_txc_fall (second line)
   set_false_path -rise_from [get_clocks pclk$port] -fall_to [get_clocks txc$port]
   set_false_path -fall_from [get_clocks pclk$port] -rise_to [get_clocks txc$port]
 

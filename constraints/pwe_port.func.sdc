@@ -60,11 +60,14 @@ set_output_delay -clock txc -clock_fall -max -70 -add_delay $lane
 set_output_delay -clock txc -clock_fall -min 70 -add_delay $lane
 
 # The window compares each word with the txc edge that the same pclk edge launched,
-# so setup moves back to that edge and hold follows it.
+# so setup moves back to that edge and hold follows it. The lane monitor's assertion
+# lane_word_edge holds every word to the pclk edge of its txc edge.
 set_multicycle_path -setup 0 -to $lane
 set_multicycle_path -hold -1 -to $lane
 
 # A word from one pclk edge is never judged against the txc edge of the other word.
+# txc rises with the rising pclk edge (assertion lane_txc_rise, first line) and falls
+# with the falling one (lane_txc_fall, second line).
 set_false_path -rise_from [get_clocks pclk] -fall_to [get_clocks txc]
 set_false_path -fall_from [get_clocks pclk] -rise_to [get_clocks txc]
 

@@ -275,7 +275,7 @@ overflow, DRC the router's markers.
      - 64.5 x 114.2 um core, 57.1%
      - pwe_port_third_route.rst
    * - pwe_port
-     - 6fb378c (working tree)
+     - 7c67b49 (working tree)
      - RTL with the lane assertions, function checks: lock, design, bench, coverage and mutants pass, goals ERROR (no die area without a layout)
      -
      -
@@ -286,7 +286,7 @@ overflow, DRC the router's markers.
      -
      - lane_exceptions.rst
    * - hopea_pwe
-     - 6fb378c (working tree)
+     - 7c67b49 (working tree)
      - RTL with the lane assertions, ports stand-in: lock, design and bench pass
      -
      -

@@ -23,6 +23,8 @@ module lane_monitor #(
   int           position;
   int           settled;
   bit           aligned;
+  bit           even_slot;
+  logic         txc_before;
 
   initial begin
     user_cells = 0;
@@ -32,6 +34,7 @@ module lane_monitor #(
     aligned = 0;
     position = 0;
     settled = 0;
+    even_slot = 1;
   end
 
   function automatic logic [7:0] header_hec(logic [31:0] header);
@@ -75,9 +78,40 @@ module lane_monitor #(
     end
   endfunction
 
+  // txc edges of the same sense as the pclk edge that launched the word
+  function automatic void check_txc();
+    if (pclk === 1'b0)
+      lane_txc_rise: assert (txc === 1'b1)
+        else fail($sformatf("lane_txc_rise: txc is %b after a rising pclk edge", txc));
+    else
+      lane_txc_fall: assert (txc === 1'b0)
+        else fail($sformatf("lane_txc_fall: txc is %b after a falling pclk edge", txc));
+  endfunction
+
+  function automatic string edge_name(bit rising);
+    return rising ? "rising" : "falling";
+  endfunction
+
+  // The first slot after a reset starts on a rising-edge half, and a slot of 27 words moves the
+  // next start to the other edge. The phase is kept through every edge, judged or not, and txc
+  // low over a falling half and the rising half after it marks the pclk side's reset.
+  function automatic void follow_slots(bit judged);
+    bit rising_half = pclk === 1'b0;
+
+    if (rising_half && txc === 1'b0 && txc_before === 1'b0) begin
+      even_slot = 1;
+    end else if (txsoc === 1'b1) begin
+      if (judged)
+        lane_word_edge: assert (rising_half == even_slot)
+          else fail($sformatf("lane_word_edge: slot starts after a %s pclk edge, expected the %s one",
+                              edge_name(rising_half), edge_name(even_slot)));
+      even_slot = !even_slot;
+    end
+    txc_before = txc;
+  endfunction
+
   function automatic void take_word();
-    if (txc !== ~pclk)
-      fail($sformatf("txc is %b in the half period before a pclk edge to %b", txc, pclk));
+    check_txc();
     if (txpar !== ~^txd)
       fail($sformatf("TXPAR %b on word %04h", txpar, txd));
 
@@ -110,6 +144,7 @@ module lane_monitor #(
   // each pclk edge samples the word launched by the previous edge, and the first words after judge rises are
   // skipped while the pclk side leaves reset
   always @(pclk) begin
+    follow_slots(judge && settled >= 16);
     if (!judge) begin
       aligned = 0;
       settled = 0;
