@@ -753,6 +753,17 @@ dict for {name pins} $memories {
   }
 }
 
+# lockup latches
+# Scan links that cross to a later tree branch take a lockup latch instead of hold buffers. A
+# short link at FF reaches the scan input about 29 ps after its clock, against a 6 ps hold time
+# and 10 ps of uncertainty, so hold is at risk beyond about 10 ps of skew.
+source flow/lockup.tcl
+estimate_parasitics -placement
+insert_lockup_latches 10 $out/6_1_cts.lockup.rpt
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # The trunk and the SRAM feeds stay as built.
 set kept [concat [dict values $leaves] [lmap record [dict values $hung] { lindex $record 2 }]]
 foreach inst [$block getInsts] {

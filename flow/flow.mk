@@ -116,6 +116,8 @@ SCAN_SCRIPT := $(call level_script,scan)
 CTS_SCRIPT := $(call level_script,cts)
 # the top's tree and route stages report the balance between the levels
 TREE_BALANCE_hopea_pwe := flow/tree_balance.tcl
+# the top's tree stage puts lockup latches on scan links between tree branches
+LOCKUP_hopea_pwe := flow/lockup.tcl
 ROUTE_SCRIPT := $(call level_script,route)
 ECO_SCRIPT := $(call level_script,eco)
 # A level whose ECO repair leaves its changed nets open brings the route of its own.
@@ -182,7 +184,7 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
 $(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl $(TREE_BALANCE_$(LEVEL)) $(LOCKUP_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE

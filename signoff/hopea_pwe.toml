@@ -57,6 +57,13 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "word transfers only, and SEQ is handled as NONSEQ"
 
+# The tree stage puts a lockup latch on each scan link whose capture clock comes too late after
+# its launch clock (DLLx1, or DHLx1 behind a falling-edge flop).
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches on scan links between clock tree branches, clocked by the launching flop's clock"
+
 # clock domain crossings
 [[crossing]]
 scheme = "reset"
