@@ -68,12 +68,77 @@ foreach clock {core_clk pclk} {
 }
 
 # libraries
+# Libraries with clock gates are read from a copy whose gate output arcs have no condition. The
+# kit's gates time CLK to GCLK by an unconditional arc, the only one with a rising GCLK, beside a
+# fall arc under "ENA + !ENA SE". With scan_en at 1 OpenSTA disables the unconditional arc, which
+# left every register behind a gate without its active edge in shift.
+proc unconditional_gates {path copy} {
+  set handle [open $path rb]
+  set text [read $handle]
+  close $handle
+  if {[string match *.gz $path]} {
+    set text [zlib gunzip $text]
+  }
+  if {[string first clock_gate_out_pin $text] < 0} {
+    return [list $path 0]
+  }
+
+  # when lines in the timing groups of a clock gate output pin are left out
+  set kept {}
+  set depth 0
+  set pin_depth -1
+  set gate_pin 0
+  set timing_depth -1
+  set dropped 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\s*\(} $line]} {
+      set pin_depth $depth
+      set gate_pin 0
+    } elseif {$pin_depth >= 0 && [regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
+      set gate_pin 1
+    } elseif {$gate_pin && [regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set timing_depth $depth
+    } elseif {$gate_pin && $depth == $timing_depth + 1 && [regexp {^\s*when\s*:} $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth <= $timing_depth} {
+      set timing_depth -1
+    }
+    if {$depth <= $pin_depth} {
+      set pin_depth -1
+      set gate_pin 0
+    }
+  }
+  if {$depth != 0} {
+    error "unbalanced braces in $path"
+  }
+  set handle [open $copy wb]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+  return [list $copy $dropped]
+}
+
 if {$corner eq "SS"} {
   set cell_libs [need LIB_SLOW]
 } else {
   set cell_libs [need LIB_FAST]
 }
-foreach lib [concat $cell_libs [need MACRO_LIBS]] {
+set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
+file mkdir $work
+set gate_arcs 0
+foreach lib $cell_libs {
+  set copy $work/[file tail [string map {.gz {}} $lib]]
+  if {[catch {unconditional_gates $lib $copy} result]} {
+    fail "cannot copy $lib: $result"
+  }
+  lassign $result path dropped
+  incr gate_arcs $dropped
+  read_liberty $path
+}
+foreach lib [need MACRO_LIBS] {
   read_liberty $lib
 }
 
@@ -89,8 +154,6 @@ if {![llength $partitions]} {
 # parasitics
 # the two levels are joined into one flat file first, because OpenSTA keeps only
 # one level's network for a net through a partition pin
-set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
-file mkdir $work
 set flat_spef $work/hopea_pwe_[string tolower $corner].spef
 if {[catch {exec python3 $checks/stitch_spef.py --top [need TOP_SPEF_$corner] --block [need PORT_SPEF_$corner] \
     --out $flat_spef {*}[names $partitions]} message]} {
@@ -141,7 +204,34 @@ if {![file isfile $sdc]} {
   fail "missing constraints $sdc"
 }
 set clock_tree_built 1
+
+# The partition pins are disabled and the SRAM clock pins held at 0 while the SDC is read, so
+# that at_mean_arrival takes the mean over the top's own registers, as sign-off does with both
+# as blocks. A disabled SRAM clock pin would still take its clock, hence the case analysis.
+set srams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *]
+set sram_clocks {}
+foreach sram $srams {
+  set sram_clocks [concat $sram_clocks [get_pins -quiet -of_objects $sram -filter "is_register_clock == 1"]]
+}
+set partition_pins [get_pins -of_objects $partitions]
+set_disable_timing $partition_pins
+if {[llength $sram_clocks]} {
+  set_case_analysis 0 $sram_clocks
+}
 read_sdc $sdc
+unset_disable_timing $partition_pins
+if {[llength $sram_clocks]} {
+  unset_case_analysis $sram_clocks
+}
+
+# port budgets by clock
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    if {[regexp {^([^,]+),(.*)$} $key -> clock pin]} {
+      puts "flat_timing: $scene: $clock port budgets count from $pin"
+    }
+  }
+}
 
 # partition crossings
 # The top's SDC sees each partition as a block, so the partition's own crossing exceptions
@@ -154,7 +244,8 @@ foreach clock [names [get_clocks -quiet pclk*]] {
   set_false_path -hold -from [get_clocks $clock] -to [get_clocks core_clk]
 }
 
-puts "flat_timing: $scene, [llength $partitions] partitions, [llength [get_cells -hierarchical *]] instances"
+puts "flat_timing: $scene, [llength $partitions] partitions, [llength [get_cells -hierarchical *]] instances,\
+  $gate_arcs clock gate arcs without condition"
 set failures 0
 
 # slack by clock
@@ -188,20 +279,21 @@ foreach clock [names [all_clocks]] {
 proc latencies {clock} {
   set period [get_property [get_clocks $clock] period]
   set found {}
+  set seen {}
   foreach {edge option offset} [list rise -rise_clock 0.0 fall -fall_clock [expr {$period / 2.0}]] {
     foreach pin [all_registers $option $clock -clock_pins] {
       set cell [get_cells -of_objects $pin]
       if {[string match ICG* [get_property $cell ref_name]]} {
         continue
       }
+      dict set seen [get_full_name $pin] 1
       set late [get_property $pin arrival_max_$edge]
       set early [get_property $pin arrival_min_$edge]
       if {![string is double -strict $late] || ![string is double -strict $early]} {
         fail "no $edge arrival of $clock at [get_full_name $pin]"
       }
 
-      # The edge is missing where case analysis blocks it. In shift, the kit's clock gates
-      # with SE tied to 1 pass only the falling edge, so the registers behind them go untimed.
+      # the edge is missing where case analysis blocks it
       if {abs($late) > 1e6 || abs($early) > 1e6} {
         lappend ::unreached [get_full_name $pin]
         continue
@@ -210,10 +302,10 @@ proc latencies {clock} {
     }
   }
 
-  # the SRAM views have no register of their own, so their clock pins are added here
+  # SRAM clock pins that all_registers does not infer from the views' checks
   foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *] {
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
-      if {$clock ni [names [get_property $pin clocks]]} {
+      if {[dict exists $seen [get_full_name $pin]] || $clock ni [names [get_property $pin clocks]]} {
         continue
       }
       set late [get_property $pin arrival_max_rise]
@@ -261,8 +353,28 @@ foreach clock [concat core_clk $pclks] {
     $earliest $skew $skew_limit $latest $insertion_limit $result]
 }
 
+# registers without a clock
+set clock_pins [all_registers -clock_pins]
+foreach sram $srams {
+  set clock_pins [concat $clock_pins [get_pins -quiet -of_objects $sram -filter "is_register_clock == 1"]]
+}
+set unclocked {}
+foreach pin $clock_pins {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  if {![llength [get_property $pin clocks]]} {
+    dict set unclocked [get_full_name $pin] 1
+  }
+}
+set unreached [lmap name $unreached { if {[dict exists $unclocked $name]} continue; set name }]
+
 if {[llength $unreached]} {
-  puts "flat_timing: [llength $unreached] register clock pins miss their active clock edge, first [lindex $unreached 0]"
+  puts "flat_timing: $scene: [llength $unreached] register clock pins miss their active clock edge, first [lindex $unreached 0]"
+  incr failures
+}
+if {[dict size $unclocked]} {
+  puts "flat_timing: $scene: [dict size $unclocked] register clock pins see no clock, first [lindex [lsort -dictionary [dict keys $unclocked]] 0]"
   incr failures
 }
 if {$partial} {

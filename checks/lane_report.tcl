@@ -141,6 +141,8 @@ read_sdc $sdc
 # the SDC. Uncertainty, derates and clock propagation still come from the SDC, as in sign-off.
 set lanes {}
 set lane_ports {}
+set lane_of {}
+set txc_ports {}
 for {set port 0} {$port < 8} {incr port} {
   if {![llength [get_clocks -quiet txc$port]]} {
     continue
@@ -150,7 +152,11 @@ for {set port 0} {$port < 8} {incr port} {
     fail "port $port has [llength $lines] lane outputs, expected 18"
   }
   dict set lanes $port [names $lines]
+  foreach line [names $lines] {
+    dict set lane_of $line $port
+  }
   lappend lane_ports {*}$lines
+  lappend txc_ports [get_ports txc$port]
   set_output_delay -clock txc$port -max [expr {-$window}] $lines
   set_output_delay -clock txc$port -min $window $lines
   set_output_delay -clock txc$port -clock_fall -max [expr {-$window}] -add_delay $lines
@@ -161,11 +167,54 @@ for {set port 0} {$port < 8} {incr port} {
   set_false_path -fall_from [get_clocks pclk$port] -rise_to [get_clocks txc$port]
 }
 
+# conditions of the run, for the data sheet
+set notes {}
+foreach name {TOP_NETLIST PORT_NETLIST} {
+  lappend notes "[string tolower $name] [need $name]"
+}
+lappend notes "top_spef [need TOP_SPEF_$::env(CORNER)]" "port_spef [need PORT_SPEF_$::env(CORNER)]" "sdc $sdc"
+lappend notes "libraries [llength $cell_libs] cell files and [llength [need MACRO_LIBS]] SRAM files, first [lindex $cell_libs 0]"
+set loads {}
+foreach object [concat $lane_ports $txc_ports] {
+  lappend loads [expr {[sta::port_ext_pin_cap $object max] * 1e15}]
+}
+lappend notes [format "load_ff %.2f %.2f" [tcl::mathfunc::min {*}$loads] [tcl::mathfunc::max {*}$loads]]
+
+# OpenSTA has no query for a clock's uncertainty, so it is read back from the constraints as
+# the session holds them. A clock without one is written without a line.
+set written $work/lane_$corner.sdc
+write_sdc -no_timestamp $written
+set handle [open $written]
+set text [read $handle]
+close $handle
+foreach object $txc_ports {
+  set clock [get_full_name $object]
+  set setup 0.0
+  set hold 0.0
+  foreach {-> sides value} [regexp -all -inline -line "^set_clock_uncertainty (-setup |-hold |)(\[0-9.\]+) $clock\$" $text] {
+    if {$sides ne "-hold "} {
+      set setup $value
+    }
+    if {$sides ne "-setup "} {
+      set hold $value
+    }
+  }
+  lappend notes [format "uncertainty_ps %s %.2f %.2f" $clock $setup $hold]
+}
+set handle [open $sdc]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*(set_timing_derate\s.*)$} $line -> derate]} {
+    lappend notes "derate $derate"
+  }
+}
+close $handle
+
 # worst path to each line by txc edge
 # A line's late offset is the window less its setup slack and its early offset is its hold
 # slack less the window. Both carry the txc uncertainty, the OCV derates and the pessimism
 # removal of the shared pclk tree, as the sign-off checks do.
 set offsets {}
+set txc_times {}
 foreach side {max min} {
   foreach path [find_timing_paths -path_delay $side -to $lane_ports -group_path_count 100000 -endpoint_path_count 16] {
     # the margin is the max delay for setup and the negated min delay for hold
@@ -184,11 +233,25 @@ foreach side {max min} {
     } else {
       dict set offsets $key [expr {min($offset, [dict get $offsets $key])}]
     }
+
+    # txc's own edge after the pclk edge at the pins, early from setup and late from hold
+    set latency [expr {[$path target_clk_delay] * 1e12}]
+    set key [list [dict get $lane_of [get_full_name [$path pin]]] $edge]
+    if {![dict exists $txc_times $key $side]} {
+      dict set txc_times $key $side $latency
+    } elseif {$side eq "max"} {
+      dict set txc_times $key $side [expr {min($latency, [dict get $txc_times $key $side])}]
+    } else {
+      dict set txc_times $key $side [expr {max($latency, [dict get $txc_times $key $side])}]
+    }
   }
 }
 
 # table
 set handle [open $sheet a]
+foreach note $notes {
+  puts $handle "# $corner $note"
+}
 set misses 0
 set worst 0.0
 set worst_line none
@@ -211,9 +274,21 @@ dict for {port lines} $lanes {
         set worst [expr {max(abs($early), abs($late))}]
         set worst_line "$line $edge"
       }
-      puts $handle [format "%-4d  %-10s  %-6s  %-4s  %8.1f  %8.1f  %8.1f  %s" $port $line $corner $edge \
+      # two decimals, so that an offset just past the window keeps its sign in the data sheet
+      puts $handle [format "%-4d  %-10s  %-6s  %-4s  %8.2f  %8.2f  %8.1f  %s" $port $line $corner $edge \
         $early $late $window $result]
     }
+  }
+
+  # txc rows count from the pclk edge at its pin and have no window
+  foreach edge {rise fall} {
+    foreach side {max min} {
+      if {![dict exists $txc_times [list $port $edge] $side]} {
+        fail "no txc$port latency at its $edge edge ($corner)"
+      }
+    }
+    puts $handle [format "%-4d  %-10s  %-6s  %-4s  %8.2f  %8.2f  %8s  %s" $port txc$port $corner $edge \
+      [dict get $txc_times [list $port $edge] max] [dict get $txc_times [list $port $edge] min] - reference]
   }
 }
 close $handle

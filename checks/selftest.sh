@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 cases=tests/cases/checks
-work=build/checks/selftest
+work=${SELFTEST_WORK:-build/checks/selftest}
 mkdir -p "$work"
 failures=0
 
@@ -44,16 +44,38 @@ expect_failure reset_xcheck "deq_valid unknown" \
   checks/reset_xcheck --work "$work" $cases/reset_unknown.v
 expect_failure scan_shift "do not shift" \
   checks/scan_shift --work "$work" $cases/scan_broken.v
+# the two chains with working lockup latches must pass for the count to read 1 of 3
+expect_failure scan_shift_lockup "1 of 3 chains do not shift" \
+  checks/scan_shift --work "$work" $cases/scan_lockup.v
 expect_failure flat_timing "core_clk .*FAIL" \
   sta -no_init -exit checks/flat_timing.tcl
+expect_failure flat_timing_shift "1 register clock pins see no clock, first held/CLK" \
+  env MODE=shift CORNER=SS TOP_NETLIST=$cases/flat_shift/hopea_pwe.v TOP_SPEF_SS=$cases/flat_shift/hopea_pwe.spef \
+  SDC_DIR=$cases/flat_shift sta -no_init -exit checks/flat_timing.tcl
+if grep -q "miss their active clock edge" "$work/flat_timing_shift.log"; then
+  echo "selftest: flat_timing_shift lost the rising edge behind the open clock gate"
+  failures=$((failures + 1))
+fi
 expect_failure lane_report "outside the window" \
   sta -no_init -exit checks/lane_report.tcl
+expect_failure lane_datasheet "rows missing" \
+  python3 scripts/lane_datasheet.py $work/lane_timing.txt --run "the self-test" --out $work/lane_datasheet.rst
 expect_failure flat_timing_input "names a missing file" \
   env PORT_SPEF_SS=$work/absent.spef sta -no_init -exit checks/flat_timing.tcl
 expect_failure lane_report_input "names a missing file" \
   env PORT_SPEF_SS=$work/absent.spef sta -no_init -exit checks/lane_report.tcl
 expect_failure level_figures "channel_um .*FAIL" \
   openroad -no_init -python checks/level_figures.py $cases/wide_channel.def
+expect_failure handoff_input "missing input" \
+  bash scripts/handoff.sh $work/absent $work/absent $work/handoff
+
+# lane monitor assertions, on lanes that send from the wrong pclk edge
+expect_failure lane_word_edge "lane_word_edge" \
+  checks/lane_bench --work "$work" checks/lane_cases/late_word.sv
+expect_failure lane_txc_rise "lane_txc_rise" \
+  checks/lane_bench --work "$work" checks/lane_cases/swapped_txc.sv
+expect_failure lane_txc_fall "lane_txc_fall" \
+  checks/lane_bench --work "$work" checks/lane_cases/swapped_txc.sv
 
 if [ $failures -ne 0 ]; then
   echo "selftest: FAIL ($failures checks)"

@@ -298,6 +298,17 @@ overflow, DRC the router's markers.
      - lane_exceptions.rst
    * - hopea_pwe
      - 2347446 (working tree)
+     - own flat timing on the layout of 11bfd24 (partition 25c3d5b): shift timed on all 47,533 core_clk registers, budgets from sign-off's reference registers; FAIL (setup, hold, clock skew and insertion, txc)
+     - -11.7 (flat)
+     -
+     - -10.6 at FF
+     -
+     -
+     -
+     -
+     - flat_check_modes.rst
+   * - hopea_pwe
+     - 2347446 (working tree)
      - RTL with a second register on the cfg read return, ports stand-in, function checks: lock, design, bench, coverage and mutants pass, goals ERROR (no die area without a layout)
      -
      -
