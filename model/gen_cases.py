@@ -555,6 +555,7 @@ def fullset():
     for port in range(8):
         for vc in quads[port]:
             case.set_increment(port, vc, *gcra[(port, vc)])
+    wait_with_four(case, packet, singles, gcra)
     case.finish()
     for port in range(8):
         case.check(PORT_BASE + port * 0x1000 + 0x808)
@@ -562,6 +563,38 @@ def fullset():
             case.check(0x2000 + (port * placer.BLOCK_ENTRIES + entry) * 8)
             case.check(0x2800 + (port * placer.BLOCK_ENTRIES + entry) * 4)
     return case
+
+
+def wait_with_four(case, packet, vcs, gcra):
+    """Let the given VCs of each port wait at T = 0 with four cells while the slot count passes their TAT.
+
+    Their TAT is read with pclk stopped, the lines run for 16 slots, and it must read the same again. The
+    shaper's idle test reads each VC's backlog separately, so the VCs that waited with one cell before wait
+    here with four. The cells sent so far leave first, so that the buffer holds only these.
+    """
+    case.send()
+    case.drain()
+    for port, port_vcs in vcs.items():
+        for vc in port_vcs:
+            case.set_increment(port, vc, 0)
+    for port, port_vcs in vcs.items():
+        for vc in port_vcs:
+            packet(port, [vc] * 4)
+    case.send()
+
+    for port, port_vcs in vcs.items():
+        case.op(OP_HOLD_LINE, PORT_BASE + port * 0x1000, sum(1 << vc for vc in port_vcs))
+    for port in vcs:
+        case.op(OP_FREE_LINE, PORT_BASE + port * 0x1000, 0)
+    case.wait(16 * SLOT_CORE_CYCLES)
+    for port in vcs:
+        case.op(OP_HOLD_LINE, PORT_BASE + port * 0x1000, 0)
+    for port, port_vcs in vcs.items():
+        case.op(OP_FREE_LINE, PORT_BASE + port * 0x1000, sum(1 << vc for vc in port_vcs))
+
+    for port, port_vcs in vcs.items():
+        for vc in port_vcs:
+            case.set_increment(port, vc, *gcra[(port, vc)])
 
 
 def ahb():

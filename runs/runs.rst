@@ -329,3 +329,14 @@ overflow, DRC the router's markers.
      -
      -
      - cfg_read_stage.rst
+   * - pwe_port, hopea_pwe
+     - 60516c2 (working tree)
+     - fullset vectors with a four-cell wait for the even VCs, function checks (hopea_pwe with the ports stand-in): lock, design, bench, coverage and mutants pass on both, partition mutants 28 of 30 (survivor 12 caught), top 28 of 30 and 19 of 20 as before, coverage unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_survivors.rst

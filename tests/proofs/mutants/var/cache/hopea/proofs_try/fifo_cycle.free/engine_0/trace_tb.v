@@ -1,0 +1,130 @@
+`ifndef VERILATOR
+module testbench;
+  reg [4095:0] vcdfile;
+  reg clock;
+`else
+module testbench(input clock, output reg genclock);
+  initial genclock = 1;
+`endif
+  reg genclock = 1;
+  reg [31:0] cycle = 0;
+  reg [1:0] PI_free_gray;
+  reg [1:0] PI_take_gray;
+  wire [0:0] PI_clk = clock;
+  reg [4:0] PI_cb_vc;
+  reg [31:0] PI_start_slot_all;
+  reg [0:0] PI_rst_n;
+  reg [629:0] PI_vc_out_all;
+  reg [0:0] PI_line_up;
+  reg [63:0] PI_cb_data;
+  reg [0:0] PI_deq_max_clear;
+  reg [0:0] PI_cb_first;
+  reg [0:0] PI_grant_valid;
+  reg [0:0] PI_cb_valid;
+  reg [0:0] PI_scan_en;
+  miter UUT (
+    .free_gray(PI_free_gray),
+    .take_gray(PI_take_gray),
+    .clk(PI_clk),
+    .cb_vc(PI_cb_vc),
+    .start_slot_all(PI_start_slot_all),
+    .rst_n(PI_rst_n),
+    .vc_out_all(PI_vc_out_all),
+    .line_up(PI_line_up),
+    .cb_data(PI_cb_data),
+    .deq_max_clear(PI_deq_max_clear),
+    .cb_first(PI_cb_first),
+    .grant_valid(PI_grant_valid),
+    .cb_valid(PI_cb_valid),
+    .scan_en(PI_scan_en)
+  );
+`ifndef VERILATOR
+  initial begin
+    if ($value$plusargs("vcd=%s", vcdfile)) begin
+      $dumpfile(vcdfile);
+      $dumpvars(0, testbench);
+    end
+    #5 clock = 0;
+    while (genclock) begin
+      #5 clock = 0;
+      #5 clock = 1;
+    end
+  end
+`endif
+  initial begin
+`ifndef VERILATOR
+    #1;
+`endif
+    UUT.u_m.cycle = 8'b00000000;
+    UUT.u_m.deq_max = 8'b00000000;
+    UUT.u_m.drop_left = 2'b00;
+    UUT.u_m.keep_cell = 1'b0;
+    UUT.u_m.pending = 2'b00;
+    UUT.u_m.\stamp[0]  = 8'b00000000;
+    UUT.u_m.\stamp[1]  = 8'b00000000;
+    UUT.u_m.stamp_pop = 1'b0;
+    UUT.u_m.stamp_push = 1'b0;
+    UUT.u_o.cycle = 8'b00000000;
+    UUT.u_o.deq_max = 8'b00000000;
+    UUT.u_o.drop_left = 2'b00;
+    UUT.u_o.keep_cell = 1'b0;
+    UUT.u_o.pending = 2'b00;
+    UUT.u_o.\stamp[0]  = 8'b00000000;
+    UUT.u_o.\stamp[1]  = 8'b00000000;
+    UUT.u_o.stamp_pop = 1'b0;
+    UUT.u_o.stamp_push = 1'b0;
+
+    // state 0
+    PI_free_gray = 2'b00;
+    PI_take_gray = 2'b00;
+    PI_cb_vc = 5'b00000;
+    PI_start_slot_all = 32'b00000000000000000000000000000000;
+    PI_rst_n = 1'b0;
+    PI_vc_out_all = 630'b000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000;
+    PI_line_up = 1'b1;
+    PI_cb_data = 64'b0000000000000000000000000000000000000000000000000000000000000000;
+    PI_deq_max_clear = 1'b1;
+    PI_cb_first = 1'b0;
+    PI_grant_valid = 1'b0;
+    PI_cb_valid = 1'b1;
+    PI_scan_en = 1'b0;
+  end
+  always @(posedge clock) begin
+    // state 1
+    if (cycle == 0) begin
+      PI_free_gray <= 2'b00;
+      PI_take_gray <= 2'b00;
+      PI_cb_vc <= 5'b00000;
+      PI_start_slot_all <= 32'b00000000000000000000000000000000;
+      PI_rst_n <= 1'b1;
+      PI_vc_out_all <= 630'b000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000;
+      PI_line_up <= 1'b1;
+      PI_cb_data <= 64'b0000000000000000000000000000000000000000000000000000000000000000;
+      PI_deq_max_clear <= 1'b0;
+      PI_cb_first <= 1'b1;
+      PI_grant_valid <= 1'b0;
+      PI_cb_valid <= 1'b1;
+      PI_scan_en <= 1'b0;
+    end
+
+    // state 2
+    if (cycle == 1) begin
+      PI_free_gray <= 2'b00;
+      PI_take_gray <= 2'b00;
+      PI_cb_vc <= 5'b00000;
+      PI_start_slot_all <= 32'b00000000000000000000000000000000;
+      PI_rst_n <= 1'b0;
+      PI_vc_out_all <= 630'b000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000000;
+      PI_line_up <= 1'b0;
+      PI_cb_data <= 64'b0000000000000000000000000000000000000000000000000000000000000000;
+      PI_deq_max_clear <= 1'b0;
+      PI_cb_first <= 1'b0;
+      PI_grant_valid <= 1'b0;
+      PI_cb_valid <= 1'b0;
+      PI_scan_en <= 1'b0;
+    end
+
+    genclock <= cycle < 2;
+    cycle <= cycle + 1;
+  end
+endmodule

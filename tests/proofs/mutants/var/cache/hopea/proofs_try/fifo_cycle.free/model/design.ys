@@ -1,0 +1,15 @@
+# running in /work/main/tests/proofs/mutants/var/cache/hopea/proofs_try/fifo_cycle.free/src/
+read_slang  --top miter --compat vcs --ignore-timing hopea_pkg.sv gate_stub.sv sync_bit.sv port_fifo_write.sv port_fifo_write_mutant.sv miter.sv
+prep -top miter
+memory_map
+opt_clean
+setundef -zero -init
+async2sync
+techmap
+opt -fast
+setundef -zero
+
+hierarchy -smtcheck
+rename -witness
+write_jny -no-connections ../model/design.json
+write_rtlil ../model/design.il

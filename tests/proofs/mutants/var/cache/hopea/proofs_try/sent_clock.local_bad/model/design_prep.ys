@@ -1,0 +1,15 @@
+# running in /work/main/tests/proofs/mutants/var/cache/hopea/proofs_try/sent_clock.local_bad/model/
+read_rtlil design.il
+scc -select; simplemap; select -clear
+memory_nordff
+clk2fflogic
+opt_clean
+formalff -setundef -clk2ff -ff2anyinit -hierarchy
+chformal -live -fair -cover -remove
+opt_clean
+check
+setundef -undriven -anyseq
+opt -fast
+rename -witness
+opt_clean
+write_rtlil ../model/design_prep.il
