@@ -53,6 +53,7 @@ ci-early: ci-flow
 ci-checks: ci-flow
 	$(MAKE) LEVEL=pwe_port check-floorplan
 	bash checks/selftest.sh
+	bash tests/proofs/mutants/run.sh
 
 # whole sign-off: every level to GDS, the sign-off command, then the own checks
 PORT := build/flow/pwe_port
