@@ -72,6 +72,7 @@ foreach clock {core_clk pclk} {
 # kit's gates time CLK to GCLK by an unconditional arc, the only one with a rising GCLK, beside a
 # fall arc under "ENA + !ENA SE". With scan_en at 1 OpenSTA disables the unconditional arc, which
 # left every register behind a gate without its active edge in shift.
+# The same pass names each gate cell and its clock pin, since OpenSTA has no query for either.
 proc unconditional_gates {path copy} {
   set handle [open $path rb]
   set text [read $handle]
@@ -80,7 +81,7 @@ proc unconditional_gates {path copy} {
     set text [zlib gunzip $text]
   }
   if {[string first clock_gate_out_pin $text] < 0} {
-    return [list $path 0]
+    return [list $path 0 {}]
   }
 
   # when lines in the timing groups of a clock gate output pin are left out
@@ -90,10 +91,18 @@ proc unconditional_gates {path copy} {
   set gate_pin 0
   set timing_depth -1
   set dropped 0
+  set cell ""
+  set pin ""
+  set gates {}
   foreach line [split $text \n] {
-    if {[regexp {^\s*pin\s*\(} $line]} {
+    regexp {^\s*cell\s*\(\s*"?([^")\s]+)} $line -> cell
+    if {[regexp {^\s*clock_gating_integrated_cell\s*:} $line]} {
+      dict set gates $cell ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)} $line -> pin]} {
       set pin_depth $depth
       set gate_pin 0
+    } elseif {$pin_depth >= 0 && [regexp {^\s*clock_gate_clock_pin\s*:\s*true} $line]} {
+      dict set gates $cell $pin
     } elseif {$pin_depth >= 0 && [regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
       set gate_pin 1
     } elseif {$gate_pin && [regexp {^\s*timing\s*\(\s*\)} $line]} {
@@ -115,10 +124,15 @@ proc unconditional_gates {path copy} {
   if {$depth != 0} {
     error "unbalanced braces in $path"
   }
+  dict for {cell pin} $gates {
+    if {$pin eq ""} {
+      error "clock gate $cell has no clock_gate_clock_pin"
+    }
+  }
   set handle [open $copy wb]
   puts -nonewline $handle [join $kept \n]
   close $handle
-  return [list $copy $dropped]
+  return [list $copy $dropped $gates]
 }
 
 if {$corner eq "SS"} {
@@ -129,13 +143,15 @@ if {$corner eq "SS"} {
 set work [expr {[info exists ::env(FLAT_WORK)] ? $::env(FLAT_WORK) : "build/checks/flat"}]
 file mkdir $work
 set gate_arcs 0
+set gate_cells {}
 foreach lib $cell_libs {
   set copy $work/[file tail [string map {.gz {}} $lib]]
   if {[catch {unconditional_gates $lib $copy} result]} {
     fail "cannot copy $lib: $result"
   }
-  lassign $result path dropped
+  lassign $result path dropped gates
   incr gate_arcs $dropped
+  set gate_cells [dict merge $gate_cells $gates]
   read_liberty $path
 }
 foreach lib [need MACRO_LIBS] {
@@ -246,7 +262,7 @@ foreach clock [names [get_clocks -quiet pclk*]] {
 
 puts "flat_timing: $scene, [llength $partitions] partitions, [llength [get_cells -hierarchical *]] instances,\
   $gate_arcs clock gate arcs without condition"
-set failures 0
+set missed {}
 
 # slack by clock
 # Paths are taken in slack order over every path group, because the first group returned
@@ -255,76 +271,104 @@ puts [format "%-10s %10s %10s  %s" clock setup_ps hold_ps "worst setup path; wor
 foreach clock [names [all_clocks]] {
   set row [format "%-10s" $clock]
   set where {}
-  foreach side {max min} {
+  foreach {side check} {max setup min hold} {
     set path [lindex [find_timing_paths -path_delay $side -to [get_clocks $clock] -sort_by_slack] 0]
     if {$path eq ""} {
       append row [format " %10s" none]
       lappend where none
-      incr failures
+      lappend missed "$clock has no $check path"
       continue
     }
     set slack [expr {[$path slack] * 1e12}]
     append row [format " %10.1f" $slack]
     lappend where "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
     if {$slack < 0} {
-      incr failures
+      lappend missed [format "%s %s slack %.1f ps" $clock $check $slack]
     }
   }
   puts "$row  [join $where {; }]"
 }
 
-# clock arrival at every register
-# a register's latency is the mean of its early and late arrival, so that the
-# OCV derates do not count as skew
-proc latencies {clock} {
-  set period [get_property [get_clocks $clock] period]
-  set found {}
-  set seen {}
-  foreach {edge option offset} [list rise -rise_clock 0.0 fall -fall_clock [expr {$period / 2.0}]] {
-    foreach pin [all_registers $option $clock -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match ICG* [get_property $cell ref_name]]} {
-        continue
-      }
-      dict set seen [get_full_name $pin] 1
-      set late [get_property $pin arrival_max_$edge]
-      set early [get_property $pin arrival_min_$edge]
-      if {![string is double -strict $late] || ![string is double -strict $early]} {
-        fail "no $edge arrival of $clock at [get_full_name $pin]"
-      }
-
-      # the edge is missing where case analysis blocks it
-      if {abs($late) > 1e6 || abs($early) > 1e6} {
-        lappend ::unreached [get_full_name $pin]
-        continue
-      }
-      lappend found [list [expr {($late + $early) / 2.0 - $offset}] [get_full_name $pin]]
+# clock gates
+set gate_pins {}
+if {[dict size $gate_cells]} {
+  set filter [join [lmap cell [dict keys $gate_cells] { string cat "ref_name == " $cell }] " || "]
+  foreach gate [get_cells -hierarchical -quiet -filter $filter *] {
+    set pin [get_pins -quiet -of_objects $gate -filter "lib_pin_name == [dict get $gate_cells [get_property $gate ref_name]]"]
+    if {![llength $pin]} {
+      fail "clock gate [get_full_name $gate] has no clock pin"
     }
+    lappend gate_pins $pin
+  }
+}
+
+# clock arrival at every register and clock gate
+# a pin's latency is the mean of its early and late arrival, so that the
+# OCV derates do not count as skew
+proc latency {pin edge offset} {
+  set late [get_property $pin arrival_max_$edge]
+  set early [get_property $pin arrival_min_$edge]
+  if {![string is double -strict $late] || ![string is double -strict $early]} {
+    fail "no $edge arrival at [get_full_name $pin]"
   }
 
-  # SRAM clock pins that all_registers does not infer from the views' checks
-  foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *] {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
-      if {[dict exists $seen [get_full_name $pin]] || $clock ni [names [get_property $pin clocks]]} {
+  # the edge is missing where case analysis blocks it
+  if {abs($late) > 1e6 || abs($early) > 1e6} {
+    lappend ::unreached [get_full_name $pin]
+    return ""
+  }
+  return [expr {($late + $early) / 2.0 - $offset}]
+}
+
+proc register_latencies {clock left_out} {
+  set period [get_property [get_clocks $clock] period]
+  set found {}
+  foreach {edge option offset} [list rise -rise_clock 0.0 fall -fall_clock [expr {$period / 2.0}]] {
+    foreach pin [all_registers $option $clock -clock_pins] {
+      set name [get_full_name $pin]
+      if {[dict exists $left_out $name]} {
         continue
       }
-      set late [get_property $pin arrival_max_rise]
-      set early [get_property $pin arrival_min_rise]
-      if {![string is double -strict $late] || ![string is double -strict $early]} {
-        fail "no rise arrival of $clock at [get_full_name $pin]"
+      set value [latency $pin $edge $offset]
+      if {$value ne ""} {
+        lappend found [list $value $name]
       }
-      if {abs($late) > 1e6 || abs($early) > 1e6} {
-        lappend ::unreached [get_full_name $pin]
-        continue
-      }
-      lappend found [list [expr {($late + $early) / 2.0}] [get_full_name $pin]]
     }
   }
   return $found
 }
 
+# a gate's latch closes on the rising edge at its clock pin
+proc gate_latencies {clock pins} {
+  set found {}
+  foreach pin $pins {
+    if {$clock ni [names [get_property $pin clocks]]} {
+      continue
+    }
+    set value [latency $pin rise 0.0]
+    if {$value ne ""} {
+      lappend found [list $value [get_full_name $pin]]
+    }
+  }
+  return $found
+}
+
+# skew and insertion
+# SRAM clock pins are hung early on purpose and are judged against their drivers below. The
+# write clock of a register file has no clock-to-output arc, so the pins are taken from the
+# views' clock attribute rather than from is_register_clock.
+set sram_pins {}
+foreach sram $srams {
+  foreach port [get_lib_pins -of_objects [get_lib_cells -of_objects $sram] -filter "is_clock == 1"] {
+    lappend sram_pins {*}[get_pins -of_objects $sram -filter "lib_pin_name == [get_name $port]"]
+  }
+}
+set sram_names {}
+foreach pin $sram_pins {
+  dict set sram_names [get_full_name $pin] 1
+}
 set unreached {}
-puts [format "%-10s %9s %10s %8s %8s %12s %8s  %s" clock registers earliest_ps skew_ps limit insertion_ps limit result]
+puts [format "%-10s %9s %6s %11s %8s %6s %12s %6s  %s" clock registers gates earliest_ps skew_ps limit insertion_ps limit result]
 set pclks [names [get_clocks -quiet pclk*]]
 if {![llength $pclks]} {
   fail "$scene: no pclk clock is defined"
@@ -333,54 +377,153 @@ foreach clock [concat core_clk $pclks] {
   if {![llength [get_clocks -quiet $clock]]} {
     fail "$scene: clock $clock is not defined"
   }
-  set kind [expr {$clock eq "core_clk" ? "core_clk" : "pclk"}]
-  set arrivals [latencies $clock]
-  if {![llength $arrivals]} {
+  set registers [register_latencies $clock $sram_names]
+  if {![llength $registers]} {
     fail "$scene: $clock reaches no register"
   }
-  set arrivals [lsort -real -index 0 $arrivals]
+  if {$clock eq "core_clk"} {
+    set kind core_clk
+    set gates [gate_latencies $clock $gate_pins]
+    set gate_count [llength $gates]
+    set core_register_items $registers
+    set core_gate_items $gates
+    set core_registers {}
+    foreach item $registers {
+      dict set core_registers [lindex $item 1] [lindex $item 0]
+    }
+  } else {
+    set kind pclk
+    set gates {}
+    set gate_count -
+  }
+  set arrivals [lsort -real -index 0 [concat $registers $gates]]
   set earliest [lindex $arrivals 0 0]
   set latest [lindex $arrivals end 0]
   set skew [expr {$latest - $earliest}]
   set skew_limit [dict get $limits $kind skew_ns]
   set insertion_limit [dict get $limits $kind insertion_ns]
   set result pass
-  if {$skew > $skew_limit || $latest > $insertion_limit} {
-    set result "FAIL (earliest [lindex $arrivals 0 1], latest [lindex $arrivals end 1])"
-    incr failures
+  if {$skew > $skew_limit} {
+    lappend missed [format "%s skew %.1f ps, limit %.1f ps" $clock $skew $skew_limit]
+    set result FAIL
   }
-  puts [format "%-10s %9d %10.1f %8.1f %8.1f %12.1f %8.1f  %s" $clock [llength $arrivals] \
+  if {$latest > $insertion_limit} {
+    lappend missed [format "%s insertion %.1f ps, limit %.1f ps" $clock $latest $insertion_limit]
+    set result FAIL
+  }
+  if {$result eq "FAIL"} {
+    append result " (earliest [lindex $arrivals 0 1], latest [lindex $arrivals end 1])"
+  }
+  puts [format "%-10s %9d %6s %11.1f %8.1f %6.1f %12.1f %6.1f  %s" $clock [llength $registers] $gate_count \
     $earliest $skew $skew_limit $latest $insertion_limit $result]
 }
 
-# registers without a clock
-set clock_pins [all_registers -clock_pins]
-foreach sram $srams {
-  set clock_pins [concat $clock_pins [get_pins -quiet -of_objects $sram -filter "is_register_clock == 1"]]
+# core_clk by level and kind
+set partition_names [names $partitions]
+set groups {}
+foreach {kind items} [list registers $core_register_items "clock gates" $core_gate_items] {
+  foreach item $items {
+    set level [expr {[lindex [split [lindex $item 1] /] 0] in $partition_names ? "partition" : "top"}]
+    dict lappend groups "$level $kind" [lindex $item 0]
+  }
 }
-set unclocked {}
-foreach pin $clock_pins {
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+puts [format "%-22s %7s %11s %9s" core_clk_pins count earliest_ps latest_ps]
+foreach group {"top registers" "partition registers" "top clock gates" "partition clock gates"} {
+  if {![dict exists $groups $group]} {
+    puts [format "%-22s %7d %11s %9s" $group 0 - -]
     continue
   }
+  set values [dict get $groups $group]
+  puts [format "%-22s %7d %11.1f %9.1f" $group [llength $values] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+}
+
+# SRAM clock lead over its drivers, ps
+# The drivers are the core_clk flops whose outputs reach the inputs that the SRAM view checks
+# against this clock pin. Flops of other clocks and input ports are left out.
+set lead_min 40.0
+set lead_max 60.0
+set width [tcl::mathfunc::max 14 {*}[lmap name [dict keys $sram_names] { string length $name }]]
+puts [format "%-*s %10s %7s %14s %7s %9s  %s" $width sram_clock_pin arrival_ps drivers driver_mean_ps lead_ps window_ps result]
+foreach pin $sram_pins {
+  set name [get_full_name $pin]
+  if {"core_clk" ni [names [get_property $pin clocks]]} {
+    lappend missed "$name sees no core_clk"
+    puts [format "%-*s %10s %7s %14s %7s %9s  %s" $width $name - - - - - "FAIL (no core_clk)"]
+    continue
+  }
+  set arrival [latency $pin rise 0.0]
+  if {$arrival eq ""} {
+    puts [format "%-*s %10s %7s %14s %7s %9s  %s" $width $name - - - - - "FAIL (no rising edge)"]
+    continue
+  }
+  set sram [get_cells -of_objects $pin]
+  set inputs {}
+  foreach input [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[llength [get_timing_edges -from $pin -to $input]]} {
+      lappend inputs $input
+    }
+  }
+  set drivers {}
+  if {[llength $inputs]} {
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      set start_name [get_full_name $start]
+      if {[dict exists $core_registers $start_name]} {
+        dict set drivers $start_name [dict get $core_registers $start_name]
+      }
+    }
+  }
+  if {![dict size $drivers]} {
+    lappend missed "$name has no core_clk flop on its inputs"
+    puts [format "%-*s %10.1f %7d %14s %7s %9s  %s" $width $name $arrival 0 - - - "FAIL (no driver)"]
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $drivers]] / [dict size $drivers]}]
+  set lead [expr {$mean - $arrival}]
+  set result pass
+  if {$lead < $lead_min || $lead > $lead_max} {
+    lappend missed [format "%s leads its drivers by %.1f ps, window %.0f to %.0f ps" $name $lead $lead_min $lead_max]
+    set result FAIL
+  }
+  puts [format "%-*s %10.1f %7d %14.1f %7.1f %9s  %s" $width $name $arrival [dict size $drivers] $mean $lead \
+    [format "%.0f-%.0f" $lead_min $lead_max] $result]
+}
+
+# pins without a clock
+set unclocked {}
+foreach pin [concat [all_registers -clock_pins] $sram_pins] {
   if {![llength [get_property $pin clocks]]} {
     dict set unclocked [get_full_name $pin] 1
   }
 }
-set unreached [lmap name $unreached { if {[dict exists $unclocked $name]} continue; set name }]
-
+set gates_unclocked {}
+foreach pin $gate_pins {
+  if {![llength [get_property $pin clocks]]} {
+    dict set gates_unclocked [get_full_name $pin] 1
+  }
+}
+set unreached [lmap name $unreached {
+  if {[dict exists $unclocked $name] || [dict exists $gates_unclocked $name]} continue
+  set name
+}]
 if {[llength $unreached]} {
-  puts "flat_timing: $scene: [llength $unreached] register clock pins miss their active clock edge, first [lindex $unreached 0]"
-  incr failures
+  lappend missed "[llength $unreached] clock pins miss their active clock edge, first [lindex $unreached 0]"
 }
 if {[dict size $unclocked]} {
-  puts "flat_timing: $scene: [dict size $unclocked] register clock pins see no clock, first [lindex [lsort -dictionary [dict keys $unclocked]] 0]"
-  incr failures
+  lappend missed "[dict size $unclocked] register clock pins see no clock, first [lindex [lsort -dictionary [dict keys $unclocked]] 0]"
 }
+if {[dict size $gates_unclocked]} {
+  lappend missed "[dict size $gates_unclocked] clock gate pins see no clock, first [lindex [lsort -dictionary [dict keys $gates_unclocked]] 0]"
+}
+
+# verdict
 if {$partial} {
   puts "flat_timing: note: $partial drivers have parasitics in part"
 }
-if {$failures} {
-  fail "$scene: $failures limits missed"
+foreach item $missed {
+  puts "flat_timing: $scene: miss: $item"
+}
+if {[llength $missed]} {
+  fail "$scene: [llength $missed] items missed"
 }
 puts "flat_timing: $scene pass"

@@ -56,6 +56,16 @@ if grep -q "miss their active clock edge" "$work/flat_timing_shift.log"; then
   echo "selftest: flat_timing_shift lost the rising edge behind the open clock gate"
   failures=$((failures + 1))
 fi
+clock_pins=(env MODE=func CORNER=SS TOP_NETLIST=$cases/flat_clock_pins/hopea_pwe.v
+  TOP_SPEF_SS=$cases/flat_clock_pins/hopea_pwe.spef SDC_DIR=$cases/flat_clock_pins)
+expect_failure flat_timing_gate "core_clk .*FAIL (earliest gate/CLK" \
+  "${clock_pins[@]}" sta -no_init -exit checks/flat_timing.tcl
+expect_failure flat_timing_sram "sram_late/clk leads its drivers by" \
+  "${clock_pins[@]}" sta -no_init -exit checks/flat_timing.tcl
+if grep -q "sram_early/clk leads" "$work/flat_timing_sram.log"; then
+  echo "selftest: flat_timing_sram failed the SRAM inside its window"
+  failures=$((failures + 1))
+fi
 expect_failure lane_report "outside the window" \
   sta -no_init -exit checks/lane_report.tcl
 expect_failure lane_datasheet "rows missing" \

@@ -169,3 +169,131 @@ The check fails in all four sessions, now on figures of the layout alone:
 
 The TT corner was not run, and the lane report, which reads the SDC flat in
 the same way, was not changed or run.
+
+Clock gates in the skew, SRAM clock pins apart
+----------------------------------------------
+
+After the first full pass the core_clk skew figure was corrected (Hopea-PWE
+architecture, section 11). The 100 ps now covers every register and clock gate
+clock pin of both levels, counted from the core_clk port, and the SRAM clock
+pins are held to a window of their own, 40 to 60 ps ahead of the mean of the
+flops that drive them. The check of 60516c2 counted the SRAM clock pins in the
+skew and left the clock gates out, so its 223.0 ps at SS was set by an SRAM
+bank clock that the tree takes off early on purpose. It also saw only 14 of the
+16 SRAM clock pins. The write clock of each register file has no
+clock-to-output arc, and OpenSTA does not take it for a register clock.
+
+The check now takes core_clk skew and insertion over the register clock pins
+and the clock gate clock pins of the top and all partitions. A clock gate is a
+cell whose Liberty view is a ``clock_gating_integrated_cell``, read in the same
+pass that copies the gate libraries. Each SRAM clock pin, taken from the views'
+clock attribute, is judged against the mean latency of the core_clk flops whose
+outputs reach the inputs that its view checks against that pin. pclkN is judged
+as before. Every failing item is printed on a line of its own ahead of the
+verdict.
+
+The whole check ran once on the same saved files as above, with the script as
+changed here, in 21 minutes::
+
+    env LIB_SLOW="$LIB_SLOW" LIB_FAST="$LIB_FAST" MACRO_LIBS="$MACRO_LIBS" \
+      TOP_NETLIST=/var/cache/hopea/save/hopea_pwe_11bfd24/6_final.v \
+      TOP_SPEF_SS=/var/cache/hopea/save/hopea_pwe_11bfd24/6_final_SS.spef \
+      TOP_SPEF_FF=/var/cache/hopea/save/hopea_pwe_11bfd24/6_final_FF.spef \
+      PORT_NETLIST=/var/cache/hopea/save/pwe_port_25c3d5b/6_final.v \
+      PORT_SPEF_SS=/var/cache/hopea/save/pwe_port_25c3d5b/pwe_port_SS.spef \
+      PORT_SPEF_FF=/var/cache/hopea/save/pwe_port_25c3d5b/pwe_port_FF.spef \
+      FLAT_WORK=/var/cache/hopea/flatskew/work sta -no_init -exit checks/flat_timing.tcl
+
+The func session at SS prints::
+
+    clock      registers  gates earliest_ps  skew_ps  limit insertion_ps  limit  result
+    core_clk       47519   1355       376.8    243.1  100.0        619.9  595.0  FAIL (earliest _68377_/CLK, latest u_cfg_bus.host_rdata[17]$_SDFFE_PP0P_/CLK)
+    core_clk_pins            count earliest_ps latest_ps
+    top registers             9927       463.6     619.9
+    partition registers      37592       497.1     545.6
+    top clock gates            363       376.8     479.5
+    partition clock gates      992       409.8     459.3
+
+The earliest pin is the clock gate ``_68377_`` (ICGx4_ASAP7_75t_SL), whose CLK
+is on ``clknet_leaf_43_regs_root``, a leaf of the top's register tree. In the
+netlist 326 of the 363 top gates hang on such leaves and drive their registers
+through GCLK, so they come ahead of them. The registers alone span 156.3 ps at
+SS and 136.1 ps at FF, and the gates add 86.8 ps and 51.1 ps to that. The other
+19 gates of the netlists are on the hclk tree (3 at the top) and on the pclk
+trees (2 in each partition).
+
+All figures in ps. The before rows are the second run above, with the check of
+60516c2 on the same inputs.
+
+=================================== ========= ========= ========= =========
+figure                              func SS   func FF   shift SS  shift FF
+=================================== ========= ========= ========= =========
+core_clk skew, before               223.0     173.8     223.0     173.8
+core_clk skew, after                243.1     187.2     243.1     187.2
+core_clk insertion, before          619.9     467.6     619.9     467.6
+core_clk insertion, after           619.9     467.6     619.9     467.6
+earliest pin, before                396.9     293.8     396.9     293.8
+(SRAM u_buf_mgr.g_group[0].
+g_stripe[2])
+earliest pin, after (``_68377_``)   376.8     280.4     376.8     280.4
+core_clk pins, before               47,533    47,533    47,533    47,533
+core_clk pins, after (registers     48,874    48,874    48,874    48,874
+and 1,355 clock gates)
+SRAM clock pins in the window,      2 of 16   6 of 16   2 of 16   6 of 16
+after
+pclkN skew, worst port              104.3     62.1      104.3     62.1
+pclkN insertion, worst port         253.0     145.0     253.0     145.0
+items that fail, after              35        12        24        12
+=================================== ========= ========= ========= =========
+
+Each SRAM clock pin against its drivers, the same in func and shift. The lead is
+the drivers' mean latency less the pin's arrival.
+
+=========================================== ======= ======== ======== ======== ========
+SRAM clock pin                              drivers arrival  lead     arrival  lead
+                                                    at SS    at SS    at FF    at FF
+=========================================== ======= ======== ======== ======== ========
+u_buf_mgr.g_group[0].g_stripe[0] clk        141     464.1    36.2     333.4    36.3
+u_buf_mgr.g_group[0].g_stripe[1] clk        141     414.9    71.9     308.1    47.8
+u_buf_mgr.g_group[0].g_stripe[2] clk        141     396.9    91.0     293.8    62.1
+u_buf_mgr.g_group[0].g_stripe[3] clk        45      425.5    73.6     327.2    39.9
+u_buf_mgr.g_group[1].g_stripe[0] clk        141     419.5    80.9     316.5    53.3
+u_buf_mgr.g_group[1].g_stripe[1] clk        141     463.6    23.3     343.6    12.2
+u_buf_mgr.g_group[1].g_stripe[2] clk        141     448.8    39.0     338.7    17.2
+u_buf_mgr.g_group[1].g_stripe[3] clk        45      428.9    70.1     333.1    34.0
+u_buf_mgr.g_link[0] clk                     70      458.3    48.4     328.6    38.9
+u_buf_mgr.g_link[1] clk                     70      482.5    24.2     342.1    25.4
+u_buf_mgr.g_qs[0] rclk                      149     444.9    67.0     330.9    39.1
+u_buf_mgr.g_qs[0] wclk                      67      444.4    66.5     330.4    44.6
+u_buf_mgr.g_qs[1] rclk                      149     442.0    69.9     314.4    55.7
+u_buf_mgr.g_qs[1] wclk                      67      442.6    67.9     314.9    59.6
+u_pw_check.u_table clk                      302     442.2    72.3     325.3    44.1
+u_vc_lookup.u_vc_table clk                  112     471.2    46.7     335.6    31.2
+=========================================== ======= ======== ======== ======== ========
+
+The self-test case ``flat_clock_pins`` has a clock gate on the core_clk port
+whose flop arrives with the other registers, and two SRAMs fed by the same two
+flops, one 55.8 ps and one 27.6 ps ahead of them at SS. The check of 60516c2
+passes it (``flat_timing: func ss pass``, skew 55.8 ps from
+``sram_early/clk``). The changed check fails it on exactly the two items::
+
+    flat_timing: func ss: miss: core_clk skew 157.1 ps, limit 100.0 ps
+    flat_timing: func ss: miss: sram_late/clk leads its drivers by 27.6 ps, window 40 to 60 ps
+
+``checks/selftest.sh`` passes with both expectations added.
+
+The check still fails in all four sessions. Besides the slack misses and the
+pclkN skew at SS listed above, which are unchanged, these are:
+
+- core_clk skew 243.1 ps at SS and 187.2 ps at FF, and insertion 619.9 ps at
+  SS, in both modes.
+- 14 of the 16 SRAM clock pins outside the window at SS (leads of 23.3 to
+  91.0 ps) and 10 at FF (12.2 to 62.1 ps). No pin is inside the window at both
+  corners. The architecture names no corner for the window, and the check
+  judges it at both. The leads are estimates, because the SRAM views are
+  typical only.
+
+The specification's clock table (Hopea-PWE specification, Clocks and modes) and
+the figures of the Hopea-PWE integration notes, section Clocks, still give the
+old definition and its 223.0 ps, and were not changed. The window is not a key
+of ``signoff/targets.toml``. The TT corner and the lane report were not run.
