@@ -1,0 +1,93 @@
+Fifth top build
+===============
+
+The top was rebuilt from its RTL with ``make -f flow/flow.mk LEVEL=hopea_pwe
+THREADS=10 cts`` and ``THREADS=12 route`` at commit 9dd0bb2, on the views of
+the fourth routed partition (run record "Fourth routed pwe_port"). It is the
+first top with the configuration read stage (run record "Configuration read
+stage"), the SLVT partition tree, lockup latches on the scan chains and the
+denser M5 straps of ae49b9f. The fourth top build of the scripts of 4e9cc3c,
+which had reached global route, was stopped: its partition and RTL are gone.
+
+Changes
+-------
+
+- Synthesis drops flops that no output reads after the one-bit split (the head
+  bits of ``u_buf_mgr.previous_data`` and ``write_fields[0]``), which the rtl
+  check could not pair once the scan chain ran through them. Synthesis gives
+  41,875 cells, 9.0% SLVT.
+- The partition's tree is SLVT, like the top's, and every delay buffer in the
+  top's tree is SLVT as well (BUFx4 at about 20 ps a stage at SS, in place of
+  the LVT BUFx4 at about 24 ps).
+- The tree stage puts a lockup latch (DLLx1, clocked from the launching flop)
+  on every scan link whose capture clock comes more than 10 ps plus the link's
+  own delay after the launch at FF.
+- The core_clk root chain has a buffer every 100 um (160 before) and a buffer
+  halfway from the centre to each quarter of the partition trunk, the tree
+  builder's nets get ``repair_clock_nets -max_wire_length 80``, and late
+  branches move to tree nets within 60 um (100 before), all against the clock
+  slew at TT.
+- The tree stage and the route stage report, before hold repair, the top
+  registers' mean against the partition flops' mean and the packet stream pin
+  flops against the top mean at SS and FF (``flow/tree_balance.tcl``), clock
+  pins over 80 ps at SS (which stands in for 60 ps at TT, since the SLVT
+  clock cells give 1.36 to 1.48 times their TT slew at SS), and the cells that
+  hold repair adds.
+- The ECO has no useful-skew step.
+
+Tree stage and global route
+---------------------------
+
+================================== =============== =============== ======
+figure                             tree stage      global route    target
+================================== =============== =============== ======
+top registers' mean, SS            603.7 ps        653.3 ps
+partition flops' mean, SS          655.2 ps        690.9 ps
+difference, SS                     +51.6 ps        +37.5 ps        20 ps
+difference, FF                     +42.4 ps        +32.9 ps        20 ps
+pin flops from the top mean, SS    -3.7 to +20.4   -5.9 to +20.0   30 ps
+pin flops from the top mean, FF    -2.3 to +22.1   -4.2 to +25.4   30 ps
+clock pins over 80 ps at SS        40 (8 nets)     180 (18 nets)   0
+worst clock pin slew, SS           111.7 ps        196.4 ps
+cells added by hold repair         7,618           see below
+================================== =============== =============== ======
+
+The partition flops count at their clock pin plus the middle of the view's
+insertion (151.5 ps at SS, 104.6 ps at FF). The difference between the levels
+now moves by 9 ps from SS to FF (4.6 ps at global route), where the third
+build's moved by 26 ps with an LVT partition. What is left is an offset of
+two parts. The trunk is aimed 40 ps later than the view asks for, because the
+register tree read 64 ps later on the global route than on the tree stage's
+estimate in the third build. On this build it read 50 ps later and the
+partition flops 36 ps later, so 14 of the 40 ps were taken back. And the
+trunk's pins missed their target by 0 to 39 ps in pairs (``u_port4`` and
+``u_port5`` +39.4 and +38.7 ps, ``u_port0`` and ``u_port1`` +17.6 and +16.3 ps,
+the rest within 2.3 ps), with the smallest leaf buffer already on the late
+ones, so the late pairs' common trunk buffers carry more load than their
+mirror images. Which load was not analysed; the balancing steps that move
+registers and gates to other tree nets are the first suspect.
+
+The packet stream pin flops meet their 30 ps at both corners and both stages.
+
+The tree itself got slower: the top registers span 561.5 to 702.4 ps at SS on
+the tree stage's estimate (141 ps), and the tree's insertion is 702.4 ps,
+against 625.1 ps in the third build. ``repair_clock_nets`` only buffers the
+wire from a clock's source to its first buffer, so the upper nets of the
+register tree kept their long wires, and the slew misses stayed (189 clock pins
+over 60 ps at SS on the tree stage's estimate, against 139 in the fourth build
+and 94 in the third). The worst nets are the builder's upper branches
+(``clknet_1_1_0_regs_root_regs``, 175.2 ps at global route) and the leaves
+behind three clock gates (``clknet_leaf_2__36851_``, 196.4 ps).
+
+The lockup latches went on 2,619 of the 10,285 scan links (6,145 join flops on
+different clock nets). The worst hold skew left without a latch is 101.8 ps at
+FF, on a link whose 201 ps of wire buffers cover it. Hold repair at the tree
+stage still added 7,618 cells on 3,741 endpoints, mostly functional paths
+between top registers whose clocks spread over 141 ps. The tree stage's
+utilisation is 53.5% (58,231 cells, 11.9% SLVT) against the 54% limit.
+
+Global route needed 12 extra iterations to clear overflow and ended with none::
+
+    M2             2342696        312632           13.34%             0 /  0 /  0
+    M6             1652832        215963           13.07%             0 /  0 /  0
+    Total         12762801       1232785            9.66%             0 /  0 /  0
