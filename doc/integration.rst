@@ -125,12 +125,12 @@ core_clk reference of the port budgets  537.7          320.6          Third top 
                                                                       second ECO
 core_clk at the top registers, latest   619.9          467.6          Third top build,
                                                                       second ECO
-core_clk skew over top registers,       223.0          173.8          Third top build,
-partition flops and SRAM clock pins                                   second ECO
-(flat)
+core_clk skew over registers and clock  243.1          187.2          Flat check modes
+gates of both levels (flat, third
+build)
 core_clk at the partition pins, tree    326.2 to 328.1 not measured   Third top build
 stage estimate
-core_clk inside the partition, from its 218.0 to 267.9 128.1 to 163.6 Third routed
+core_clk inside the partition, from its 157.5 to 192.4 101.0 to 127.6 Fourth routed
 pin                                                                   pwe_port
 hclk at the registers, latest           104.5          66.3           Third top build,
                                                                       second ECO

@@ -586,8 +586,12 @@ Clocks and modes
 Clock        func         shift     Tree
 ============ ============ ========= ===========================================
 core_clk     889 ps       10 ns     One tree over the top, the SRAMs and the
-                                    partitions. Skew 100 ps over all levels,
-                                    insertion 595 ps.
+                                    partitions. Skew 100 ps over every
+                                    register and clock-gate clock pin of
+                                    both levels, insertion 595 ps to every
+                                    register. Each SRAM clock pin 40 to
+                                    60 ps ahead of the mean of the flops
+                                    that drive it.
 hclk         4 ns         10 ns     Small tree on the west side.
 pclkN        3.2 ns       10 ns     One tree per partition, entering beside
                                     lane N. Skew 80 ps, insertion 595 ps.
