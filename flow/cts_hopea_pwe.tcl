@@ -202,10 +202,6 @@ delete_clock [get_clocks core_clk]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The builder left upper tree nets of up to 170 um between buffers (133 ps of slew at SS in the
-# fourth build). They get buffers here, ahead of every balancing step below.
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 80
 
 global_connect
 detailed_placement
@@ -638,10 +634,11 @@ tune_memories
 # partition trunk target
 # Each partition pin is reached earlier than the top's flops by the partition's own insertion,
 # taken midway between the shortest and longest clock tree path of its timing view. On the
-# global route the register tree read 64 ps later than on this stage's M5 estimate and the trunk
-# 13 to 33 ps later, which left the top registers 40 ps after the partition flops at SS and 44
-# ps after them at FF in a trial on this placement. The trunk is aimed that much later.
-set route_allowance 40.0
+# global route the register tree reads later than on this stage's M5 estimate, and the trunk
+# less so: 50 and 36 ps in the fifth build, where an allowance of 40 ps left the partition flops
+# 23 ps after the top registers at global route, once the trunk's own asymmetry is taken out.
+# The trunk is aimed 15 ps later.
+set route_allowance 15.0
 set trunk_target [expr {$mean - ($insertion(min) + $insertion(max)) / 2 + $route_allowance}]
 
 # trunk arrivals, less the target
@@ -752,6 +749,87 @@ dict for {name pins} $memories {
     error "SRAM $name is clocked from [$net getName], not core_clk"
   }
 }
+
+# packet stream pin flops
+# The pkt_* inputs and pkt_ready count their budgets from the register nearest the mean clock
+# arrival, and a hold check compares that register's early clock with the pin flop's late one
+# without a common path to credit. In the fifth build, flops 20 ps after the mean missed hold by
+# 56 ps at FF on the global route, which repair could not mend. Each pin flop that comes later
+# than 15 ps before the mean moves to the tree net under the same gate within 60 um that brings
+# it nearest 25 ps before the mean, with delay buffers for the rest, since setup has over 150 ps
+# to spare there.
+source flow/tree_balance.tcl
+sta::worst_slack_cmd max
+set arrival_of {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  dict set arrival_of [sta::sta_to_db_pin $pin] [expr {[dict get $corners SS] * 1e12}]
+}
+set times [dict values $arrival_of]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set tree_nets [lmap candidate $tree_nets {
+  lreplace $candidate 1 1 [clock_arrival [[driver_of [$block findNet [lindex $candidate 0]]] getName]/Y SS]
+}]
+set feeds_by_gate {}
+foreach candidate $tree_nets {
+  dict lappend feeds_by_gate [gate_of [$block findNet [lindex $candidate 0]]] $candidate
+}
+set stream {}
+foreach bterm [$block getBTerms] {
+  if {[string match pkt_* [$bterm getName]]} {
+    foreach inst [stream_flops [$bterm getNet] [expr {[$bterm getIoType] eq "OUTPUT"}]] {
+      dict set stream [$inst getName] $inst
+    }
+  }
+}
+set groups {}
+dict for {name inst} $stream {
+  set iterm [$inst findITerm CLK]
+  if {![dict exists $arrival_of $iterm]} {
+    error "packet stream flop $name has no core_clk arrival"
+  }
+  if {[dict get $arrival_of $iterm] - $mean <= -15.0} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  foreach candidate [expr {[dict exists $feeds_by_gate [gate_of [$iterm getNet]]] ? [dict get $feeds_by_gate [gate_of [$iterm getNet]]] : {}}] {
+    lassign $candidate net net_arrival net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    set error [expr {$mean - 25.0 - $net_arrival - 0.3 * $distance}]
+    if {$distance <= 60.0 && $error > -5.0 && (![llength $best] || $error < [lindex $best 0])} {
+      set best [list $error $net]
+    }
+  }
+  if {[llength $best]} {
+    dict lappend groups [list [lindex $best 1] [expr {max(0, int(round([lindex $best 0] / $::delay_step)))}]] $iterm
+  }
+}
+set index 0
+set moved 0
+dict for {key iterms} $groups {
+  lassign $key net count
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    $iterm disconnect
+  }
+  set output [$block findNet $net]
+  if {$count > 0} {
+    set output [delay_chain stream_[incr index] $count [expr {$x / [llength $iterms] / double($dbu)}] \
+      [expr {$y / [llength $iterms] / double($dbu)}] $output]
+  }
+  foreach iterm $iterms {
+    $iterm connect $output
+    incr moved
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "packet stream pin flops: [dict size $stream], $moved moved ahead of the mean"
 
 # lockup latches
 # Scan links that cross to a later tree branch take a lockup latch instead of hold buffers. A
