@@ -64,8 +64,9 @@ trunk's pins missed their target by 0 to 39 ps in pairs (``u_port4`` and
 ``u_port5`` +39.4 and +38.7 ps, ``u_port0`` and ``u_port1`` +17.6 and +16.3 ps,
 the rest within 2.3 ps), with the smallest leaf buffer already on the late
 ones, so the late pairs' common trunk buffers carry more load than their
-mirror images. Which load was not analysed; the balancing steps that move
-registers and gates to other tree nets are the first suspect.
+mirror images. The load was ``repair_clock_nets``: it put a BUFx12f
+(``max_length3537`` and ``max_length3538``) on each trunk quarter net, in
+front of the outer pair of each side only.
 
 The packet stream pin flops meet their 30 ps at both corners and both stages.
 
@@ -91,3 +92,26 @@ Global route needed 12 extra iterations to clear overflow and ended with none::
     M2             2342696        312632           13.34%             0 /  0 /  0
     M6             1652832        215963           13.07%             0 /  0 /  0
     Total         12762801       1232785            9.66%             0 /  0 /  0
+
+Route stop
+----------
+
+The route stage stopped before detailed routing, as its guard asks when global
+route misses hold by more than 20 ps::
+
+    route: setup -28.9 ps, hold -56.4 ps at global route
+    Error: route_hopea_pwe.tcl, 62 global route misses timing by too much for detailed routing
+
+Hold repair at global route found 899 endpoints and added 168 buffers, and
+stopped (RSZ-0064) at -56.4 ps on ``u_ingress.pin_beat[74]`` from ``pkt_eop``.
+On the same database with placement parasitics, that path at FF passes six
+buffers (five of them hold buffers, 71.5 ps) from the input, launched at the
+budget's reference register's early clock (355.7 ps), and is captured by the
+pin flop's late clock (451.5 ps, on a leaf behind a 78 fF branch net). Its
+slack there is -42.6 ps. The input budget (min 0 ps from the mean arrival)
+compares two clock paths that share only the root, so the derates count in
+full on both, and a pin flop that sits 20 to 25 ps after the mean then needs
+about 100 ps of data delay at FF. In the third build the same inputs missed
+setup by 11.7 ps at SS behind ten hold buffers each, so the fix belongs in the
+clock: the next tree stage puts the pin flops about 25 ps ahead of the mean. Worst setup at global route was
+-28.9 ps on ``u_port7/scan_in[1]``.
