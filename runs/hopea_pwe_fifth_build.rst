@@ -115,3 +115,34 @@ about 100 ps of data delay at FF. In the third build the same inputs missed
 setup by 11.7 ps at SS behind ten hold buffers each, so the fix belongs in the
 clock: the next tree stage puts the pin flops about 25 ps ahead of the mean. Worst setup at global route was
 -28.9 ps on ``u_port7/scan_in[1]``.
+
+Second tree stage
+-----------------
+
+The tree stage ran again at 9df107e (``make -f flow/flow.mk LEVEL=hopea_pwe
+THREADS=12 cts``, then ``route``) with three changes: no
+``repair_clock_nets``, a trunk allowance of 15 ps in place of 40, and the
+packet stream pin flops moved to tree nets about 25 ps ahead of the mean (68 of
+77 moved), ahead of the lockup latches (2,631).
+
+================================== =============== =============== ======
+figure at the tree stage           first           second          target
+================================== =============== =============== ======
+levels' difference, SS / FF        +51.6 / +42.4   +5.5 / +7.2     20 ps
+partition pins from their target   -0.1 to +39.4   -1.5 to +0.5
+pin flops from the mean, SS        -3.7 to +20.4   -45.9 to -19.0  30 ps
+pin flops from the mean, FF        -2.3 to +22.1   -29.9 to -12.0  30 ps
+core_clk insertion / skew, SS      702.4 / 141.0   610.1 / 125.2   595 / 100
+clock pins over 80 ps at SS        40 (8 nets)     86 (10 nets)    0
+cells added by hold repair         7,618           4,562
+setup / hold after repair, SS      -1.3 / +21.9    -8.5 / +22.2
+utilisation                        53.5%           53.3%           54%
+================================== =============== =============== ======
+
+The levels now meet their 20 ps at both corners on the tree stage's estimate,
+and the trunk's eight pins lie within 2 ps of their target. The pin flops'
+move overshot at SS: the earliest lands 45.9 ps ahead of the mean (the wire to
+the new net is estimated at 0.3 ps/um), outside the 30 ps window on that side.
+Without ``repair_clock_nets`` more clock pins break the slew limit's stand-in
+(86 against 40), on the builder's upper branches and two long feed nets
+(``net3531``, 147.4 ps).
