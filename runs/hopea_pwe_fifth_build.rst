@@ -146,3 +146,25 @@ the new net is estimated at 0.3 ps/um), outside the 30 ps window on that side.
 Without ``repair_clock_nets`` more clock pins break the slew limit's stand-in
 (86 against 40), on the builder's upper branches and two long feed nets
 (``net3531``, 147.4 ps).
+
+At global route (12 extra iterations, no overflow) the second tree reads:
+
+================================== =============== ======
+figure at global route             second tree     target
+================================== =============== ======
+levels' difference, SS / FF        -6.2 / -2.7 ps  20 ps
+pin flops from the mean, SS        -50.8 to -18.5  30 ps
+pin flops from the mean, FF        -34.3 to -6.8   30 ps
+clock pins over 80 ps at SS        210 (24 nets)   0
+hold endpoints before repair       1,285
+hold cells added                   31
+setup / hold after repair          -43.7 / -13.6
+================================== =============== ======
+
+Hold repair stopped (RSZ-0064) at -14.1 ps on ``u_ingress.pin_beat[10]``,
+against -56.4 ps on the first tree, and added 31 cells where the first added
+168. Setup misses by 43.7 ps on ``u_port7/scan_in[0]``, the eastern partitions'
+core_clk scan inputs, whose chains run from the west edge; the route script
+leaves such misses to the ECO. The guard let the detailed route start; it had
+not finished when this record was written, and no routed figure of this build
+exists yet.

@@ -17,9 +17,10 @@ with the scripts of commit 9dd0bb2, passes the sign-off command in full
 layout of record is still the third build after its second ECO (pictured),
 whose sign-off at 11bfd24 ended SIGNOFF FAIL with 24 checks passed, on the
 previous partition. A fifth top build with the head's scripts and the new
-partition has been placed, its tree built and globally routed at 9dd0bb2 (run
-record "Fifth top build"); its detailed route, ECO and sign-off have not
-finished. `make signoff` from a clean checkout has not been run end to end.
+partition has been placed, its tree built and globally routed, first at
+9dd0bb2 and again at 9df107e with a corrected tree (run record "Fifth top
+build"); its detailed route, ECO and sign-off have not run. `make signoff`
+from a clean checkout has not been run end to end.
 
 ## RTL freeze
 
@@ -58,13 +59,13 @@ build. SRAM timing rests on the kit's typical-only views and is an estimate.
 | hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -10.6 ps at FF on 12 endpoints | Fourth routed pwe_port; Third top build, second ECO |
 | shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | hold -10.6 ps at FF | Fourth routed pwe_port; Third top build, second ECO |
 | lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the previous partition: 71.0 ps on txd0[8] at SS | Fourth routed pwe_port; Third top build, second ECO |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 243.1 / 619.9 ps at SS (third build); fifth build's tree stage: 702.4 ps insertion | Flat check modes; Fifth top build |
-| levels' mean at SS and FF | within 20 ps | | fifth build: +37.5 / +32.9 ps at global route | Fifth top build |
-| packet pin flops from the mean | within 30 ps | | fifth build: -5.9 to +25.4 ps at global route | Fifth top build |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 243.1 / 619.9 ps at SS (third build); fifth build's tree stage at 9df107e: 125.2 / 610.1 ps over registers | Flat check modes; Fifth top build |
+| levels' mean at SS and FF | within 20 ps | | fifth build at 9df107e: -6.2 / -2.7 ps at global route, +5.5 / +7.2 ps at the tree stage | Fifth top build |
+| packet pin flops from the mean | within 30 ps | | fifth build at 9df107e: -50.8 to -18.5 ps (SS), -34.3 to -6.8 ps (FF) at global route | Fifth top build |
 | pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the previous partition: 104.3 / 253.0 ps | Fourth routed pwe_port; Flat check modes |
-| clock slew | 60 ps at TT | 27.5 ps | 68 of 10,019 clock pins over (third build); fifth build: 180 pins over 80 ps at SS at global route | Third top build, second ECO; Fifth top build |
+| clock slew | 60 ps at TT | 27.5 ps | 68 of 10,019 clock pins over (third build); fifth build at 9df107e: 210 pins over 80 ps at SS at global route | Third top build, second ECO; Fifth top build |
 | SLVT share | at most 25% | 11.1% | 15.2% | Fourth routed pwe_port; Third top build, second ECO |
-| utilisation | 58% partition, 54% top | 56.7% | 53.3% (third build); 53.5% after the fifth build's tree stage | Fourth routed pwe_port; Fifth top build |
+| utilisation | 58% partition, 54% top | 56.7% | 53.3% (third build); 53.3% after the fifth build's second tree stage | Fourth routed pwe_port; Fifth top build |
 | channels between partitions | at most 12 um | | 10 um | Third top build, second ECO |
 | scan chains | shift through every chain | | 18 chains, 50,335 flops, pass | Third top build, second ECO |
 | static IR drop | 0.75% partition, 1.75% top | 0.28% | 1.880% (supply ties of 383646b on the same ECO database) | Fourth routed pwe_port; Third top build, second ECO |
@@ -103,10 +104,10 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | class | open item |
 |---|---|
 | top sign-off | the fifth build has no detailed route, ECO or sign-off yet; the layout of record fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
-| levels' balance | the partitions come 33 to 38 ps after the top registers at global route (20 ps allowed): 26 ps of the trunk's 40 ps allowance was not taken back, and two trunk pairs missed their target by 17 and 39 ps (Fifth top build) |
-| core_clk skew, insertion | the top's register tree spreads over 141 ps at SS and its insertion reached 702.4 ps at the tree stage; the clock gates hang ahead of their registers, which the new definition counts |
-| clock slew | three attempts (clusters of 20, then buffers on long root and trunk wires and shorter moves) left 180 clock pins over 80 ps at SS at global route; the builder's upper branches and the leaves behind three clock gates carry them |
-| hold buffers | 7,618 at the fifth build's tree stage, with 2,619 lockup latches on the scan links; most are on functional paths between top registers |
+| levels' balance | met on the fifth build's second tree stage and global route (within 7.2 ps at SS and FF); the packet pin flops now sit up to 50.8 ps ahead of the mean at SS, over the 30 ps window on the early side, and their hold on a routed top is not yet known |
+| core_clk skew, insertion | the top's register tree spreads over 125 ps at SS and its insertion is 610.1 ps at the second tree stage; the clock gates hang ahead of their registers, which the new definition counts |
+| clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 210 clock pins over 80 ps at SS at the second global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
+| hold buffers | 4,562 at the fifth build's second tree stage (7,618 at the first), with 2,631 lockup latches on the scan links; most are on functional paths between top registers |
 | lane, flat | not measured with the new partition |
 | IR | not measured on a top with the denser M5 straps |
 | tests | reset tests by the requirements' verification paragraph and the contention table are in progress; mutants top 11 and 22 and partition 16 survive (Mutation survivors) |
