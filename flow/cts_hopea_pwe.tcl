@@ -756,8 +756,8 @@ dict for {name pins} $memories {
 # without a common path to credit. In the fifth build, flops 20 ps after the mean missed hold by
 # 56 ps at FF on the global route, which repair could not mend. Each pin flop that comes later
 # than 15 ps before the mean moves to the tree net under the same gate within 60 um that brings
-# it nearest 25 ps before the mean, with delay buffers for the rest, since setup has over 150 ps
-# to spare there.
+# it nearest 25 ps before the mean, with delay buffers for the rest. Setup gives up those 25 ps
+# out of the 284 ps that the budget leaves from the pin to the flop.
 source flow/tree_balance.tcl
 sta::worst_slack_cmd max
 set arrival_of {}
