@@ -340,3 +340,36 @@ overflow, DRC the router's markers.
      -
      -
      - mutant_survivors.rst
+   * - pwe_port
+     - 6fb378c, 9dd0bb2
+     - fourth layout: SLVT tree, line registers beside the lane, lane cells in a fixed pattern and SLVT; full sign-off at 9dd0bb2, SIGNOFF PASS (27 checks)
+     - +1.7 (sign-off)
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0
+     - 28,932
+     - 64.5 x 114.2 um core, 56.7%
+     - pwe_port_fourth_route.rst
+   * - hopea_pwe
+     - 9dd0bb2
+     - fifth build, tree stage and global route on the fourth partition; route stopped by its guard (hold -56.4 at global route)
+     - -28.9 (global route)
+     -
+     - -56.4 at FF
+     - 0
+     -
+     - 58,231 (tree stage)
+     - 53.5%
+     - hopea_pwe_fifth_build.rst
+   * - hopea_pwe
+     - 9df107e
+     - fifth build, second tree stage and global route (no repair_clock_nets, trunk allowance 15 ps, pin flops ahead of the mean); detailed route started, not finished
+     - -43.7 (global route)
+     -
+     - -13.6 at FF
+     - 0
+     -
+     - 55,122 (tree stage)
+     - 53.3%
+     - hopea_pwe_fifth_build.rst
