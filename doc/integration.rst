@@ -125,9 +125,9 @@ core_clk reference of the port budgets  537.7          320.6          Third top 
                                                                       second ECO
 core_clk at the top registers, latest   619.9          467.6          Third top build,
                                                                       second ECO
-core_clk skew over registers and clock  243.1          187.2          Flat check modes
-gates of both levels (flat, third
-build)
+core_clk skew over registers and clock  243.1          187.2          Flat timing in
+gates of both levels (flat, third                                     shift mode and
+build)                                                                against sign-off
 core_clk at the partition pins, tree    326.2 to 328.1 not measured   Third top build
 stage estimate
 core_clk inside the partition, from its 157.5 to 192.4 101.0 to 127.6 Fourth routed

@@ -110,7 +110,7 @@ at TT. The die area goal (at most 7,760 um2) passes at 7,754 um2.
 ``runs/signoff.csv`` holds this run's figures. The sign-off still lists the two
 lane multicycle lines of the func SDC as needing the project's proof or
 assertion. They are covered by the lane monitor's assertions (run record "Lane
-exceptions"), which the sign-off has no field to name.
+exceptions and their assertions"), which the sign-off has no field to name.
 
 Not checked here: the flat figures with the top, which need the top's next
 routed layout.

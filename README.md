@@ -59,10 +59,10 @@ build. SRAM timing rests on the kit's typical-only views and is an estimate.
 | hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -10.6 ps at FF on 12 endpoints | Fourth routed pwe_port; Third top build, second ECO |
 | shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | hold -10.6 ps at FF | Fourth routed pwe_port; Third top build, second ECO |
 | lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the previous partition: 71.0 ps on txd0[8] at SS | Fourth routed pwe_port; Third top build, second ECO |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 243.1 / 619.9 ps at SS (third build); fifth build's tree stage at 9df107e: 125.2 / 610.1 ps over registers | Flat check modes; Fifth top build |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 243.1 / 619.9 ps at SS (third build); fifth build's tree stage at 9df107e: 125.2 / 610.1 ps over registers | Flat timing in shift mode and against sign-off; Fifth top build |
 | levels' mean at SS and FF | within 20 ps | | fifth build at 9df107e: -6.2 / -2.7 ps at global route, +5.5 / +7.2 ps at the tree stage | Fifth top build |
 | packet pin flops from the mean | within 30 ps | | fifth build at 9df107e: -50.8 to -18.5 ps (SS), -34.3 to -6.8 ps (FF) at global route | Fifth top build |
-| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the previous partition: 104.3 / 253.0 ps | Fourth routed pwe_port; Flat check modes |
+| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the previous partition: 104.3 / 253.0 ps | Fourth routed pwe_port; Flat timing in shift mode and against sign-off |
 | clock slew | 60 ps at TT | 27.5 ps | 68 of 10,019 clock pins over (third build); fifth build at 9df107e: 210 pins over 80 ps at SS at global route | Third top build, second ECO; Fifth top build |
 | SLVT share | at most 25% | 11.1% | 15.2% | Fourth routed pwe_port; Third top build, second ECO |
 | utilisation | 58% partition, 54% top | 56.7% | 53.3% (third build); 53.3% after the fifth build's second tree stage | Fourth routed pwe_port; Fifth top build |
@@ -94,9 +94,9 @@ Closed, each by the run named:
 - the own flat check judges shift mode on every register and counts its port
   budgets from the sign-off's register, so its func figures equal the
   sign-off's; skew now covers registers and clock gates of both levels and
-  judges the SRAM clock pins apart (Flat check modes);
+  judges the SRAM clock pins apart (Flat timing in shift mode and against sign-off);
 - the lane's multicycle and false-path lines rest on named bench assertions,
-  each seen to fail on a wrong lane (Lane exceptions);
+  each seen to fail on a wrong lane (Lane exceptions and their assertions);
 - the grid check's supply pins of do-not-touch cells (383646b).
 
 Open (every miss of a sign-off run also stands in `signoff/pending`):
