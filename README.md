@@ -19,8 +19,9 @@ whose sign-off at 11bfd24 ended SIGNOFF FAIL with 24 checks passed, on the
 previous partition. A fifth top build with the head's scripts and the new
 partition has been placed, its tree built and globally routed, first at
 9dd0bb2 and again at 9df107e with a corrected tree (run record "Fifth top
-build"); its detailed route, ECO and sign-off have not run. `make signoff`
-from a clean checkout has not been run end to end.
+build"); its detailed route was started from the second global route and
+stopped unfinished, and its ECO and sign-off have not run. `make signoff` from
+a clean checkout has not been run end to end.
 
 ## RTL freeze
 
@@ -103,14 +104,15 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build has no detailed route, ECO or sign-off yet; the layout of record fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
+| top sign-off | the fifth build has no finished detailed route, ECO or sign-off; the layout of record fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
 | levels' balance | met on the fifth build's second tree stage and global route (within 7.2 ps at SS and FF); the packet pin flops now sit up to 50.8 ps ahead of the mean at SS, over the 30 ps window on the early side, and their hold on a routed top is not yet known |
 | core_clk skew, insertion | the top's register tree spreads over 125 ps at SS and its insertion is 610.1 ps at the second tree stage; the clock gates hang ahead of their registers, which the new definition counts |
 | clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 210 clock pins over 80 ps at SS at the second global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
 | hold buffers | 4,562 at the fifth build's second tree stage (7,618 at the first), with 2,631 lockup latches on the scan links; most are on functional paths between top registers |
 | lane, flat | not measured with the new partition |
 | IR | not measured on a top with the denser M5 straps |
-| tests | reset tests by the requirements' verification paragraph and the contention table are in progress; mutants top 11 and 22 and partition 16 survive (Mutation survivors) |
+| tests | the reset tests that the requirements' verification paragraph names (each reset at its minimum length, alone and together, in each cycle of a transfer between clocks) and a table of contention outcomes are not written; mutants top 11 and 22 and partition 16 survive (Mutation survivors) |
+| hand-off | `make handoff` and the lane data sheet generator exist; the data sheet is a draft from the third build, the Liberty-against-flat comparison per path class is not done, and release 1.0 is not made |
 
 ## Repository
 
