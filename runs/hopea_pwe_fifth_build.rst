@@ -72,9 +72,9 @@ The packet stream pin flops meet their 30 ps at both corners and both stages.
 
 The tree itself got slower: the top registers span 561.5 to 702.4 ps at SS on
 the tree stage's estimate (141 ps), and the tree's insertion is 702.4 ps,
-against 625.1 ps in the third build. ``repair_clock_nets`` only buffers the
-wire from a clock's source to its first buffer, so the upper nets of the
-register tree kept their long wires, and the slew misses stayed (189 clock pins
+against 625.1 ps in the third build. ``repair_clock_nets`` buffered the
+hand-built root chain and trunk, ahead of the builder's root, and not the
+builder's own upper branches, so those kept their long wires, and the slew misses stayed (189 clock pins
 over 60 ps at SS on the tree stage's estimate, against 139 in the fourth build
 and 94 in the third). The worst nets are the builder's upper branches
 (``clknet_1_1_0_regs_root_regs``, 175.2 ps at global route) and the leaves
