@@ -754,10 +754,13 @@ dict for {name pins} $memories {
 # The pkt_* inputs and pkt_ready count their budgets from the register nearest the mean clock
 # arrival, and a hold check compares that register's early clock with the pin flop's late one
 # without a common path to credit. In the fifth build, flops 20 ps after the mean missed hold by
-# 56 ps at FF on the global route, which repair could not mend. Each pin flop that comes later
-# than 15 ps before the mean moves to the tree net under the same gate within 60 um that brings
-# it nearest 25 ps before the mean, with delay buffers for the rest. Setup gives up those 25 ps
-# out of the 284 ps that the budget leaves from the pin to the flop.
+# 56 ps at FF on the global route, which repair could not mend. Each pin flop that lies outside
+# 28 to 12 ps before the mean moves to the tree net under the same gate within 60 um that, with
+# whole delay buffers of about 20 ps behind it, brings it nearest 20 ps before the mean. In the
+# fifth build's second tree a target of 25 ps, a step chosen by the net alone, and flops left
+# where the register balance had put them (up to 46 ps early) spread the pin flops from 46 to 19
+# ps before the mean at SS, outside the 30 ps window. Setup gives up those 20 ps out of the 284
+# ps that the budget leaves from the pin to the flop.
 source flow/tree_balance.tcl
 sta::worst_slack_cmd max
 set arrival_of {}
@@ -787,7 +790,8 @@ dict for {name inst} $stream {
   if {![dict exists $arrival_of $iterm]} {
     error "packet stream flop $name has no core_clk arrival"
   }
-  if {[dict get $arrival_of $iterm] - $mean <= -15.0} {
+  set offset [expr {[dict get $arrival_of $iterm] - $mean}]
+  if {$offset >= -28.0 && $offset <= -12.0} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
@@ -795,13 +799,18 @@ dict for {name inst} $stream {
   foreach candidate [expr {[dict exists $feeds_by_gate [gate_of [$iterm getNet]]] ? [dict get $feeds_by_gate [gate_of [$iterm getNet]]] : {}}] {
     lassign $candidate net net_arrival net_x net_y
     set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    set error [expr {$mean - 25.0 - $net_arrival - 0.3 * $distance}]
-    if {$distance <= 60.0 && $error > -5.0 && (![llength $best] || $error < [lindex $best 0])} {
-      set best [list $error $net]
+    set error [expr {$mean - 20.0 - $net_arrival - 0.3 * $distance}]
+    if {$distance > 60.0 || $error <= -5.0} {
+      continue
+    }
+    set count [expr {max(0, int(round($error / $::delay_step)))}]
+    set residual [expr {abs($error - $count * $::delay_step)}]
+    if {![llength $best] || $residual < [lindex $best 0] - 0.5 || ($residual < [lindex $best 0] + 0.5 && $count < [lindex $best 2])} {
+      set best [list $residual $net $count]
     }
   }
-  if {[llength $best]} {
-    dict lappend groups [list [lindex $best 1] [expr {max(0, int(round([lindex $best 0] / $::delay_step)))}]] $iterm
+  if {[llength $best] && ([lindex $best 1] ne [[$iterm getNet] getName] || [lindex $best 2] > 0)} {
+    dict lappend groups [lrange $best 1 2] $iterm
   }
 }
 set index 0
@@ -829,7 +838,7 @@ dict for {key iterms} $groups {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-puts "packet stream pin flops: [dict size $stream], $moved moved ahead of the mean"
+puts "packet stream pin flops: [dict size $stream], $moved moved to about 20 ps ahead of the mean"
 
 # lockup latches
 # Scan links that cross to a later tree branch take a lockup latch instead of hold buffers. A
