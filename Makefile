@@ -84,3 +84,13 @@ HANDOFF_OUT ?= build/handoff
 .PHONY: handoff
 handoff:
 	bash scripts/handoff.sh $(PORT) $(TOP) $(HANDOFF_OUT)
+
+# cells of each unit, from a synthesis that keeps the hierarchy
+.PHONY: unit-cells
+unit-cells:
+	@for level in pwe_port hopea_pwe; do \
+	  mkdir -p build/units/$$level; \
+	  $(MAKE) -s -f flow/flow.mk LEVEL=$$level THREADS=$(JOBS) FLOW_OUT=build/units/$$level \
+	    --eval='units: ; env $$(SYNTH_ENV) yosys -q -l $$(FLOW_OUT)/unit_cells.log -c scripts/unit_cells.tcl' units || exit 1; \
+	  $(PYTHON) scripts/unit_cells.py build/units/$$level/unit_cells.json $$level | tee build/units/$$level/unit_cells.rpt; \
+	done

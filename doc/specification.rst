@@ -806,7 +806,7 @@ south channel. Plain channels are no wider than 12 um.
 As placed, the top's M7 straps stand at 5.4 um pitch in the north band and at
 10.8 um over the partitions, and M8 and M9 straps are 1.6 um wide at 10.8 um
 pitch. The vias use a cut pitch of 0.078 um from M6 to M7 and 0.114 um from M8
-to M9. The static IR drop has not been analysed for sign-off at either level.
+to M9. The static IR drop is judged by the sign-off at each level.
 
 Budgets
 =======
@@ -848,13 +848,51 @@ IR drop
   SRAMs are taken at 4 mW per 256x128 bank and 2 mW per other macro, 44 mW in all.
 
 Cells
-  The first estimate was 25,000 per partition and 18,000 at the top, about
-  218,000 in all. ``PORT_VCS`` sets the partition's size at about 785 cells per
-  shaped VC, and the first synthesis put it at 21, which gives 24,785 cells (run
-  record "Partition size and PORT_VCS"). The top synthesised to 34,822 cells,
-  about twice its estimate, and placed at 37,582 before the clock tree and hold
-  repair (run record "First placement of both levels"). Hold buffers on the
-  1,784 SRAM inputs are counted at the top. At most 25% of cells are SLVT.
+  The plan is 25,000 cells per partition and 42,000 at the top, about 242,000 in
+  all. The first estimate put the top at 18,000, but the top synthesised to
+  34,822 cells before the configuration read stage and the one-bit split of its
+  copied registers, and to 41,875 with them (run records "First placement of both
+  levels" and "Fifth top build"). ``PORT_VCS`` sets the partition's size at about
+  785 cells per shaped VC, and at 21 the partition synthesises to 24,742 cells
+  (run record "Fourth routed pwe_port"). Hold buffers on the 1,784 SRAM inputs are
+  counted at the top. At most 25% of cells are SLVT.
+
+  The units' sizes below come from a synthesis that keeps the hierarchy and maps
+  each module on its own (``make unit-cells``, scripts ``unit_cells.tcl`` and
+  ``unit_cells.py``, at the commit that added them). Its totals differ from the
+  flat synthesis of the flow, which optimises across unit boundaries, by
+  +8.9% in the partition and -1.4% at the top.
+
+  ============== ======
+  Partition unit Cells
+  ============== ======
+  u_shaper       9,506
+  u_regs         8,826
+  u_line         4,468
+  u_fifo_write   3,512
+  u_lane         249
+  synchronisers  73
+  own logic      309
+  total          26,943
+  ============== ======
+
+  ============== ======
+  Top unit       Cells
+  ============== ======
+  u_pw_check     12,583
+  u_vc_lookup    8,243
+  u_buf_mgr      6,941
+  u_cell_cut     4,051
+  u_egress       3,562
+  u_ingress      2,107
+  u_cfg_bus      1,354
+  u_deq_arb      809
+  u_ahb_bridge   411
+  u_init         46
+  synchronisers  10
+  own logic      1,187
+  total          41,304
+  ============== ======
 
 Utilisation
   58% in the partitions and 54% at the top.
@@ -862,17 +900,10 @@ Utilisation
 Status
 ======
 
-Both levels have been taken from RTL to a placed database at full size. The
-testbench's eight runs (``workload``, ``linerate``, ``dequeue``, ``reorder``,
-``drops``, ``fullset``, ``resets`` and ``ahb``) pass on the RTL. The following
-have not been built or run yet:
-
-* the clock trees of both levels, and hold repair after them,
-* routing and extraction of both levels, so there is no SPEF,
-* the GDS of the partition and of the top, and the final netlists,
-* the lane data sheet and the lane report from extracted parasitics,
-* the full sign-off run (``make signoff``).
-
-Every timing figure in this document therefore rests on placement parasitics
-and ideal clocks, and every figure that depends on an SRAM path rests on the
-kit's typical-only macro views and is an estimate.
+Both levels have been routed at full size. The partition's fourth layout passes
+the sign-off in full (run record "Fourth routed pwe_port"). The top has been
+routed and judged on the previous partition (run records "Third top build" and
+"Third top build, second ECO"), and is being rebuilt on the fourth partition
+(run record "Fifth top build"). Figures in this document that come from a run
+name it, and every figure that depends on an SRAM path rests on the kit's
+typical-only macro views and is an estimate.
