@@ -94,3 +94,10 @@ unit-cells:
 	    --eval='units: ; env $$(SYNTH_ENV) yosys -q -l $$(FLOW_OUT)/unit_cells.log -c scripts/unit_cells.tcl' units || exit 1; \
 	  $(PYTHON) scripts/unit_cells.py build/units/$$level/unit_cells.json $$level | tee build/units/$$level/unit_cells.rpt; \
 	done
+
+# the partition timing views against flat timing, one path of each class
+# LIBERTY_FLAT_WORK in the environment moves the sessions' logs, reports and joined SPEF.
+.PHONY: liberty-vs-flat
+liberty-vs-flat:
+	env $(OWN_CHECK_ENV) PORT_LIB_SS=$(PORT)/pwe_port_SS.lib PORT_LIB_FF=$(PORT)/pwe_port_FF.lib \
+	  sta -no_init -exit scripts/liberty_vs_flat.tcl

@@ -376,6 +376,64 @@ Limits of the views
   that file needs the reference latencies of the clock table in its place.
 - SRAM timing is typical only, and the SRAMs have no layout.
 
+Liberty views against flat timing
+=================================
+
+``make liberty-vs-flat`` times one path of each class through the partition's
+Liberty view and flat, with setup at SS and hold at FF in func mode. The flat
+session is set up as the project's flat timing check and picks the worst path
+of each class. The view session reads the top's netlist and SPEF with the view
+of that corner and times the same pins with the same clock edges. Both count
+the port budgets from the same registers. The figures below come from the third
+top build (11bfd24) with the partition layout of that time (25c3d5b), because
+the current top build is not finished (runs: Partition timing views against
+flat timing).
+
+No path between two clocks passes a partition pin. The core_clk and pclkN
+domains meet inside the partition and core_clk and hclk meet in the top, so the
+lane (a partition flop to a ``txdN`` pin against ``txcN``) stands in for the
+crossing. Slacks are in ps, and the difference is the view's slack less the
+flat one.
+
+=========== ===================================== ====== ===== ===== ===== ==========
+class       partition pin                         corner check view  flat  difference
+=========== ===================================== ====== ===== ===== ===== ==========
+pin to flop ``u_port7/enq_vc[1]``, from           SS     setup 187.5 139.5 +47.9
+            ``u_buf_mgr.enq_vc[1]``
+flop to pin ``u_port7/cfg_rdata[4]``, to          SS     setup 213.0 208.4 +4.6
+            ``prt_rdata[228]``
+lane        ``u_port0/txd[8]``, falling edges     SS     setup 16.7  -1.0  +17.7
+pin to flop ``u_port4/cb_data[43]``, from         FF     hold  21.6  12.7  +8.8
+            ``u_egress.g_cb[4].u_cb.cb_data[43]``
+flop to pin ``u_port0/cfg_rdata[15]``, to         FF     hold  16.7  12.3  +4.4
+            ``prt_rdata[15]``
+lane        ``u_port7/txd[0]``, rising edges      FF     hold  35.3  32.5  +2.7
+=========== ===================================== ====== ===== ===== ===== ==========
+
+The view is optimistic on every path. Its setup and hold values are the
+partition's own delays from an ideal edge at each pin and without derates, and
+the top's derates scale the view's delay arcs but not its check values. The
+differences over 5 ps have these causes:
+
+- Pin to flop at SS (47.9 ps). The top drives ``enq_vc[1]`` at 121 ps slew, and
+  the hold buffer behind the pin then takes 58.9 ps instead of 25.0 ps from an
+  ideal edge, which adds 35.3 ps inside the partition. The OCV missing inside the view adds 14.9
+  ps. The real clock slew at the partition's ``core_clk`` makes its capture
+  clock 2.3 ps later flat, which works the other way.
+- Lane at SS (17.7 ps). The view's txc arc is one value per edge, the slowest
+  route through the txc flop and XOR, so the early capture edge through the
+  view is 29.4 ps later than the fast route that flat timing takes. Flat timing
+  also removes 21.6 ps of pessimism on the pclk tree that the lane flop and the
+  txc flop share inside the partition, which the view cannot see. The flat data
+  edge is 9.9 ps later, mostly because the partition's first pclk buffer is
+  8.7 ps slower behind the real 34.7 ps slew at its pin than behind the ideal
+  edge of the view.
+- Pin to flop at FF (8.8 ps). The OCV missing inside the view gives 9.0 ps.
+
+A run that times the partitions through their views, as the top's sign-off
+does, must therefore allow for at least these differences at the partition
+pins, or time the block flat as the flat timing check does.
+
 Simulation
 ==========
 

@@ -168,3 +168,43 @@ core_clk scan inputs, whose chains run from the west edge; the route script
 leaves such misses to the ECO. The guard let the detailed route start; it had
 not finished when this record was written, and no routed figure of this build
 exists yet.
+
+Third tree stage
+----------------
+
+The tree stage ran a third time at aea6836 (``make -f flow/flow.mk
+LEVEL=hopea_pwe THREADS=12 gds report``). The second tree had left the packet
+stream pin flops from 45.9 to 19.0 ps ahead of the mean at SS. Nine of them
+had not been moved at all, because the register balance had already put them
+more than 15 ps early (``pin_beat[54]`` at 45.9 ps on ``delaynet_43``), and
+the moved ones took the latest net in reach and rounded the rest to whole
+20 ps delay buffers. A probe on that tree's database measured 14 to 22 ps of
+wire from each net's driver to flops 41 to 60 um away, which is the 0.3 ps/um
+the move counts, so the estimate was not the cause. The third tree moves every
+pin flop outside 28 to 12 ps before the mean, early ones included, aims at
+20 ps, and picks among the nets in reach the one whose remainder after whole
+delay buffers is smallest.
+
+================================== =============== =============== ======
+figure                             second tree     third tree      target
+================================== =============== =============== ======
+pin flops from the mean, SS, tree  -45.9 to -19.0  -32.0 to -13.6  30 ps
+pin flops from the mean, FF, tree  -29.9 to -12.0  -19.8 to -6.0   30 ps
+pin flops from the mean, SS, GRT   -50.8 to -18.5  -34.1 to -15.1  30 ps
+pin flops from the mean, FF, GRT   -34.3 to -6.8   -24.2 to -5.3   30 ps
+levels' difference, SS / FF, tree  +5.5 / +7.2     +5.9 / +7.5     20 ps
+levels' difference, SS / FF, GRT   -6.2 / -2.7     -5.8 / -2.6     20 ps
+hold buffers, tree stage           4,562           4,616
+hold buffers, global route         31              77
+clock pins over 80 ps at SS, tree  86 (10 nets)    70 (9 nets)     0
+clock pins over 80 ps at SS, GRT   210 (24 nets)   205 (27 nets)   0
+setup / hold at global route       -43.7 / -13.6   -54.3 / -11.0
+================================== =============== =============== ======
+
+The pin flops now meet their window at FF at both stages and miss it at SS by
+2.0 ps on the tree stage's estimate and by 4.1 ps at global route, on the
+early side. Their spread fell from 27 to 18 ps. Hold at global route is
+-11.0 ps on ``u_ingress.pin_beat[26]`` after 77 hold buffers (RSZ-0064), and
+setup -54.3 ps on ``u_port7/scan_in[1]``, one of three endpoints left, all
+scan inputs of the eastern partitions, which the ECO repairs. Global route
+ended with no overflow (9.61% of the capacity used, M6 13.0%).

@@ -373,3 +373,14 @@ overflow, DRC the router's markers.
      - 55,122 (tree stage)
      - 53.3%
      - hopea_pwe_fifth_build.rst
+   * - hopea_pwe
+     - 2051eb1 (working tree)
+     - partition Liberty views against flat timing on the layout of 11bfd24 (partition 25c3d5b), one path per class, setup at SS and hold at FF; views optimistic by 47.9 (pin to flop, SS), 17.7 (lane, SS) and 8.8 (pin to flop, FF), no crossing through a partition pin
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - liberty_vs_flat.rst
