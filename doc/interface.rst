@@ -289,64 +289,161 @@ Requests that meet
 
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where it says the order is free, either order can be seen and both are
-correct.
+correct. The test column names the testbench run that covers the case and, in
+parentheses, the part of it that does.
 
-================================== ===========================================================
-Case                               Outcome
-================================== ===========================================================
-Host write of PW word 0 while a    The write is a command in the ``pw_check`` pipeline and
-packet of that PW is in flight     acts on the entry copy held for the packet, so neither is
-                                   lost. A packet uses the enable and port current at its SOP
-                                   decision for all its cells. Whether a packet at the same
-                                   moment sees the old or new value is free.
-Host read of a PW entry during     The read returns the entry between two commands, never a
-traffic                            mix. Which commands it follows is free.
-Timeout sweep and a packet of the  The sweep skips a PW with a packet in flight and visits it
-same PW                            again in the next round.
-Host write of a VC key or map      The write is executed between two lookups, at most 7
-entry while a cell of that port    cycles after its request, so a cell sees the block wholly
-is looked up                       before or wholly after it. Which one is free. With the
-                                   insertion and deletion order of the specification every
-                                   live key is found with its own VC.
-QSTATE limit write while a cell    The write changes only the limit field (masked write), so
-of that queue is enqueued or       head, tail, count and drop count are never lost. The new
-dequeued                           limit applies to every append that reads the queue state
-                                   after the write. A limit below the count removes no cell.
-QSTATE read while a cell of that   The read is a snapshot of the queue state, which may be up
-queue is appended                  to two cycles older than the append in flight.
-Cell when the buffer is full and   The buffer is checked first, so the cell counts in
-its queue is at its limit          ``CNT_BUF_FULL`` only.
-DEQ_MAX write while a dequeue      The clear wins over a measurement that completes in the
-completes                          same cycle. Every measurement completed after it is kept.
-Counter read while it increments   The value is captured in one cycle and is either the value
-                                   before or after the increment, never a mix of the two.
-VC_OUT or VC_GCRA write while the  A cell takes VC_OUT whole at its header rewrite. T and L
-VC has traffic                     apply from the next eligibility compare and leave TAT
-                                   unchanged. Old or new for a cell at the same moment is
-                                   free.
-PW port or enable changed while    Held cells keep the queue numbers found at their lookup
-the PW has held packets            and are released into them. A disabled PW's held packets
-                                   are released by the timeout sweep.
-AHB access while the core side is  ERROR response, no effect.
-in reset or initialising
-AHB access during hclk reset       Ignored on the first hclk edge of the reset. Later in the
-                                   reset it is held in wait states and run when the hclk side
-                                   leaves reset, or answered ERROR if the core side is not
-                                   ready.
-AHB access in the first cycle      Taken normally after ``ahb_hresetn``. After ``rst_n``, ERROR
-after a reset ends                 until the initialisation has ended (STATUS bit 0).
-``ahb_hresetn`` while an access is The transfer gets an ERROR response. If the request has
-in flight                          reached core_clk the access completes there and a write
-                                   takes effect, otherwise it is not made. Which one is free.
-Stream beat offered during core    Not taken, ``pkt_ready`` is 0.
-reset or initialisation
-SWEEP_LIMIT or RESYNC_LATE write   The new value applies from the next sweep visit or the
-during traffic                     next late packet.
-Enqueue and dequeue on one queue   Both take effect. The dequeue has priority on every SRAM
-                                   and the count stays exact. A partition learns of a cell
-                                   only from its enqueue event, so it never grants a queue
-                                   that is empty in the top.
-Grants of several ports in one     ``deq_arb`` serves the ports round robin, one cell per
-cycle                              slot. The 10-cycle dequeue bound holds only for a port
-                                   without contention.
-================================== ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Case
+     - Outcome
+     - Test
+   * - Enqueue and dequeue on one queue
+     - Both take effect. The dequeue has priority on every SRAM and the count
+       stays exact. A partition learns of a cell only from its enqueue event,
+       so it never grants a queue that is empty in the top.
+     - every run (``workload``, ``linerate``)
+   * - Grants of several ports in one cycle
+     - ``deq_arb`` serves the ports round robin, one cell per slot. The
+       10-cycle dequeue bound holds only for a port without contention.
+     - ``workload``, ``fullset``
+   * - Dequeue and a cell store on one bank
+     - The dequeue's row read goes first and the store is written in the next
+       cycle without a dequeue read. No cell is lost.
+     - ``workload``, ``linerate``
+   * - Dequeue and a command on the link memory
+     - The dequeue's link read and an append commit go first. A HOLD step
+       and a release walk's read wait for a free cycle.
+     - ``workload``, ``reorder``
+   * - Dequeue, append and host access on the queue state
+     - An append never reads the queue state in the first two cycles of a
+       dequeue. A host read waits for a cycle with neither, and a host write
+       for a cycle without a dequeue write-back or append commit. Every write
+       is masked to its own fields.
+     - ``workload``, ``ahb`` (``qstate_meets_cells``,
+       ``deq_max_meets_dequeue``)
+   * - A cell freed and a cell allocated in one cycle
+     - Both take effect. The allocator searches the registered free map, so a
+       freed cell can be allocated from the next cycle on.
+     - ``workload``
+   * - Enqueue event and grant of one VC in one cycle
+     - The backlog is unchanged, so it stays exact.
+     - ``linerate``, the backlog check at the end of every case
+   * - Port FIFO written in core_clk and read in pclk
+     - They never meet on one entry. An entry is written only after its free
+       pointer has returned and read only after its write pointer has
+       crossed.
+     - ``linerate``, ``resets`` (``fifo_reset_sweep``)
+   * - CELLS_SENT or IDLE_SENT read while the line counts
+     - The counts are copied whole under a handshake, so a read returns a
+       value at most about 20 ns old, never a mix.
+     - every run, ``ahb`` (``deq_max_meets_dequeue``)
+   * - STATUS read while ports run or change state
+     - The read goes to every partition at once, and each bit is the port's
+       ``PORT_STATUS`` at its answer. Traffic is not affected.
+     - ``ahb`` (after a port write), ``resets`` (a port's pclk stopped)
+   * - AHB transfer right after another
+     - The hclk side raises the next request only after the acknowledge of
+       the earlier one has fallen, so each access gets its own answer.
+     - ``ahb`` (back-to-back reads)
+   * - Host write of PW word 0 while a packet of that PW is in flight
+     - The write is a command in the ``pw_check`` pipeline and acts on the
+       entry copy held for the packet, so neither is lost. A packet uses the
+       enable and port current at its SOP decision for all its cells. Whether
+       a packet at the same moment sees the old or new value is free.
+     - ``ahb`` (``pw_entry_meets_packets``)
+   * - Host read of a PW entry during traffic
+     - The read returns the entry between two commands, never a mix. Which
+       commands it follows is free.
+     - ``ahb`` (``pw_entry_meets_packets``, ``sweep_meets_packets``)
+   * - Timeout sweep and a packet or host access of the same PW
+     - The sweep skips a PW with a packet in flight and visits it again in
+       the next round. A host access and a sweep visit are commands of the
+       pipeline, taken one at a time with the host first.
+     - ``ahb`` (``sweep_meets_packets``)
+   * - Host write of a VC key or map entry while a cell of that port is
+       looked up
+     - The write is executed between two lookups, at most 7 cycles after its
+       request, so a cell sees the block wholly before or wholly after it.
+       Which one is free. With the insertion and deletion order of the
+       specification every live key is found with its own VC.
+     - ``ahb`` (live insert under traffic)
+   * - QSTATE limit write while a cell of that queue is enqueued or dequeued
+     - The write changes only the limit field (masked write), so head, tail,
+       count and drop count are never lost. The new limit applies to every
+       append that reads the queue state after the write. A limit below the
+       count removes no cell.
+     - ``ahb`` (``qstate_meets_cells``, ``deq_max_meets_dequeue``)
+   * - QSTATE read while a cell of that queue is appended
+     - The read is a snapshot of the queue state, which may be up to two
+       cycles older than the append in flight.
+     - ``ahb`` (``qstate_meets_cells``)
+   * - Cell when the buffer is full and its queue is at its limit
+     - The buffer is checked first, so the cell counts in ``CNT_BUF_FULL``
+       only.
+     - ``ahb`` (``full_buffer_meets_limit``)
+   * - DEQ_MAX write while a dequeue completes
+     - The clear wins over a measurement that completes in the same cycle.
+       Every measurement completed after it is kept.
+     - ``ahb`` (``deq_max_meets_dequeue``)
+   * - Counter read while it increments
+     - The value is captured in one cycle and is either the value before or
+       after the increment, never a mix of the two.
+     - ``ahb`` (``sweep_meets_packets``, ``qstate_meets_cells``)
+   * - VC_OUT or VC_GCRA write while the VC has traffic
+     - A cell takes VC_OUT whole at its header rewrite. T and L apply from
+       the next eligibility compare and leave TAT unchanged. Old or new for a
+       cell at the same moment is free.
+     - ``ahb`` (``vc_out_meets_backlog``), ``fullset``
+   * - PW port or enable changed while the PW has held packets
+     - Held cells keep the queue numbers found at their lookup and are
+       released into them. A disabled PW's held packets are released by the
+       timeout sweep.
+     - ``ahb`` (``pw_port_meets_held``)
+   * - SWEEP_LIMIT or RESYNC_LATE write during traffic
+     - The new value applies from the next sweep visit or the next late
+       packet.
+     - ``ahb`` (writes under traffic), ``reorder``
+   * - Stream beat offered during core reset or initialisation
+     - Not taken, ``pkt_ready`` is 0 from the first rising core_clk edge of
+       the reset. A beat taken at that edge is lost with the rest of the
+       traffic.
+     - ``resets`` (``first_cycle_after_rst_n``, ``reset_trial``)
+   * - AHB access while the core side is in reset or initialising
+     - ERROR response, no effect.
+     - ``ahb``, ``resets`` (``reset_trial``, ``ahb_reset_sweep``)
+   * - AHB access during hclk reset
+     - Ignored on the first hclk edge of the reset. Later in the reset it is
+       held in wait states and run when the hclk side leaves reset, or
+       answered ERROR if the core side is not ready.
+     - ``resets`` (``ahb_reset_sweep``, ``reset_trial``)
+   * - AHB access in the first cycle after a reset ends
+     - Taken normally after ``ahb_hresetn``. After ``rst_n``, ERROR until the
+       initialisation has ended (STATUS bit 0).
+     - ``resets`` (``first_cycle_after_rst_n``, ``hclk_resets``,
+       ``ahb_reset_sweep``)
+   * - ``ahb_hresetn`` while an access is in flight
+     - The transfer gets an ERROR response. If the request has reached
+       core_clk the access completes there and a write takes effect,
+       otherwise it is not made. Which one is free.
+     - ``resets`` (``hclk_resets``, ``ahb_reset_sweep``, ``reset_trial``)
+   * - ``rst_n`` while an access is in flight
+     - The transfer gets an ERROR response unless it completed before
+       ``rst_n`` fell, and every register holds its reset value after the
+       initialisation.
+     - ``resets`` (``fifo_reset_sweep``, ``ahb_reset_sweep``,
+       ``reset_trial``)
+   * - ``rst_n`` and ``ahb_hresetn`` together
+     - The hclk side leaves reset two hclk edges after the later of the two
+       rises, and answers ERROR until the initialisation has ended.
+     - ``resets`` (``ahb_reset_sweep``, ``reset_trial``)
+   * - Grant while the partition's pclk side is in reset
+     - No grant is made and no FIFO word is written until the pclk flag is
+       set. Enqueued cells wait in the top with their backlog counted.
+     - ``resets`` (``disturb``, ``reset_trial``)
+   * - ``rst_n`` while cells cross the port FIFO
+     - The cells are lost with the rest of the traffic, and no entry or
+       pointer from before the reset reaches the lane. The lane sends idle
+       cells from about 2 pclk cycles after the pclk side's reset.
+     - ``resets`` (``fifo_reset_sweep``, lane check after each reset)

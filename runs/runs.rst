@@ -374,7 +374,7 @@ overflow, DRC the router's markers.
      - 53.3%
      - hopea_pwe_fifth_build.rst
    * - hopea_pwe
-     - 2051eb1 (working tree)
+     - 202f1cd
      - partition Liberty views against flat timing on the layout of 11bfd24 (partition 25c3d5b), one path per class, setup at SS and hold at FF; views optimistic by 47.9 (pin to flop, SS), 17.7 (lane, SS) and 8.8 (pin to flop, FF), no crossing through a partition pin
      -
      -
@@ -384,3 +384,14 @@ overflow, DRC the router's markers.
      -
      -
      - liberty_vs_flat.rst
+   * - pwe_port, hopea_pwe
+     - 202f1cd (working tree)
+     - testbench reset tests (minimum-length resets alone and together, in each cycle of the FIFO and AHB crossings, from random states) and tests of meeting requests, function checks (hopea_pwe with the ports stand-in): lock, design, bench, coverage and mutants pass on both, coverage unchanged, mutants 28 of 30 on both and 19 of 20 (top) and 20 of 20 (partition) in control logic, bench 295 us simulated (204 before)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_tests.rst

@@ -394,11 +394,12 @@ module hopea_pwe_tb;
   // AHB-Lite master
   bit ahb_busy = 0;
   int hclk_cycles_in_reset = 0;
+  bit reset_transfer = 0;
 
   always @(negedge hclk) begin
     if ((!rst_n && !scan_mode) || !ahb_hresetn) begin
       hclk_cycles_in_reset++;
-      if (hclk_cycles_in_reset > 2 && ahb_hreadyout !== 1'b1)
+      if (hclk_cycles_in_reset > 2 && !reset_transfer && ahb_hreadyout !== 1'b1)
         fail("ahb_hreadyout is not high while the hclk side is in reset");
     end else begin
       hclk_cycles_in_reset = 0;
@@ -991,7 +992,7 @@ module hopea_pwe_tb;
       if (host_ops[i][63:60] == OP_WRITE && host_ops[i][47] && host_ops[i][35:32] == 4'h4)
         limit += 100.0;
     end
-    return test_name == "resets" ? 2.0 * limit : limit;
+    return test_name == "resets" || test_name == "ahb" ? 2.0 * limit : limit;
   endfunction
 
   initial begin
@@ -1068,6 +1069,8 @@ module hopea_pwe_tb;
       ahb_write(window + 16'h0814, 32'hFFFF_FFFF);
       read_check(window + 16'h0814, 32'h0, '1);
     end
+
+    run_contention();
   endtask
 
   task automatic run_resets();
@@ -1128,6 +1131,8 @@ module hopea_pwe_tb;
     ahb_read(ADDR_STATUS, data);
     if (data[15:8] !== 8'hFF)
       fail($sformatf("STATUS running bits %02h at the end", data[15:8]));
+
+    run_reset_edges();
   endtask
 
   // the beat and the access are both presented before the first rising edge after the release
@@ -1241,6 +1246,1014 @@ module hopea_pwe_tb;
                        error ? "ERROR" : "OKAY"));
     end
     ahb_unlock();
+  endtask
+
+  // bench traffic
+  // port n sends on PW 48 + n, and its VCs are keyed from entry 0 of its block in VC order with
+  // VPI = n and VCI = 0x100 + VC, so the block stays sorted as written
+  localparam logic [15:0] ADDR_RESYNC_LATE = 16'h000C;
+  localparam logic [15:0] ADDR_PKT_IN = 16'h0020;
+  localparam logic [15:0] ADDR_CELL_IN = 16'h0028;
+  localparam logic [15:0] ADDR_QLIMIT = 16'h0038;
+  localparam logic [15:0] ADDR_LOST = 16'h0044;
+  localparam logic [15:0] ADDR_CELL_ENQ = 16'h0048;
+  localparam logic [15:0] ADDR_CELL_DEQ = 16'h004C;
+  localparam logic [15:0] ADDR_TIMEOUT = 16'h0050;
+  localparam int MADE_VCI = 16'h0100;
+  localparam int STRAY_PW = 63;
+
+  logic [29:0] made_vc_out [PORTS][VCS];
+  int made_cells_sent = 0;
+  int made_packets_sent = 0;
+
+  function automatic int made_pw(int port);
+    return 48 + port;
+  endfunction
+
+  function automatic logic [15:0] pw_word(int pw, int word);
+    return 16'h1000 + 16'(32 * pw + 4 * word);
+  endfunction
+
+  function automatic logic [15:0] queue_word(int port, int vc, int word);
+    return 16'h3000 + 16'(8 * (port << 5 | vc) + 4 * word);
+  endfunction
+
+  function automatic logic [7:0] made_hec(logic [31:0] header);
+    logic [7:0] crc = 8'h00;
+    for (int i = 31; i >= 0; i--)
+      crc = {crc[6:0], 1'b0} ^ (crc[7] ^ header[i] ? 8'h07 : 8'h00);
+    return crc ^ 8'h55;
+  endfunction
+
+  function automatic logic [415:0] made_cell(int port, int vc, logic [31:0] tag, int index);
+    logic [415:0] atm_cell;
+    atm_cell[415:384] = {12'(port), 16'(MADE_VCI + vc), 3'b010, 1'(index)};
+    for (int i = 0; i < 12; i++)
+      atm_cell[383 - 32 * i -: 32] = tag ^ (32'h9E37_79B9 * 32'(index * 12 + i + 1));
+    return atm_cell;
+  endfunction
+
+  function automatic void expect_made_cell(int port, int vc, logic [415:0] atm_cell);
+    logic [29:0] out = made_vc_out[port][vc];
+    logic [31:0] header = {out[27:16], out[15:0], atm_cell[387:384]};
+    if (out[29:28] == 2'd1)
+      header[0] = 1'b1;
+    if (out[29:28] == 2'd2)
+      header[0] = 1'b0;
+    expected_cells[expected_count] = {3'(port), 5'(vc), header, made_hec(header), 8'h00, atm_cell[383:0]};
+    expected_queue[port][vc].push_back(expected_count);
+    expected_count++;
+    outstanding++;
+  endfunction
+
+  function automatic void make_packet(int pw, logic [15:0] number, logic [415:0] atm_cells [$], int gap = 0);
+    logic [7:0] bytes [$];
+    bytes = '{8'h00, 8'h00, number[15:8], number[7:0]};
+    foreach (atm_cells[i])
+      for (int k = 0; k < 52; k++)
+        bytes.push_back(atm_cells[i][415 - 8 * k -: 8]);
+    for (int offset = 0; offset < bytes.size(); offset += 8) begin
+      logic [63:0] word = '0;
+      int count = bytes.size() - offset < 8 ? bytes.size() - offset : 8;
+      for (int k = 0; k < count; k++)
+        word[63 - 8 * k -: 8] = bytes[offset + k];
+      beats[beat_count] = {offset == 0 ? 4'(gap) : 4'd0, offset == 0, offset + 8 >= bytes.size(), 4'(count), 6'(pw),
+                           word};
+      packet_of[beat_count] = packet_count;
+      beat_count++;
+    end
+    packet_count++;
+    made_packets_sent++;
+    made_cells_sent += atm_cells.size();
+  endfunction
+
+  task automatic made_traffic_start(bit stream = 1);
+    beat_count = 0;
+    packet_count = 0;
+    expected_count = 0;
+    made_cells_sent = 0;
+    made_packets_sent = 0;
+    clear_scoreboard();
+    for (int port = 0; port < PORTS; port++)
+      for (int vc = 0; vc < VCS; vc++)
+        made_vc_out[port][vc] = '0;
+    if (stream)
+      start_stream();
+  endtask
+
+  task automatic made_write(logic [15:0] address, logic [31:0] data);
+    note_host_write(address, data);
+    if (address[15] && address[11:9] == 3'd0 && address[3:0] == 4'h0)
+      made_vc_out[address[14:12]][address[8:4]] = data[29:0];
+    ahb_write(address, data);
+  endtask
+
+  task automatic open_made_port(int port, int vcs = 1, logic [15:0] increment = 16'd1);
+    logic [47:0] writes [$];
+    writes.push_back({pw_word(made_pw(port), 0), 32'(port << 1 | 1)});
+    for (int vc = 0; vc < vcs; vc++) begin
+      int entry = 32 * port + vc;
+      writes.push_back({16'h2000 + 16'(8 * entry), 4'd0, 12'(port), 16'(MADE_VCI + vc)});
+      writes.push_back({16'h2004 + 16'(8 * entry), 32'(made_pw(port))});
+      if (vc != 0)
+        writes.push_back({16'h2800 + 16'(4 * entry), 32'(vc)});
+      writes.push_back({queue_word(port, vc, 0), 32'd512 << 16});
+      writes.push_back({port_address(port, 12'(vc * 16 + 4)), 32'(increment)});
+    end
+    foreach (writes[i])
+      made_write(writes[i][47:32], writes[i][31:0]);
+  endtask
+
+  task automatic make_cells(int port, int vc, logic [31:0] tag, int count, output logic [415:0] atm_cells [$],
+                            input int expected_port = port, input int expected_vc = vc);
+    atm_cells.delete();
+    for (int i = 0; i < count; i++) begin
+      atm_cells.push_back(made_cell(port, vc, tag, i));
+      expect_made_cell(expected_port, expected_vc, atm_cells[i]);
+    end
+  endtask
+
+  task automatic send_packet(int port, logic [15:0] number, logic [415:0] atm_cells [$], int gap = 0);
+    make_packet(made_pw(port), number, atm_cells, gap);
+    packet_allowance = packet_count;
+  endtask
+
+  task automatic send_made_cells(int port, int vc, logic [31:0] tag, int count, logic [15:0] number = 16'd0,
+                                 int gap = 0);
+    logic [415:0] atm_cells [$];
+    make_cells(port, vc, tag, count, atm_cells);
+    send_packet(port, number, atm_cells, gap);
+  endtask
+
+  task automatic made_drain();
+    while (!stream_done() || outstanding != 0)
+      @(negedge core_clk);
+  endtask
+
+  // every cell out but one port's
+  task automatic made_drain_except(int port);
+    int waiting;
+    do begin
+      waiting = 0;
+      for (int vc = 0; vc < VCS; vc++)
+        waiting += expected_queue[port][vc].size();
+      @(negedge core_clk);
+    end while (!stream_done() || outstanding != waiting);
+    repeat (200)
+      @(negedge core_clk);
+  endtask
+
+  // lanes around a reset of the pclk side
+  // the pclk side leaves reset on the second rising pclk edge after rst_n rises, and its first cell must be a
+  // whole idle cell that starts on a rising edge soon after
+  localparam int WAKE_EDGES = 8;
+  localparam logic [15:0] IDLE_WORDS [3] = '{16'h0000, 16'h0001, 16'h5200};
+
+  typedef enum {WAKE_OFF, WAKE_RESET, WAKE_RELEASE, WAKE_AWAKE, WAKE_CELL} wake_t;
+
+  bit lane_watch = 0;
+  int lanes_woken [PORTS];
+
+  for (genvar n = 0; n < PORTS; n++) begin : gen_wake
+    wake_t state = WAKE_OFF;
+    int rises = 0;
+    int edges = 0;
+    int word = 0;
+    realtime fall = 0.0;
+
+    always @(negedge rst_n)
+      if (lane_watch && !scan_mode) begin
+        state = WAKE_RESET;
+        rises = 0;
+        fall = $realtime;
+      end
+
+    always @(pclk[n]) begin
+      logic [15:0] expected;
+
+      if (!lane_watch || scan_mode) begin
+        state = WAKE_OFF;
+      end else if (state == WAKE_RESET && !rst_n) begin
+        // an edge at the very time of the fall still clocks the lane out of reset
+        if (pclk[n] && $realtime != fall)
+          rises++;
+        if ((rises > 2 || (rises == 2 && !pclk[n])) && txc[n] !== 1'b0)
+          fail($sformatf("lane %0d: txc is %b during rst_n", n, txc[n]));
+      end else if (state == WAKE_RESET || state == WAKE_RELEASE) begin
+        if (state == WAKE_RESET) begin
+          state = WAKE_RELEASE;
+          rises = 0;
+        end
+        if (pclk[n])
+          rises++;
+        if (rises == 2) begin
+          state = WAKE_AWAKE;
+          edges = 0;
+        end
+      end else if (state == WAKE_AWAKE) begin
+        edges++;
+        if (txsoc[n] === 1'b1) begin
+          state = WAKE_CELL;
+          word = 0;
+          if (pclk[n] !== 1'b0)
+            fail($sformatf("lane %0d: the first cell after the reset starts after a falling pclk edge", n));
+        end else if (edges > WAKE_EDGES) begin
+          fail($sformatf("lane %0d: no cell starts within %0d pclk edges of the end of the reset", n, WAKE_EDGES));
+          state = WAKE_OFF;
+        end
+      end
+
+      if (state == WAKE_CELL) begin
+        expected = word < 3 ? IDLE_WORDS[word] : 16'h6A6A;
+        if (txd[n] !== expected || txsoc[n] !== (word == 0) || txpar[n] !== ~^txd[n] || txc[n] !== !pclk[n])
+          fail($sformatf("lane %0d: word %0d after the reset is %h soc %b par %b txc %b, expected idle %h", n, word,
+                         txd[n], txsoc[n], txpar[n], txc[n], expected));
+        word++;
+        if (word == 27) begin
+          lanes_woken[n]++;
+          state = WAKE_OFF;
+        end
+      end
+    end
+  end
+
+  // transfer held in reset
+  always @(posedge hclk) begin
+    if (((!rst_n && !scan_mode) || !ahb_hresetn) && ahb_hsel && ahb_htrans[1] && ahb_hready)
+      reset_transfer = 1;
+    else if (ahb_hreadyout === 1'b1)
+      reset_transfer = 0;
+  end
+
+  // minimum length resets
+  task automatic rst_n_pulse();
+    rst_n = 1'b0;
+    judge = '0;
+    stream_on = 0;
+    pkt_valid = 1'b0;
+    #(RST_N_LENGTH);
+    rst_n = 1'b1;
+    judge = '1;
+    made_traffic_start();
+  endtask
+
+  // reads of {address, expected, mask}
+  logic [79:0] reset_reads [$];
+
+  function automatic void expect_reset(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    reset_reads.push_back({address, expected, mask});
+  endfunction
+
+  task automatic check_reset_reads();
+    foreach (reset_reads[i])
+      read_check(reset_reads[i][79:64], reset_reads[i][63:32], reset_reads[i][31:0]);
+    reset_reads.delete();
+  endtask
+
+  // state after rst_n and one packet of a disabled PW
+  function automatic void expect_reset_globals(int stopped = -1);
+    logic [7:0] running = stopped < 0 ? 8'hFF : ~(8'd1 << stopped);
+    expect_reset(ADDR_FREE_CELLS, 32'd512);
+    expect_reset(ADDR_STATUS, {16'd0, running, 8'h01});
+    expect_reset(ADDR_SWEEP_LIMIT, 32'd0);
+    expect_reset(ADDR_RESYNC_LATE, 32'd0);
+    for (int i = 0; i < COUNTERS; i++)
+      expect_reset(ADDR_COUNTERS + 16'(4 * i), 32'(i == 0 || i == 13));
+  endfunction
+
+  function automatic void expect_reset_port(int port, bit whole, bit running = 1);
+    for (int word = 0; word < (whole ? 8 : 2); word++)
+      expect_reset(pw_word(made_pw(port), word), word == 0 ? 32'h0000_0010 : 32'd0);
+    for (int vc = 0; vc < 2; vc++) begin
+      int entry = 32 * port + vc;
+      expect_reset(16'h2004 + 16'(8 * entry), 32'd0);
+      expect_reset(queue_word(port, vc, 0), 32'd0);
+      expect_reset(port_address(port, 12'(vc * 16 + 4)), 32'd0);
+      expect_reset(port_address(port, 12'(vc * 16 + 8)), 32'd0, 32'hFFFF_0000);
+      if (whole) begin
+        expect_reset(16'h2000 + 16'(8 * entry), 32'd0);
+        expect_reset(16'h2800 + 16'(4 * entry), 32'd0);
+        expect_reset(queue_word(port, vc, 1), 32'd0);
+        expect_reset(port_address(port, 12'(vc * 16)), 32'd0);
+        expect_reset(port_address(port, 12'(vc * 16 + 12)), 32'd0);
+      end
+    end
+    expect_reset(port_address(port, 12'h800), 32'(running));
+    expect_reset(port_address(port, 12'h808), 32'd0);
+    if (whole)
+      expect_reset(port_address(port, 12'h804), 32'd0);
+  endfunction
+
+  // rst_n in each core cycle of a line slot
+  // the port sends back to back, so each step cuts the FIFO's write, take and free pointers and the start
+  // slot at another point of their crossings, and a port register write started with the slot
+  localparam int SLOT_STEPS = 49;
+
+  task automatic fifo_reset_sweep();
+    for (int step = 0; step < SLOT_STEPS; step++) begin
+      int port = step % PORTS;
+      logic [15:0] target = port_address((step + 3) % PORTS, 12'h050);
+      realtime fall;
+      realtime taken;
+      logic [31:0] data;
+      bit error;
+
+      open_made_port(port);
+      send_made_cells(port, 0, 32'(step) << 24, 4);
+      wait (lane_user_cells[port] >= 1);
+      @(posedge txsoc[port]);
+      fall = $realtime + core_period * real'(step) + 0.1;
+
+      ahb_lock();
+      fork
+        begin
+          ahb_transfer(1, target, 32'h1234_5678 + 32'(step), 3'd2, data, error);
+          if ($realtime - HCLK_PERIOD / 2.0 > fall && !error && !(fall <= taken && fall > taken - HCLK_PERIOD))
+            fail($sformatf("write cut by rst_n in step %0d answered OKAY", step));
+        end
+        begin
+          @(negedge hclk);
+          taken = $realtime + HCLK_PERIOD / 2.0;
+        end
+        begin
+          #(fall - $realtime);
+          rst_n_pulse();
+        end
+      join
+      ahb_unlock();
+
+      wait_init();
+      read_check(target, 32'd0, '1);
+      read_check(port_address(port, 12'h00C), 32'd0, '1);
+      if (step % 8 == 7) begin
+        read_check(ADDR_FREE_CELLS, 32'd512, '1);
+        read_check(ADDR_CELL_DEQ, 32'd0, '1);
+      end
+    end
+    $display("fifo reset sweep: rst_n in %0d cycles of a line slot", SLOT_STEPS);
+  endtask
+
+  // a reset in each cycle of a port register access
+  // ahb_hresetn steps by hclk cycles, because it leaves the core side running. rst_n alone steps by core
+  // cycles from the hclk edge before the request rises to the launch of the acknowledge. the access in the
+  // first hclk cycle after the release reads another register, so a late acknowledge of the cut access
+  // would show as its data.
+  typedef enum {CUT_HRESETN, CUT_RST_N, CUT_BOTH} cut_t;
+
+  task automatic ahb_reset_sweep(cut_t kind);
+    logic [15:0] target = port_address(5, 12'h050);
+    logic [15:0] other = port_address(2, 12'h020);
+    logic [31:0] other_value = 32'h2ACE_0F01;
+    bit core_side = kind != CUT_HRESETN;
+    realtime step_length = kind == CUT_RST_N ? core_period : HCLK_PERIOD;
+    int steps = kind == CUT_RST_N ? 27 : 12;
+
+    wait_init();
+    ahb_write(other, other_value);
+    for (int step = 0; step < steps; step++) begin
+      logic [31:0] old_value = {2'b00, 30'(step * 32'h0101_0101)};
+      logic [31:0] new_value = old_value ^ 32'h0055_AA00;
+      realtime offset = real'(step) * step_length + (kind == CUT_RST_N ? 4.1 : 0.0);
+      int edges = offset > HCLK_PERIOD / 2.0 ? int'($floor((offset - HCLK_PERIOD / 2.0) / HCLK_PERIOD)) + 1 : 0;
+      logic [31:0] data;
+      bit error;
+      bit done_before;
+      realtime fall;
+      realtime done;
+
+      if (!core_side)
+        ahb_write(target, old_value);
+      ahb_lock();
+      fork
+        begin
+          ahb_transfer(1, target, new_value, 3'd2, data, error);
+          done = $realtime;
+        end
+        begin
+          @(negedge hclk);
+          if (kind == CUT_RST_N)
+            #(offset);
+          else
+            repeat (step)
+              @(negedge hclk);
+          fall = $realtime;
+          if (kind != CUT_RST_N)
+            ahb_hresetn = 1'b0;
+          if (core_side) begin
+            rst_n = 1'b0;
+            judge = '0;
+            if (kind == CUT_RST_N) begin
+              #(RST_N_LENGTH);
+            end else begin
+              #(RST_N_LENGTH - 1.0);
+              @(negedge hclk);
+            end
+            rst_n = 1'b1;
+            judge = '1;
+          end
+
+          // a release on a falling hclk edge must come after the edge, or the access that follows it
+          // would skip its address phase
+          if (kind != CUT_RST_N) begin
+            #(HRESETN_LENGTH - (core_side ? RST_N_LENGTH : 0.0) - 1.0);
+            @(negedge hclk);
+            ahb_hresetn = 1'b1;
+          end
+        end
+      join
+
+      // the master sees the last rising edge of a transfer half a cycle later
+      done_before = done - HCLK_PERIOD / 2.0 < fall;
+      if (edges == 0 && error)
+        fail($sformatf("transfer on the first hclk edge of %s answered ERROR", kind.name()));
+      if (edges != 0 && !done_before && !error)
+        fail($sformatf("transfer cut by %s after %0d hclk edges answered OKAY", kind.name(), edges));
+
+      // an access started in the high half of hclk would lose its address phase
+      if (hclk)
+        @(negedge hclk);
+      ahb_transfer(0, core_side ? ADDR_ID : other, 32'h0, 3'd2, data, error, 1);
+      ahb_unlock();
+      if (core_side && !error)
+        fail($sformatf("access in the first hclk cycle after %s answered OKAY during init", kind.name()));
+      if (!core_side && (error || data !== other_value))
+        fail($sformatf("access in the first hclk cycle after ahb_hresetn (cut after %0d edges) gave %08h, %s",
+                       edges, data, error ? "ERROR" : "OKAY"));
+
+      if (core_side) begin
+        wait_init();
+        read_check(target, 32'd0, '1);
+        continue;
+      end
+      ahb_read(target, data);
+      if (!(data === new_value && (done_before || edges >= 2) || data === old_value && !done_before))
+        fail($sformatf("write cut by ahb_hresetn after %0d hclk edges left %08h (old %08h, new %08h)", edges, data,
+                       old_value, new_value));
+    end
+  endtask
+
+  // random traffic on three ports
+  // about one neighbouring pair in five is swapped, never the first packet, which sets the window, so the
+  // windows hold packets at any moment
+  int trial_ports [3];
+  logic [15:0] trial_number [PORTS];
+
+  task automatic pick_trial_ports();
+    int order [PORTS];
+    foreach (order[i])
+      order[i] = i;
+    order.shuffle();
+    for (int i = 0; i < 3; i++)
+      trial_ports[i] = order[i];
+  endtask
+
+  task automatic random_traffic(int packets, logic [31:0] tag, bit first);
+    logic [415:0] store [$];
+    int start [$];
+    int size [$];
+    int owner [$];
+    int circuit [$];
+    logic [15:0] number [$];
+    int mine [$];
+
+    for (int k = 0; k < packets; k++) begin
+      int port = trial_ports[$urandom_range(0, 2)];
+      int vc = $urandom_range(0, 1);
+      start.push_back(store.size());
+      size.push_back($urandom_range(1, 4));
+      owner.push_back(port);
+      circuit.push_back(vc);
+      number.push_back(16'd0);
+      for (int c = 0; c < size[k]; c++)
+        store.push_back(made_cell(port, vc, tag ^ 32'(k << 8), c));
+    end
+
+    // numbers and expected order
+    for (int slot = 0; slot < 3; slot++) begin
+      int port = trial_ports[slot];
+      mine.delete();
+      for (int k = 0; k < packets; k++)
+        if (owner[k] == port)
+          mine.push_back(k);
+      if (first)
+        trial_number[port] = 16'($urandom_range(1, 65000));
+      foreach (mine[i]) begin
+        number[mine[i]] = trial_number[port];
+        trial_number[port] = trial_number[port] == 16'hFFFF ? 16'd1 : trial_number[port] + 16'd1;
+      end
+      for (int i = first ? 1 : 0; i + 1 < mine.size(); i++)
+        if ($urandom_range(0, 4) == 0) begin
+          int later = mine[i];
+          logic [15:0] earlier = number[mine[i]];
+          number[mine[i]] = number[mine[i + 1]];
+          number[mine[i + 1]] = earlier;
+          mine[i] = mine[i + 1];
+          mine[i + 1] = later;
+          i++;
+        end
+      foreach (mine[i])
+        for (int c = 0; c < size[mine[i]]; c++)
+          expect_made_cell(port, circuit[mine[i]], store[start[mine[i]] + c]);
+    end
+
+    for (int k = 0; k < packets; k++) begin
+      logic [415:0] packet [$];
+      packet.delete();
+      for (int c = 0; c < size[k]; c++)
+        packet.push_back(store[start[k] + c]);
+      make_packet(made_pw(owner[k]), number[k], packet, $urandom_range(0, 3));
+    end
+    packet_allowance = packet_count;
+  endtask
+
+  // minimum length resets from a random state
+  // random traffic is cut at a random time with a port register write in flight, a beat of a disabled PW is
+  // offered from the start of rst_n, and a write is started inside the reset. in the rst_n trial one port's
+  // pclk stops with the reset and starts again under later traffic.
+  typedef enum {TRIAL_RST_N, TRIAL_BOTH, TRIAL_HRESETN} trial_t;
+
+  bit stray_taken;
+
+  // ready falls at the first core_clk edge of the reset, and a beat taken at that edge is lost with the traffic
+  task automatic offer_stray_beat();
+    stray_taken = 0;
+    stream_on = 0;
+    pkt_valid = 1'b0;
+    while (pkt_ready !== 1'b0)
+      @(negedge core_clk);
+    pkt_valid = 1'b1;
+    pkt_sop = 1'b1;
+    pkt_eop = 1'b1;
+    pkt_bcnt = 4'd8;
+    pkt_pw = 6'(STRAY_PW);
+    pkt_data = 64'h0000_0007_5EED_0001;
+    do
+      @(negedge core_clk);
+    while (pkt_ready !== 1'b1);
+    @(negedge core_clk);
+    pkt_valid = 1'b0;
+    stray_taken = 1;
+  endtask
+
+  task automatic reset_trial(trial_t kind);
+    int stopped;
+    logic [15:0] cut_target;
+    logic [31:0] cut_value = 32'h1555_0000 | 32'(kind);
+    logic [31:0] base [COUNTERS];
+    logic [31:0] counters [COUNTERS];
+    logic [31:0] data;
+    bit cut_error;
+    bit late_error;
+    realtime fall;
+    realtime taken;
+    bit fell = 0;
+
+    pick_trial_ports();
+    stopped = kind == TRIAL_RST_N ? trial_ports[0] : -1;
+    cut_target = port_address(trial_ports[1], 12'h070);
+    made_traffic_start();
+    for (int slot = 0; slot < 3; slot++)
+      open_made_port(trial_ports[slot], 2, 16'($urandom_range(1, 2)));
+    if (kind == TRIAL_HRESETN)
+      read_counters(base);
+    random_traffic(24, 32'hC0DE_0000 | 32'(kind) << 12, 1);
+
+    repeat ($urandom_range(50, 700))
+      @(negedge core_clk);
+    #(real'($urandom_range(0, 800)) / 1000.0);
+    $display("reset trial %s with %0d of %0d beats taken and %0d of %0d cells out", kind.name(), beat_index,
+             beat_count, received, expected_count);
+    if (stopped >= 0)
+      pclk_run[stopped] = 0;
+
+    ahb_lock();
+    fork
+      begin
+        // a reset that falls before the address phase holds the cut transfer instead, and may be over when it ends
+        ahb_transfer(1, cut_target, cut_value, 3'd2, data, cut_error);
+        wait (fell);
+        repeat (2)
+          @(negedge hclk);
+        ahb_transfer(1, ADDR_SWEEP_LIMIT, 32'h77, 3'd2, data, late_error, 1);
+      end
+      begin
+        @(negedge hclk);
+        taken = $realtime + HCLK_PERIOD / 2.0;
+      end
+      begin
+        #(HCLK_PERIOD * real'($urandom_range(0, 10)));
+        fall = $realtime;
+        fell = 1;
+        if (kind != TRIAL_HRESETN) begin
+          rst_n = 1'b0;
+          judge = '0;
+          fork
+            offer_stray_beat();
+          join_none
+        end
+        if (kind != TRIAL_RST_N)
+          ahb_hresetn = 1'b0;
+        if (kind != TRIAL_HRESETN) begin
+          #(RST_N_LENGTH);
+          rst_n = 1'b1;
+          judge = '1;
+          made_traffic_start(0);
+        end
+        if (kind != TRIAL_RST_N) begin
+          #(HRESETN_LENGTH - (kind == TRIAL_BOTH ? RST_N_LENGTH : 0.0));
+          ahb_hresetn = 1'b1;
+        end
+      end
+    join
+    ahb_unlock();
+
+    // traffic and counters run through ahb_hresetn
+    if (kind == TRIAL_HRESETN) begin
+      bit ignored = fall <= taken && fall > taken - HCLK_PERIOD;
+      if (late_error)
+        fail("write started in ahb_hresetn answered ERROR");
+      read_check(ADDR_SWEEP_LIMIT, 32'h77, '1);
+      ahb_write(ADDR_SWEEP_LIMIT, 32'h0);
+      ahb_read(cut_target, data);
+      if (data !== 32'd0 && data !== cut_value || !cut_error && !ignored && data !== cut_value ||
+          ignored && data !== 32'd0)
+        fail($sformatf("write cut by ahb_hresetn left %08h (%s)", data, cut_error ? "ERROR" : "OKAY"));
+      made_drain();
+      read_counters(counters);
+      for (int i = 0; i < COUNTERS; i++) begin
+        logic [31:0] expected = base[i];
+        if (i == 0)
+          expected += 32'(made_packets_sent);
+        if (i == 2 || i == 10 || i == 11)
+          expected += 32'(made_cells_sent);
+        if (counters[i] !== expected)
+          fail($sformatf("counter at %04h reads %0d after ahb_hresetn, expected %0d", ADDR_COUNTERS + 16'(4 * i),
+                         counters[i], expected));
+      end
+      return;
+    end
+
+    if (!late_error)
+      fail($sformatf("write started in the reset answered OKAY during init (%s)", kind.name()));
+    wait_init();
+    wait (stray_taken);
+    start_stream();
+    repeat (8)
+      @(negedge core_clk);
+    expect_reset_globals(stopped);
+    expect_reset_port(trial_ports[0], 1, stopped < 0);
+    expect_reset_port(trial_ports[1], 0);
+    expect_reset_port(trial_ports[2], 0);
+    expect_reset(cut_target, 32'd0);
+    check_reset_reads();
+    if (stopped < 0)
+      return;
+
+    // stopped port's pclk side still in reset
+    for (int slot = 0; slot < 3; slot++)
+      open_made_port(trial_ports[slot], 2);
+    random_traffic(16, 32'hBEEF_0000, 1);
+    made_drain_except(stopped);
+    for (int vc = 0; vc < 2; vc++) begin
+      ahb_read(port_address(stopped, 12'(vc * 16 + 8)), data);
+      if (int'(data[25:16]) != expected_queue[stopped][vc].size())
+        fail($sformatf("port %0d VC %0d backlog %0d with its pclk side in reset, %0d cells enqueued", stopped, vc,
+                       data[25:16], expected_queue[stopped][vc].size()));
+    end
+    read_check(port_address(stopped, 12'h800), 32'd0, '1);
+    random_traffic(16, 32'hFEED_0000, 0);
+    repeat ($urandom_range(20, 600))
+      @(negedge core_clk);
+    pclk_run[stopped] = 1;
+    made_drain();
+    read_check(port_address(stopped, 12'h800), 32'd1, '1);
+  endtask
+
+  // test groups
+  // each group runs in a process of its own, because every task is inlined into the coroutine of its process
+  // and one very large coroutine takes many minutes to compile
+  int test_group = 0;
+
+  initial begin
+    wait (test_group == 1);
+    fifo_reset_sweep();
+    test_group = 2;
+  end
+
+  initial begin
+    cut_t kinds [3] = '{CUT_HRESETN, CUT_RST_N, CUT_BOTH};
+    wait (test_group == 2);
+    foreach (kinds[i])
+      ahb_reset_sweep(kinds[i]);
+    test_group = 3;
+  end
+
+  initial begin
+    wait (test_group == 3);
+    for (int i = 0; i < 3; i++)
+      reset_trial(trial_t'(i));
+    test_group = 4;
+  end
+
+  task automatic run_reset_edges();
+    lane_watch = 1;
+    rst_n_pulse();
+    wait_init();
+    test_group = 1;
+    wait (test_group == 4);
+    $display("lanes woken from reset %p", lanes_woken);
+  endtask
+
+  // requests that meet
+  task automatic read_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %04h = %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+  endtask
+
+  // PW word 0 written and read among packets of the PW
+  // empty unsequenced packets keep the entry in pw_check without moving its window, and the resync written
+  // among them must survive, so a later jump of the sequence is taken in order
+  task automatic pw_entry_meets_packets(int port);
+    int pw = made_pw(port);
+    logic [31:0] entry = {16'd101, 16'(port << 1 | 1)};
+
+    open_made_port(port);
+    send_made_cells(port, 0, 32'h5100_0000, 1, 16'd100);
+    made_drain();
+
+    for (int k = 0; k < 600; k++)
+      make_packet(pw, 16'd0, '{});
+    send_made_cells(port, 0, 32'h5101_0000, 2);
+    repeat (40)
+      @(negedge core_clk);
+    made_write(pw_word(pw, 0), entry | 32'h10);
+    for (int k = 0; k < 3; k++) begin
+      read_expect(pw_word(pw, 0), entry | 32'h10, '1, "PW word 0 among packets");
+      read_expect(pw_word(pw, 1), 32'h0001_0000, '1, "PW word 1 among packets");
+      read_expect(pw_word(pw, 3), 32'd0, '1, "PW word 3 among packets");
+    end
+    made_drain();
+
+    send_made_cells(port, 0, 32'h5102_0000, 2, 16'd40000);
+    made_drain();
+    read_expect(pw_word(pw, 0), {16'd40001, 16'(port << 1 | 1)}, '1, "PW word 0 after the resync");
+    read_expect(ADDR_LOST, 32'd0, '1, "CNT_LOST after the resync");
+  endtask
+
+  // sweep visits and host reads among packets of the PW
+  // PWs 56 to 63 each hold a seen position, so the sweep visits nine PWs a round, and SWEEP_LIMIT is too
+  // high for any of them to time out. CNT_PKT_IN is read while it counts one packet a cycle.
+  task automatic sweep_meets_packets(int port);
+    int pw = made_pw(port);
+    logic [415:0] missing [$];
+    logic [31:0] last = 32'd0;
+    logic [31:0] final_count;
+    logic [31:0] data;
+
+    open_made_port(port);
+    for (int other = 56; other < 64; other++)
+      made_write(pw_word(other, 0), 32'(port << 1 | 1));
+    for (int other = 56; other < 64; other++) begin
+      make_packet(other, 16'd500, '{});
+      make_packet(other, 16'd502, '{});
+    end
+    ahb_write(ADDR_SWEEP_LIMIT, 32'hFFFF);
+    send_made_cells(port, 0, 32'h5200_0000, 1, 16'd200);
+    make_cells(port, 0, 32'h5203_0000, 1, missing);
+    send_made_cells(port, 0, 32'h5201_0000, 2, 16'd202);
+    send_made_cells(port, 0, 32'h5202_0000, 1, 16'd203);
+    made_drain_except(port);
+
+    ahb_read(ADDR_PKT_IN, data);
+    final_count = data + 32'd1500;
+    for (int k = 0; k < 1500; k++)
+      make_packet(pw, 16'd0, '{});
+    packet_allowance = packet_count;
+    repeat (20)
+      @(negedge core_clk);
+    for (int k = 0; k < 12; k++) begin
+      read_expect(pw_word(pw, 0), {16'd201, 16'(port << 1 | 1)}, '1, "PW word 0 with a sweep");
+      read_expect(pw_word(pw, 1), 32'h0001_0005, '1, "PW word 1 with a sweep");
+      ahb_read(ADDR_PKT_IN, data);
+      if (data < last || data > final_count)
+        fail($sformatf("CNT_PKT_IN reads %0d after %0d, final %0d", data, last, final_count));
+      last = data;
+    end
+    while (!stream_done())
+      @(negedge core_clk);
+
+    ahb_write(ADDR_SWEEP_LIMIT, 32'h0);
+    send_packet(port, 16'd201, missing);
+    made_drain();
+    read_expect(ADDR_PKT_IN, final_count + 32'd1, '1, "CNT_PKT_IN after the sweep");
+    read_expect(pw_word(pw, 0), {16'd204, 16'(port << 1 | 1)}, '1, "PW word 0 after the sweep");
+    read_expect(pw_word(pw, 2), 32'd0, '1, "PW word 2 after the sweep");
+    read_expect(ADDR_TIMEOUT, 32'd0, '1, "CNT_TIMEOUT after the sweep");
+  endtask
+
+  // queue limit written and counters read while cells are appended and dropped
+  // T stays 0 until the end, so the queue keeps its first four cells and the limit can move between 3 and 4
+  // without changing which cells are dropped
+  task automatic qstate_meets_cells(int port);
+    logic [15:0] counters [4];
+    logic [31:0] last [4] = '{0, 0, 0, 0};
+    logic [31:0] final_count [4];
+    logic [31:0] limit = 32'd4;
+    logic [31:0] data;
+
+    open_made_port(port, 1, 16'd0);
+    made_write(queue_word(port, 0, 0), 32'd4 << 16);
+    read_counters(counter_base);
+    counters = '{ADDR_CELL_IN, ADDR_QLIMIT, ADDR_CELL_ENQ, 16'h0000};
+    counters[3] = queue_word(port, 0, 1);
+    final_count = '{counter_base[2] + 32'd160, counter_base[6] + 32'd156, counter_base[10] + 32'd4, 32'd156};
+    for (int k = 0; k < 40; k++) begin
+      logic [415:0] atm_cells [$];
+      atm_cells.delete();
+      for (int i = 0; i < 4; i++) begin
+        atm_cells.push_back(made_cell(port, 0, 32'h5300_0000 | 32'(k << 8), i));
+        if (k == 0)
+          expect_made_cell(port, 0, atm_cells[i]);
+      end
+      send_packet(port, 16'd0, atm_cells);
+    end
+
+    do
+      ahb_read(queue_word(port, 0, 0), data);
+    while (data[9:0] != 10'd4);
+    for (int i = 0; !stream_done(); i = (i + 1) % 4) begin
+      limit = 32'd7 - limit;
+      ahb_write(queue_word(port, 0, 0), limit << 16);
+      read_expect(queue_word(port, 0, 0), limit << 16 | 32'd4, '1, "QSTATE word 0 while cells are dropped");
+      ahb_read(counters[i], data);
+      if (data < last[i] || data > final_count[i])
+        fail($sformatf("register %04h reads %0d after %0d, final %0d", counters[i], data, last[i],
+                       final_count[i]));
+      last[i] = data;
+    end
+    ahb_write(queue_word(port, 0, 0), 32'd4 << 16);
+    repeat (100)
+      @(negedge core_clk);
+    read_expect(queue_word(port, 0, 0), 32'd4 << 16 | 32'd4, '1, "QSTATE word 0 after the drops");
+    for (int i = 0; i < 4; i++)
+      read_expect(counters[i], final_count[i], '1, "count after the drops");
+
+    made_write(port_address(port, 12'h004), 32'd1);
+    made_drain();
+    read_expect(queue_word(port, 0, 0), 32'd4 << 16, '1, "QSTATE word 0 after the queue drained");
+  endtask
+
+  // DEQ_MAX cleared, queue limit written and line counters read in a busy line slot
+  // a single busy port measures 9 and the clear wins over a measurement in its cycle, so each reading is
+  // 0 or 9
+  task automatic deq_max_meets_dequeue(int port);
+    logic [31:0] data;
+    int lane_before;
+    int seen [2] = '{0, 0};
+
+    open_made_port(port);
+    for (int k = 0; k < 10; k++)
+      send_made_cells(port, 0, 32'h5400_0000 | 32'(k << 8), 4);
+    wait (lane_user_cells[port] >= 1);
+    for (int step = 0; step < SLOT_STEPS; step += 4) begin
+      logic [11:0] offset = step % 8 == 0 ? 12'h808 : 12'h00C;
+      @(posedge txsoc[port]);
+      #(core_period * real'(step));
+      ahb_write(port_address(port, 12'h804), 32'd0);
+      ahb_read(port_address(port, 12'h804), data);
+      if (data !== 32'd0 && data !== 32'd9)
+        fail($sformatf("DEQ_MAX reads %0d after a clear in cycle %0d of a slot", data, step));
+      seen[data == 32'd9]++;
+      ahb_write(queue_word(port, 0, 0), 32'd512 << 16);
+      lane_before = lane_user_cells[port];
+      ahb_read(port_address(port, offset), data);
+      if (int'(data) + 1 < lane_before || int'(data) > lane_user_cells[port] + 1)
+        fail($sformatf("register %03h of port %0d reads %0d with the lane at %0d to %0d", offset, port, data,
+                       lane_before, lane_user_cells[port]));
+    end
+    made_drain();
+    read_expect(queue_word(port, 0, 0), 32'd512 << 16, '1, "QSTATE word 0 after the limit writes");
+
+    ahb_write(port_address(port, 12'h804), 32'd0);
+    read_expect(port_address(port, 12'h804), 32'd0, '1, "DEQ_MAX after a clear");
+    send_made_cells(port, 0, 32'h5401_0000, 1);
+    made_drain();
+    read_expect(port_address(port, 12'h804), 32'd9, '1, "DEQ_MAX after one dequeue");
+    $display("DEQ_MAX in a busy slot: %0d readings of 0, %0d of 9", seen[0], seen[1]);
+  endtask
+
+  // VC_OUT and VC_GCRA written over a backlog
+  task automatic vc_out_meets_backlog(int port);
+    logic [29:0] header = 30'h2ABC_1357;
+
+    open_made_port(port, 1, 16'd0);
+    made_vc_out[port][0] = header;
+    send_made_cells(port, 0, 32'h5500_0000, 3);
+    made_drain_except(port);
+    read_expect(port_address(port, 12'h008), 32'd3 << 16, 32'h03FF_0000, "backlog ahead of the VC_OUT write");
+    made_write(port_address(port, 12'h000), 32'(header));
+    made_write(port_address(port, 12'h004), 32'd1);
+    made_drain();
+  endtask
+
+  // PW moved to another port with packets held
+  task automatic pw_port_meets_held(int port, int other);
+    int pw = made_pw(port);
+    int entry = 32 * other;
+    logic [415:0] moved [$];
+
+    open_made_port(port);
+    made_write(16'h2000 + 16'(8 * entry), {4'd0, 12'(port), 16'(MADE_VCI)});
+    made_write(16'h2004 + 16'(8 * entry), 32'(pw));
+    made_write(16'h2800 + 16'(4 * entry), 32'd1);
+    made_write(queue_word(other, 1, 0), 32'd512 << 16);
+    made_write(port_address(other, 12'h014), 32'd1);
+
+    send_made_cells(port, 0, 32'h5600_0000, 1, 16'd300);
+    make_cells(port, 0, 32'h5603_0000, 1, moved, other, 1);
+    send_made_cells(port, 0, 32'h5601_0000, 2, 16'd302);
+    send_made_cells(port, 0, 32'h5602_0000, 1, 16'd303);
+    made_drain_except(port);
+    read_expect(pw_word(pw, 1), 32'h0001_0005, '1, "PW word 1 with two packets held");
+    made_write(pw_word(pw, 0), 32'(other << 1 | 1));
+
+    send_packet(port, 16'd301, moved);
+    made_drain();
+    read_expect(pw_word(pw, 0), {16'd304, 16'(other << 1 | 1)}, '1, "PW word 0 after the move");
+  endtask
+
+  // full buffer and a queue at its limit
+  // six ports pile up 512 cells at T = 0, then a cell comes for a queue whose limit is 0
+  task automatic full_buffer_meets_limit();
+    logic [31:0] base [COUNTERS];
+    logic [31:0] counters [COUNTERS];
+    logic [31:0] data;
+
+    for (int port = 0; port < 6; port++)
+      open_made_port(port, 2, 16'd0);
+    made_write(queue_word(0, 1, 0), 32'd0);
+    read_check(ADDR_FREE_CELLS, 32'd512, '1);
+    read_counters(base);
+    for (int k = 0; k < 128; k++)
+      send_made_cells(k % 6, 0, 32'h5700_0000 | 32'(k << 8), 4);
+    do
+      ahb_read(ADDR_FREE_CELLS, data);
+    while (data != 32'd0 || !stream_done());
+
+    make_packet(made_pw(0), 16'd0, '{made_cell(0, 1, 32'h5701_0000, 0)});
+    packet_allowance = packet_count;
+    while (!stream_done())
+      @(negedge core_clk);
+    repeat (40)
+      @(negedge core_clk);
+    read_counters(counters);
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [31:0] expected = base[i];
+      if (i == 0)
+        expected += 32'd129;
+      if (i == 2)
+        expected += 32'd513;
+      if (i == 5)
+        expected += 32'd1;
+      if (i == 10)
+        expected += 32'd512;
+      if (counters[i] !== expected)
+        fail($sformatf("counter at %04h reads %0d with the buffer full, expected %0d", ADDR_COUNTERS + 16'(4 * i),
+                       counters[i], expected));
+    end
+    read_check(queue_word(0, 1, 1), 32'd0, '1);
+
+    for (int port = 0; port < 6; port++)
+      made_write(port_address(port, 12'h004), 32'd1);
+    made_drain();
+    read_check(ADDR_FREE_CELLS, 32'd512, '1);
+  endtask
+
+  initial begin
+    wait (test_group == 11);
+    pw_entry_meets_packets(1);
+    sweep_meets_packets(2);
+    qstate_meets_cells(3);
+    test_group = 12;
+  end
+
+  initial begin
+    wait (test_group == 12);
+    deq_max_meets_dequeue(4);
+    vc_out_meets_backlog(5);
+    pw_port_meets_held(6, 7);
+    full_buffer_meets_limit();
+    test_group = 13;
+  end
+
+  task automatic run_contention();
+    lane_watch = 1;
+    rst_n_pulse();
+    wait_init();
+    test_group = 11;
+    wait (test_group == 13);
   endtask
 
 endmodule
