@@ -385,7 +385,7 @@ overflow, DRC the router's markers.
      -
      - liberty_vs_flat.rst
    * - pwe_port, hopea_pwe
-     - 202f1cd (working tree)
+     - aa27d9c
      - testbench reset tests (minimum-length resets alone and together, in each cycle of the FIFO and AHB crossings, from random states) and tests of meeting requests, function checks (hopea_pwe with the ports stand-in): lock, design, bench, coverage and mutants pass on both, coverage unchanged, mutants 28 of 30 on both and 19 of 20 (top) and 20 of 20 (partition) in control logic, bench 295 us simulated (204 before)
      -
      -
