@@ -98,7 +98,16 @@ Closed, each by the run named:
   judges the SRAM clock pins apart (Flat timing in shift mode and against sign-off);
 - the lane's multicycle and false-path lines rest on named bench assertions,
   each seen to fail on a wrong lane (Lane exceptions and their assertions);
-- the grid check's supply pins of do-not-touch cells (383646b).
+- the grid check's supply pins of do-not-touch cells (383646b);
+- the reset tests of the requirements' verification paragraph (each reset
+  alone in mid-traffic, an access in the first cycle after each, minimum-length
+  resets alone and together from random states and in each cycle of the FIFO
+  and AHB crossings) and the outcome of every place where requests meet, in the
+  interface document, each with its test (Reset tests and requests that meet);
+- the partition's timing views against flat timing, one path of each class:
+  the views are optimistic by up to 47.9 ps at the partition pins, so the flat
+  check is the one that judges them (Partition timing views against flat
+  timing).
 
 Open (every miss of a sign-off run also stands in `signoff/pending`):
 
@@ -111,8 +120,8 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | hold buffers | 4,562 at the fifth build's second tree stage (7,618 at the first), with 2,631 lockup latches on the scan links; most are on functional paths between top registers |
 | lane, flat | not measured with the new partition |
 | IR | not measured on a top with the denser M5 straps |
-| tests | the reset tests that the requirements' verification paragraph names (each reset at its minimum length, alone and together, in each cycle of a transfer between clocks) and a table of contention outcomes are not written; mutants top 11 and 22 and partition 16 survive (Mutation survivors) |
-| hand-off | `make handoff` and the lane data sheet generator exist; the data sheet is a draft from the third build, the Liberty-against-flat comparison per path class is not done, and release 1.0 is not made |
+| tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests have not run on a gate-level netlist, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
+| hand-off | `make handoff` and the lane data sheet generator exist; the Liberty-against-flat comparison ran on the third build only (Partition timing views against flat timing), and release 1.0 is not made |
 
 ## Repository
 
