@@ -208,3 +208,40 @@ early side. Their spread fell from 27 to 18 ps. Hold at global route is
 setup -54.3 ps on ``u_port7/scan_in[1]``, one of three endpoints left, all
 scan inputs of the eastern partitions, which the ECO repairs. Global route
 ended with no overflow (9.61% of the capacity used, M6 13.0%).
+
+Detailed route and ECO
+----------------------
+
+The detailed route of the third tree ran its five passes in 96 minutes at 12
+threads (27,822, 5,723, 4,408, 310 and 66 markers) and left 40 markers, which
+the ECO routes again. Extraction of the routed database and the ECO's repair
+read::
+
+    eco: extracted SS setup -35.2 ps, hold 6.5 ps
+    eco: extracted FF setup 141.4 ps, hold -21.1 ps
+    eco: repaired SS setup 3.0 ps, hold 22.6 ps
+    eco: repaired FF setup 133.2 ps, hold -9.0 ps
+    eco: 1593 cells added, 21 resized
+    eco: 3084 nets to route again
+
+Hold repair added 1,532 buffers on 922 endpoints and stopped (RSZ-0064) at
+-9.0 ps on ``u_ingress.pin_beat[3]`` from ``pkt_data[3]``. On the ECO's
+database with the route stage's parasitics, that path at FF runs through four
+hold buffers, the port buffer and a fifth hold buffer (74.1 ps), launched at
+the early clock of the budget's reference register
+(``u_pw_check.pwt_rdata[14]``, 336.9 ps) and captured at the pin flop's late
+clock (403.1 ps). The two clock paths part at ``regs_root``, so the derates
+count on about 250 ps of each, and the pin flop's branch passes a 38.7 ps wire
+into ``clkbuf_1_0_1_regs_root_regs`` (118.8 ps slew). The pin flops sit from
+24.2 to 5.3 ps ahead of the mean at FF, which is not enough against 66 ps of
+early-to-late difference. Meeting hold with at most two hold buffers per input
+needs these flops on a branch that shares more of its path with the reference
+register, or about 25 ps earlier at FF, which the 30 ps window at SS does not
+allow. Setup on the same inputs has 20.2 ps to spare at SS.
+
+The ECO's detailed route runs in sessions of its own. The first two stopped on
+DRT-1231 (a pin without an access point, on the scan inputs of
+``u_egress.g_cb[0].u_cb.cb_data[5]`` and ``u_buf_mgr.store_data[371]``, cells
+beside new hold buffers), each about 55 minutes in, and a third session started
+at 02:10. This record was written before it ended, so the fifth build has no
+final stage, sign-off or own-check figures yet.

@@ -374,6 +374,17 @@ overflow, DRC the router's markers.
      - 53.3%
      - hopea_pwe_fifth_build.rst
    * - hopea_pwe
+     - aea6836
+     - fifth build, third tree stage (pin flops moved to 20 ps ahead of the mean), global route, detailed route (96 min, 40 markers) and ECO repair; the ECO's detailed route stopped twice on DRT-1231 and had not ended at this record
+     - -54.3 (global route); +3.0 (ECO repair, route parasitics)
+     -
+     - -11.0 at FF (global route); -9.0 at FF (ECO repair)
+     - 0
+     - 40 (route)
+     - 57,459 (global route)
+     -
+     - hopea_pwe_fifth_build.rst
+   * - hopea_pwe
      - 202f1cd
      - partition Liberty views against flat timing on the layout of 11bfd24 (partition 25c3d5b), one path per class, setup at SS and hold at FF; views optimistic by 47.9 (pin to flop, SS), 17.7 (lane, SS) and 8.8 (pin to flop, FF), no crossing through a partition pin
      -

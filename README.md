@@ -17,11 +17,13 @@ with the scripts of commit 9dd0bb2, passes the sign-off command in full
 layout of record is still the third build after its second ECO (pictured),
 whose sign-off at 11bfd24 ended SIGNOFF FAIL with 24 checks passed, on the
 previous partition. A fifth top build with the head's scripts and the new
-partition has been placed, its tree built and globally routed, first at
-9dd0bb2 and again at 9df107e with a corrected tree (run record "Fifth top
-build"); its detailed route was started from the second global route and
-stopped unfinished, and its ECO and sign-off have not run. `make signoff` from
-a clean checkout has not been run end to end.
+partition has been placed, its tree built three times and globally routed
+(9dd0bb2, 9df107e, aea6836), and the third tree detailed-routed at aea6836.
+Its ECO repair left setup at +3.0 ps (SS) and hold at -9.0 ps (FF, ingress pin
+flops) on the route stage's parasitics, and the ECO's detailed route had not
+ended when these figures were written, so the fifth build has no final stage
+or sign-off yet (run record "Fifth top build"). `make signoff` from a clean
+checkout has not been run end to end.
 
 ## RTL freeze
 
@@ -56,15 +58,15 @@ build. SRAM timing rests on the kit's typical-only views and is an estimate.
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
 | cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,875 synthesized (fifth build); 60,394 final (third build) | Fourth routed pwe_port; Fifth top build; Third top build, second ECO |
 | die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,394 um2 | Fourth routed pwe_port; Third top build, second ECO |
-| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -11.7 ps on 37 ingress pin flops; fifth build at global route: see its record | Fourth routed pwe_port; Third top build, second ECO |
-| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -10.6 ps at FF on 12 endpoints | Fourth routed pwe_port; Third top build, second ECO |
+| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -11.7 ps on 37 ingress pin flops; fifth build at aea6836 after ECO repair: +3.0 ps (route parasitics) | Fourth routed pwe_port; Third top build, second ECO |
+| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -10.6 ps at FF on 12 endpoints; fifth build at aea6836 after ECO repair: -9.0 ps at FF on the ingress pin flops | Fourth routed pwe_port; Third top build, second ECO |
 | shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | hold -10.6 ps at FF | Fourth routed pwe_port; Third top build, second ECO |
 | lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the previous partition: 71.0 ps on txd0[8] at SS | Fourth routed pwe_port; Third top build, second ECO |
 | core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 243.1 / 619.9 ps at SS (third build); fifth build's tree stage at 9df107e: 125.2 / 610.1 ps over registers | Flat timing in shift mode and against sign-off; Fifth top build |
-| levels' mean at SS and FF | within 20 ps | | fifth build at 9df107e: -6.2 / -2.7 ps at global route, +5.5 / +7.2 ps at the tree stage | Fifth top build |
-| packet pin flops from the mean | within 30 ps | | fifth build at 9df107e: -50.8 to -18.5 ps (SS), -34.3 to -6.8 ps (FF) at global route | Fifth top build |
+| levels' mean at SS and FF | within 20 ps | | fifth build at aea6836: -5.8 / -2.6 ps at global route, +5.9 / +7.5 ps at the tree stage | Fifth top build |
+| packet pin flops from the mean | within 30 ps | | fifth build at aea6836: -34.1 to -15.1 ps (SS), -24.2 to -5.3 ps (FF) at global route | Fifth top build |
 | pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the previous partition: 104.3 / 253.0 ps | Fourth routed pwe_port; Flat timing in shift mode and against sign-off |
-| clock slew | 60 ps at TT | 27.5 ps | 68 of 10,019 clock pins over (third build); fifth build at 9df107e: 210 pins over 80 ps at SS at global route | Third top build, second ECO; Fifth top build |
+| clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 205 clock pins over 80 ps at SS at the third global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
 | SLVT share | at most 25% | 11.1% | 15.2% | Fourth routed pwe_port; Third top build, second ECO |
 | utilisation | 58% partition, 54% top | 56.7% | 53.3% (third build); 53.3% after the fifth build's second tree stage | Fourth routed pwe_port; Fifth top build |
 | channels between partitions | at most 12 um | | 10 um | Third top build, second ECO |
@@ -113,11 +115,11 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build has no finished detailed route, ECO or sign-off; the layout of record fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
-| levels' balance | met on the fifth build's second tree stage and global route (within 7.2 ps at SS and FF); the packet pin flops now sit up to 50.8 ps ahead of the mean at SS, over the 30 ps window on the early side, and their hold on a routed top is not yet known |
-| core_clk skew, insertion | the top's register tree spreads over 125 ps at SS and its insertion is 610.1 ps at the second tree stage; the clock gates hang ahead of their registers, which the new definition counts |
+| top sign-off | the fifth build's ECO route had not ended at this commit, so it has no sign-off; the layout of record fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
+| levels' balance | met on the fifth build's second and third trees (within 7.5 ps at SS and FF); the packet pin flops sit from 34.1 to 15.1 ps ahead of the mean at SS at global route, 4.1 ps over the 30 ps window, and miss hold at FF by 9.0 ps after the ECO with five hold buffers each, because their clock and the budget's reference register part at the register root and the derates count on about 250 ps of each |
+| core_clk skew, insertion | the top's register tree spreads over 125 ps at SS and its insertion is 610.1 ps at the tree stage (second tree); the clock gates hang ahead of their registers, which the new definition counts; no flat figure on a routed fifth build |
 | clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 210 clock pins over 80 ps at SS at the second global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
-| hold buffers | 4,562 at the fifth build's second tree stage (7,618 at the first), with 2,631 lockup latches on the scan links; most are on functional paths between top registers |
+| hold buffers | fifth build at aea6836: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches on the scan links; most are on functional paths between top registers |
 | lane, flat | not measured with the new partition |
 | IR | not measured on a top with the denser M5 straps |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests have not run on a gate-level netlist, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
