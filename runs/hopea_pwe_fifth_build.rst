@@ -242,6 +242,23 @@ allow. Setup on the same inputs has 20.2 ps to spare at SS.
 The ECO's detailed route runs in sessions of its own. The first two stopped on
 DRT-1231 (a pin without an access point, on the scan inputs of
 ``u_egress.g_cb[0].u_cb.cb_data[5]`` and ``u_buf_mgr.store_data[371]``, cells
-beside new hold buffers), each about 55 minutes in, and a third session started
-at 02:10. This record was written before it ended, so the fifth build has no
-final stage, sign-off or own-check figures yet.
+beside new hold buffers), each about 55 minutes in. The third session, started
+at 02:10, ran ten passes in 83 minutes and left 11 markers (metal spacing to
+the supply rails among them), so the DRC check will not pass on this layout.
+
+The final stage (fill, extraction, GDS) and the flow's own timing report on
+its parasitics followed:
+
+========== ========== ========== =========
+mode       setup, SS  hold, SS   hold, FF
+========== ========== ========== =========
+func       -23.9 ps   +17.4 ps   +5.1 ps
+shift      +684.6 ps  +24.0 ps   +9.3 ps
+========== ========== ========== =========
+
+Hold now meets at FF (+5.1 ps on ``port_wdata[0][12]``) with the final
+parasitics, but setup misses by 23.9 ps at SS on the packet stream pin flops
+(``u_ingress.pin_beat[44]``, ``[53]``, ``[66]``), the same flops whose hold the
+ECO could not mend. Their input budget leaves too little between the two checks
+for this clock placement, as described above. The sign-off run on this layout
+was started at fa60860 and had not ended when this record was written.

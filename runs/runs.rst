@@ -375,12 +375,12 @@ overflow, DRC the router's markers.
      - hopea_pwe_fifth_build.rst
    * - hopea_pwe
      - aea6836
-     - fifth build, third tree stage (pin flops moved to 20 ps ahead of the mean), global route, detailed route (96 min, 40 markers) and ECO repair; the ECO's detailed route stopped twice on DRT-1231 and had not ended at this record
-     - -54.3 (global route); +3.0 (ECO repair, route parasitics)
+     - fifth build, third tree stage (pin flops moved to 20 ps ahead of the mean), global route, detailed route (96 min, 40 markers), ECO (route stopped twice on DRT-1231, third session clean but for 11 markers) and final stage; flow's own report on final parasitics
+     - -54.3 (global route); +3.0 (ECO repair, route parasitics); -23.9 (final, pin_beat flops)
      -
-     - -11.0 at FF (global route); -9.0 at FF (ECO repair)
+     - -11.0 at FF (global route); -9.0 at FF (ECO repair); +5.1 at FF (final)
      - 0
-     - 40 (route)
+     - 40 (route), 11 (ECO)
      - 57,459 (global route)
      -
      - hopea_pwe_fifth_build.rst
