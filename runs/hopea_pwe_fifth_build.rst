@@ -262,3 +262,8 @@ parasitics, but setup misses by 23.9 ps at SS on the packet stream pin flops
 ECO could not mend. Their input budget leaves too little between the two checks
 for this clock placement, as described above. The sign-off run on this layout
 was started at fa60860 and had not ended when this record was written.
+
+The final layout and its clock tree are pictured in
+``images/hopea_pwe_final5.png`` and ``images/hopea_pwe_final5_clock.png``, and
+the worst paths, congestion, tree balance and route markers are excerpted in
+``hopea_pwe_fifth_build_excerpts.txt``.

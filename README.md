@@ -19,10 +19,10 @@ whose sign-off at 11bfd24 ended SIGNOFF FAIL with 24 checks passed, on the
 previous partition. A fifth top build with the head's scripts and the new
 partition has been placed, its tree built three times and globally routed
 (9dd0bb2, 9df107e, aea6836), and the third tree detailed-routed at aea6836.
-Its ECO repair left setup at +3.0 ps (SS) and hold at -9.0 ps (FF, ingress pin
-flops) on the route stage's parasitics, and the ECO's detailed route had not
-ended when these figures were written, so the fifth build has no final stage
-or sign-off yet (run record "Fifth top build"). `make signoff` from a clean
+Its final layout, by the flow's own report, meets hold (+5.1 ps at FF) and
+misses setup by 23.9 ps at SS on the packet stream pin flops, with 11 route
+markers left. Its sign-off run was started at fa60860 and had not ended when
+these figures were written (run record "Fifth top build"). `make signoff` from a clean
 checkout has not been run end to end.
 
 ## RTL freeze
@@ -58,8 +58,8 @@ build. SRAM timing rests on the kit's typical-only views and is an estimate.
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
 | cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,875 synthesized (fifth build); 60,394 final (third build) | Fourth routed pwe_port; Fifth top build; Third top build, second ECO |
 | die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,394 um2 | Fourth routed pwe_port; Third top build, second ECO |
-| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -11.7 ps on 37 ingress pin flops; fifth build at aea6836 after ECO repair: +3.0 ps (route parasitics) | Fourth routed pwe_port; Third top build, second ECO |
-| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -10.6 ps at FF on 12 endpoints; fifth build at aea6836 after ECO repair: -9.0 ps at FF on the ingress pin flops | Fourth routed pwe_port; Third top build, second ECO |
+| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -11.7 ps on 37 ingress pin flops; fifth build at aea6836, final parasitics (flow report): -23.9 ps on the packet stream pin flops | Fourth routed pwe_port; Third top build, second ECO |
+| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -10.6 ps at FF on 12 endpoints; fifth build at aea6836, final parasitics (flow report): +5.1 ps at FF | Fourth routed pwe_port; Third top build, second ECO |
 | shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | hold -10.6 ps at FF | Fourth routed pwe_port; Third top build, second ECO |
 | lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the previous partition: 71.0 ps on txd0[8] at SS | Fourth routed pwe_port; Third top build, second ECO |
 | core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 243.1 / 619.9 ps at SS (third build); fifth build's tree stage at 9df107e: 125.2 / 610.1 ps over registers | Flat timing in shift mode and against sign-off; Fifth top build |
@@ -115,7 +115,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build's ECO route had not ended at this commit, so it has no sign-off; the layout of record fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
+| top sign-off | the fifth build's sign-off had not ended at this commit; by the flow's report its final layout misses setup by 23.9 ps at SS on the packet stream pin flops and keeps 11 route markers; the layout of record (third build) fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
 | levels' balance | met on the fifth build's second and third trees (within 7.5 ps at SS and FF); the packet pin flops sit from 34.1 to 15.1 ps ahead of the mean at SS at global route, 4.1 ps over the 30 ps window, and miss hold at FF by 9.0 ps after the ECO with five hold buffers each, because their clock and the budget's reference register part at the register root and the derates count on about 250 ps of each |
 | core_clk skew, insertion | the top's register tree spreads over 125 ps at SS and its insertion is 610.1 ps at the tree stage (second tree); the clock gates hang ahead of their registers, which the new definition counts; no flat figure on a routed fifth build |
 | clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 210 clock pins over 80 ps at SS at the second global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
