@@ -116,7 +116,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | class | open item |
 |---|---|
 | top sign-off | the fifth build's sign-off had not ended at this commit; by the flow's report its final layout misses setup by 23.9 ps at SS on the packet stream pin flops and keeps 11 route markers; the layout of record (third build) fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
-| levels' balance | met on the fifth build's second and third trees (within 7.5 ps at SS and FF); the packet pin flops sit from 34.1 to 15.1 ps ahead of the mean at SS at global route, 4.1 ps over the 30 ps window, and miss hold at FF by 9.0 ps after the ECO with five hold buffers each, because their clock and the budget's reference register part at the register root and the derates count on about 250 ps of each |
+| levels' balance | met on the fifth build's second and third trees (within 7.5 ps at SS and FF); the packet pin flops sit from 34.1 to 15.1 ps ahead of the mean at SS at global route, 4.1 ps over the 30 ps window, and with five hold buffers each on the inputs (the ECO's hold repair stopped at -9.0 ps at FF) they miss setup by 23.9 ps at SS on the final layout, because their clock and the budget's reference register part at the register root and the derates count on about 250 ps of each |
 | core_clk skew, insertion | the top's register tree spreads over 125 ps at SS and its insertion is 610.1 ps at the tree stage (second tree); the clock gates hang ahead of their registers, which the new definition counts; no flat figure on a routed fifth build |
 | clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 210 clock pins over 80 ps at SS at the second global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
 | hold buffers | fifth build at aea6836: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches on the scan links; most are on functional paths between top registers |
