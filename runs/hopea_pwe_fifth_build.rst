@@ -260,8 +260,39 @@ Hold now meets at FF (+5.1 ps on ``port_wdata[0][12]``) with the final
 parasitics, but setup misses by 23.9 ps at SS on the packet stream pin flops
 (``u_ingress.pin_beat[44]``, ``[53]``, ``[66]``), the same flops whose hold the
 ECO could not mend. Their input budget leaves too little between the two checks
-for this clock placement, as described above. The sign-off run on this layout
-was started at fa60860 and had not ended when this record was written.
+for this clock placement, as described above.
+
+Sign-off, partial
+-----------------
+
+``signoff run signoff/hopea_pwe.toml -j 10 --record`` was started on this
+layout at fa60860 (03:45), beside the own checks. When this record was written
+(04:05) it had given these lines, and its timing at FF and TT, clock, IR, DRC
+and LVS checks were still running::
+
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 468 s
+    FAIL  rtl          6 of 8 items passed, 532 s
+            fail pending/registers: nothing fails under the pending row hopea_pwe:rtl:registers: remove the row
+            fail pending/macros: nothing fails under the pending row hopea_pwe:rtl:macros: remove the row
+    PASS  gatesim      16 of 16 items passed, 620 s
+    PASS  crossings    8 of 8 items passed, 1015 s
+
+The rtl check passes every register and the eight partitions' reset inputs on
+this layout. Its two failures are the pending rows written for the third
+build, which this layout no longer needs. The timing check's func session at
+SS had written its reports: setup -23.9 ps on ``u_ingress.pin_beat[44]`` (the
+flow's figure), hold +24.0 ps, and one slew over its limit
+(``u_deq_arb.request_vc[34]/D``, 324.9 ps against 320 ps).
+
+The own scan check passed on the final netlists::
+
+    scan_shift: hopea_pwe, 18 chains, 50595 scan flops, 2577 lockup latches, 5373 shift cycles at 10 ns
+    scan_shift: PASS
+
+The flat timing check, the lane report and the level figures had not run.
 
 The final layout and its clock tree are pictured in
 ``images/hopea_pwe_final5.png`` and ``images/hopea_pwe_final5_clock.png``, and
