@@ -70,7 +70,7 @@ build. SRAM timing rests on the kit's typical-only views and is an estimate.
 | SLVT share | at most 25% | 11.1% | 15.2% | Fourth routed pwe_port; Third top build, second ECO |
 | utilisation | 58% partition, 54% top | 56.7% | 53.3% (third build); 53.3% after the fifth build's second tree stage | Fourth routed pwe_port; Fifth top build |
 | channels between partitions | at most 12 um | | 10 um | Third top build, second ECO |
-| scan chains | shift through every chain | | 18 chains, 50,335 flops, pass | Third top build, second ECO |
+| scan chains | shift through every chain | | 18 chains, 50,335 flops, pass (third build); fifth build: 18 chains, 50,595 flops through 2,577 lockup latches, pass | Third top build, second ECO; Fifth top build |
 | static IR drop | 0.75% partition, 1.75% top | 0.28% | 1.880% (supply ties of 383646b on the same ECO database) | Fourth routed pwe_port; Third top build, second ECO |
 | DRC, LVS | clean | clean | clean | Fourth routed pwe_port; Third top build, second ECO |
 | power, workload | | 5.43 mW at TT | 152.0 mW with the previous partition | Fourth routed pwe_port; Third top build, second ECO |
@@ -92,8 +92,9 @@ Closed, each by the run named:
 - the configuration read return has a register stage, and the ECO has no
   useful-skew step (Configuration read stage);
 - the rtl check's `write_fields` miss was dead flops that synthesis kept and
-  scan then chained; synthesis now drops them (Fifth top build, with a scanned
-  trial netlist passing 10,163 of 10,163 registers);
+  scan then chained; synthesis now drops them, and on the fifth build's final
+  layout the rtl check passes every register and the partitions' reset inputs
+  (Fifth top build, partial sign-off);
 - the own flat check judges shift mode on every register and counts its port
   budgets from the sign-off's register, so its func figures equal the
   sign-off's; skew now covers registers and clock gates of both levels and
