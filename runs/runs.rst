@@ -406,3 +406,14 @@ overflow, DRC the router's markers.
      -
      -
      - reset_tests.rst
+   * - hopea_pwe
+     - fa60860
+     - sign-off of the fifth build's final layout, partial at this record: size, structure, design, equiv, gatesim and crossings pass; rtl passes every register and partition reset and fails only on two stale pending rows; func SS setup -23.9, hold +24.0; timing at FF and TT, clocks, IR, DRC and LVS not finished; own scan check passes
+     - -23.9
+     -
+     - +24.0 at SS
+     -
+     - 11 (ECO route)
+     -
+     -
+     - hopea_pwe_fifth_build.rst
