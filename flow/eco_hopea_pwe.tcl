@@ -1,18 +1,22 @@
 source flow/libraries.tcl
 set out $::env(OUT)
 read_db $out/6_3_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics come before the constraints, whose port budgets count from the register nearest the
+# mean clock arrival. With the SDC read first, that register was chosen on wires without delay:
+# the fifth build's ECO then saw setup +3.0 ps at SS on the packet stream pin flops, where the
+# final report and the sign-off, which read the constraints after the SPEF, saw -23.9 ps.
+foreach corner $corners {
+  read_spef -corner $corner $out/6_3_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_false_path -to [get_clocks txc*]
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(TOP_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(TOP_LAYER)
-
-foreach corner $corners {
-  read_spef -corner $corner $out/6_3_route.spef
-}
 
 proc report_misses {stage} {
   foreach corner {SS FF} {
@@ -63,6 +67,70 @@ global_route -start_incremental
 # Slew is repaired first, because the resizer builds its buffer trees from the guides in the
 # database, and those of a net that an earlier repair has changed no longer reach its pins.
 repair_design -slew_margin $::env(SLEW_MARGIN)
+
+# routed slew
+# The resizer has no parasitics of its own in this session, and falls back to wire load models
+# (EST-0027), so it does not see a routed wire whose slew breaks the limit: the fifth build kept
+# u_deq_arb.request_vc[34]/D at 324.9 ps against 320 ps, on the wire from a BUFx16f repeater.
+# Every load pin whose slew on the route's parasitics comes within the slew margin of the
+# Liberty limit at SS takes a buffer of its own, halfway along from the net's driver; the loads
+# of one net share it. A net with more than eight such loads is left as it is and named: one
+# buffer cannot serve it (a trial on the fifth build's ECO found one with 247 loads between 256
+# and 320 ps, within the limit).
+proc repair_routed_slew {limit margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes SS
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set loads {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    dict lappend loads [$net getName] [list $iterm $pin]
+  }
+  set index 0
+  dict for {name iterms} $loads {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength $iterms] > 8} {
+      puts "eco: $name: [llength $iterms] load pins within the slew margin, left as they are"
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set x 0
+    set y 0
+    foreach pair $iterms {
+      lassign [[lindex $pair 0] getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {($x0 + $x / [llength $iterms]) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y / [llength $iterms]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets $name] -location [list $x $y] \
+      -load_pins [lmap pair $iterms { lindex $pair 1 }] -buffer_name slew_buffer_[incr index]
+    puts "eco: $name: [llength $iterms] load pins behind slew_buffer_$index at [format {%.1f %.1f} $x $y] um"
+  }
+  return $index
+}
+puts "eco: [repair_routed_slew 320.0 $::env(SLEW_MARGIN)] slew buffers"
 
 # Buffers are never removed, so that every port keeps its buffer.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal

@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(TOP_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(TOP_LAYER)
 
 # The router's first passes go over the whole top however small the change, so this takes about
-# as long as the route stage. The stock schedule runs on until no marker is left, or ten passes,
-# so that a route that does not converge still ends and its markers stand in the sign-off reports.
+# as long as the route stage. The stock schedule runs on until no marker is left, or twenty
+# passes, so that a route that does not converge still ends and its markers stand in the sign-off
+# reports. The fifth build's ECO route, held to ten, ended on one marker after its ninth pass.
 utl::teeStringBegin
-if {[catch {detailed_route -output_drc $out/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 10} message]} {
+if {[catch {detailed_route -output_drc $out/6_4_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [utl::teeStringEnd]]
   if {![string match *DRT-1231* $message] || ![llength $pins]} {
     error $message
@@ -46,16 +47,17 @@ utl::teeStringEnd
 write_db $out/6_4_eco.odb
 
 # The extractor drops the router's patches, so it runs only after the database is written.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# The constraints come after the parasitics, as in the repair session.
 source $::env(PLATFORM_DIR)/setRC.tcl
-unset_case_analysis [get_ports {scan_en scan_mode}]
-set_false_path -to [get_clocks txc*]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/6_4_eco.spef
 foreach corner $corners {
   read_spef -corner $corner $out/6_4_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_false_path -to [get_clocks txc*]
 foreach corner {SS FF} {
   set scene [sta::find_scene $corner]
   puts [format "eco: routed %s setup %.1f ps, hold %.1f ps" $corner \
