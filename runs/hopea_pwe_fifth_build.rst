@@ -243,8 +243,10 @@ The ECO's detailed route runs in sessions of its own. The first two stopped on
 DRT-1231 (a pin without an access point, on the scan inputs of
 ``u_egress.g_cb[0].u_cb.cb_data[5]`` and ``u_buf_mgr.store_data[371]``, cells
 beside new hold buffers), each about 55 minutes in. The third session, started
-at 02:10, ran ten passes in 83 minutes and left 11 markers (metal spacing to
-the supply rails among them), so the DRC check will not pass on this layout.
+at 02:10, ran ten passes in 83 minutes. Its log counts 11 markers after the
+eighth pass and one after the ninth and tenth (metal spacing on M3 between VDD
+and ``_04570_``); the sign-off's routing check found the same one (below). An
+earlier version of this record gave 11, from the eighth pass.
 
 The final stage (fill, extraction, GDS) and the flow's own timing report on
 its parasitics followed:
@@ -262,37 +264,82 @@ parasitics, but setup misses by 23.9 ps at SS on the packet stream pin flops
 ECO could not mend. Their input budget leaves too little between the two checks
 for this clock placement, as described above.
 
-Sign-off, partial
------------------
+Sign-off
+--------
 
-``signoff run signoff/hopea_pwe.toml -j 10 --record`` was started on this
-layout at fa60860 (03:45), beside the own checks. When this record was written
-(04:05) it had given these lines, and its timing at FF and TT, clock, IR, DRC
-and LVS checks were still running::
+``signoff run signoff/hopea_pwe.toml -j 10 --record`` ran again on this layout
+at 49d1561, from 04:26 to 06:12 (the first run, started at fa60860, ended with
+the session). Its lines, with the pending rows of the third build still in
+place::
 
-    PASS  size         2 of 2 items passed, 52 s
-    PASS  structure    7 of 7 items passed, 76 s
-    PASS  design       14 of 14 items passed, 89 s
-    PASS  equiv        6 of 6 items passed, 468 s
-    FAIL  rtl          6 of 8 items passed, 532 s
+    PASS  lock, size, structure, design, bench, coverage, equiv, gatesim, lvs,
+          crossings, placement, mutants, drc, power, parasitics, corners,
+          constrained, exceptions, sdc, macros, levels
+    FAIL  rtl          6 of 8 items passed
             fail pending/registers: nothing fails under the pending row hopea_pwe:rtl:registers: remove the row
             fail pending/macros: nothing fails under the pending row hopea_pwe:rtl:macros: remove the row
-    PASS  gatesim      16 of 16 items passed, 620 s
-    PASS  crossings    8 of 8 items passed, 1015 s
+    FAIL  grid         7 of 8 items passed
+            fail pending/pins: nothing fails under the pending row hopea_pwe:grid:pins: remove the row
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst u_deq_arb.request_vc[34]$_DFF_P_/D 0.3249 ns (at most 0.32)
+            fail slew/shift/SS: (the same pin)
+    FAIL  slack        41 of 44 items passed
+            fail pending/hold/func/FF, pending/hold/shift/FF: nothing fails under the pending row: remove the row
+            fail setup/func/SS: -0.023874 ns (at least 0), pkt_data[44] to u_ingress.pin_beat[44]$_DFF_P_/D; 50 of 26032 endpoints miss, by 0.4336 ns in all
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row hopea_pwe:ir: remove the row
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.050964 ns (at most 0.04445), u_ahb_bridge.rdata_c[17]$_DFFE_PP_/CLK at 0.4756, mean 0.5266; 7 of 87 port registers over
+            fail slew/func/TT: 167.36 ps (at most 60), u_vc_lookup.cmd_data[20]$_DFFE_PP_/CLK; 214 of 12856 pins over
+            fail slew/shift/TT: (the same pins)
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VDD and _04570_ at 260.818 244.350 um
+    FAIL  goals        3 of 4 items passed
+            fail die_area_um2: 1.6156e+05 (at most 1.614e+05)
+    SIGNOFF FAIL hopea_pwe (not signed off): 21 passed; failed: rtl, grid, routing, ir, slack, clocks, electrical, goals
 
-The rtl check passes every register and the eight partitions' reset inputs on
-this layout. Its two failures are the pending rows written for the third
-build, which this layout no longer needs. The timing check's func session at
-SS had written its reports: setup -23.9 ps on ``u_ingress.pin_beat[44]`` (the
-flow's figure), hold +24.0 ps, and one slew over its limit
-(``u_deq_arb.request_vc[34]/D``, 324.9 ps against 320 ps).
+Figures from its report: setup -23.9 ps at SS, +36.9 ps at TT and +39.5 ps at
+FF; hold +17.4, +11.2 and +5.1 ps; IR drop 5.5 mV (0.79% of VDD, against
+1.75%) on the denser M5 straps; clock skew 230.8 ps and latency 526.6 ps at SS;
+die 625.27 x 258.39 um (161,562 um2); utilisation 53.9% by the sign-off's count.
+The stale rows (rtl, grid, ir, hold) are gone from the pending list, which now
+holds this run's misses.
 
-The own scan check passed on the final netlists::
+What the misses come from:
 
-    scan_shift: hopea_pwe, 18 chains, 50595 scan flops, 2577 lockup latches, 5373 shift cycles at 10 ns
-    scan_shift: PASS
+- Setup on the packet stream pins. The budget counts from the register nearest
+  the mean clock arrival, which the SDC picks once the parasitics are read. The
+  ECO read its SDC before the route's SPEF, so its reference register was
+  chosen on wires without delay, and the repair saw +3.0 ps where the sign-off
+  sees -23.9 ps. On the routed tree the sign-off's reference at SS is
+  ``lockup_u_pw_check_u_data_storage_1__4___DFFE_PP_``, whose late clock
+  (565.9 ps) comes 39 ps after the mean (526.6 ps), while ``pin_beat[44]`` is
+  36.8 ps before it. (At FF the reference is an ordinary flop at the mean.)
+- Port register skew. Seven port registers (``u_ahb_bridge.rdata_c[*]``,
+  -51 ps; ``u_cfg_bus.prt_wdata[28]``, ``[30]``, -44.6 ps) are early on the
+  routed tree. The packet stream pin flops lie from -36.8 to +35.6 ps at SS.
+- Clock slew at TT: 35 leaf nets, the worst the leaves of clock gates with 24
+  to 32 sinks over 75 ps at SS.
+- Data slew: one routed wire from a BUFx16f repeater, which the ECO's resizer,
+  working on wire load models, did not see.
+- Route marker and die area: as in the pending list.
 
-The flat timing check, the lane report and the level figures had not run.
+The own checks ran on the same layout (logs of the after-run script):
+
+- ``flat_timing``: FAIL in all four sessions. Func at SS: setup -23.9 ps (as
+  in the sign-off), core_clk skew 308.9 ps and insertion 670.6 ps against 100
+  and 595 ps over registers and clock gates of both levels (top registers
+  438.9 to 670.6 ps, partition registers 530.1 to 572.6 ps, top clock gates
+  from 361.7 ps), 11 of 16 SRAM clock pins outside their window. Func at FF:
+  setup +108.3 ps, hold +4.4 ps, skew 232.1 ps, 11 SRAM pins outside. pclk
+  skew 18.0 ps on every port at SS. Shift mode gives the same clock figures.
+- ``lane_report``: PASS. Worst offset 46.8 ps at SS and 32.3 ps at FF against
+  70 ps on every port: 23.2 ps of margin at SS. The data sheet is generated
+  from this table.
+- ``level_figures``: PASS at both levels (top 53.5% utilisation, 12.2% SLVT,
+  channels of 10.0 um; partition 56.7%, 11.5% SLVT).
+- ``reset_xcheck``: PASS (35 control outputs, 11,000 samples).
+- ``scan_shift``: PASS at the last stop on the same netlists.
 
 The final layout and its clock tree are pictured in
 ``images/hopea_pwe_final5.png`` and ``images/hopea_pwe_final5_clock.png``, and
