@@ -375,12 +375,12 @@ overflow, DRC the router's markers.
      - hopea_pwe_fifth_build.rst
    * - hopea_pwe
      - aea6836
-     - fifth build, third tree stage (pin flops moved to 20 ps ahead of the mean), global route, detailed route (96 min, 40 markers), ECO (route stopped twice on DRT-1231, third session clean but for 11 markers) and final stage; flow's own report on final parasitics
+     - fifth build, third tree stage (pin flops moved to 20 ps ahead of the mean), global route, detailed route (96 min, 40 markers), ECO (route stopped twice on DRT-1231, the third session left one marker) and final stage; flow's own report on final parasitics
      - -54.3 (global route); +3.0 (ECO repair, route parasitics); -23.9 (final, pin_beat flops)
      -
      - -11.0 at FF (global route); -9.0 at FF (ECO repair); +5.1 at FF (final)
      - 0
-     - 40 (route), 11 (ECO)
+     - 40 (route), 1 (ECO)
      - 57,459 (global route)
      -
      - hopea_pwe_fifth_build.rst
@@ -407,13 +407,13 @@ overflow, DRC the router's markers.
      -
      - reset_tests.rst
    * - hopea_pwe
-     - fa60860
-     - sign-off of the fifth build's final layout, partial at this record: size, structure, design, equiv, gatesim and crossings pass; rtl passes every register and partition reset and fails only on two stale pending rows; func SS setup -23.9, hold +24.0; timing at FF and TT, clocks, IR, DRC and LVS not finished; own scan check passes
+     - 49d1561
+     - full sign-off of the fifth build's final layout: SIGNOFF FAIL, 21 checks pass (DRC, LVS, IR 0.79%, crossings, equiv, gatesim among them); setup -23.9 at SS on the packet stream pins, port-register skew 51.0 against 44.5 ps, 214 register clock pins over 60 ps at TT, one data slew, one route marker, die 161,562 against 161,400 um2, four stale pending rows; own checks: lane report, level figures and reset check pass, flat timing fails (skew 308.9, insertion 670.6 ps at SS, SRAM windows)
      - -23.9
+     - -433.6
+     - +5.1 at FF
      -
-     - +24.0 at SS
-     -
-     - 11 (ECO route)
-     -
-     -
+     - 1 (sign-off routing check)
+     - 59,204 placed
+     - 161,562 um2 die
      - hopea_pwe_fifth_build.rst

@@ -9,21 +9,21 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 1.125 GHz as a top, `hopea_pwe`, which holds the 14 SRAMs, and a partition,
 `pwe_port`, hardened once and placed eight times.
 
-![hopea_pwe routed, third build after its second ECO](runs/images/hopea_pwe_final3.png)
+![hopea_pwe routed, fifth build](runs/images/hopea_pwe_final5.png)
 
 The design is **not signed off**. The partition is: its fourth layout, built
 with the scripts of commit 9dd0bb2, passes the sign-off command in full
 (SIGNOFF PASS, 27 checks, run record "Fourth routed pwe_port"). The top's
-layout of record is still the third build after its second ECO (pictured),
-whose sign-off at 11bfd24 ended SIGNOFF FAIL with 24 checks passed, on the
-previous partition. A fifth top build with the head's scripts and the new
-partition has been placed, its tree built three times and globally routed
-(9dd0bb2, 9df107e, aea6836), and the third tree detailed-routed at aea6836.
-Its final layout, by the flow's own report, meets hold (+5.1 ps at FF) and
-misses setup by 23.9 ps at SS on the packet stream pin flops, with 11 route
-markers left. Its sign-off run was started at fa60860 and had not ended when
-these figures were written (run record "Fifth top build"). `make signoff` from a clean
-checkout has not been run end to end.
+layout of record is the fifth build (pictured: tree, ECO and final stage of
+the scripts of aea6836, on the fourth partition), whose full sign-off at
+49d1561 ended SIGNOFF FAIL with 21 checks passed. It fails setup by 23.9 ps at
+SS on the packet stream pin flops, port-register skew (7 of 87 registers up to
+51 ps early), clock slew at TT (214 register clock pins over 60 ps), one data
+slew, one route marker and the die-area goal (161,562 against 161,400 um2); its
+DRC, LVS, IR drop (0.79%), hold and crossings pass (run record "Fifth top
+build", section "Sign-off"). The scripts of d7a50b3 freeze the top's outline
+under the goal and add a clock part to the ECO; they are not yet on a routed
+layout. `make signoff` from a clean checkout has not been run end to end.
 
 ## RTL freeze
 
@@ -47,36 +47,37 @@ Two changes have been made:
 Timing uses scan flops, clock gates, 5% OCV and the specification's
 uncertainties, at SS (0.63 V, 100 C) unless stated. Partition figures come
 from the sign-off command on the fourth routed partition at 9dd0bb2. Top
-figures come from the third build after its second ECO, with the previous
-partition (sign-off and own checks at 11bfd24), unless the row names the fifth
-build. SRAM timing rests on the kit's typical-only views and is an estimate.
+figures come from the fifth build with that partition: its sign-off and own
+checks at 49d1561 (run record "Fifth top build"), unless the row names another
+run. SRAM timing rests on the kit's typical-only views and is an estimate.
 
 | target (specification) | limit | partition `pwe_port` (9dd0bb2) | top `hopea_pwe` | run |
 |---|---|---|---|---|
 | bench: core cycles per cell, workload | at most 7.0 | 6.86 | 6.86 | Configuration read stage |
 | bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Configuration read stage |
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
-| cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,875 synthesized (fifth build); 60,394 final (third build) | Fourth routed pwe_port; Fifth top build; Third top build, second ECO |
-| die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,394 um2 | Fourth routed pwe_port; Third top build, second ECO |
-| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -11.7 ps on 37 ingress pin flops; fifth build at aea6836, final parasitics (flow report): -23.9 ps on the packet stream pin flops | Fourth routed pwe_port; Third top build, second ECO |
-| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -10.6 ps at FF on 12 endpoints; fifth build at aea6836, final parasitics (flow report): +5.1 ps at FF | Fourth routed pwe_port; Third top build, second ECO |
-| shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | hold -10.6 ps at FF | Fourth routed pwe_port; Third top build, second ECO |
-| lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the previous partition: 71.0 ps on txd0[8] at SS | Fourth routed pwe_port; Third top build, second ECO |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 243.1 / 619.9 ps at SS (third build); fifth build's tree stage at 9df107e: 125.2 / 610.1 ps over registers | Flat timing in shift mode and against sign-off; Fifth top build |
-| levels' mean at SS and FF | within 20 ps | | fifth build at aea6836: -5.8 / -2.6 ps at global route, +5.9 / +7.5 ps at the tree stage | Fifth top build |
-| packet pin flops from the mean | within 30 ps | | fifth build at aea6836: -34.1 to -15.1 ps (SS), -24.2 to -5.3 ps (FF) at global route | Fifth top build |
-| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the previous partition: 104.3 / 253.0 ps | Fourth routed pwe_port; Flat timing in shift mode and against sign-off |
-| clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 205 clock pins over 80 ps at SS at the third global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
-| SLVT share | at most 25% | 11.1% | 15.2% | Fourth routed pwe_port; Third top build, second ECO |
-| utilisation | 58% partition, 54% top | 56.7% | 53.3% (third build); 53.3% after the fifth build's second tree stage | Fourth routed pwe_port; Fifth top build |
-| channels between partitions | at most 12 um | | 10 um | Third top build, second ECO |
-| scan chains | shift through every chain | | 18 chains, 50,335 flops, pass (third build); fifth build: 18 chains, 50,595 flops through 2,577 lockup latches, pass | Third top build, second ECO; Fifth top build |
-| static IR drop | 0.75% partition, 1.75% top | 0.28% | 1.880% (supply ties of 383646b on the same ECO database) | Fourth routed pwe_port; Third top build, second ECO |
-| DRC, LVS | clean | clean | clean | Fourth routed pwe_port; Third top build, second ECO |
-| power, workload | | 5.43 mW at TT | 152.0 mW with the previous partition | Fourth routed pwe_port; Third top build, second ECO |
+| cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,853 synthesized; 59,204 placed in the final layout | Fourth routed pwe_port; Fifth top build |
+| die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,562 um2 (misses; the frozen outline of d7a50b3 gives 161,394 um2 at the floorplan) | Fourth routed pwe_port; Fifth top build |
+| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -23.9 ps on 50 endpoints (packet stream pin flops); TT +36.9 ps, FF +39.5 ps | Fourth routed pwe_port; Fifth top build |
+| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | +5.1 ps (FF), +17.4 ps (SS) | Fourth routed pwe_port; Fifth top build |
+| shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | setup +568.2 ps, hold +5.1 ps at FF | Fourth routed pwe_port; Fifth top build |
+| lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the fourth partition: worst 46.8 ps at SS and 32.3 ps at FF, 23.2 ps of margin | Fourth routed pwe_port; Fifth top build |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 308.9 / 670.6 ps at SS, 232.1 ps skew at FF | Fifth top build |
+| levels' mean at SS and FF | within 20 ps | | -5.8 / -2.6 ps at global route, +5.9 / +7.5 ps at the tree stage | Fifth top build |
+| packet pin flops from the mean | within 30 ps | | -34.1 to -15.1 ps (SS) at global route; routed: -36.8 to +35.6 ps (SS), -27.1 to +26.8 ps (FF); sign-off's port-register skew: 51.0 ps against 44.5 ps, on 7 of 87 registers | Fifth top build |
+| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the fourth partition: 18.0 / 108.4 ps at SS | Fourth routed pwe_port; Fifth top build |
+| clock slew | 60 ps at TT | | 214 of 12,856 register clock pins over, worst 167.4 ps; three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 205 clock pins over 80 ps at SS at the third global route | Fifth top build |
+| SLVT share | at most 25% | 11.1% | 12.2% | Fourth routed pwe_port; Fifth top build |
+| utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count; 53.9% by the sign-off's) | Fourth routed pwe_port; Fifth top build |
+| channels between partitions | at most 12 um | | 10 um | Fifth top build |
+| scan chains | shift through every chain | | 18 chains, 50,595 flops through 2,577 lockup latches, pass | Fifth top build |
+| static IR drop | 0.75% partition, 1.75% top | 0.28% | 0.79% (5.5 mV) | Fourth routed pwe_port; Fifth top build |
+| DRC, LVS | clean | clean | clean; the routing check finds one marker (metal spacing on M3) | Fourth routed pwe_port; Fifth top build |
+| power, workload | | 5.43 mW at TT | 156.9 mW | Fourth routed pwe_port; Fifth top build |
 
-The die is 625.3 x 258.1 um, with the eight partitions of 66.6 x 116.4 um in
-one row along its south edge, 10 um apart.
+The fifth build's die is 625.3 x 258.4 um; the frozen outline of d7a50b3 is
+625.3 x 258.1 um. The eight partitions of 66.6 x 116.4 um stand in one row
+along its south edge, 10 um apart.
 
 ## Closed and open
 
@@ -94,7 +95,13 @@ Closed, each by the run named:
 - the rtl check's `write_fields` miss was dead flops that synthesis kept and
   scan then chained; synthesis now drops them, and on the fifth build's final
   layout the rtl check passes every register and the partitions' reset inputs
-  (Fifth top build, partial sign-off);
+  (Fifth top build);
+- static IR drop at the top: 0.79% on the denser M5 straps (Fifth top build);
+- hold at the top: +5.1 ps at FF in both modes, with the lockup latches on the
+  scan links (Fifth top build);
+- the lane window at the top, flat with the fourth partition: 23.2 ps of margin
+  at SS on every port, and the data sheet generated from that table (Fifth top
+  build);
 - the own flat check judges shift mode on every register and counts its port
   budgets from the sign-off's register, so its func figures equal the
   sign-off's; skew now covers registers and clock gates of both levels and
@@ -116,15 +123,13 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build's sign-off had not ended at this commit; by the flow's report its final layout misses setup by 23.9 ps at SS on the packet stream pin flops and keeps 11 route markers; the layout of record (third build) fails setup (-11.7 ps), hold (-10.6 ps), clock slew and rtl, and its IR check could not run |
-| levels' balance | met on the fifth build's second and third trees (within 7.5 ps at SS and FF); the packet pin flops sit from 34.1 to 15.1 ps ahead of the mean at SS at global route, 4.1 ps over the 30 ps window, and with five hold buffers each on the inputs (the ECO's hold repair stopped at -9.0 ps at FF) they miss setup by 23.9 ps at SS on the final layout, because their clock and the budget's reference register part at the register root and the derates count on about 250 ps of each |
-| core_clk skew, insertion | the top's register tree spreads over 125 ps at SS and its insertion is 610.1 ps at the tree stage (second tree); the clock gates hang ahead of their registers, which the new definition counts; no flat figure on a routed fifth build |
-| clock slew | three attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 210 clock pins over 80 ps at SS at the second global route, on the builder's upper branches, leaves behind clock gates and two SRAM feed nets |
-| hold buffers | fifth build at aea6836: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches on the scan links; most are on functional paths between top registers |
-| lane, flat | not measured with the new partition |
-| IR | not measured on a top with the denser M5 straps |
+| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the scripts of d7a50b3 freeze the outline and add the ECO's clock part, and are not yet on a routed layout |
+| packet stream pins | the ECO picked the budget's reference register before reading the route's parasitics (fixed at 5323939) and so repaired against +3.0 ps where sign-off reads -23.9 ps; on the routed tree the pin flops lie from -36.8 to +35.6 ps of the mean at SS |
+| core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS; the top's clock gates hang ahead of their registers (from 361.7 ps) and lockup latches reach 670.6 ps; 15 of 16 SRAM clock pins outside their window at SS or FF |
+| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the ECO's clock part of d7a50b3 splits such leaves |
+| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches on the scan links |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests have not run on a gate-level netlist, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
-| hand-off | `make handoff` and the lane data sheet generator exist; the Liberty-against-flat comparison ran on the third build only (Partition timing views against flat timing), and release 1.0 is not made |
+| hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report; the Liberty-against-flat comparison ran on the third build only (Partition timing views against flat timing), and release 1.0 is not made |
 
 ## Repository
 
