@@ -174,11 +174,13 @@ proc balance_port_registers {} {
 # 2. clock pin slew
 # Sign-off holds the registers' clock pins to 60 ps at TT. On the fifth build 214 of them were
 # over, on leaf nets of the register tree and of the clock gates' trees (worst 167.4 ps at TT).
-# This session has SS and FF; a register clock pin over 75 ps at SS is taken as at risk. Each net with such
-# a pin is split along its longer side into as many runs of loads as its worst slew is over
-# two thirds of that figure (four at most). The run nearest the driver stays; each other run
-# moves to a twin of the driver (the same clock buffer or clock gate, on the same inputs) at
-# the run's centre.
+# This session has SS and FF. On these wire-bound leaves the slew hardly depends on the corner
+# (the worst leaf reads 168.7 ps at SS here), so a register clock pin over 55 ps at SS is taken
+# as at risk. A first trial at 75 ps found 156 pins on 11 nets, fewer than sign-off's 214 at TT.
+# Each net with such a pin is split along its longer side into as many runs of loads as its
+# worst slew is over two thirds of that figure (four at most). The run nearest the driver
+# stays; each other run moves to a twin of the driver (the same clock buffer or clock gate, on
+# the same inputs) at the run's centre.
 # A limit on the clock paths alone (-clock_path) reported no pin in this session, so the limit
 # is set on the design for the report and the clock nets' pins are picked from it.
 proc clock_slew_nets {limit} {

@@ -67,7 +67,7 @@ global_route -start_incremental
 # clock ECO (port registers to the mean, register clock pins under the slew limit)
 source flow/eco_clock_hopea_pwe.tcl
 balance_port_registers
-repair_clock_slew 75.0
+repair_clock_slew 55.0
 
 # Slew is repaired first, because the resizer builds its buffer trees from the guides in the
 # database, and those of a net that an earlier repair has changed no longer reach its pins.
