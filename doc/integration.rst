@@ -2,26 +2,30 @@
 Hopea-PWE integration notes
 ==============================
 
-Hopea-PWE is delivered as one hard block, ``hopea_pwe``, of 625.266 x 258.12 um
-in ASAP7. It contains the 14 SRAMs and eight placements of the hardened
-partition ``pwe_port`` (66.636 x 116.37 um), which stand in one row along the
-south edge at y = 8.64 um with channels of about 10 um between them. The chip
-sees only the ports of ``hopea_pwe``. Function, register map and port behaviour
-are given in the Hopea-PWE specification and the Hopea-PWE interface, and the
-lane timing in the Hopea-PWE lane timing data sheet.
+Hopea-PWE is delivered as one hard block, ``hopea_pwe``, of 625.266 x 258.39 um
+(161,562 um2, 949 core rows) in ASAP7, which misses the die-area goal of
+161,400 um2. The flow's scripts freeze the outline for the next build at 948
+core rows, a die of 625.266 x 258.12 um (161,394 um2), but no routed layout has
+that outline yet. The block contains the 14 SRAMs and eight placements of the
+hardened partition ``pwe_port`` (66.636 x 116.37 um), which stand in one row
+along the south edge at y = 8.64 um with channels of about 10 um between them.
+The chip sees only the ports of ``hopea_pwe``. Function, register map and port
+behaviour are given in the Hopea-PWE specification and the Hopea-PWE interface,
+and the lane timing in the Hopea-PWE lane timing data sheet.
 
-The layout of record is the third top build after its second ECO, on the
-partition layout of commit 25c3d5b (runs: Third top build, second ECO, and
-Third routed pwe_port). Positions and layers below are read from that layout.
-The block is not signed off, and the open items that concern integration are
-listed at the end.
+The layout of record is the fifth top build, on the fourth routed partition of
+commit 9dd0bb2 (runs: Fifth top build, and Fourth routed pwe_port). Positions
+and layers below are read from that layout. The block is not signed off, and
+the open items that concern integration are listed at the end.
 
 Pins
 ====
 
 Every signal pin sits on the die edge. The north and south pins are M5 shapes
 of 0.024 x 0.288 um and the west pins M4 shapes of 0.288 x 0.024 um, each on a
-routing track. The east edge has no pin. Positions are pin centres.
+routing track. The east edge has no pin. Positions are pin centres, which lie
+at y = 258.246 um on the north edge, y = 0.144 um on the south edge and x =
+0.144 um on the west edge.
 
 ===== ===== ============================================= ======================
 Edge  Layer Pins, from west or from south                 Position (um)
@@ -121,40 +125,43 @@ The figures below are times in ps after the clock edge at the block's pin.
 ======================================= ============== ============== =================
 Figure                                  SS             FF             Run
 ======================================= ============== ============== =================
-core_clk reference of the port budgets  537.7          320.6          Third top build,
-                                                                      second ECO
-core_clk at the top registers, latest   619.9          467.6          Third top build,
-                                                                      second ECO
-core_clk skew over registers and clock  243.1          187.2          Flat timing in
-gates of both levels (flat, third                                     shift mode and
-build)                                                                against sign-off
-core_clk at the partition pins, tree    326.2 to 328.1 not measured   Third top build
-stage estimate
+core_clk reference of the port budgets  526.6          383.9          Fifth top build
+core_clk at the top registers, latest   670.6          506.1          Fifth top build
+core_clk skew over both levels (flat)   308.9          232.1          Fifth top build
+core_clk at the partition pins          not measured   not measured   Fifth top build
+core_clk at partition registers (flat)  530.1 to 572.6 388.4 to 421.2 Fifth top build
 core_clk inside the partition, from its 157.5 to 192.4 101.0 to 127.6 Fourth routed
 pin                                                                   pwe_port
-hclk at the registers, latest           104.5          66.3           Third top build,
-                                                                      second ECO
-hclk skew                               5.0            3.8            Third top build,
-                                                                      second ECO
-pclkN at the registers, latest, every   252.3 to 253.0 144.6          Third top build,
-port (flat)                                                           second ECO
-pclkN skew, every port (flat)           104.1 to 104.3 58.9           Third top build,
-                                                                      second ECO
-pclk inside the partition, from its pin 120.1 to 235.2 70.7 to 137.5  Third routed
+hclk at the registers, latest           104.5          66.8           Fifth top build
+hclk skew                               6.2            4.7            Fifth top build
+pclkN at the registers, latest (flat)   108.4 to 109.2 67.6 to 68.2   Fifth top build
+pclkN skew, every port (flat)           18.0 to 18.1   11.8 to 11.9   Fifth top build
+pclk inside the partition, from its pin 88.1 to 106.1  54.3 to 66.0   Fourth routed
                                                                       pwe_port
-txcN rising edge, early to late         308.1 to 370.8 165.2 to 197.6 Hopea-PWE lane
+txcN rising edge, early to late         195.7 to 240.6 118.6 to 144.3 Hopea-PWE lane
                                                                       timing data sheet
-txcN falling edge, early to late        319.0 to 396.5 165.1 to 200.2 Hopea-PWE lane
+txcN falling edge, early to late        200.3 to 248.0 118.5 to 143.6 Hopea-PWE lane
                                                                       timing data sheet
 ======================================= ============== ============== =================
 
-The reference at SS is the clock arrival of the input paths in the final
-report, and at FF the mean arrival that the run record gives. The figures
-inside the partition are the rising-edge clock tree paths of its timing views.
-The core_clk arrival at the partition pins of the final layout has not been
-measured. The specification asks for at most 100 ps of core_clk skew over all
-levels, 80 ps of pclk skew per port and 595 ps of insertion, so core_clk skew
-and insertion and pclk skew at SS miss on this layout.
+The reference is the arrival that the sign-off's timing gives the register
+picked by ``at_mean_arrival``, and it equals the mean over the top's registers
+at both corners. At FF that register is ``u_pw_check.u_data.storage[3][46]``.
+At SS it is the lockup latch ``lockup_u_pw_check_u_data_storage_1__4_``, whose
+late clock comes 39 ps after the mean (runs: Fifth top build, section
+Sign-off), which is why setup on the packet stream pins misses at SS.
+
+Skew over both levels counts every register and clock gate of the flat design.
+The top's clock gates are its earliest pins (from 361.7 ps at SS), and its
+latest pin, a lockup latch among the top registers, sets the insertion. The
+figures inside the partition run from its insertion less its skew to its
+insertion, as its final reports give them. The core_clk arrival at the
+partition pins has not been measured on the fifth build. The specification asks
+for at most 100 ps of core_clk skew over all levels, 80 ps of pclk skew per
+port and 595 ps of insertion, so core_clk skew at both corners and its
+insertion at SS miss on this layout, while pclk passes on every port. The SRAM
+clock pins must lead the registers that drive them by 40 to 60 ps, and 15 of
+the 16 pins miss that window at SS or FF (11 at each corner).
 
 Resets
 ======
@@ -176,7 +183,7 @@ Reset           Minimum low Effect
                             ``pkt_ready`` rises within 270 core cycles (240 ns), and
                             every AHB access answers ERROR until STATUS bit 0 is
                             set, within 250 ns.
-``ahb_hresetn`` 28 ns       The hclk side of the AHB bridge only. Tables, counters
+``ahb_hresetn`` 32 ns       The hclk side of the AHB bridge only. Tables, counters
                             and traffic are not affected. A transfer in flight gets
                             an ERROR response.
 =============== =========== ========================================================
@@ -204,23 +211,27 @@ A pulse on ``rst_n`` with ``scan_mode`` at 1 still clears the synchroniser
 flops, so ``scan_mode`` must stay at 1 for two edges of every clock after
 ``rst_n`` rises.
 
-================== ======== ===================================== =====
-Chain              Clock    Content                               Flops
-================== ======== ===================================== =====
-0                  core_clk top core_clk flops                    5,277
-1                  hclk     top hclk flops                        90
-2 + 2n, n = 0 to 7 core_clk partition n core_clk flops, then top  5,280
+================== ======== ===================================== ========= ==============
+Chain              Clock    Content                               Top flops Lockup latches
+================== ======== ===================================== ========= ==============
+0                  core_clk top core_clk flops                    5,305     1,613
+1                  hclk     top hclk flops                        90        4
+2 + 2n, n = 0 to 7 core_clk partition n core_clk flops, then top  610       76 to 196
                             core_clk flops towards the west edge
-3 + 2n, n = 0 to 7 pclkN    partition n pclk flops, 19 of them on 341
+3 + 2n, n = 0 to 7 pclkN    partition n pclk flops, 19 of them on 0         0
                             the falling edge
-================== ======== ===================================== =====
+================== ======== ===================================== ========= ==============
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chain lengths come
-from the second top build (runs: Second top build). The layout of record has 18
-chains of 50,335 flops in all, the same total, and every chain shifts in the
-scan shift check on its final netlists (runs: Third top build, second ECO). In
-a pclk chain a falling-edge flop followed by a rising-edge flop passes its bit
-on in the same cycle, so the chain's latency is shorter than its flop count.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The table counts the top's
+own scan flops and lockup latches on each chain of the fifth build's final
+netlist, 10,275 flops and 2,577 latches in all. The fifth build has 18 chains of
+50,595 scan flops, which leaves 40,320 in the partitions, 5,040 in each, and
+every chain shifts in the scan shift check on its final netlists (runs: Fifth
+top build). How a partition's flops divide between its two chains has not been
+counted on the fifth build. In the second top build a partition's pclk chain
+held 341 flops (runs: Second top build). In a pclk chain a falling-edge flop
+followed by a rising-edge flop passes its bit on in the same cycle, so the
+chain's latency is shorter than its flop count.
 
 Supply
 ======
@@ -228,14 +239,15 @@ Supply
 VDD and VSS are pins on M9, where the chip grid connects. Each has 58 vertical
 straps 1.6 um wide at 10.8 um pitch, centred at x = 8.28 + 10.8 k um for VDD
 and x = 5.08 + 10.8 k um for VSS (k = 0 to 57). They run from y = 1.071 um to
-257.48 um (VDD) and 257.049 um (VSS).
+257.48 um (VDD) and 257.319 um (VSS).
 
 ====== ================================ =================================
 Layer  Straps                           Level
 ====== ================================ =================================
 M1, M2 0.018 um rails on the cell rows, both
        0.54 um pitch
-M5     0.12 um, 5.4 um pitch            both
+M5     0.12 um, 2.7 um pitch at the top both
+       and 5.4 um in the partition
 M6     0.288 um, 5.4 um pitch           both, the partition's supply pins
 M7     0.544 um, 5.4 um pitch, and 10.8 top
        um over the partitions
@@ -243,30 +255,28 @@ M8, M9 1.6 um, 10.8 um pitch            top
 ====== ================================ =================================
 
 Each SRAM brings its supply on M4 rails, which M5 straps at 2.7 um pitch over
-the macro join to the top's M6. The top's grid script at the head of the
-repository adds a second set of M5 straps halfway between the first, so that
-the rails of the top's cell area reach a via stack every 2.7 um. The layout of
-record does not have them.
+the macro join to the top's M6. The top's grid adds a second set of M5 straps
+halfway between the first, so that the rails of the top's cell area reach a via
+stack every 2.7 um. The fifth build is the first layout of record with them.
 
 The static IR drop may be at most 2.5% of VDD per rail, shared as 0.75% inside
 a partition and 1.75% at the top, because a partition's drop adds to that of
-the top grid feeding it. The analysis counts 4 mW for each 256x128 bank and 2
-mW for each other SRAM, 44 mW in all.
+the top grid feeding it. The analysis counts each SRAM at the power of its
+Liberty view plus 4 mW for each 256x128 bank and 2 mW for each other SRAM,
+94.3 mW for the 14 SRAMs, of which 44 mW is the allowance.
 
 ========= ================================================ ===========================
 Level     Static IR drop                                   Run
 ========= ================================================ ===========================
-partition 0.25% on each rail, against 0.75%                Third routed pwe_port
-top       Not measured on the layout of record, because    Third top build, second ECO
-          the supply pins of the ECO's 18 skew buffers are
-          on no net. With those pins tied on the same ECO
-          database, 1.880% (13.2 mV) at one register tree
-          buffer, against 1.75%.
+partition 0.28% (1.99 mV), against 0.75%                   Fourth routed pwe_port
+top       0.79% (5.52 mV) on VSS and 0.69% (4.86 mV) on    Fifth top build
+          VDD, against 1.75%, both worst at the queue
+          register file ``u_buf_mgr.g_qs[0].u_rf.u_macro``
 ========= ================================================ ===========================
 
-The block draws 152.0 mW at the workload, 5.05 mW of it in each partition, with
-the SRAMs counted only as far as their views state (runs: Third top build,
-second ECO).
+The block draws 156.9 mW at the workload, 5.43 mW of it in each partition and
+94.3 mW in the SRAMs, with the SRAMs counted only as far as their views and the
+allowance above state (runs: Fifth top build).
 
 Routing and keep-outs
 =====================
@@ -293,13 +303,13 @@ table is mirrored so that its read data faces the packet pins.
 Instance                                            Macro              Location (um)        Orient
 =================================================== ================== ==================== ======
 ``u_buf_mgr.g_group[g].g_stripe[s].u_bank.u_macro`` fakeram_256x128    (203.760 + 30.72 k,  N
-                                                                       167.040), k = 4g + s
-``u_buf_mgr.g_link[0].u_link.u_macro``              fakeram7_256x32    (171.360, 209.040)   N
-``u_buf_mgr.g_link[1].u_link.u_macro``              fakeram7_256x32    (171.360, 162.048)   N
-``u_buf_mgr.g_qs[0].u_rf.u_macro``                  fakeregfile_128x64 (153.024, 217.440)   N
-``u_buf_mgr.g_qs[1].u_rf.u_macro``                  fakeregfile_128x64 (153.024, 178.848)   N
-``u_vc_lookup.u_vc_table.u_macro``                  fakeram7_256x34    (134.112, 209.040)   N
-``u_pw_check.u_table.u_macro``                      fakeram7_64x256    (80.832, 204.264)    FS
+                                                                       167.328), k = 4g + s
+``u_buf_mgr.g_link[0].u_link.u_macro``              fakeram7_256x32    (171.360, 209.328)   N
+``u_buf_mgr.g_link[1].u_link.u_macro``              fakeram7_256x32    (171.360, 162.288)   N
+``u_buf_mgr.g_qs[0].u_rf.u_macro``                  fakeregfile_128x64 (153.024, 217.728)   N
+``u_buf_mgr.g_qs[1].u_rf.u_macro``                  fakeregfile_128x64 (153.024, 179.088)   N
+``u_vc_lookup.u_vc_table.u_macro``                  fakeram7_256x34    (134.112, 209.328)   N
+``u_pw_check.u_table.u_macro``                      fakeram7_64x256    (80.832, 204.504)    FS
 =================================================== ================== ==================== ======
 
 Each macro has one typical timing view (218 ps clock to output, 50 ps setup and
@@ -385,9 +395,9 @@ session is set up as the project's flat timing check and picks the worst path
 of each class. The view session reads the top's netlist and SPEF with the view
 of that corner and times the same pins with the same clock edges. Both count
 the port budgets from the same registers. The figures below come from the third
-top build (11bfd24) with the partition layout of that time (25c3d5b), because
-the current top build is not finished (runs: Partition timing views against
-flat timing).
+top build (11bfd24) with the partition layout of that time, commit 25c3d5b
+(runs: Partition timing views against flat timing). The comparison has not been
+run on the fifth build.
 
 No path between two clocks passes a partition pin. The core_clk and pclkN
 domains meet inside the partition and core_clk and hclk meet in the top, so the
@@ -449,19 +459,31 @@ variable index.
 Status
 ======
 
-On the layout of record the sign-off ended SIGNOFF FAIL with 24 checks passed
-(runs: Third top build, second ECO). DRC, LVS, routing, the gate-level benches,
-equivalence, power and the electrical checks pass. The partition passes the
-sign-off in full (runs: Third routed pwe_port). The items that concern
+On the layout of record the sign-off ended SIGNOFF FAIL with 21 checks passed
+(runs: Fifth top build, section Sign-off). DRC, LVS, the gate-level benches,
+equivalence, power, the crossings and hold (+5.1 ps at FF) pass. The rtl, grid
+and IR checks failed only on rows of the pending list that no longer fail, and
+the IR drop itself passes (Supply). The lane window holds on every port with
+23.2 ps to spare at SS (Hopea-PWE lane timing data sheet). The partition passes
+the sign-off in full (runs: Fourth routed pwe_port). The items that concern
 integration are:
 
-- setup misses by 11.7 ps at SS on 37 ingress pin flops behind ``pkt_data``,
-  and hold by 10.6 ps at FF on 12 endpoints,
-- core_clk skew and insertion and pclk skew miss the specification at SS (clock
-  table), and 68 clock pins are over the 60 ps slew limit at TT,
-- the lane window misses at SS by up to 1.0 ps on 10 line edges, the falling
-  edge of ``txdN[8]`` on every port late and of ``txd2[0]`` and ``txd7[0]``
-  early (Hopea-PWE lane timing data sheet),
-- the top's IR drop is not measured on the layout of record (Supply).
+- setup misses by 23.9 ps at SS on 50 endpoints, the packet stream pin flops
+  behind ``pkt_data``, because the budgets' reference at SS is a lockup latch
+  whose clock comes late (Clocks),
+- 7 of the 87 port registers lie up to 51.0 ps ahead of the mean core_clk
+  arrival at SS, where the sign-off allows 44.5 ps (5% of the period),
+- core_clk skew and insertion miss the specification and 15 of the 16 SRAM
+  clock pins lie outside their window (Clocks), and 214 of the 12,856 register
+  clock pins are over the 60 ps slew limit at TT (worst 167.4 ps),
+- one data pin is over the slew limit at SS (``u_deq_arb.request_vc[34]``,
+  324.9 ps against 320 ps),
+- the routing check finds one marker, metal spacing on M3 between VDD and
+  ``_04570_`` at (260.818, 244.350) um,
+- the die misses the die-area goal (161,562 against 161,400 um2), and the
+  frozen outline and the ECO's clock part of commit d7a50b3 are not yet on a
+  routed layout,
+- the partition's timing views have been compared with flat timing on the
+  third top build only (Liberty views against flat timing).
 
 Every miss stands with its figure in the sign-off's pending list.
