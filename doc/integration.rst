@@ -396,8 +396,11 @@ of each class. The view session reads the top's netlist and SPEF with the view
 of that corner and times the same pins with the same clock edges. Both count
 the port budgets from the same registers. The figures below come from the third
 top build (11bfd24) with the partition layout of that time, commit 25c3d5b
-(runs: Partition timing views against flat timing). The comparison has not been
-run on the fifth build.
+(runs: Partition timing views against flat timing), where each difference was
+traced. On the fifth build with the fourth partition (same run record, section
+Fifth build) the views read better than flat timing by 35.7 ps on the pin to
+flop path at SS, 7.6 ps on the lane at SS, 6.4 ps on the pin to flop path at FF
+and about 5 ps on the flop to pin paths, and 0.4 ps worse on the lane at FF.
 
 No path between two clocks passes a partition pin. The core_clk and pclkN
 domains meet inside the partition and core_clk and hclk meet in the top, so the
@@ -483,7 +486,8 @@ integration are:
 - the die misses the die-area goal (161,562 against 161,400 um2), and the
   frozen outline and the ECO's clock part of commit d7a50b3 are not yet on a
   routed layout,
-- the partition's timing views have been compared with flat timing on the
-  third top build only (Liberty views against flat timing).
+- the partition's timing views read up to 35.7 ps better than flat timing at
+  its inputs (Liberty views against flat timing), so flat timing judges the
+  paths through its pins.
 
 Every miss stands with its figure in the sign-off's pending list.

@@ -167,6 +167,31 @@ against 25.5 ps). The other -0.2 ps come from the slews and loads at the pin,
 which differ slightly between the sessions (the top's ``hold4751`` drives 1.4
 fF through the view and 1.2 fF flat).
 
+Fifth build
+-----------
+
+``make TOP=build/flow/hopea_pwe5 liberty-vs-flat`` at a3fd7c7 ran on a copy of
+the fifth top build's final layout with the fourth routed partition (run
+record "Fifth top build"). The flat session again found no path between two
+clocks through a partition pin. The budgets counted from the lockup latch
+``lockup_u_pw_check_u_data_storage_1__4_`` at SS and from
+``u_pw_check.u_data.storage[3][46]`` at FF, in both sessions::
+
+    class        startpoint                                    endpoint                            corner  check   view_ps   flat_ps  difference
+    pin to flop  u_buf_mgr.enq_vc[3]$_DFF_P_/QN                u_port7/enq_vc_q[3]$_DFF_P_/D       ss      setup     129.6      93.9       +35.7
+    flop to pin  u_port7/u_shaper.grant_vc[3]$_DFF_P_/QN       u_deq_arb.request_vc[38]$_DFF_P_/D  ss      setup     157.5     152.1        +5.4
+    lane         u_port1/u_lane.g_line[14].u_out.u_fall/QN     txd1[14]                            ss      setup      30.8      23.2        +7.6
+    pin to flop  u_egress.g_cb[2].u_cb.cb_data[38]$_DFF_P_/QN  u_port2/cb_data_q[38]$_DFF_P_/D     ff      hold       10.9       4.4        +6.4
+    flop to pin  u_port0/u_regs.cfg_rdata[4]$_DFF_P_/QN        port_rdata_q[0][4]$_DFF_P_/D        ff      hold       12.7       7.7        +5.1
+    lane         u_port7/u_lane.g_line[17].u_out.u_rise/QN     txpar7                              ff      hold       41.3      41.7        -0.4
+
+The views still read better than flat timing at the partition's inputs, by
+35.7 ps at SS (47.9 ps on the third build's pair) and 6.4 ps at FF, and the
+lane at SS by 7.6 ps (17.7 ps before, when the pclk tree inside the partition
+was longer). The flop-to-pin rows now differ by about 5 ps as well. These rows
+were not analysed path by path as on the third build. Flat timing therefore
+stays the judge of paths through the partition pins at the top.
+
 Failing once
 ------------
 

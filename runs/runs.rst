@@ -395,6 +395,17 @@ overflow, DRC the router's markers.
      -
      -
      - liberty_vs_flat.rst
+   * - hopea_pwe
+     - a3fd7c7
+     - partition Liberty views against flat timing on the fifth build's layout (partition 9dd0bb2): views optimistic by 35.7 (pin to flop, SS), 5.4 (flop to pin, SS), 7.6 (lane, SS), 6.4 and 5.1 (FF hold), lane at FF -0.4; no crossing through a partition pin
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - liberty_vs_flat.rst
    * - pwe_port, hopea_pwe
      - aa27d9c
      - testbench reset tests (minimum-length resets alone and together, in each cycle of the FIFO and AHB crossings, from random states) and tests of meeting requests, function checks (hopea_pwe with the ports stand-in): lock, design, bench, coverage and mutants pass on both, coverage unchanged, mutants 28 of 30 on both and 19 of 20 (top) and 20 of 20 (partition) in control logic, bench 295 us simulated (204 before)
