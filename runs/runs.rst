@@ -406,6 +406,17 @@ overflow, DRC the router's markers.
      -
      -
      - liberty_vs_flat.rst
+   * - hopea_pwe
+     - d7a50b3
+     - sixth build, floorplan with the frozen outline (948 rows, die 161,394 um2), placement and tree stage; levels +13.9 / +12.6, packet stream pin flops -36.8 to +31.0 at SS, 5,693 hold buffers, 60 clock pins over 80 ps at SS; routing not started
+     - -2.3
+     - -2.8
+     - +24.7 at SS
+     -
+     -
+     - 56,078
+     - 161,394 um2 die
+     - hopea_pwe_sixth_build.rst
    * - pwe_port, hopea_pwe
      - aa27d9c
      - testbench reset tests (minimum-length resets alone and together, in each cycle of the FIFO and AHB crossings, from random states) and tests of meeting requests, function checks (hopea_pwe with the ports stand-in): lock, design, bench, coverage and mutants pass on both, coverage unchanged, mutants 28 of 30 on both and 19 of 20 (top) and 20 of 20 (partition) in control logic, bench 295 us simulated (204 before)
