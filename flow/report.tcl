@@ -47,12 +47,14 @@ if {$mode eq "func" && $corner eq "SS"} {
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       dict incr counts $vt
       set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    } elseif {[$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
   }
   set cells [tcl::mathop::+ {*}[dict values $counts]]
   set core [expr {[[[ord::get_db_block] getCoreArea] area] / 1e6}]
   set handle [open $report a]
-  puts $handle [format "utilisation %.1f%% of a %.0f um2 core, taps and fill left out" [expr {100.0 * $area / $core}] $core]
+  puts $handle [format "utilisation %.1f%% of a %.0f um2 core, macros counted, taps and fill left out" [expr {100.0 * $area / $core}] $core]
   puts $handle [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells \
     [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
   close $handle
