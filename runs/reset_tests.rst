@@ -210,9 +210,15 @@ because every step reopens a port and waits out the table initialisation.
 Open
 ----
 
-* gatesim has not been run with the new tests. ``reset_trial`` draws its ports,
-  traffic and cut times from ``$urandom``, which gatesim reseeds, and passed in
-  RTL with twelve seeds.
+* The sign-off's gatesim ran the new tests within ``resets`` on the fifth top
+  build's synthesised and final netlists, from three seeds and from all ones,
+  and every run passed (run record "Fifth top build", section "Sign-off"). The
+  sweeps print one line each, for example
+  ``fifo reset sweep: rst_n in 49 cycles of a line slot`` and
+  ``reset trial TRIAL_BOTH with 118 of 416 beats taken and 0 of 61 cells out``.
+  The partitions ran there as RTL inside the gate-level top, which is how the
+  sign-off builds that simulation; no gate-level run of the partition's own
+  bench covers the new tests.
 * ``fifo_reset_sweep`` puts each cycle of the line slot on one port only (port
   step mod 8).
 * ``rst_n`` alone steps through 27 core cycles, from 4.1 to 27.2 ns after the

@@ -128,7 +128,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS; the top's clock gates hang ahead of their registers (from 361.7 ps) and lockup latches reach 670.6 ps; 15 of 16 SRAM clock pins outside their window at SS or FF |
 | clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the ECO's clock part of d7a50b3 splits such leaves |
 | hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches on the scan links |
-| tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests have not run on a gate-level netlist, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
+| tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report; the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
 ## Repository
