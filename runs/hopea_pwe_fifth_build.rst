@@ -341,6 +341,66 @@ The own checks ran on the same layout (logs of the after-run script):
 - ``reset_xcheck``: PASS (35 control outputs, 11,000 samples).
 - ``scan_shift``: PASS at the last stop on the same netlists.
 
+Second ECO
+----------
+
+The ECO ran again on a copy of the fifth build's routed database
+(``build/flow/hopea_pwe5``), with the scripts of d365d3b, so that the top's own
+folder stayed free for the sixth build. The repair and the ECO route ran as the
+flow's ECO stage does, from a make call with the copy as ``FLOW_OUT``, at 8
+threads. The changes, each from a miss of the sign-off above:
+
+- The repair session reads the route's parasitics before the constraints, so
+  the budget's reference register is the one nearest the routed mean, as in
+  the sign-off. The first ECO read +3.0 ps where sign-off read -23.9 ps.
+- A load pin whose routed slew comes within the slew margin of its limit takes
+  a buffer halfway along its wire (19 buffers), because the resizer has no
+  parasitics of its own in this session and did not see
+  ``u_deq_arb.request_vc[34]``.
+- Clock part: 29 of the 87 port registers, those more than 30 ps early at SS,
+  move behind 9 chains of delay buffers; every leaf net with a register clock
+  pin over 55 ps at SS (499 pins on 24 nets) is split among 38 twins of its
+  driver, clock buffer or clock gate. A first trial at 75 ps found 156 pins on
+  11 nets, fewer than the sign-off's 214 at TT, since the leaves' slew is
+  wire-bound and reads the same at SS and TT.
+- The ECO route may run twenty passes instead of ten.
+
+The repair read::
+
+    eco: extracted SS setup -35.2 ps, hold 11.5 ps
+    eco: extracted FF setup 117.6 ps, hold -21.1 ps
+    clock eco: 87 port registers, 29 moved behind 9 delay chains
+    clock eco: 499 pins over 55 ps at SS on 24 nets, 38 twin drivers
+    eco: 19 slew buffers
+    eco: repaired SS setup 3.8 ps, hold 23.2 ps
+    eco: repaired FF setup 103.6 ps, hold 4.6 ps
+    eco: 1931 cells added, 206 resized
+    eco: 3807 nets to route again
+
+The new clock nets carry no parasitics until extraction, so the repaired
+figures are optimistic on them.
+
+The ECO route started at 06:33 and converges far more slowly than the first
+ECO's. Its passes so far, against the first ECO's third session:
+
+===== ============= =============
+pass  first ECO     second ECO
+===== ============= =============
+0     5,758         9,096
+1     2,157         3,076
+2     2,005         9,220
+3     181           3,092
+4     55            2,646
+===== ============= =============
+
+After pass 3 the markers were mostly metal spacing and shorts on M2 (1,066
+and 390) and M1 spacing at pins (188), where the first ECO had few. The route
+was still running in its sixth pass when this record was written (09:46), so
+the second ECO has no final stage and no sign-off yet. The changes that the
+first ECO did not have are the 38 clock twins, the 9 delay chains, the 19 slew
+buffers and 206 resized cells (21 before). Which of them crowds the pins has
+not been traced; its marker report will show where the markers lie.
+
 The final layout and its clock tree are pictured in
 ``images/hopea_pwe_final5.png`` and ``images/hopea_pwe_final5_clock.png``, and
 the worst paths, congestion, tree balance and route markers are excerpted in

@@ -407,6 +407,17 @@ overflow, DRC the router's markers.
      -
      - liberty_vs_flat.rst
    * - hopea_pwe
+     - d365d3b
+     - fifth build, second ECO on a copy of the routed database: parasitics before the SDC, routed-slew buffers (19), clock part (29 port registers behind 9 delay chains, 24 leaves split among 38 twins); repair +3.8 at SS and +4.6 at FF on route parasitics; ECO route 9,096, 3,076, 9,220, 3,092 and 2,646 markers after passes 0 to 4, still running at the stop
+     - +3.8 (ECO repair, route parasitics)
+     -
+     - +4.6 at FF (ECO repair)
+     -
+     - 2,646 (ECO route, pass 4)
+     - 1,931 added
+     -
+     - hopea_pwe_fifth_build.rst
+   * - hopea_pwe
      - d7a50b3
      - sixth build, floorplan with the frozen outline (948 rows, die 161,394 um2), placement and tree stage; levels +13.9 / +12.6, packet stream pin flops -36.8 to +31.0 at SS, 5,693 hold buffers, 60 clock pins over 80 ps at SS; routing not started
      - -2.3

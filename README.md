@@ -22,8 +22,9 @@ SS on the packet stream pin flops, port-register skew (7 of 87 registers up to
 slew, one route marker and the die-area goal (161,562 against 161,400 um2); its
 DRC, LVS, IR drop (0.79%), hold and crossings pass (run record "Fifth top
 build", section "Sign-off"). The scripts of d7a50b3 freeze the top's outline
-under the goal and add a clock part to the ECO; they are not yet on a routed
-layout. `make signoff` from a clean checkout has not been run end to end.
+under the goal and add a clock part to the ECO. A second ECO of the fifth build
+with those scripts was still routing at the stop, and a sixth build with the
+frozen outline has reached the tree stage (run record "Sixth top build"). `make signoff` from a clean checkout has not been run end to end.
 
 ## RTL freeze
 
@@ -123,7 +124,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the scripts of d7a50b3 freeze the outline and add the ECO's clock part, and are not yet on a routed layout |
+| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the scripts of d7a50b3 freeze the outline and add the ECO's clock part; a second ECO of the fifth build with that clock part was still routing at the stop (2,646 markers after five passes, against 55 for the first ECO), and the sixth build with the frozen outline has reached the tree stage (Sixth top build) |
 | packet stream pins | the ECO picked the budget's reference register before reading the route's parasitics (fixed at 5323939) and so repaired against +3.0 ps where sign-off reads -23.9 ps; on the routed tree the pin flops lie from -36.8 to +35.6 ps of the mean at SS |
 | core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS; the top's clock gates hang ahead of their registers (from 361.7 ps) and lockup latches reach 670.6 ps; 15 of 16 SRAM clock pins outside their window at SS or FF |
 | clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the ECO's clock part of d7a50b3 splits such leaves |
