@@ -170,7 +170,7 @@ fF through the view and 1.2 fF flat).
 Fifth build
 -----------
 
-``make TOP=build/flow/hopea_pwe5 liberty-vs-flat`` at a3fd7c7 ran on a copy of
+``make TOP=build/flow/hopea_pwe5 liberty-vs-flat`` at d365d3b ran on a copy of
 the fifth top build's final layout with the fourth routed partition (run
 record "Fifth top build"). The flat session again found no path between two
 clocks through a partition pin. The budgets counted from the lockup latch

@@ -396,7 +396,7 @@ overflow, DRC the router's markers.
      -
      - liberty_vs_flat.rst
    * - hopea_pwe
-     - a3fd7c7
+     - d365d3b
      - partition Liberty views against flat timing on the fifth build's layout (partition 9dd0bb2): views optimistic by 35.7 (pin to flop, SS), 5.4 (flop to pin, SS), 7.6 (lane, SS), 6.4 and 5.1 (FF hold), lane at FF -0.4; no crossing through a partition pin
      -
      -
