@@ -37,7 +37,10 @@ foreach net [$block getNets] {
   }
 }
 
-# pins and places of every signal net, to find the wires that the repair leaves stale
+# pins, places and masters of every signal net, to find the wires that the repair leaves stale
+# A resized cell that keeps its place keeps its pin names too, but its pins' shapes change: the
+# second ECO of the fifth build compared names and places alone, left the old wires on 206
+# resized cells, and its route began with 9,096 markers, mostly M1 and M2 spacing and shorts.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -45,7 +48,8 @@ proc net_pins {} {
       continue
     }
     dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
     }]]
   }
   return $pins
