@@ -183,9 +183,67 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
+puts "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
+
+# gate clones
+# Six gates drive 249 to 427 registers each, and the tree builder hung a subtree of its own
+# below each, so that on the fifth build flat timing found gate clock pins from 361.7 ps, about
+# 165 ps ahead of the registers' mean. The skew limit counts gates with registers. A gate with
+# more registers than GATE_SINKS is cloned instead, one clone for each group of its registers
+# that halving their spread along its longer side leaves at that size, and each clone stands at
+# the centre of its group, so that every gate sits one leaf above its registers.
+proc sink_groups {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [sink_groups [lrange $points 0 [expr {$half - 1}]] $limit] [sink_groups [lrange $points $half end] $limit]]
+}
+set cloned 0
+set clones 0
+if {$::env(GATE_SINKS) > 0} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $sinks] <= $::env(GATE_SINKS)} {
+      continue
+    }
+    set points [lmap iterm $sinks { lassign [$iterm getAvgXY] found x y; list $x $y $iterm }]
+    incr cloned
+    foreach group [lrange [sink_groups $points $::env(GATE_SINKS)] 1 end] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 0 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+      set clone [odb::dbInst_create $block [$inst getMaster] gate_clone_[incr clones]]
+      foreach pin {CLK ENA SE} {
+        if {[[$inst findITerm $pin] getNet] ne "NULL"} {
+          [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+      }
+      set net [odb::dbNet_create $block gate_clone_${clones}_clock]
+      $net setSigType [$output getSigType]
+      [$clone findITerm GCLK] connect $net
+      foreach point $group {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+    }
+  }
+}
 global_connect
 detailed_placement
-puts "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
+puts "clock gates: $cloned cloned into $clones more"
 
 # register tree
 # The tree builder starts from a clock's source, so core_clk is defined at the register root for
@@ -201,8 +259,23 @@ clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFE
 delete_clock [get_clocks core_clk]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
-
+# leaf slew
+# The fifth build's routed leaves put 214 register clock pins over 60 ps at TT (worst 167.4 ps),
+# where this stage's estimate had 60 over 80 ps at SS, so the estimate reads the leaves low. Each
+# leaf net with a register clock pin over 45 ps at SS here is split among twins of its driver,
+# as the ECO does on the routed tree, before the balance steps below measure the arrivals. The
+# twins' nets stay open to those steps.
+source flow/eco_clock_hopea_pwe.tcl
+repair_clock_slew 45.0
+foreach net [$block getNets] {
+  if {[string match *_split* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -761,84 +834,111 @@ dict for {name pins} $memories {
 # where the register balance had put them (up to 46 ps early) spread the pin flops from 46 to 19
 # ps before the mean at SS, outside the 30 ps window. Setup gives up those 20 ps out of the 284
 # ps that the budget leaves from the pin to the flop.
+# The lockup latches that follow load the leaf nets and move the mean, which spread the sixth
+# build's pin flops from 36.8 ps before to 31.0 ps after it at SS. The step runs again once they
+# are in, and a delay chain that the second pass leaves without loads is taken out.
 source flow/tree_balance.tcl
-sta::worst_slack_cmd max
-set arrival_of {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  dict set arrival_of [sta::sta_to_db_pin $pin] [expr {[dict get $corners SS] * 1e12}]
-}
-set times [dict values $arrival_of]
-set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set tree_nets [lmap candidate $tree_nets {
-  lreplace $candidate 1 1 [clock_arrival [[driver_of [$block findNet [lindex $candidate 0]]] getName]/Y SS]
-}]
-set feeds_by_gate {}
-foreach candidate $tree_nets {
-  dict lappend feeds_by_gate [gate_of [$block findNet [lindex $candidate 0]]] $candidate
-}
-set stream {}
-foreach bterm [$block getBTerms] {
-  if {[string match pkt_* [$bterm getName]]} {
-    foreach inst [stream_flops [$bterm getNet] [expr {[$bterm getIoType] eq "OUTPUT"}]] {
-      dict set stream [$inst getName] $inst
+set stream_chains 0
+proc balance_stream_flops {} {
+  global block dbu tree_nets stream_chains
+  sta::worst_slack_cmd max
+  set arrival_of {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    dict set arrival_of [sta::sta_to_db_pin $pin] [expr {[dict get $corners SS] * 1e12}]
+  }
+  set times [dict values $arrival_of]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set tree_nets [lmap candidate $tree_nets {
+    lreplace $candidate 1 1 [clock_arrival [[driver_of [$block findNet [lindex $candidate 0]]] getName]/Y SS]
+  }]
+  set feeds_by_gate {}
+  foreach candidate $tree_nets {
+    dict lappend feeds_by_gate [gate_of [$block findNet [lindex $candidate 0]]] $candidate
+  }
+  set stream {}
+  foreach bterm [$block getBTerms] {
+    if {[string match pkt_* [$bterm getName]]} {
+      foreach inst [stream_flops [$bterm getNet] [expr {[$bterm getIoType] eq "OUTPUT"}]] {
+        dict set stream [$inst getName] $inst
+      }
     }
   }
-}
-set groups {}
-dict for {name inst} $stream {
-  set iterm [$inst findITerm CLK]
-  if {![dict exists $arrival_of $iterm]} {
-    error "packet stream flop $name has no core_clk arrival"
-  }
-  set offset [expr {[dict get $arrival_of $iterm] - $mean}]
-  if {$offset >= -28.0 && $offset <= -12.0} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found x y
-  set best {}
-  foreach candidate [expr {[dict exists $feeds_by_gate [gate_of [$iterm getNet]]] ? [dict get $feeds_by_gate [gate_of [$iterm getNet]]] : {}}] {
-    lassign $candidate net net_arrival net_x net_y
-    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
-    set error [expr {$mean - 20.0 - $net_arrival - 0.3 * $distance}]
-    if {$distance > 60.0 || $error <= -5.0} {
+  set groups {}
+  dict for {name inst} $stream {
+    set iterm [$inst findITerm CLK]
+    if {![dict exists $arrival_of $iterm]} {
+      error "packet stream flop $name has no core_clk arrival"
+    }
+    set offset [expr {[dict get $arrival_of $iterm] - $mean}]
+    if {$offset >= -28.0 && $offset <= -12.0} {
       continue
     }
-    set count [expr {max(0, int(round($error / $::delay_step)))}]
-    set residual [expr {abs($error - $count * $::delay_step)}]
-    if {![llength $best] || $residual < [lindex $best 0] - 0.5 || ($residual < [lindex $best 0] + 0.5 && $count < [lindex $best 2])} {
-      set best [list $residual $net $count]
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    foreach candidate [expr {[dict exists $feeds_by_gate [gate_of [$iterm getNet]]] ? [dict get $feeds_by_gate [gate_of [$iterm getNet]]] : {}}] {
+      lassign $candidate net net_arrival net_x net_y
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+      set error [expr {$mean - 20.0 - $net_arrival - 0.3 * $distance}]
+      if {$distance > 60.0 || $error <= -5.0} {
+        continue
+      }
+      set count [expr {max(0, int(round($error / $::delay_step)))}]
+      set residual [expr {abs($error - $count * $::delay_step)}]
+      if {![llength $best] || $residual < [lindex $best 0] - 0.5 || ($residual < [lindex $best 0] + 0.5 && $count < [lindex $best 2])} {
+        set best [list $residual $net $count]
+      }
+    }
+    if {[llength $best] && ([lindex $best 1] ne [[$iterm getNet] getName] || [lindex $best 2] > 0)} {
+      dict lappend groups [lrange $best 1 2] $iterm
     }
   }
-  if {[llength $best] && ([lindex $best 1] ne [[$iterm getNet] getName] || [lindex $best 2] > 0)} {
-    dict lappend groups [lrange $best 1 2] $iterm
+  set moved 0
+  dict for {key iterms} $groups {
+    lassign $key net count
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      $iterm disconnect
+    }
+    set output [$block findNet $net]
+    if {$count > 0} {
+      set output [delay_chain stream_[incr stream_chains] $count [expr {$x / [llength $iterms] / double($dbu)}] \
+        [expr {$y / [llength $iterms] / double($dbu)}] $output]
+    }
+    foreach iterm $iterms {
+      $iterm connect $output
+      incr moved
+    }
   }
+
+  # chains left without loads
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match stream_*_delay_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
+  }
+
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  puts "packet stream pin flops: [dict size $stream], $moved moved to about 20 ps ahead of the mean, $removed unloaded delay buffers removed"
 }
-set index 0
-set moved 0
-dict for {key iterms} $groups {
-  lassign $key net count
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-    $iterm disconnect
-  }
-  set output [$block findNet $net]
-  if {$count > 0} {
-    set output [delay_chain stream_[incr index] $count [expr {$x / [llength $iterms] / double($dbu)}] \
-      [expr {$y / [llength $iterms] / double($dbu)}] $output]
-  }
-  foreach iterm $iterms {
-    $iterm connect $output
-    incr moved
-  }
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-puts "packet stream pin flops: [dict size $stream], $moved moved to about 20 ps ahead of the mean"
+balance_stream_flops
 
 # lockup latches
 # Scan links that cross to a later tree branch take a lockup latch instead of hold buffers. A
@@ -850,6 +950,7 @@ insert_lockup_latches 10 $out/6_1_cts.lockup.rpt
 global_connect
 detailed_placement
 estimate_parasitics -placement
+balance_stream_flops
 
 # The trunk and the SRAM feeds stay as built.
 set kept [concat [dict values $leaves] [lmap record [dict values $hung] { lindex $record 2 }]]

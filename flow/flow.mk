@@ -91,6 +91,9 @@ CLOCK_CLUSTER_SIZE_pwe_port := 20
 CLOCK_CLUSTER_SIZE_hopea_pwe := 30
 CLOCK_CLUSTER_DIAMETER_pwe_port := 40
 CLOCK_CLUSTER_DIAMETER_hopea_pwe := 50
+# Top clock gates with more registers than this are cloned ahead of the tree, one clone for each
+# group of registers up to this size (0 clones none).
+GATE_SINKS_hopea_pwe := 30
 CLOCK_BUFFER = $(CLOCK_BUFFER_$(LEVEL))
 CLOCK_CLUSTER_SIZE = $(CLOCK_CLUSTER_SIZE_$(LEVEL))
 CLOCK_CLUSTER_DIAMETER = $(CLOCK_CLUSTER_DIAMETER_$(LEVEL))
@@ -139,7 +142,8 @@ FLOORPLAN_ENV = $(FLOW_ENV) UTILISATION=$(UTILISATION_$(LEVEL)) ASPECT=$(ASPECT_
 PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))" PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN) \
   SLEW_MARGIN=$(SLEW_MARGIN)
 CTS_ENV = $(PLACE_ENV) CORNERS="SS FF" CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) \
-  CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) HOLD_BUFFER=$(HOLD_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN)
+  CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) HOLD_BUFFER=$(HOLD_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN) \
+  $(if $(GATE_SINKS_$(LEVEL)),GATE_SINKS=$(GATE_SINKS_$(LEVEL)))
 ROUTE_ENV = $(CTS_ENV) MIN_LAYER=$(MIN_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
   LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 ECO_ENV = $(ROUTE_ENV) $(ECO_SETTINGS_$(LEVEL))
@@ -188,7 +192,7 @@ $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
 $(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl $(TREE_BALANCE_$(LEVEL)) $(LOCKUP_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl $(TREE_BALANCE_$(LEVEL)) $(LOCKUP_$(LEVEL)) $(wildcard flow/eco_clock_$(LEVEL).tcl) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
 $(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
