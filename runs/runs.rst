@@ -450,3 +450,14 @@ overflow, DRC the router's markers.
      - 59,204 placed
      - 161,562 um2 die
      - hopea_pwe_fifth_build.rst
+   * - hopea_pwe
+     - 767d1f5
+     - seventh build, clean rebuild (partition equal to the fourth), tree stage with gate clones, leaf splits and a second pin-flop pass; levels -5.1 / -3.0, packet stream pin flops -28.0 to -16.5 at SS, 3,544 hold buffers, 42 clock pins over 80 ps at SS
+     - +4.7
+     - 0.0
+     - +23.1 at SS
+     -
+     -
+     - 54,040
+     - 161,394 um2 die
+     - hopea_pwe_seventh_build.rst
