@@ -125,6 +125,10 @@ TREE_BALANCE_hopea_pwe := flow/tree_balance.tcl
 # the top's tree stage puts lockup latches on scan links between tree branches
 LOCKUP_hopea_pwe := flow/lockup.tcl
 ROUTE_SCRIPT := $(call level_script,route)
+# A level with a global-route script of its own saves that stage apart, and its detailed route
+# starts from it.
+GRT_SCRIPT := $(wildcard flow/grt_$(LEVEL).tcl)
+ROUTE_INPUT := $(if $(GRT_SCRIPT),$(FLOW_OUT)/6_2_grt.odb,$(FLOW_OUT)/6_1_cts.odb)
 ECO_SCRIPT := $(call level_script,eco)
 # A level whose ECO repair leaves its changed nets open brings the route of its own.
 ECO_ROUTE_SCRIPT := $(wildcard flow/eco_route_$(LEVEL).tcl)
@@ -193,8 +197,10 @@ $(FLOW_OUT)/report.stamp: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb flow/report.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/cts.stamp: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/5_place.odb $(CTS_SCRIPT) flow/clock_report.tcl $(TREE_BALANCE_$(LEVEL)) $(LOCKUP_$(LEVEL)) $(wildcard flow/eco_clock_$(LEVEL).tcl) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(CTS_ENV))
-$(FLOW_OUT)/route.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(ROUTE_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+$(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_1_cts.odb $(GRT_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
+$(FLOW_OUT)/route.stamp: $(ROUTE_INPUT) FORCE
+	@$(STAMP) $@ $(ROUTE_INPUT) $(ROUTE_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(wildcard flow/eco_clock_$(LEVEL).tcl) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
 $(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
@@ -228,6 +234,8 @@ $(FLOW_OUT)/6_1_cts.odb: $(FLOW_OUT)/cts.stamp
 	@echo $@; env $(CTS_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/6_1_cts.log $(CTS_SCRIPT)
 $(FLOW_OUT)/6_1_cts.func.ss.rpt: $(FLOW_OUT)/cts_report.stamp
 	@echo $@; env $(FLOW_ENV) STAGE=6_1_cts MODE=func QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(FLOW_OUT)/6_1_report.log flow/report.tcl
+$(FLOW_OUT)/6_2_grt.odb: $(FLOW_OUT)/grt.stamp
+	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_2_grt.log $(GRT_SCRIPT)
 $(FLOW_OUT)/6_3_route.odb: $(FLOW_OUT)/route.stamp
 	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_3_route.log $(ROUTE_SCRIPT)
 $(FLOW_OUT)/6_4_eco.odb: $(FLOW_OUT)/eco.stamp
