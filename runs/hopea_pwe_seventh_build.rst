@@ -12,6 +12,15 @@ reproduces the partition that the sign-off passed. The top then ran with the
 scripts of 767d1f5 (tree stage at 8 threads, 12:44 to 13:09, route at 12
 threads from 13:16).
 
+The rebuilt partition's sign-off, ``signoff run signoff/pwe_port.toml -j 4
+--record`` at 767d1f5 beside the top's tree stage, ended::
+
+    PASS  mutants      2 of 2 items passed, 1990 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS pwe_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its recorded figures left ``signoff.csv`` unchanged.
+
 Tree stage
 ----------
 
@@ -74,3 +83,47 @@ clock procedures take as a DLLx1's active edge, and on the same leaf net it
 arrives 49 ps after the rising edge (671.7 against 622.6 ps). The rise-fall
 difference of the tree, not the latch's place, is therefore most of the
 latches' lag behind the flops.
+
+Global route
+------------
+
+The global route had no overflow and used under 14% of any layer::
+
+    M2             2339620        314497           13.44%             0 /  0 /  0
+    M3             2832052        303682           10.72%             0 /  0 /  0
+    M6             1650472        210927           12.78%             0 /  0 /  0
+    Total         12726550       1227450            9.64%             0 /  0 /  0
+
+After its repair (1,567 hold buffers) it read setup -49.2 ps at SS (TNS
+-232.4 ps, on ``u_cell_cut.cc_data``) and hold -26.2 ps at FF, against the
+tree stage's +4.7 and +23.1 ps on placement parasitics. The levels still meet
+their target (top registers' mean 15.7 ps after the partition flops' at SS,
+11.2 ps at FF), but on the global route the register tree reads about 40 ps
+later than on the tree stage's M5 estimate, and the packet stream pin flops
+fall to 43.8 to 28.6 ps ahead of the mean at SS (37.0 to 19.0 at FF), outside
+the 30 ps window. Clock slew is worst on tree nets above the leaves: 70 pins
+over 80 ps at SS on 17 nets, up to 253.0 ps on ``clknet_1_1_0_regs_root_regs``.
+
+The route stage then stopped on its own gate (hold worse than 20 ps). Ten
+endpoints missed hold at FF, all with the capturing flop behind a long leaf
+wire::
+
+    u_cell_cut.cc_data[205]$_DFFE_PP_/SI   -26.19 (VIOLATED)
+    u_vc_lookup.cmd_data[258]$_DFFE_PP_/D  -20.13 (VIOLATED)
+
+    133.07   44.38  469.60 ^ u_vc_lookup.cmd_data[258]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+
+Each such flop takes 42 to 44 ps of wire and 126 to 133 ps of slew from its
+leaf buffer, a gate clone's tree net of 13 to 18 sinks. The flops stand 25 to
+29 um from that buffer, within a leaf 28 x 14 um in size, but the buffer
+(at x = 254.1 um) and the flops (at x = 230 um) lie on either side of the SRAM
+``u_buf_mgr.g_group[0].g_stripe[1]``, which spans x = 234.5 to 251.2 um. Clock nets route from M4 up, and the global
+route takes them round the macro. The tree builder runs with
+``-no_obstruction_aware``, which lets it place a leaf buffer across a macro
+from its sinks. The ECO's clock part splits leaves with such pins, which puts
+a twin beside the far flops. Since the miss is local, the gate
+now stops detailed routing only beyond 30 ps of hold, and global routing is a
+stage of its own (3ebc282), so that the detailed route started from this
+database without repeating it. The database is the one the route stage of
+767d1f5 saved before its check, which the split global-route script writes
+unchanged, and its stamp was written for it.
