@@ -13,18 +13,22 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 
 The design is **not signed off**. The partition is: its fourth layout, built
 with the scripts of commit 9dd0bb2, passes the sign-off command in full
-(SIGNOFF PASS, 27 checks, run record "Fourth routed pwe_port"). The top's
-layout of record is the fifth build (pictured: tree, ECO and final stage of
-the scripts of aea6836, on the fourth partition), whose full sign-off at
-49d1561 ended SIGNOFF FAIL with 21 checks passed. It fails setup by 23.9 ps at
-SS on the packet stream pin flops, port-register skew (7 of 87 registers up to
-51 ps early), clock slew at TT (214 register clock pins over 60 ps), one data
-slew, one route marker and the die-area goal (161,562 against 161,400 um2); its
-DRC, LVS, IR drop (0.79%), hold and crossings pass (run record "Fifth top
-build", section "Sign-off"). The scripts of d7a50b3 freeze the top's outline
-under the goal and add a clock part to the ECO. A second ECO of the fifth build
-with those scripts was still routing at the stop, and a sixth build with the
-frozen outline has reached the tree stage (run record "Sixth top build"). `make signoff` from a clean checkout has not been run end to end.
+(SIGNOFF PASS, 27 checks, run record "Fourth routed pwe_port"), and a rebuild
+from an empty build folder at 767d1f5 gave the same layout, figures and
+verdict (run record "Seventh top build"). The top's layout of record is the
+fifth build (pictured: tree, ECO and final stage of the scripts of aea6836, on
+the fourth partition), whose full sign-off at 49d1561 ended SIGNOFF FAIL with
+21 checks passed. It fails setup by 23.9 ps at SS on the packet stream pin
+flops, port-register skew (7 of 87 registers up to 51 ps early), clock slew at
+TT (214 register clock pins over 60 ps), one data slew, one route marker and
+the die-area goal (161,562 against 161,400 um2); its DRC, LVS, IR drop
+(0.79%), hold and crossings pass (run record "Fifth top build", section
+"Sign-off"). The seventh top build, from an empty build folder with the frozen
+outline (161,394 um2), gate clones, tree-stage leaf splits and a second
+pin-flop pass, meets both level targets at its tree stage and was in detailed
+routing at the time of this text (run record "Seventh top build"). The same
+whole flow has run, as `make signoff` does, up to that point; the top's
+sign-off of it has not run.
 
 ## RTL freeze
 
@@ -124,11 +128,11 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the scripts of d7a50b3 freeze the outline and add the ECO's clock part; a second ECO of the fifth build with that clock part was still routing at the stop (2,646 markers after five passes, against 55 for the first ECO), and the sixth build with the frozen outline has reached the tree stage (Sixth top build) |
-| packet stream pins | the ECO picked the budget's reference register before reading the route's parasitics (fixed at 5323939) and so repaired against +3.0 ps where sign-off reads -23.9 ps; on the routed tree the pin flops lie from -36.8 to +35.6 ps of the mean at SS |
-| core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS; the top's clock gates hang ahead of their registers (from 361.7 ps) and lockup latches reach 670.6 ps; 15 of 16 SRAM clock pins outside their window at SS or FF |
-| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the ECO's clock part of d7a50b3 splits such leaves |
-| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches on the scan links |
+| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the fifth build's second ECO, whose route had not converged, was lost with its machine; the seventh build (frozen outline, ECO that routes resized cells' nets again) reached detailed routing, and its ECO and sign-off had not run at the time of this text (Seventh top build) |
+| packet stream pins | the ECO now picks the budget's reference register on the route's parasitics (5323939); the seventh build's pin flops lie 28.0 to 16.5 ps ahead of the mean at SS at its tree stage and 43.8 to 28.6 ps ahead at global route, outside the 30 ps window, since the register tree reads about 40 ps later there than on the tree stage's estimate |
+| core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS on the fifth build; on the seventh build's tree stage (top alone, placement estimate) the gates, clones included, lie 83.0 to 13.5 ps ahead of the register flops' mean (497.2 ps), where the fifth build's lay up to 165 ps ahead, the flops spread from 462.9 to 590.6 ps and the lockup latches from 377.3 to 635.9 ps; the latches count at their falling edge, which on one leaf arrives 49 ps after the rising edge; 15 of 16 SRAM clock pins outside their window on the fifth build |
+| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; its global route still shows 70 clock pins over 80 ps at SS, mostly on tree nets above the leaves, and register flops behind leaf buffers that the tree builder placed across an SRAM from them |
+| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; seventh build: 3,544 at the tree stage and 1,567 at global route, with 2,131 lockup latches |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report; the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
