@@ -127,3 +127,33 @@ stage of its own (3ebc282), so that the detailed route started from this
 database without repeating it. The database is the one the route stage of
 767d1f5 saved before its check, which the split global-route script writes
 unchanged, and its stamp was written for it.
+
+Trial: obstruction-aware tree
+-----------------------------
+
+The tree stage ran once more on a copy of the seventh build's placement, with
+the same script less ``-no_obstruction_aware``, at 3 threads beside the
+detailed route, and its global route after it (scratch folder, not a build
+of record):
+
+============================================ ================== ==================
+figure                                       seventh            trial
+============================================ ================== ==================
+skew / insertion over top and partition      127.7 / 590.6 ps   104.2 / 565.1 ps
+flops, SS, tree stage
+levels' means, SS / FF, tree stage           -5.1 / -3.0 ps     -2.1 / -0.8 ps
+lockup latches / tree hold buffers           2,131 / 3,544      2,514 / 3,674
+clock pins over 80 ps at SS, tree stage      42, on 9 nets      48, on 10 nets
+late branches moved                          0 of 8             34 of 42
+packet stream pin flops, SS, global route    -43.8 to -28.6 ps  -37.1 to -20.1 ps
+packet stream pin flops, FF, global route    -37.0 to -19.0 ps  -29.7 to -14.8 ps
+clock pins over 80 ps at SS, global route    70, on 17 nets     227, on 31 nets
+setup / hold at global route                 -49.2 / -26.2 ps   -49.8 / -26.7 ps
+hold buffers at global route                 1,567              1,172
+============================================ ================== ==================
+
+The obstruction-aware builder lets the late-branch step find earlier nets
+beside most late branches, and takes 23.5 ps of skew and 25.5 ps of insertion
+off at the tree stage, but three times as many clock pins break 80 ps at
+global route. It is not taken into the flow until the cause of those slews is
+known.
