@@ -461,3 +461,25 @@ overflow, DRC the router's markers.
      - 54,040
      - 161,394 um2 die
      - hopea_pwe_seventh_build.rst
+   * - pwe_port
+     - 767d1f5
+     - rebuild from an empty build folder with the scripts of 9dd0bb2 (unchanged since), sign-off: SIGNOFF PASS, 27 checks, figures equal to the fourth routed partition's
+     - +1.7
+     -
+     - +6.9 at FF
+     - 0
+     - 0
+     - 28,932 routed
+     - 7,754 um2 die
+     - hopea_pwe_seventh_build.rst
+   * - hopea_pwe
+     - 767d1f5
+     - seventh build, global route and repair (1,567 hold buffers); levels -15.7 / -11.2, packet stream pin flops -43.8 to -28.6 at SS, 70 clock pins over 80 ps at SS; stopped by the route gate (hold worse than 20 ps), detailed route started from it at 3ebc282
+     - -49.2
+     - -232.4
+     - -26.2 at FF
+     - 0
+     -
+     -
+     - 161,394 um2 die
+     - hopea_pwe_seventh_build.rst
