@@ -128,6 +128,25 @@ database without repeating it. The database is the one the route stage of
 767d1f5 saved before its check, which the split global-route script writes
 unchanged, and its stamp was written for it.
 
+Detailed route
+--------------
+
+The detailed route started at 13:57 with ``make -f flow/flow.mk
+LEVEL=hopea_pwe THREADS=12 route`` at 3ebc282, from the saved global route.
+Its passes:
+
+===== ======================= =============================
+pass  seventh, route stage    elapsed
+===== ======================= =============================
+0     29,261                  35.7 min
+1     6,567                   38.1 min
+2     5,562                   26.3 min
+===== ======================= =============================
+
+The route was in its fourth pass when this section was written (15:50). Its
+last two passes, the extraction, the ECO, the final stage and the sign-off
+had not run.
+
 Trial: obstruction-aware tree
 -----------------------------
 
