@@ -135,17 +135,21 @@ The detailed route started at 13:57 with ``make -f flow/flow.mk
 LEVEL=hopea_pwe THREADS=12 route`` at 3ebc282, from the saved global route.
 Its passes:
 
-===== ======================= =============================
-pass  seventh, route stage    elapsed
-===== ======================= =============================
-0     29,261                  35.7 min
-1     6,567                   38.1 min
-2     5,562                   26.3 min
-===== ======================= =============================
+===== ========= ==========
+pass  markers   elapsed
+===== ========= ==========
+0     29,261    35.7 min
+1     6,567     38.1 min
+2     5,562     26.3 min
+3     759       20.9 min
+4     377       6.8 min
+5     196       2.9 min
+===== ========= ==========
 
-The route was in its fourth pass when this section was written (15:50). Its
-last two passes, the extraction, the ECO, the final stage and the sign-off
-had not run.
+The route took 2 h 11 min in all (22.5 h of CPU time, at most 31.6 GB) and
+left 196 markers for the ECO, which routes their nets again. The ECO and the
+final stage were still to run when this section was written (16:15), and the
+sign-off had not run.
 
 Trial: obstruction-aware tree
 -----------------------------

@@ -26,7 +26,7 @@ the die-area goal (161,562 against 161,400 um2); its DRC, LVS, IR drop
 "Sign-off"). The seventh top build, from an empty build folder with the frozen
 outline (161,394 um2), gate clones, tree-stage leaf splits and a second
 pin-flop pass, meets both level targets at its tree stage and was in detailed
-routing at the time of this text (5,562 markers after its third pass) (run record "Seventh top build"). The same
+routing at the time of this text (196 markers after its sixth pass, left to the ECO) (run record "Seventh top build"). The same
 whole flow has run, as `make signoff` does, up to that point; the top's
 sign-off of it has not run.
 
