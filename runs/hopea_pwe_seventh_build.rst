@@ -151,6 +151,31 @@ left 196 markers for the ECO, which routes their nets again. The ECO and the
 final stage were still to run when this section was written (16:15), and the
 sign-off had not run.
 
+ECO
+---
+
+The ECO stage (``make -f flow/flow.mk LEVEL=hopea_pwe THREADS=12 eco`` at
+3ebc282) read the route's parasitics before the constraints, and its repair
+read::
+
+    eco: extracted SS setup -59.4 ps, hold 7.7 ps
+    eco: extracted FF setup 120.9 ps, hold -20.3 ps
+    clock eco: 87 port registers, 41 moved behind 12 delay chains
+    clock eco: 51 pins over 55 ps at SS on 10 nets, 19 twin drivers
+    eco: 24 slew buffers
+    eco: repaired SS setup 20.0 ps, hold 20.8 ps
+    eco: repaired FF setup 130.3 ps, hold 10.0 ps
+    eco: 1642 cells added, 20 resized
+    eco: 3231 nets to route again
+
+The four worst clock nets of the split are the gate clones' leaves across the
+SRAM (124.0 to 134.6 ps), each taking three twins. 41 port registers more than
+30 ps early at SS, the packet stream pin flops among them, went behind delay
+chains. Only 20 cells were resized, against 206 in the fifth build's second
+ECO. The new clock nets carry no parasitics until extraction, so the repaired
+figures are optimistic on them. The ECO's route was running when this section
+was written (16:40).
+
 Trial: obstruction-aware tree
 -----------------------------
 
