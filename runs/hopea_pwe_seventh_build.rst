@@ -170,8 +170,7 @@ read::
 
 The four worst clock nets of the split are the gate clones' leaves across the
 SRAM (124.0 to 134.6 ps), each taking three twins. 41 port registers more than
-30 ps early at SS, the packet stream pin flops among them, went behind delay
-chains. Only 20 cells were resized, against 206 in the fifth build's second
+30 ps early at SS went behind delay chains. Only 20 cells were resized, against 206 in the fifth build's second
 ECO. The new clock nets carry no parasitics until extraction, so the repaired
 figures are optimistic on them. The ECO's route was running when this section
 was written (16:40).
