@@ -172,8 +172,17 @@ The four worst clock nets of the split are the gate clones' leaves across the
 SRAM (124.0 to 134.6 ps), each taking three twins. 41 port registers more than
 30 ps early at SS went behind delay chains. Only 20 cells were resized, against 206 in the fifth build's second
 ECO. The new clock nets carry no parasitics until extraction, so the repaired
-figures are optimistic on them. The ECO's route was running when this section
-was written (16:40).
+figures are optimistic on them.
+
+The ECO's route stopped once at its start on a pin without an access point
+(DRT-1231, ``port_rdata_q[7][11]$_DFF_P_/SE``), and its second session, with
+the wires of the nets at that pin destroyed too, began again. Its first pass
+took 30.5 min and left 8,518 markers, where the fifth build's first ECO had
+left 5,758 and its second 9,096. With 20 cells resized instead of 206, the
+stale wires of resized cells no longer explain a slow ECO route, and the
+3,231 nets routed again (clock twins, delay chains and 1,642 new cells) are
+the next suspect. The route was in its second pass when this section was
+written (17:15), so the seventh build has no final stage and no sign-off yet.
 
 Trial: obstruction-aware tree
 -----------------------------

@@ -26,8 +26,9 @@ the die-area goal (161,562 against 161,400 um2); its DRC, LVS, IR drop
 "Sign-off"). The seventh top build, from an empty build folder with the frozen
 outline (161,394 um2), gate clones, tree-stage leaf splits and a second
 pin-flop pass, meets both level targets at its tree stage and is routed in detail
-(196 markers after six passes, left to the ECO); its ECO was running at the
-time of this text (run record "Seventh top build"). The same
+(196 markers after six passes, left to the ECO); its ECO repair reached
++20.0 ps setup at SS and +10.0 ps hold at FF, and its ECO route was running
+at the time of this text (8,518 markers after the first pass) (run record "Seventh top build"). The same
 whole flow has run, as `make signoff` does, up to that point; the top's
 sign-off of it has not run.
 
