@@ -130,7 +130,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the fifth build's second ECO, whose route had not converged, was lost with its machine; the seventh build (frozen outline, ECO that routes resized cells' nets again) reached detailed routing, and its ECO and sign-off had not run at the time of this text (Seventh top build) |
+| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the fifth build's second ECO, whose route had not converged, was lost with its machine; the seventh build (frozen outline, tree-stage changes of 767d1f5) is routed, its ECO repair reached +20.0 ps setup at SS and +10.0 ps hold at FF, and its ECO route (8,518 markers after the first pass) was running at the time of this text, so it has no final stage and no sign-off (Seventh top build) |
 | packet stream pins | the ECO now picks the budget's reference register on the route's parasitics (5323939); the seventh build's pin flops lie 28.0 to 16.5 ps ahead of the mean at SS at its tree stage and 43.8 to 28.6 ps ahead at global route, outside the 30 ps window, since the register tree reads about 40 ps later there than on the tree stage's estimate |
 | core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS on the fifth build; on the seventh build's tree stage (top alone, placement estimate) the gates, clones included, lie 83.0 to 13.5 ps ahead of the register flops' mean (497.2 ps), where the fifth build's lay up to 165 ps ahead, the flops spread from 462.9 to 590.6 ps and the lockup latches from 377.3 to 635.9 ps; the latches count at their falling edge, which on one leaf arrives 49 ps after the rising edge; 15 of 16 SRAM clock pins outside their window on the fifth build |
 | clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; its global route still shows 70 clock pins over 80 ps at SS, mostly on tree nets above the leaves, and register flops behind leaf buffers that the tree builder placed across an SRAM from them |
