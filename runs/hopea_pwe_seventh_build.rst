@@ -181,8 +181,9 @@ took 30.5 min and left 8,518 markers, where the fifth build's first ECO had
 left 5,758 and its second 9,096. With 20 cells resized instead of 206, the
 stale wires of resized cells no longer explain a slow ECO route, and the
 3,231 nets routed again (clock twins, delay chains and 1,642 new cells) are
-the next suspect. The route was in its second pass when this section was
-written (17:15), so the seventh build has no final stage and no sign-off yet.
+the next suspect. The second pass left 3,054 markers (the fifth build's
+second ECO: 3,076). The route was in its third pass when this section was
+written (17:40), so the seventh build has no final stage and no sign-off yet.
 
 Trial: obstruction-aware tree
 -----------------------------
