@@ -541,9 +541,13 @@ puts [format "top registers: mean %.1f ps, from %.1f to %.1f ps" $mean [tcl::mat
 
 # memories
 # Each SRAM is clocked 40 to 60 ps ahead of the flops that drive it, which covers its 55 ps hold.
-# Its buffer stands beside the clock pin and takes the tree net whose arrival, plus the buffer and
-# the wire to it at 0.5 ps/um, comes nearest the target without being late. For a net more than
-# 80 um away the buffer stands midway, so that each half of the wire keeps its slew.
+# Its buffer takes the tree net whose arrival, plus the buffer and the wire from it at 0.5 ps/um,
+# comes nearest the target without being late. The feeds are upper tree nets, 23 to 125 um from
+# the SRAMs in the seventh build, and with the buffer beside the SRAM (or midway) each feed
+# carried that wire: the registers below the feeds arrived late with it, up to 594.8 ps on the
+# routed tree, and one feed with two such wires reached 253 ps of slew at global route. The
+# buffer, and any delay buffers ahead of it, now stand beside the feed's driver, so that the
+# tree net carries one short stub and the buffer drives the wire to the SRAM.
 proc memory_feeds {x y} {
   global tree_nets dbu block
   set near {}
@@ -577,18 +581,13 @@ proc nearest_feed {feeds target bias tried} {
   return [lrange $best 1 2]
 }
 
-# The buffer stands beside the clock pin, or midway to a feed more than 80 um away.
+# The buffer stands beside the feed's driver.
 proc place_memory_buffer {buffer_name name pin} {
   global block dbu
-  lassign [[[$block findInst $name] findITerm $pin] getAvgXY] found x y
   set buffer [$block findInst $buffer_name]
   lassign [[driver_of [[$buffer findITerm A] getNet]] getLocation] net_x net_y
-  set buffer_x [expr {$x - 3.0 * $dbu}]
-  set buffer_y $y
-  if {abs($net_x - $x) + abs($net_y - $y) > 80 * $dbu} {
-    set buffer_x [expr {($x + $net_x) / 2.0}]
-    set buffer_y [expr {($y + $net_y) / 2.0}]
-  }
+  set buffer_x [expr {$net_x + 3.0 * $dbu}]
+  set buffer_y $net_y
   $buffer setLocation [expr {round($buffer_x)}] [expr {round($buffer_y)}]
   $buffer setPlacementStatus PLACED
 }
