@@ -182,8 +182,63 @@ left 5,758 and its second 9,096. With 20 cells resized instead of 206, the
 stale wires of resized cells no longer explain a slow ECO route, and the
 3,231 nets routed again (clock twins, delay chains and 1,642 new cells) are
 the next suspect. The second pass left 3,054 markers (the fifth build's
-second ECO: 3,076). The route was in its third pass when this section was
-written (17:40), so the seventh build has no final stage and no sign-off yet.
+second ECO: 3,076). Its third pass stopped on another pin without an access
+point (``u_pw_check.u_answer.storage[0][4]$_DFFE_PP_/SE``, 11 minutes in),
+as the session that ran it ended, before the route script could open that
+cell's nets. That step was then taken by a one-off script with the route
+script's own code, and a third session began at 18:00; its first pass left
+8,552 markers. It was stopped at 19:06, in its second pass, for the eighth
+build (run record "Eighth top build"), whose global route met setup. The
+seventh build has no final stage and no sign-off; its databases up to the
+ECO's are kept in a scratch folder.
+
+In the router's source, the message comes from setting up one routing
+window: a pin of the net is found inside the window (on a routed database,
+where a wire of the net ends on the pin's shape) while none of the pin's
+access points lie inside it. Both pins that stopped this ECO route were
+scan-enable (SE) pins of flops; whether the ECO had changed their nets was
+not traced.
+
+Routed tree
+-----------
+
+The register tree was read on the routed database before the ECO
+(``6_3_route.odb`` with its extracted parasitics, SS), by a diagnostic
+session that sums each tree buffer's register clock pins (12,848 top
+registers, lockup latches and clock gates included). The trunk reaches the
+register root at the centre, (315, 190) um, at 150.5 ps. The root feeds the
+west tree's first buffer 147 um back to the west, at (168, 191) um, which its
+input reaches at 218.7 ps with 127 ps of slew, and the east tree through two
+delay buffers that the tree builder put in to match it and one more buffer
+(224.3 ps at the east tree's first buffer).
+The west tree holds 8,588 registers, the east 4,259.
+
+The registers span 342.9 to 594.8 ps (mean 478.2 ps). The late end is one
+branch (``clkbuf_2_2_0_regs_root``, 2,522 registers, mean 514.8 ps, up to
+594.8 ps), in the channels between the buffer manager's SRAM stripes. Two of
+its nets carry most of the slew (at their loads' inputs, distances from pin
+to driver, Manhattan):
+
+============================== ======= ============================================
+net                            slew    loads
+============================== ======= ============================================
+clknet_3_5_0_regs_root         151 ps  two branch buffers and two SRAM clock
+                                       buffers, 52 and 74 um from its driver
+clknet_4_10__leaf_regs_root    123 to  four leaf buffers and a delay buffer, up to
+                               197 ps  64 um south of its driver, and one SRAM
+                                       clock buffer 79 um away
+============================== ======= ============================================
+
+Every one of the 14 SRAM clock buffers (or the first delay buffer ahead of
+one) hangs on an upper tree net or a delay buffer of the tree builder, 22.9 to
+124.7 um from that net's driver: ``clknet_0_regs_root`` (124.7 um),
+``clknet_1_1_0_regs_root_regs`` (113.3 and 91.7 um; 253 ps of slew at global
+route, the worst of the build), ``clknet_1_0_0_regs_root`` (96.4 um),
+``clknet_4_10__leaf_regs_root`` (79.4 um), ``clknet_3_5_0_regs_root`` (51.5
+and 73.8 um), and eight more from 22.9 to 74.1 um. The tree stage put each
+SRAM's clock buffer beside the SRAM, or midway to a feed more than 80 um
+away, so the feed net carried the wire to it, and the registers below that
+net arrived late with it. The eighth build moves the buffers.
 
 Trial: obstruction-aware tree
 -----------------------------

@@ -483,3 +483,58 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die
      - hopea_pwe_seventh_build.rst
+   * - hopea_pwe
+     - 3ebc282
+     - seventh build, detailed route from the saved global route (12 threads, 2 h 11 min, 31.6 GB): 29,261 markers after the first pass, 196 after the sixth, left to the ECO
+     -
+     -
+     -
+     - 0
+     - 196
+     -
+     - 161,394 um2 die
+     - hopea_pwe_seventh_build.rst
+   * - hopea_pwe
+     - 3ebc282
+     - seventh build, ECO repair on the route's parasitics: from -59.4 ps setup at SS and -20.3 ps hold at FF to +20.0 / +10.0 ps, 1,642 cells, 20 resized, 3,231 nets to route again; ECO route stopped twice on pins without access points (DRT-1231), its third session stopped in its second pass for the eighth build; no final stage
+     - +20.0 (repair)
+     -
+     - +10.0 at FF (repair)
+     -
+     - 8,552 (first pass, third session)
+     -
+     - 161,394 um2 die
+     - hopea_pwe_seventh_build.rst
+   * - hopea_pwe
+     - 3ebc282
+     - seventh build, routed tree read before the ECO (diagnostic, SS, extracted): registers 342.9 to 594.8 ps, late end below tree nets that carry the SRAM clock wires (all 14 feeds on upper tree nets, 22.9 to 124.7 um away)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - hopea_pwe_seventh_build.rst
+   * - hopea_pwe
+     - 6296d05
+     - eighth build, tree stage with each SRAM clock buffer beside its feed's driver (trial on the seventh build's placement, 3 threads, taken as the build's stage): flops of both levels 127.1 / 583.6 ps skew / insertion at SS, 1 of 14 SRAMs outside its window, levels +6.4 / +4.5, packet stream pin flops -28.1 to -6.8 at SS, 3,954 hold buffers, 53 clock pins over 80 ps at SS
+     - +3.5
+     - 0.0
+     - +24.9 at SS
+     -
+     -
+     - 54,390
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 6296d05
+     - eighth build, global route and repair (918 hold buffers): levels -7.1 / -6.7, packet stream pin flops -38.1 to -9.9 at SS, worst clock slew 179.1 ps, 72 clock pins over 80 ps at SS; passes the route gate
+     - +6.8
+     - 0.0
+     - -0.9
+     - 0
+     -
+     -
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst

@@ -1,0 +1,91 @@
+=================
+Eighth top build
+=================
+
+The eighth top build changes one step of the tree stage (6296d05): each
+SRAM's clock buffer, and any delay buffers ahead of it, now stand beside the
+driver of the tree net that feeds it, and the buffer drives the wire to the
+SRAM. Before, the buffer stood beside the SRAM (or midway to a feed more than
+80 um away), so the feed net carried that wire. The seventh build's routed
+tree (run record "Seventh top build", section Routed tree) showed every one of
+the 14 feeds on an upper tree net, 23 to 125 um from its SRAM, and the
+registers below those nets at the late end of the tree.
+
+The partition is the one rebuilt and signed off in the seventh build
+(SIGNOFF PASS at 767d1f5). The top's floorplan, scan and placement stages are
+the seventh build's, whose stamps the change leaves as they were.
+
+Tree stage and global route
+---------------------------
+
+The changed tree stage first ran as a trial, on a copy of the seventh build's
+placement in a scratch folder at 3 threads beside the seventh build's ECO
+route (18:21 to 18:39), and its global route after it (18:40 to 19:03), with
+the scripts of 6296d05 less its comments. Those two stages are the eighth
+build's: their databases were put in the build folder, with the stamps that
+make writes for them, and the detailed route started from them at 19:08
+(``make -f flow/flow.mk LEVEL=hopea_pwe THREADS=12 route``). The thread count
+is left out of the stamps, since it changes no result.
+
+The tree report (``6_1_cts.clock.rpt``) and the global-route report
+(``6_2_grt.clock.rpt`` and the route gate's line), against the seventh build:
+
+============================================ ================== ==================
+figure                                       seventh (767d1f5)  eighth (6296d05)
+============================================ ================== ==================
+tree stage, placement parasitics
+top registers, SS                            462.9 to 590.6 ps  456.5 to 583.6 ps
+top registers' mean, SS                      497.2 ps           485.9 ps
+skew / insertion over top and partition      127.7 / 590.6 ps   127.1 / 583.6 ps
+flops, SS
+SRAMs outside 40 to 60 ps ahead of their     6 of 14            1 of 14
+drivers                                      (10.1 to 64.8 ps)  (37.2 to 59.6 ps)
+levels' means, SS / FF                       -5.1 / -3.0 ps     +6.4 / +4.5 ps
+packet stream pin flops from the mean, SS    -28.0 to -16.5 ps  -28.1 to -6.8 ps
+packet stream pin flops from the mean, FF    -22.0 to -4.3 ps   -20.7 to -3.2 ps
+clock pins over 80 ps at SS                  42, on 9 nets      53, on 8 nets
+setup / hold, SS, placement parasitics       +4.7 / +23.1 ps    +3.5 / +24.9 ps
+lockup latches                               2,131              2,186
+hold buffers of the stage                    3,544              3,954
+global route
+top registers' mean, SS                      545.4 ps           535.1 ps
+levels' means, SS / FF                       -15.7 / -11.2 ps   -7.1 / -6.7 ps
+packet stream pin flops from the mean, SS    -43.8 to -28.6 ps  -38.1 to -9.9 ps
+packet stream pin flops from the mean, FF    -37.0 to -19.0 ps  -30.4 to -5.2 ps
+clock pins over 80 ps at SS                  70, on 17 nets     72, on 14 nets
+worst clock slew at SS                       253.0 ps           179.1 ps
+hold buffers of the stage                    1,567              918
+setup / hold after repair                    -49.2 / -26.2 ps   +6.8 / -0.9 ps
+overflow                                     0                  0
+============================================ ================== ==================
+
+At global route the four nets that carried SRAM wires in the seventh build
+(``clknet_0_regs_root``, ``clknet_3_5_0_regs_root``,
+``clknet_1_1_0_regs_root_regs`` at 253.0 ps and
+``clknet_4_10__leaf_regs_root`` at 213.8 ps) are gone from the list of nets
+over 80 ps, or down to 90.8 ps. The global route meets setup and misses hold
+by 0.9 ps, where the seventh build's stopped at the route gate; the repair
+at global route needed 918 hold buffers instead of 1,567.
+
+What the change leaves:
+
+- Skew over the top and partition flops at the tree stage is unchanged
+  (127.1 ps); the late end moved by 7 ps. The 100 ps limit counts clock gates
+  and lockup latches as well.
+- The packet stream pin flops still read up to 38.1 ps ahead of the mean at
+  global route (the window is 30 ps), since the register tree reads about
+  40 ps later there than on the tree stage's M5 estimate, and the pin flops
+  less so.
+- The tree stage still adds 3,954 hold buffers, where the plan asks for a
+  count in the hundreds. The stage's hold repair began at -54.8 ps on
+  ``u_ingress.pin_beat[1]``, with 3,423 endpoints over.
+- Nets over 80 ps at global route are now the register root (148.0 ps; its
+  wire runs 147 um back west to the west tree's first buffer), the last trunk
+  buffer (110.1 ps), a repair buffer's net along the east channel
+  (``net3527``, 179.1 ps, eight leaf buffers over 132 um) and leaf nets of
+  the east tree.
+
+Detailed route
+--------------
+
+Started at 19:08 from the installed global route, at 12 threads.

@@ -25,12 +25,15 @@ the die-area goal (161,562 against 161,400 um2); its DRC, LVS, IR drop
 (0.79%), hold and crossings pass (run record "Fifth top build", section
 "Sign-off"). The seventh top build, from an empty build folder with the frozen
 outline (161,394 um2), gate clones, tree-stage leaf splits and a second
-pin-flop pass, meets both level targets at its tree stage and is routed in detail
-(196 markers after six passes, left to the ECO); its ECO repair reached
-+20.0 ps setup at SS and +10.0 ps hold at FF, and its ECO route was running
-at the time of this text (8,518 markers after the first pass) (run record "Seventh top build"). The same
-whole flow has run, as `make signoff` does, up to that point; the top's
-sign-off of it has not run.
+pin-flop pass, was routed in detail (196 markers after six passes); its ECO
+repair reached +20.0 ps setup at SS and +10.0 ps hold at FF, and its ECO
+route was stopped in its second session for the eighth build, so it has no
+final stage and no sign-off (run record "Seventh top build"). Its routed tree
+showed every SRAM's clock wire hung on an upper tree net. The eighth build
+(6296d05) drives each SRAM's wire from a buffer beside its feed's driver; its
+global route meets setup (+6.8 ps) and misses hold by 0.9 ps, where the
+seventh build's missed by 49.2 and 26.2 ps, and its detailed route was
+running at the time of this text (run record "Eighth top build").
 
 ## RTL freeze
 
@@ -73,7 +76,7 @@ run. SRAM timing rests on the kit's typical-only views and is an estimate.
 | levels' mean at SS and FF | within 20 ps | | -5.8 / -2.6 ps at global route, +5.9 / +7.5 ps at the tree stage | Fifth top build |
 | packet pin flops from the mean | within 30 ps | | -34.1 to -15.1 ps (SS) at global route; routed: -36.8 to +35.6 ps (SS), -27.1 to +26.8 ps (FF); sign-off's port-register skew: 51.0 ps against 44.5 ps, on 7 of 87 registers | Fifth top build |
 | pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the fourth partition: 18.0 / 108.4 ps at SS | Fourth routed pwe_port; Fifth top build |
-| clock slew | 60 ps at TT | | 214 of 12,856 register clock pins over, worst 167.4 ps; three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) left 205 clock pins over 80 ps at SS at the third global route | Fifth top build |
+| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; the eighth build takes the SRAM wires off the upper tree nets, and its global route's worst clock slew fell from 253.0 to 179.1 ps at SS, with 72 clock pins over 80 ps on 14 nets (the register root, the last trunk buffer, a repair buffer's net along the east channel and east-tree leaves) (Eighth top build) |
 | SLVT share | at most 25% | 11.1% | 12.2% | Fourth routed pwe_port; Fifth top build |
 | utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count; 53.9% by the sign-off's) | Fourth routed pwe_port; Fifth top build |
 | channels between partitions | at most 12 um | | 10 um | Fifth top build |
@@ -130,11 +133,11 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the fifth build's second ECO, whose route had not converged, was lost with its machine; the seventh build (frozen outline, tree-stage changes of 767d1f5) is routed, its ECO repair reached +20.0 ps setup at SS and +10.0 ps hold at FF, and its ECO route (8,518 markers after the first pass) was running at the time of this text, so it has no final stage and no sign-off (Seventh top build) |
-| packet stream pins | the ECO now picks the budget's reference register on the route's parasitics (5323939); the seventh build's pin flops lie 28.0 to 16.5 ps ahead of the mean at SS at its tree stage and 43.8 to 28.6 ps ahead at global route, outside the 30 ps window, since the register tree reads about 40 ps later there than on the tree stage's estimate |
-| core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS on the fifth build; on the seventh build's tree stage (top alone, placement estimate) the gates, clones included, lie 83.0 to 13.5 ps ahead of the register flops' mean (497.2 ps), where the fifth build's lay up to 165 ps ahead, the flops spread from 462.9 to 590.6 ps and the lockup latches from 377.3 to 635.9 ps; the latches count at their falling edge, which on one leaf arrives 49 ps after the rising edge; 15 of 16 SRAM clock pins outside their window on the fifth build |
+| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the seventh build (frozen outline) was routed and its ECO repaired, but its ECO route was stopped for the eighth build (Seventh top build); the eighth build's global route meets setup by 6.8 ps and misses hold by 0.9 ps, and its detailed route was running at the time of this text, so it has no final stage and no sign-off (Eighth top build) |
+| packet stream pins | the ECO now picks the budget's reference register on the route's parasitics (5323939); the eighth build's pin flops lie 28.1 to 6.8 ps ahead of the mean at SS at its tree stage and 38.1 to 9.9 ps ahead at global route (seventh: 43.8 to 28.6 ps), outside the 30 ps window at the early end, since the register tree reads about 40 ps later there than on the tree stage's estimate (Eighth top build) |
+| core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS on the fifth build; on the seventh build's tree stage (top alone, placement estimate) the gates, clones included, lie 83.0 to 13.5 ps ahead of the register flops' mean (497.2 ps), where the fifth build's lay up to 165 ps ahead, the flops spread from 462.9 to 590.6 ps and the lockup latches from 377.3 to 635.9 ps; the latches count at their falling edge, which on one leaf arrives 49 ps after the rising edge; 15 of 16 SRAM clock pins outside their window on the fifth build; the eighth build's tree stage: flops of both levels 127.1 ps skew, 583.6 ps insertion, and 1 of 14 SRAMs outside its window (6 on the seventh build's tree stage) (Eighth top build) |
 | clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; its global route still shows 70 clock pins over 80 ps at SS, mostly on tree nets above the leaves, and register flops behind leaf buffers that the tree builder placed across an SRAM from them |
-| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; seventh build: 3,544 at the tree stage and 1,567 at global route, with 2,131 lockup latches |
+| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; seventh build: 3,544 at the tree stage and 1,567 at global route, with 2,131 lockup latches; eighth build: 3,954 at the tree stage and 918 at global route, with 2,186 lockup latches |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report; the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
