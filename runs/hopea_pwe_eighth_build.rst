@@ -80,10 +80,12 @@ What the change leaves:
   count in the hundreds. The stage's hold repair began at -54.8 ps on
   ``u_ingress.pin_beat[1]``, with 3,423 endpoints over.
 - Nets over 80 ps at global route are now the register root (148.0 ps; its
-  wire runs 147 um back west to the west tree's first buffer), the last trunk
-  buffer (110.1 ps), a repair buffer's net along the east channel
-  (``net3527``, 179.1 ps, eight leaf buffers over 132 um) and leaf nets of
-  the east tree.
+  wire runs 147 um back west to the first buffer of the clock gates' tree),
+  the last trunk buffer (110.1 ps), a repair buffer's net along the channel
+  north of the eastern partitions (``net3527``, 179.1 ps, eight leaf buffers
+  over 132 um) and upper nets of the registers' tree. On the tree stage's
+  estimate the registers of that channel are the late end of the tree (leaf
+  inputs up to 143 ps of slew, registers up to 583.6 ps).
 
 Detailed route
 --------------

@@ -206,12 +206,15 @@ The register tree was read on the routed database before the ECO
 (``6_3_route.odb`` with its extracted parasitics, SS), by a diagnostic
 session that sums each tree buffer's register clock pins (12,848 top
 registers, lockup latches and clock gates included). The trunk reaches the
-register root at the centre, (315, 190) um, at 150.5 ps. The root feeds the
-west tree's first buffer 147 um back to the west, at (168, 191) um, which its
-input reaches at 218.7 ps with 127 ps of slew, and the east tree through two
-delay buffers that the tree builder put in to match it and one more buffer
-(224.3 ps at the east tree's first buffer).
-The west tree holds 8,588 registers, the east 4,259.
+register root at the centre, (315, 190) um, at 150.5 ps. The tree builder
+splits the root's sinks into two trees: one for the clock gates, clones
+included, which it counts as macros (536 at this build's tree stage), and one
+for the registers on the root itself (3,695). The gates' tree begins with a
+buffer 147 um back to the west, at (168, 191) um, which its input reaches at
+218.7 ps with 127 ps of slew; the registers' tree begins after two delay
+buffers that the builder put in to match it and one more buffer (224.3 ps).
+On the routed tree 8,588 registers lie below the gates' tree, and 4,259 on
+the registers' tree, each spread over the whole die.
 
 The registers span 342.9 to 594.8 ps (mean 478.2 ps). The late end is one
 branch (``clkbuf_2_2_0_regs_root``, 2,522 registers, mean 514.8 ps, up to

@@ -76,7 +76,7 @@ run. SRAM timing rests on the kit's typical-only views and is an estimate.
 | levels' mean at SS and FF | within 20 ps | | -5.8 / -2.6 ps at global route, +5.9 / +7.5 ps at the tree stage | Fifth top build |
 | packet pin flops from the mean | within 30 ps | | -34.1 to -15.1 ps (SS) at global route; routed: -36.8 to +35.6 ps (SS), -27.1 to +26.8 ps (FF); sign-off's port-register skew: 51.0 ps against 44.5 ps, on 7 of 87 registers | Fifth top build |
 | pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the fourth partition: 18.0 / 108.4 ps at SS | Fourth routed pwe_port; Fifth top build |
-| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; the eighth build takes the SRAM wires off the upper tree nets, and its global route's worst clock slew fell from 253.0 to 179.1 ps at SS, with 72 clock pins over 80 ps on 14 nets (the register root, the last trunk buffer, a repair buffer's net along the east channel and east-tree leaves) (Eighth top build) |
+| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; the eighth build takes the SRAM wires off the upper tree nets, and its global route's worst clock slew fell from 253.0 to 179.1 ps at SS, with 72 clock pins over 80 ps on 14 nets (the register root, the last trunk buffer, a repair buffer's net north of the eastern partitions and upper nets of the registers' tree) (Eighth top build) |
 | SLVT share | at most 25% | 11.1% | 12.2% | Fourth routed pwe_port; Fifth top build |
 | utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count; 53.9% by the sign-off's) | Fourth routed pwe_port; Fifth top build |
 | channels between partitions | at most 12 um | | 10 um | Fifth top build |
