@@ -91,3 +91,42 @@ Detailed route
 --------------
 
 Started at 19:08 from the installed global route, at 12 threads.
+
+Trial: tree nets split by slew
+------------------------------
+
+A trial of the next step ran on a copy of the same placement at 3 threads
+beside the detailed route (scratch folder, not a build of record): after the
+tree stage's leaf split, each net of the tree builder whose clock-buffer
+loads read over 60 ps at SS was split among twins of its driver, with the
+ECO's own procedure (14 nets, 20 twins, among them ``net3527`` with 148.4 ps
+and three twins).
+
+============================================ ================== ==================
+figure                                       eighth             trial
+============================================ ================== ==================
+tree stage, placement parasitics
+skew / insertion over top and partition      127.1 / 583.6 ps   112.9 / 567.4 ps
+flops, SS
+clock pins over 80 ps at SS                  53, on 8 nets      28, on 9 nets
+worst clock slew at SS                       148.4 ps           114.9 ps
+hold buffers of the stage                    3,954              3,996
+global route
+levels' means, SS / FF                       -7.1 / -6.7 ps     -24.7 / -23.2 ps
+packet stream pin flops from the mean, SS    -38.1 to -9.9 ps   -42.4 to -14.9 ps
+clock pins over 80 ps at SS                  72, on 14 nets     65, on 16 nets
+worst clock slew at SS                       179.1 ps           223.2 ps (register
+                                                                root)
+hold buffers of the stage                    918                1,648
+setup / hold after repair                    +6.8 / -0.9 ps     -11.2 / -37.5 ps
+============================================ ================== ==================
+
+The split takes 14 ps of skew and 16 ps of insertion off on the tree stage's
+estimate, but at global route the levels drift apart by 25 ps and hold misses
+by 37.5 ps, beyond the route gate's 30 ps: the twins lengthen the nets above
+them (three level-3 nets now read 87 to 103 ps), and the estimate, which
+reads wires at M5 without detours, does not predict where the global route
+puts them. It is not taken. The tree stage's balance steps judge every change
+on that estimate; the eighth build's own drift between the two (top
+registers' mean 485.9 ps on the estimate, 535.1 ps at global route) is of the
+same kind.
