@@ -130,3 +130,24 @@ puts them. It is not taken. The tree stage's balance steps judge every change
 on that estimate; the eighth build's own drift between the two (top
 registers' mean 485.9 ps on the estimate, 535.1 ps at global route) is of the
 same kind.
+
+Trial: balance steps on global-route parasitics
+-----------------------------------------------
+
+A second trial (scratch folder, 3 threads, not a build of record) ran the
+eighth build's tree stage with a global route after the tree builder, and
+every balance step after it (late branches, register balance, SRAM feeds,
+trunk, pin flops, lockup latches) reading global-route parasitics, each step's
+changes routed again incrementally; the stage's closing repair stayed on the
+placement estimate. On global-route parasitics the tree builder's result
+read 482.2 to 623.7 ps at SS (top registers, before the SRAMs), where the
+estimate had read 443.9 to 580.2 ps; the balance steps moved 7 of 15 late
+branches and no late register, and the stage ended at 145.3 ps of skew and
+622.8 ps of insertion over the top and partition flops. Its hold repair
+added 6,107 buffers, and the global-route stage after it stopped on overflow
+(10 in all, on M4 to M7). It is not taken.
+
+What the two trials show: the late end of the tree is already in the tree
+builder's result, at 580 to 624 ps, before any step of the script, and the
+script's balance steps, which move registers or pad early leaves within
+fixed distances, do not bring it in on either estimate.
