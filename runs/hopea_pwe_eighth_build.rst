@@ -90,7 +90,56 @@ What the change leaves:
 Detailed route
 --------------
 
-Started at 19:08 from the installed global route, at 12 threads.
+The detailed route ran from 19:08 to 20:48 (``make -f flow/flow.mk
+LEVEL=hopea_pwe THREADS=12 route`` at 6296d05), from the installed global
+route:
+
+===== ========= ========== ==========
+pass  markers   elapsed    seventh
+===== ========= ========== ==========
+0     27,194    23.6 min   29,261
+1     5,737     31.4 min   6,567
+2     4,443     21.0 min   5,562
+3     206       15.2 min   759
+4     32        4.8 min    377
+5     21        1.2 min    196
+===== ========= ========== ==========
+
+It took 1 h 37 min of routing (16.0 h of CPU time, at most 31.3 GB) and left
+21 markers for the ECO, which routes their nets again (14 nets).
+
+ECO
+---
+
+The ECO stage (``make -f flow/flow.mk LEVEL=hopea_pwe THREADS=12 eco``,
+from 20:48) read the route's parasitics::
+
+    eco: extracted SS setup -13.8 ps, hold 7.1 ps
+    eco: extracted FF setup 115.6 ps, hold -19.3 ps
+    clock eco: 87 port registers, 36 moved behind 17 delay chains
+    clock eco: 68 pins over 55 ps at SS on 11 nets, 14 twin drivers
+    eco: 14 slew buffers
+    eco: repaired SS setup 4.1 ps, hold 24.1 ps
+    eco: repaired FF setup 132.4 ps, hold -5.8 ps
+    eco: 1483 cells added, 50 resized
+    eco: 2964 nets to route again
+
+Setup on the route's parasitics missed by 13.8 ps (seventh: 59.4 ps) and hold
+at FF by 19.3 ps (20.3 ps). After the clock part, the hold repair found 1,035
+endpoints over, the worst at -33.6 ps on a scan input
+(``u_pw_check.passed_seen``), and ended at -5.8 ps with 1,384 hold buffers
+(``RSZ-0064``, unable to repair all hold checks within margin): the worst
+left is ``u_ingress.pin_beat[16]``, a packet stream pin flop, whose input
+budget counts from the reference register's clock, with 16.7 ps in all. The
+repaired figures read the new clock nets without parasitics until they are
+routed.
+
+The ECO route's first session stopped at its start on a pin without an
+access point (DRT-1231, ``port_rdata_q[4][11]$_DFF_P_/SE``); the seventh
+build's first ECO route stopped on ``port_rdata_q[7][11]$_DFF_P_/SE``. Both
+are scan flops (SDFHx1) in the first rows north of the partitions
+(y = 128.5 and 131.0 um). The second session began at once with that cell's
+nets open.
 
 Trial: tree nets split by slew
 ------------------------------
