@@ -538,3 +538,25 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die
      - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 6296d05
+     - eighth build, detailed route from the installed global route (12 threads, 1 h 37 min, 31.3 GB): 27,194 markers after the first pass, 21 after the sixth, left to the ECO
+     -
+     -
+     -
+     - 0
+     - 21
+     -
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 6296d05
+     - eighth build, ECO repair on the route's parasitics: from -13.8 ps setup at SS and -19.3 ps hold at FF to +4.1 / -5.8 ps (hold repair unable to reach its margin on the packet stream pin flops), 36 port registers behind 17 delay chains, 14 clock twins, 1,483 cells, 50 resized, 2,964 nets to route again
+     - +4.1 (repair)
+     - 0.0
+     - -5.8 at FF (repair)
+     -
+     -
+     -
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst
