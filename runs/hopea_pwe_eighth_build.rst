@@ -108,6 +108,30 @@ pass  markers   elapsed    seventh
 It took 1 h 37 min of routing (16.0 h of CPU time, at most 31.3 GB) and left
 21 markers for the ECO, which routes their nets again (14 nets).
 
+Routed tree
+~~~~~~~~~~~
+
+The same diagnostic read as in the seventh build (run record "Seventh top
+build", section Routed tree), on this route's extracted parasitics at SS:
+
+============================================ ================== ==================
+figure                                       seventh            eighth
+============================================ ================== ==================
+top registers (gates and latches included)   342.9 to 594.8 ps  355.5 to 593.9 ps
+mean                                         478.2 ps           476.9 ps
+clock gates' tree, latest register           594.8 ps           538.3 ps
+registers' tree, latest register             579.4 ps           593.9 ps
+============================================ ================== ==================
+
+The clock gates' tree lost its late end (its branch between the SRAM stripes
+now ends at 538.3 ps). The late end is now one branch of the registers' tree:
+from the centre it runs south through the gaps between partitions 3 and 4
+and between 4 and 5, to a repeater of the tree builder (``wire3527``, input
+at 471.3 ps with 113 ps of slew), which drives eight leaf buffers strung over
+132 um along the channel north of partitions 6 and 7 (x = 469 to 597 um).
+The far leaves' inputs see 161 to 176 ps of slew, and their 265 registers
+arrive at 532.7 to 593.9 ps.
+
 ECO
 ---
 
