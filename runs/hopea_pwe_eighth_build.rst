@@ -224,3 +224,34 @@ What the two trials show: the late end of the tree is already in the tree
 builder's result, at 580 to 624 ps, before any step of the script, and the
 script's balance steps, which move registers or pad early leaves within
 fixed distances, do not bring it in on either estimate.
+
+Trial: obstruction-aware tree on the eighth build's script
+----------------------------------------------------------
+
+The seventh build's obstruction-aware trial (run record "Seventh top build")
+was run again with the eighth build's script, less ``-no_obstruction_aware``
+(scratch folder, 3 threads, not a build of record), to see whether the SRAM
+wires had caused its slews at global route:
+
+============================================ ================== ==================
+figure                                       eighth             trial
+============================================ ================== ==================
+tree stage, placement parasitics
+skew / insertion over top and partition      127.1 / 583.6 ps   103.3 / 559.1 ps
+flops, SS
+late branches moved                          0 of 8             34 of 42
+lockup latches / tree hold buffers           2,186 / 3,954      2,646 / 4,066
+global route
+levels' means, SS / FF                       -7.1 / -6.7 ps     -6.1 / -6.2 ps
+packet stream pin flops from the mean, SS    -38.1 to -9.9 ps   -36.2 to -20.0 ps
+clock pins over 80 ps at SS                  72, on 14 nets     182, on 25 nets
+worst clock slew at SS                       179.1 ps           225.1 ps
+hold buffers of the stage                    918                1,556
+setup / hold after repair                    +6.8 / -0.9 ps     -50.9 / -23.1 ps
+============================================ ================== ==================
+
+The obstruction-aware builder again takes about 24 ps of skew and insertion
+off on the tree stage's estimate and again breaks at global route: its
+repeaters' nets (``net3527`` to ``net3530``, 82 to 181 ps) and leaf nets of
+the registers' tree (up to 225.1 ps) read far slower there, and setup misses
+by 50.9 ps. The SRAM wires were not the cause. It is not taken.
