@@ -159,11 +159,34 @@ repaired figures read the new clock nets without parasitics until they are
 routed.
 
 The ECO route's first session stopped at its start on a pin without an
-access point (DRT-1231, ``port_rdata_q[4][11]$_DFF_P_/SE``); the seventh
-build's first ECO route stopped on ``port_rdata_q[7][11]$_DFF_P_/SE``. Both
-are scan flops (SDFHx1) in the first rows north of the partitions
-(y = 128.5 and 131.0 um). The second session began at once with that cell's
-nets open.
+access point (DRT-1231, ``port_rdata_q[4][11]$_DFF_P_/SE``). The second,
+with that cell's nets open, left 6,330 markers after its first pass and
+2,458 after its second (seventh build: 8,518 and 3,054), and stopped at
+21:57, halfway through its third pass, on
+``u_ingress.u_skid.head[29]$_DFFE_PP_/D``. The third session began at 21:58
+and left 6,402 markers after its first pass; it was still routing at the
+time of this text, so the eighth build has no final stage and no sign-off.
+
+Every pin that has stopped an ECO route in the seventh and eighth builds
+belongs to a scan flop (SDFHx1) within about 2 um of a macro's edge:
+
+=========================================== ============== ==========================
+pin                                         at (um)        beside
+=========================================== ============== ==========================
+``port_rdata_q[7][11]$_DFF_P_/SE``          158.4, 131.0   north edge of the
+(seventh)                                                  partitions (y = 125.0)
+``u_pw_check.u_answer.storage[0][4]``       132.6, 204.1   south-west corner of
+``$_DFFE_PP_/SE`` (seventh)                                ``u_vc_lookup``'s SRAM
+                                                           (134.1, 209.0)
+``port_rdata_q[4][11]$_DFF_P_/SE``          171.3, 128.5   north edge of the
+(eighth)                                                   partitions
+``u_ingress.u_skid.head[29]$_DFFE_PP_/D``   132.5, 253.3   west edge of
+(eighth)                                                   ``u_vc_lookup``'s SRAM
+                                                           (x = 134.1, up to 251.0)
+=========================================== ============== ==========================
+
+Each stop costs the session's route so far (up to an hour). Why these pins
+lose their access points in a routing window was not traced further.
 
 Trial: tree nets split by slew
 ------------------------------
