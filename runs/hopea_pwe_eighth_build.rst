@@ -168,7 +168,7 @@ and left 6,402 markers after its first pass; it was still routing at the
 time of this text, so the eighth build has no final stage and no sign-off.
 
 Every pin that has stopped an ECO route in the seventh and eighth builds
-belongs to a scan flop (SDFHx1) within about 2 um of a macro's edge:
+belongs to a scan flop (SDFHx1) within 6 um of a macro's edge (cell origins):
 
 =========================================== ============== ==========================
 pin                                         at (um)        beside
