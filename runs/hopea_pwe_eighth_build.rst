@@ -163,12 +163,14 @@ access point (DRT-1231, ``port_rdata_q[4][11]$_DFF_P_/SE``). The second,
 with that cell's nets open, left 6,330 markers after its first pass and
 2,458 after its second (seventh build: 8,518 and 3,054), and stopped at
 21:57, halfway through its third pass, on
-``u_ingress.u_skid.head[29]$_DFFE_PP_/D``. The third session began at 21:58
-and left 6,402 markers after its first pass; it was still routing at the
-time of this text, so the eighth build has no final stage and no sign-off.
+``u_ingress.u_skid.head[29]$_DFFE_PP_/D``. The third session began at 21:58,
+left 6,402 and 2,475 markers after its first two passes, and stopped at
+23:05 in its third on ``u_pw_check.line_entry[1][162]$_DFFE_PP_/SE``. The
+fourth session was routing at the time of this text, so the eighth build has
+no final stage and no sign-off.
 
 Every pin that has stopped an ECO route in the seventh and eighth builds
-belongs to a scan flop (SDFHx1) within 6 um of a macro's edge (cell origins):
+(five so far) belongs to a scan flop (SDFHx1) within 6 um of a macro's edge (cell origins):
 
 =========================================== ============== ==========================
 pin                                         at (um)        beside
@@ -183,6 +185,9 @@ pin                                         at (um)        beside
 ``u_ingress.u_skid.head[29]$_DFFE_PP_/D``   132.5, 253.3   west edge of
 (eighth)                                                   ``u_vc_lookup``'s SRAM
                                                            (x = 134.1, up to 251.0)
+``u_pw_check.line_entry[1][162]``           76.7, 256.5    north-west corner of
+``$_DFFE_PP_/SE`` (eighth)                                 ``u_pw_check``'s SRAM
+                                                           (80.8, 251.1), top row
 =========================================== ============== ==========================
 
 Each stop costs the session's route so far (up to an hour). Why these pins
@@ -278,3 +283,13 @@ off on the tree stage's estimate and again breaks at global route: its
 repeaters' nets (``net3527`` to ``net3530``, 82 to 181 ps) and leaf nets of
 the registers' tree (up to 225.1 ps) read far slower there, and setup misses
 by 50.9 ps. The SRAM wires were not the cause. It is not taken.
+
+A last trial split only the three nets over 100 ps on the same estimate
+(``net3527`` and two level-4 nets of the registers' tree, 4 twins; scratch
+folder, not of record). The twins of ``net3527``'s repeater stand at their
+runs' centres along the channel, so the level-4 net above them grew to
+reach them and read 275.8 ps at the tree stage, with skew 148.6 ps and
+insertion 603.1 ps; its global route was stopped unread. A twin at its run's
+centre moves the long wire to the net above, which for an upper tree net is
+itself a tree net; the channel's string needs repeaters between the driver
+and the runs instead.
