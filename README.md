@@ -35,9 +35,9 @@ global route met setup (+6.8 ps) and missed hold by 0.9 ps, where the
 seventh build's missed by 49.2 and 26.2 ps; its detailed route left 21
 markers after 1 h 37 min, and on the route's parasitics it missed setup by
 13.8 ps at SS and hold by 19.3 ps at FF, which its ECO repair brought to
-+4.1 and -5.8 ps. Its ECO route stopped twice on pins without access
-points and was in its third session at the time of this text, so it has no
-final stage and no sign-off (run record "Eighth top build").
++4.1 and -5.8 ps. Its ECO route stopped three times on pins without
+access points and was in its fourth session at the time of this text, so it
+has no final stage and no sign-off (run record "Eighth top build").
 
 ## RTL freeze
 
@@ -137,7 +137,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the seventh build (frozen outline) was routed and its ECO repaired, but its ECO route was stopped for the eighth build (Seventh top build); the eighth build is routed (21 markers, left to the ECO) and its ECO repair reached +4.1 ps setup at SS and -5.8 ps hold at FF (the packet stream pin flops), and its ECO route, stopped twice on pins without access points (DRT-1231, each a scan flop beside a macro edge), was in its third session at the time of this text, so it has no final stage and no sign-off (Eighth top build) |
+| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the seventh build (frozen outline) was routed and its ECO repaired, but its ECO route was stopped for the eighth build (Seventh top build); the eighth build is routed (21 markers, left to the ECO) and its ECO repair reached +4.1 ps setup at SS and -5.8 ps hold at FF (the packet stream pin flops), and its ECO route, stopped three times on pins without access points (DRT-1231, each a scan flop beside a macro edge), was in its fourth session at the time of this text, so it has no final stage and no sign-off (Eighth top build) |
 | packet stream pins | the ECO now picks the budget's reference register on the route's parasitics (5323939); the eighth build's pin flops lie 28.1 to 6.8 ps ahead of the mean at SS at its tree stage and 38.1 to 9.9 ps ahead at global route (seventh: 43.8 to 28.6 ps), outside the 30 ps window at the early end, since the register tree reads about 40 ps later there than on the tree stage's estimate (Eighth top build) |
 | core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS on the fifth build; on the seventh build's tree stage (top alone, placement estimate) the gates, clones included, lie 83.0 to 13.5 ps ahead of the register flops' mean (497.2 ps), where the fifth build's lay up to 165 ps ahead, the flops spread from 462.9 to 590.6 ps and the lockup latches from 377.3 to 635.9 ps; the latches count at their falling edge, which on one leaf arrives 49 ps after the rising edge; 15 of 16 SRAM clock pins outside their window on the fifth build; the eighth build's tree stage: flops of both levels 127.1 ps skew, 583.6 ps insertion, and 1 of 14 SRAMs outside its window (6 on the seventh build's tree stage); routed, before the ECO, the top registers (gates and latches included) span 355.5 to 593.9 ps at SS; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Eighth top build) |
 | clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; its global route still shows 70 clock pins over 80 ps at SS, mostly on tree nets above the leaves, and register flops behind leaf buffers that the tree builder placed across an SRAM from them |
