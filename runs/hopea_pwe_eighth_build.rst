@@ -8,8 +8,9 @@ driver of the tree net that feeds it, and the buffer drives the wire to the
 SRAM. Before, the buffer stood beside the SRAM (or midway to a feed more than
 80 um away), so the feed net carried that wire. The seventh build's routed
 tree (run record "Seventh top build", section Routed tree) showed every one of
-the 14 feeds on an upper tree net, 23 to 125 um from its SRAM, and the
-registers below those nets at the late end of the tree.
+the 14 feeds on an upper tree net, with the SRAM's buffer 23 to 125 um from
+the feed's driver, and the registers below those nets at the late end of the
+tree.
 
 The partition is the one rebuilt and signed off in the seventh build
 (SIGNOFF PASS at 767d1f5). The top's floorplan, scan and placement stages are
@@ -24,8 +25,9 @@ route (18:21 to 18:39), and its global route after it (18:40 to 19:03), with
 the scripts of 6296d05 less its comments. Those two stages are the eighth
 build's: their databases were put in the build folder, with the stamps that
 make writes for them, and the detailed route started from them at 19:08
-(``make -f flow/flow.mk LEVEL=hopea_pwe THREADS=12 route``). The thread count
-is left out of the stamps, since it changes no result.
+(``make -f flow/flow.mk LEVEL=hopea_pwe THREADS=12 route``). The flow leaves
+the thread count out of its stamps; whether these two stages give the same
+databases at 12 threads as at 3 was not checked.
 
 The tree report (``6_1_cts.clock.rpt``) and the global-route report
 (``6_2_grt.clock.rpt`` and the route gate's line), against the seventh build:
