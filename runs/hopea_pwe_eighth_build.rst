@@ -134,6 +134,15 @@ at 471.3 ps with 113 ps of slew), which drives eight leaf buffers strung over
 The far leaves' inputs see 161 to 176 ps of slew, and their 265 registers
 arrive at 532.7 to 593.9 ps.
 
+.. image:: images/hopea_pwe_eighth_route_clock.png
+   :alt: eighth top build after detailed routing, clock buffers and clock wires alone
+
+The picture shows the routed database's clock buffers and wires alone
+(``scripts/clock_picture.tcl`` on ``6_3_route.odb``, with the final report's
+display options). The top's logic fills the west half; east of the SRAM
+stripes its registers lie only in the channel north of the partitions,
+where the registers' tree reaches them along one long string.
+
 ECO
 ---
 
