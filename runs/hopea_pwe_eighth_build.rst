@@ -139,9 +139,9 @@ arrive at 532.7 to 593.9 ps.
 
 The picture shows the routed database's clock buffers and wires alone
 (``scripts/clock_picture.tcl`` on ``6_3_route.odb``, with the final report's
-display options). The top's logic fills the west half; east of the SRAM
-stripes its registers lie only in the channel north of the partitions,
-where the registers' tree reaches them along one long string.
+display options). Clock wires fill the west half; east of the SRAM stripes
+they run only along the channel north of the partitions, where the
+registers' tree reaches its registers along one long string.
 
 ECO
 ---
