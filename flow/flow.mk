@@ -132,6 +132,9 @@ ROUTE_INPUT := $(if $(GRT_SCRIPT),$(FLOW_OUT)/6_2_grt.odb,$(FLOW_OUT)/6_1_cts.od
 ECO_SCRIPT := $(call level_script,eco)
 # A level whose ECO repair leaves its changed nets open brings the route of its own.
 ECO_ROUTE_SCRIPT := $(wildcard flow/eco_route_$(LEVEL).tcl)
+# Before that route, the nets with wire ends on a pin's M2 shape away from its access points are
+# opened (DRT-1231).
+ECO_PIN_WIRES := $(if $(ECO_ROUTE_SCRIPT),flow/eco_pin_wires.py)
 FINISH_SCRIPT := $(call level_script,finish)
 
 FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -154,6 +157,7 @@ ECO_ENV = $(ROUTE_ENV) $(ECO_SETTINGS_$(LEVEL))
 FINISH_ENV = $(FLOW_ENV) FILL_CELLS="$(FILL_CELLS)"
 
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -no_init -exit -threads $(THREADS)
 STAMP := python3 scripts/stamp.py
 # The thread count changes no result, so it stays out of the stamps.
 settings = $(filter-out THREADS=%,$(1))
@@ -202,7 +206,7 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
 $(FLOW_OUT)/route.stamp: $(ROUTE_INPUT) FORCE
 	@$(STAMP) $@ $(ROUTE_INPUT) $(ROUTE_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(wildcard flow/eco_clock_$(LEVEL).tcl) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_PIN_WIRES) $(ECO_ROUTE_SCRIPT) $(wildcard flow/eco_clock_$(LEVEL).tcl) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
 $(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb $(FINISH_SCRIPT) flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/6_final.def FORCE
@@ -240,6 +244,7 @@ $(FLOW_OUT)/6_3_route.odb: $(FLOW_OUT)/route.stamp
 	@echo $@; env $(ROUTE_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_3_route.log $(ROUTE_SCRIPT)
 $(FLOW_OUT)/6_4_eco.odb: $(FLOW_OUT)/eco.stamp
 	@echo $@; env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco.log $(ECO_SCRIPT)
+	$(if $(ECO_PIN_WIRES),env $(ECO_ENV) $(OPENROAD_PYTHON) $(ECO_PIN_WIRES) > $(FLOW_OUT)/6_4_eco_pin_wires.log)
 # Status 3 from the route script asks for another attempt in a fresh session.
 	$(if $(ECO_ROUTE_SCRIPT),@rm -f $(FLOW_OUT)/6_4_eco_route*.log; for attempt in 1 2 3 4 5 6 7 8; do \
 	  env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco_route$$attempt.log $(ECO_ROUTE_SCRIPT); rc=$$?; \
