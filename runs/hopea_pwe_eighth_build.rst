@@ -177,8 +177,9 @@ with that cell's nets open, left 6,330 markers after its first pass and
 ``u_ingress.u_skid.head[29]$_DFFE_PP_/D``. The third session began at 21:58,
 left 6,402 and 2,475 markers after its first two passes, and stopped at
 23:05 in its third on ``u_pw_check.line_entry[1][162]$_DFFE_PP_/SE``. The
-fourth session was routing at the time of this text, so the eighth build has
-no final stage and no sign-off.
+fourth session ended with the working session that ran it (23:33, after its
+first pass, 6,446 markers), and a fifth was stopped after three minutes for
+the change below.
 
 Every pin that has stopped an ECO route in the seventh and eighth builds
 (five so far) belongs to a scan flop (SDFHx1) within 6 um of a macro's edge (cell origins):
@@ -201,8 +202,44 @@ pin                                         at (um)        beside
                                                            (80.8, 251.1), top row
 =========================================== ============== ==========================
 
-Each stop costs the session's route so far (up to an hour). Why these pins
-lose their access points in a routing window was not traced further.
+Each stop costs the session's route so far (up to an hour).
+
+Cause of the stops
+------------------
+
+The router's source (OpenROAD's detailed router, the routine that sets up a
+routing window's pins) raises DRT-1231 when a wire of the net ends on a pin's
+shape inside the window while none of that pin's access points lie inside
+it. Read with a diagnostic in the route stage's database
+(``6_3_route.odb``):
+
+- the SE, SI and D pins of SDFHx1 have a bar on M2 (1.0 um long for SE),
+  joined to M1 by a via at each end, as do pins of 72 masters of the libraries
+  in all (SE of the other scan flops, CLK of the clock gates, the set and
+  reset of DFFASRHQNx1, among others); in this design they are on 10,275
+  SDFHx1, 541 ICGx4 and 4 DFFASRHQNx1 cells; the pin access stored in the
+  database lists access points on that bar every 36 nm along the M3 tracks,
+  and on the M1 stubs;
+- on ``port_rdata_q[4][11]$_DFF_P_/SE`` the net's M2 wire from the west ends
+  at x = 171.570 um on the bar (which begins at 171.553), off the access
+  points' grid, and the net reaches the pin's east end by a via from M3 at
+  172.521: the route stage used the pin's bar as a link between two of its
+  own wires. A routing window whose west boundary falls between the two ends
+  holds the first and none of the access points;
+- over the whole database, 52 of the 18,972 routed nets on pins with M2
+  shapes have an M2 wire point on such a shape that is neither a via nor one
+  of the pin's access points (at 28 SI, 20 SE and 6 D pins). All five
+  stopped pins' nets are among them: the three of this build in this
+  database, and the seventh build's two among the 50 of 18,994 found the
+  same way in its own route database.
+
+The ECO stage now opens these nets between the repair and the route
+(``flow/eco_pin_wires.py``, 100cb31): the ECO route connects them again from
+their guides, with the others that the repair opened. On a copy of the route
+database it opened the 52 nets, and none when run a second time; on a
+database without wires (the global route's) it stops with an error. The
+retry of the ECO route script (the stopped cell's nets opened, a fresh
+session) stays in place behind it.
 
 Trial: tree nets split by slew
 ------------------------------
