@@ -241,6 +241,67 @@ database without wires (the global route's) it stops with an error. The
 retry of the ECO route script (the stopped cell's nets opened, a fresh
 session) stays in place behind it.
 
+ECO stage with the pin wire step, and final stage
+-------------------------------------------------
+
+The ECO stage ran again in full with the step (``make ... eco`` at 12
+threads, from 23:58): the repair gave the same figures as before (setup
++4.1 ps at SS, hold -5.8 ps at FF, 1,483 cells, 50 resized, 2,964 nets to
+route again), and the step then opened 49 more nets in the repaired database
+(``6_4_eco_pin_wires.log``: 18,366 routed nets on pins with M2 shapes). The
+ECO route ran in one session, without a stop, in 1 h 29 min at 12 threads
+(peak 31.0 GB); markers after each pass:
+
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+pass 0 1      2      3      4      5      6      7      8      9
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+6,905  2,496  2,375  140    58     20     17     17     1      0
+====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+On its extracted parasitics (the route script's closing report)::
+
+    eco: routed SS setup -34.3 ps, hold 24.1 ps
+    eco: routed FF setup 104.0 ps, hold 1.6 ps
+    tns max -1054.3
+
+and no slew or capacitance miss at SS. Setup at SS lost 38.4 ps against the
+repair's estimate, which read the new clock nets (twins, delay chains)
+without parasitics.
+
+The first ``make gds report`` after the ECO ran the ECO stage again (its
+stamp read different inputs, for a reason not found: every input's content
+and every setting were the same as at 23:58, and the stamp has read the
+same hash since). It was stopped after 11 minutes, before its route wrote
+anything; the stamp kept its hash and took a date before the ECO's
+database, and the final stage and reports then ran (01:48 to 01:56). Final
+stage, on its own parasitics (``flow/report.tcl``; excerpts in
+``hopea_pwe_eighth_build_excerpts.txt``):
+
+============================ ============== ==============
+figure                       fifth build    eighth build
+============================ ============== ==============
+setup, func, SS              -23.9 ps       -32.3 ps
+hold, func, FF               +5.1 ps        -4.7 ps
+hold, shift, FF              +9.3 ps        -0.1 ps
+setup, func, FF              +39.5 ps       +39.5 ps
+utilisation (level figures)  53.9% (sign-   53.5%
+                             off's count)
+ECO route markers            1              0
+============================ ============== ==============
+
+The worst setup path is the packet stream's, as in the fifth build:
+``pkt_data[31]`` to ``u_ingress.pin_beat[31]``, whose budget counts from a
+register clocked at 521.8 ps at SS while the pin flop's clock arrives at
+442.9 ps, 78.9 ps before it, and whose input passes seven hold buffers
+(about 190 ps at SS) that the hold repairs put there for FF. The worst hold
+miss at FF is the same stream's ``pin_valid`` (-4.7 ps). These are items 1
+and 6 of the closure plan: the pin flops' clock, against the budget's
+reference, differs between SS and FF.
+
+.. image:: images/hopea_pwe_final8.png
+
+.. image:: images/hopea_pwe_final8_clock.png
+
 Trial: tree nets split by slew
 ------------------------------
 
