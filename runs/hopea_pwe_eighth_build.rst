@@ -302,6 +302,85 @@ reference, differs between SS and FF.
 
 .. image:: images/hopea_pwe_final8_clock.png
 
+Sign-off
+--------
+
+``signoff run signoff/hopea_pwe.toml -j 10 --record`` ran on this layout at
+9e76a14, from 01:56 to 03:27, with the fifth build's pending rows still in
+place. Its lines::
+
+    PASS  lock, size, design, structure, bench, coverage, equiv, rtl, gatesim,
+          mutants, crossings, placement, grid, parasitics, corners, power,
+          lvs, drc, constrained, exceptions, sdc, macros, levels
+    FAIL  electrical   13 of 15 items passed
+            fail pending/slew/func/SS, pending/slew/shift/SS: nothing fails under the pending row: remove the row
+    FAIL  slack        39 of 42 items passed
+            fail hold/func/FF: -0.00472 ns (at least 0), pkt_valid to u_ingress.pin_valid$_SDFF_PN0_/D; 6 of 25726 endpoints miss, by 0.0148 ns in all
+            fail hold/shift/FF: -0.004057 ns (at least 0), pkt_valid to u_ingress.pin_valid$_SDFF_PN0_/D; 6 of 25716 endpoints miss, by 0.01413 ns in all
+            fail setup/func/SS: -0.032259 ns (at least 0), pkt_data[31] to u_ingress.pin_beat[31]$_DFF_P_/D; 63 of 25816 endpoints miss, by 0.9451 ns in all
+    FAIL  clocks       16 of 19 items passed
+            fail pending/port_skew/func/SS/core_clk, pending/slew/func/TT, pending/slew/shift/TT: nothing fails under the pending row: remove the row
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 2.0923 % (at most 1.75), 14.6 mV at clkbuf_leaf_19_regs_root (94.878, 202.23)
+    FAIL  routing      6 of 7 items passed
+            fail pending/rules/Metal_Spacing/M3: nothing fails under the pending row: remove the row
+    FAIL  goals        4 of 5 items passed
+            fail pending/die_area_um2: nothing fails under the pending row: remove the row
+    SIGNOFF FAIL hopea_pwe (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical, goals
+
+Figures from its report: setup -32.3 ps at SS, +36.9 ps at TT and +39.5 ps at
+FF (output paths at TT and FF); hold +24.2, +11.2 and -4.7 ps; port register
+skew 29.6 ps against 44.5 ps; clock slew at TT at most 47.5 ps against 60 ps;
+clock skew 262.3 ps and latency 486.9 ps at SS by the sign-off's count; IR
+drop 14.6 mV (2.09%); die area 1.6139e+05 um2 in its figures (at most
+161,400). The fifth build's misses in port skew, clock slew, data slew,
+routing and die area are gone, and their rows with them.
+
+What fails, and why:
+
+- setup at SS and hold at FF on the packet stream pin flops (items 1 and 6
+  of the closure plan), as read in the final stage above;
+- static IR drop: the worst instance is a leaf buffer of the clock gates'
+  tree (``clkbuf_leaf_19_regs_root``) on the VDD rail at y = 202.23 um, the
+  top rail of the row just below ``u_pw_check``'s SRAM (south edge 204.3 um,
+  power-grid halo 2 um). Read in the sign-off's current file, that rail has
+  no M2 to M3 via between x = 77.1 and 117.7 um, where the VDD rail one row
+  lower (y = 201.69 um) has one every 2.7 um: the core grid's straps end at
+  the halo, and the rail is fed from its two ends over 40.6 um. The fifth
+  build's 0.79% had no large cell on such a rail. Not fixed here: it needs
+  a new placement (cells kept off the rows under each SRAM's halo, or the
+  core grid's vias carried to them).
+
+Own checks on the same layout (own logs, 01:56 to 02:56, beside the
+sign-off):
+
+=================== ======= ================================================
+check               result  figures
+=================== ======= ================================================
+flat_timing         FAIL    core_clk skew 278.4 ps and insertion 650.8 ps at
+                            SS (latest a lockup latch, earliest a clock
+                            gate); skew 226.0 ps at FF; 11 of 16 SRAM clock
+                            pins outside their window at SS, 13 at FF;
+                            setup -32.3 ps at SS, hold -4.7 ps at FF; pclk
+                            skew 18.0 ps on every port
+lane_report         PASS    worst 46.8 ps at SS, 32.3 ps at FF (txd1[14]
+                            falling), against 70 ps
+reset_xcheck        PASS    35 control outputs, 11,000 samples
+scan_shift          PASS
+level_figures       PASS    top: utilisation 53.5% (54%), SLVT 13.6%
+                            (7,788 of 57,155 cells), channels 10.0 um;
+                            partition: 56.7% (58%), SLVT 11.5%
+=================== ======= ================================================
+
+Flat, over the registers and clock gates of both levels at SS: top
+registers 387.6 to 650.8 ps, partition registers 486.1 to 527.4 ps, top
+clock gates 372.4 to 473.0 ps, partition clock gates 426.1 to 466.9 ps (the
+fifth build: skew 308.9 ps, insertion 670.6 ps).
+
+The pending rows now hold this run's four misses and the flat check's.
+Whether the sign-off accepts them was run apart (``--only slack, clocks,
+electrical, routing, goals, ir`` at 09f34d4, out folder of its own).
+
 Trial: tree nets split by slew
 ------------------------------
 

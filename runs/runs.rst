@@ -560,3 +560,36 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die
      - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 100cb31
+     - eighth build, ECO stage again with the pin wire step (49 nets opened before the route): the same repair, then the ECO route in one session (12 threads, 1 h 29 min, 31.0 GB), 6,905 markers after the first pass and 0 after the tenth; routed -34.3 ps setup at SS, +1.6 ps hold at FF
+     - -34.3
+     - -1054.3
+     - +1.6 at FF
+     -
+     - 0
+     -
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 100cb31
+     - eighth build, final stage (flow/report.tcl): setup -32.3 ps at SS, hold -4.7 ps at FF (func) and -0.1 ps (shift), on the packet stream pin flops; utilisation 53.5%
+     - -32.3
+     -
+     - -4.7 at FF
+     -
+     - 0
+     - 57,155
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 9e76a14
+     - eighth build, sign-off (SIGNOFF FAIL, 23 checks passed): setup -32.3 ps at SS, hold -4.7 ps at FF (func) and -4.1 ps (shift), IR drop 2.09%; port skew, clock slew at TT, data slew, routing, DRC, LVS and the die area pass; own checks: flat timing fails (skew 278.4 ps, insertion 650.8 ps at SS), lane report, four-state reset, scan shift and level figures pass
+     - -32.3
+     - -945.1
+     - -4.7 at FF
+     -
+     - 0
+     - 57,155
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst

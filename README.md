@@ -9,35 +9,30 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 1.125 GHz as a top, `hopea_pwe`, which holds the 14 SRAMs, and a partition,
 `pwe_port`, hardened once and placed eight times.
 
-![hopea_pwe routed, fifth build](runs/images/hopea_pwe_final5.png)
+![hopea_pwe routed, eighth build](runs/images/hopea_pwe_final8.png)
 
 The design is **not signed off**. The partition is: its fourth layout, built
 with the scripts of commit 9dd0bb2, passes the sign-off command in full
 (SIGNOFF PASS, 27 checks, run record "Fourth routed pwe_port"), and a rebuild
 from an empty build folder at 767d1f5 gave the same layout, figures and
-verdict (run record "Seventh top build"). The top's layout of record is the
-fifth build (pictured: tree, ECO and final stage of the scripts of aea6836, on
-the fourth partition), whose full sign-off at 49d1561 ended SIGNOFF FAIL with
-21 checks passed. It fails setup by 23.9 ps at SS on the packet stream pin
-flops, port-register skew (7 of 87 registers up to 51 ps early), clock slew at
-TT (214 register clock pins over 60 ps), one data slew, one route marker and
-the die-area goal (161,562 against 161,400 um2); its DRC, LVS, IR drop
-(0.79%), hold and crossings pass (run record "Fifth top build", section
-"Sign-off"). The seventh top build, from an empty build folder with the frozen
-outline (161,394 um2), gate clones, tree-stage leaf splits and a second
-pin-flop pass, was routed in detail (196 markers after six passes); its ECO
-repair reached +20.0 ps setup at SS and +10.0 ps hold at FF, and its ECO
-route was stopped in its second session for the eighth build, so it has no
-final stage and no sign-off (run record "Seventh top build"). Its routed tree
-showed every SRAM's clock wire hung on an upper tree net. The eighth build
-(6296d05) drives each SRAM's wire from a buffer beside its feed's driver; its
-global route met setup (+6.8 ps) and missed hold by 0.9 ps, where the
-seventh build's missed by 49.2 and 26.2 ps; its detailed route left 21
-markers after 1 h 37 min, and on the route's parasitics it missed setup by
-13.8 ps at SS and hold by 19.3 ps at FF, which its ECO repair brought to
-+4.1 and -5.8 ps. Its ECO route stopped three times on pins without
-access points and was in its fourth session at the time of this text, so it
-has no final stage and no sign-off (run record "Eighth top build").
+verdict (run record "Seventh top build"). The top's layout of record is now
+the eighth build (pictured): the frozen outline, the tree stage and global
+route of 6296d05, and the detailed route, ECO and final stage of the scripts
+of 100cb31, on the rebuilt partition. Its sign-off at 9e76a14 ended SIGNOFF
+FAIL with 23 checks passed and four misses: setup by 32.3 ps at SS on the
+packet stream pin flops, hold by 4.7 ps at FF (4.1 ps in shift mode) on the
+same stream's `pin_valid`, and static IR drop (2.09% against 1.75%, at a
+clock buffer on a supply rail that the grid feeds only from its ends under
+an SRAM's halo). Port-register skew, clock slew at TT, data slew, routing,
+DRC, LVS, crossings and the die-area goal pass, where the fifth build (the
+layout of record before it, SIGNOFF FAIL at 49d1561) failed port skew, clock
+slew, one data slew, one route marker and the die area. The own flat check
+fails core_clk skew and insertion (278.4 / 650.8 ps at SS against 100 / 595
+ps) and the SRAM clock windows; the lane report, four-state reset, scan
+shift and level figures pass (run record "Eighth top build", section
+"Sign-off"). The eighth build's ECO route ran in one session once the ECO
+stage opened, before it, the nets whose wires end on a pin's M2 shape away
+from its access points, the cause of every earlier DRT-1231 stop (100cb31).
 
 ## RTL freeze
 
@@ -61,36 +56,36 @@ Two changes have been made:
 Timing uses scan flops, clock gates, 5% OCV and the specification's
 uncertainties, at SS (0.63 V, 100 C) unless stated. Partition figures come
 from the sign-off command on the fourth routed partition at 9dd0bb2. Top
-figures come from the fifth build with that partition: its sign-off and own
-checks at 49d1561 (run record "Fifth top build"), unless the row names another
-run. SRAM timing rests on the kit's typical-only views and is an estimate.
+figures come from the eighth build with that partition rebuilt: its sign-off
+at 9e76a14 and own checks on the same layout (run record "Eighth top build"),
+unless the row names another run. SRAM timing rests on the kit's typical-only views and is an estimate.
 
 | target (specification) | limit | partition `pwe_port` (9dd0bb2) | top `hopea_pwe` | run |
 |---|---|---|---|---|
 | bench: core cycles per cell, workload | at most 7.0 | 6.86 | 6.86 | Configuration read stage |
 | bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Configuration read stage |
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
-| cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,853 synthesized; 59,204 placed in the final layout | Fourth routed pwe_port; Fifth top build |
-| die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,562 um2 (misses; the frozen outline of d7a50b3 gives 161,394 um2 at the floorplan) | Fourth routed pwe_port; Fifth top build |
-| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -23.9 ps on 50 endpoints (packet stream pin flops); TT +36.9 ps, FF +39.5 ps | Fourth routed pwe_port; Fifth top build |
-| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | +5.1 ps (FF), +17.4 ps (SS) | Fourth routed pwe_port; Fifth top build |
-| shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | setup +568.2 ps, hold +5.1 ps at FF | Fourth routed pwe_port; Fifth top build |
-| lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the fourth partition: worst 46.8 ps at SS and 32.3 ps at FF, 23.2 ps of margin | Fourth routed pwe_port; Fifth top build |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 308.9 / 670.6 ps at SS, 232.1 ps skew at FF | Fifth top build |
-| levels' mean at SS and FF | within 20 ps | | -5.8 / -2.6 ps at global route, +5.9 / +7.5 ps at the tree stage | Fifth top build |
-| packet pin flops from the mean | within 30 ps | | -34.1 to -15.1 ps (SS) at global route; routed: -36.8 to +35.6 ps (SS), -27.1 to +26.8 ps (FF); sign-off's port-register skew: 51.0 ps against 44.5 ps, on 7 of 87 registers | Fifth top build |
-| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the fourth partition: 18.0 / 108.4 ps at SS | Fourth routed pwe_port; Fifth top build |
-| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; the eighth build takes the SRAM wires off the upper tree nets, and its global route's worst clock slew fell from 253.0 to 179.1 ps at SS, with 72 clock pins over 80 ps on 14 nets (the register root, the last trunk buffer, a repair buffer's net north of the eastern partitions and upper nets of the registers' tree) (Eighth top build) |
-| SLVT share | at most 25% | 11.1% | 12.2% | Fourth routed pwe_port; Fifth top build |
-| utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count; 53.9% by the sign-off's) | Fourth routed pwe_port; Fifth top build |
-| channels between partitions | at most 12 um | | 10 um | Fifth top build |
-| scan chains | shift through every chain | | 18 chains, 50,595 flops through 2,577 lockup latches, pass | Fifth top build |
-| static IR drop | 0.75% partition, 1.75% top | 0.28% | 0.79% (5.5 mV) | Fourth routed pwe_port; Fifth top build |
-| DRC, LVS | clean | clean | clean; the routing check finds one marker (metal spacing on M3) | Fourth routed pwe_port; Fifth top build |
-| power, workload | | 5.43 mW at TT | 156.9 mW | Fourth routed pwe_port; Fifth top build |
+| cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,853 synthesized; 57,155 in the final layout (own count) | Fourth routed pwe_port; Eighth top build |
+| die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,394 um2 (the frozen outline), passes | Fourth routed pwe_port; Eighth top build |
+| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -32.3 ps on 63 endpoints (packet stream pin flops); TT +36.9 ps, FF +39.5 ps | Fourth routed pwe_port; Eighth top build |
+| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -4.7 ps (FF, 6 endpoints of the packet stream), +24.2 ps (SS) | Fourth routed pwe_port; Eighth top build |
+| shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | setup +578.5 ps, hold -4.1 ps at FF (the same endpoints) | Fourth routed pwe_port; Eighth top build |
+| lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the rebuilt partition: worst 46.8 ps at SS and 32.3 ps at FF, 23.2 ps of margin | Fourth routed pwe_port; Eighth top build |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 278.4 / 650.8 ps at SS, 226.0 ps skew at FF (fifth build: 308.9 / 670.6 ps) | Eighth top build |
+| levels' mean at SS and FF | within 20 ps | | -7.1 / -6.7 ps at global route, +6.4 / +4.5 ps at the tree stage | Eighth top build |
+| packet pin flops from the mean | within 30 ps | | -38.1 to -9.9 ps (SS) and -30.4 to -5.2 ps (FF) at global route; routed, the worst setup path's pin flop is clocked 78.9 ps before the budget's reference register at SS; sign-off's port-register skew: 29.6 ps against 44.5 ps, passes | Eighth top build |
+| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the rebuilt partition: 18.0 / 108.4 ps at SS | Fourth routed pwe_port; Eighth top build |
+| clock slew at TT | 60 ps | | at most 47.5 ps, passes (fifth build: 214 register clock pins over 60 ps); at the eighth build's global route, 72 clock pins read over 80 ps at SS on 14 nets, which the ECO's twin drivers split | Eighth top build |
+| SLVT share | at most 25% | 11.1% | 13.6% (7,788 of 57,155 cells) | Fourth routed pwe_port; Eighth top build |
+| utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count) | Fourth routed pwe_port; Eighth top build |
+| channels between partitions | at most 12 um | | 10 um | Eighth top build |
+| scan chains | shift through every chain | | 18 chains, 50,595 flops through 2,186 lockup latches, pass | Eighth top build |
+| static IR drop | 0.75% partition, 1.75% top | 0.28% | 2.09% (14.6 mV), misses: one VDD rail under an SRAM's grid halo has no via stack over 40.6 um (fifth build: 0.79%) | Fourth routed pwe_port; Eighth top build |
+| DRC, LVS | clean | clean | clean; the routing check passes (the ECO route ended on 0 markers) | Fourth routed pwe_port; Eighth top build |
+| power, workload | | 5.43 mW at TT | 158.5 mW | Fourth routed pwe_port; Eighth top build |
 
-The fifth build's die is 625.3 x 258.4 um; the frozen outline of d7a50b3 is
-625.3 x 258.1 um. The eight partitions of 66.6 x 116.4 um stand in one row
+The eighth build's die is the frozen outline of d7a50b3, 625.3 x 258.1 um
+(the fifth build's was 625.3 x 258.4 um). The eight partitions of 66.6 x 116.4 um stand in one row
 along its south edge, 10 um apart.
 
 ## Closed and open
@@ -110,9 +105,15 @@ Closed, each by the run named:
   scan then chained; synthesis now drops them, and on the fifth build's final
   layout the rtl check passes every register and the partitions' reset inputs
   (Fifth top build);
-- static IR drop at the top: 0.79% on the denser M5 straps (Fifth top build);
-- hold at the top: +5.1 ps at FF in both modes, with the lockup latches on the
-  scan links (Fifth top build);
+- hold on the scan links at the top, by lockup latches where a chain crosses
+  tree branches: +5.1 ps at FF in both modes on the fifth build, and no scan
+  path among the eighth build's misses (Fifth and Eighth top builds);
+- the die-area goal: the frozen outline, 161,394 um2 (Eighth top build);
+- data slew and routing at the top: none over its limit, and the ECO route
+  ends on 0 markers (Eighth top build);
+- the ECO route's stops on pins without access points (DRT-1231): wires that
+  end on a pin's M2 shape away from its access points, opened before the
+  route (Eighth top build, section Cause of the stops);
 - the lane window at the top, flat with the fourth partition: 23.2 ps of margin
   at SS on every port, and the data sheet generated from that table (Fifth top
   build);
@@ -137,13 +138,14 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the fifth build fails setup (-23.9 ps at SS), port-register skew, clock slew at TT, one data slew, one route marker and the die-area goal (Fifth top build, section Sign-off); the seventh build (frozen outline) was routed and its ECO repaired, but its ECO route was stopped for the eighth build (Seventh top build); the eighth build is routed (21 markers, left to the ECO) and its ECO repair reached +4.1 ps setup at SS and -5.8 ps hold at FF (the packet stream pin flops), and its ECO route, stopped three times on pins without access points (DRT-1231, each a scan flop beside a macro edge), was in its fourth session at the time of this text, so it has no final stage and no sign-off (Eighth top build) |
-| packet stream pins | the ECO now picks the budget's reference register on the route's parasitics (5323939); the eighth build's pin flops lie 28.1 to 6.8 ps ahead of the mean at SS at its tree stage and 38.1 to 9.9 ps ahead at global route (seventh: 43.8 to 28.6 ps), outside the 30 ps window at the early end, since the register tree reads about 40 ps later there than on the tree stage's estimate (Eighth top build) |
-| core_clk skew, insertion | flat over registers and clock gates of both levels: 308.9 / 670.6 ps at SS on the fifth build; on the seventh build's tree stage (top alone, placement estimate) the gates, clones included, lie 83.0 to 13.5 ps ahead of the register flops' mean (497.2 ps), where the fifth build's lay up to 165 ps ahead, the flops spread from 462.9 to 590.6 ps and the lockup latches from 377.3 to 635.9 ps; the latches count at their falling edge, which on one leaf arrives 49 ps after the rising edge; 15 of 16 SRAM clock pins outside their window on the fifth build; the eighth build's tree stage: flops of both levels 127.1 ps skew, 583.6 ps insertion, and 1 of 14 SRAMs outside its window (6 on the seventh build's tree stage); routed, before the ECO, the top registers (gates and latches included) span 355.5 to 593.9 ps at SS; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Eighth top build) |
-| clock slew | three tree-stage attempts (clusters of 20; buffers on the root chain, the trunk and long tree nets; shorter moves) missed; 214 register clock pins over 60 ps at TT on the fifth build; the seventh build splits leaves at the tree stage (54 pins over 45 ps on 12 nets) and in the ECO; its global route still shows 70 clock pins over 80 ps at SS, mostly on tree nets above the leaves, and register flops behind leaf buffers that the tree builder placed across an SRAM from them |
-| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; seventh build: 3,544 at the tree stage and 1,567 at global route, with 2,131 lockup latches; eighth build: 3,954 at the tree stage and 918 at global route, with 2,186 lockup latches |
+| top sign-off | the eighth build fails setup at SS (-32.3 ps, 63 endpoints) and hold at FF (-4.7 ps, 6 endpoints) on the packet stream pin flops, and static IR drop (2.09%) (Eighth top build, section Sign-off) |
+| packet stream pins | the eighth build's pin flops lie 38.1 to 9.9 ps ahead of the top registers' mean at SS at global route, outside the 30 ps window at the early end; on the routed layout the worst setup path's pin flop is clocked 78.9 ps before the register that its budget counts from, and its input carries seven hold buffers (about 190 ps at SS) that the hold repairs put there for FF, where the same flops lie only 5 to 30 ps ahead of the mean; the ECO's hold repair ends short of its margin on them (RSZ-0064) (Eighth top build) |
+| core_clk skew, insertion | flat over registers and clock gates of both levels on the eighth build: 278.4 / 650.8 ps at SS (clock gates from 372.4 ps, lockup latches up to 650.8 ps), 226.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 13 at FF, where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
+| clock slew | sign-off passes at TT (47.5 ps), but through the ECO's twin drivers on 11 leaf and upper tree nets: at the eighth build's global route 72 clock pins read over 80 ps at SS on 14 nets (the register root, the last trunk buffer, a repeater's net north of the eastern partitions, upper nets of the registers' tree), so the tree stage still leaves clock nets to the ECO |
+| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches |
+| static IR drop | the eighth build's worst instance, a leaf buffer of the clock gates' tree, sits on the VDD rail just below `u_pw_check`'s SRAM and its grid halo, which has no via stack between x = 77.1 and 117.7 um and is fed from its ends (2.09% against 1.75%); it needs a new placement that keeps cells off such rails, or the grid's vias carried to them (Eighth top build, section Sign-off) |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
-| hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report; the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
+| hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report (the eighth build's worst lane figures are the same); the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
 ## Repository
 
