@@ -118,6 +118,8 @@ level_script = $(or $(wildcard flow/$(1)_$(LEVEL).tcl),flow/$(1).tcl)
 SYNTH_SCRIPT := $(call level_script,synth)
 # techmap files that the top's synthesis reads
 SYNTH_MAPS_hopea_pwe := flow/split_dff.v
+# the top's power grid stage checks the rails beside its SRAMs
+PDN_CHECK_hopea_pwe := flow/pdn_rails.tcl
 SCAN_SCRIPT := $(call level_script,scan)
 CTS_SCRIPT := $(call level_script,cts)
 # the top's tree and route stages report the balance between the levels
@@ -192,7 +194,7 @@ $(FLOW_OUT)/synth.stamp: FORCE
 $(FLOW_OUT)/floorplan.stamp: $(FLOW_OUT)/1_synth.v $(MACRO_LEFS) $(MACRO_LIBS_SLOW) FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/1_synth.v flow/floorplan.tcl flow/floorplan_$(LEVEL).tcl flow/libraries.tcl $(CONSTRAINTS) $(MACRO_LEFS) $(MACRO_LIBS_SLOW) -- $(call settings,$(FLOORPLAN_ENV))
 $(FLOW_OUT)/pdn.stamp: $(FLOW_OUT)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/pdn_$(LEVEL).tcl) -- $(call settings,$(FLOW_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(wildcard flow/pdn_$(LEVEL).tcl) $(PDN_CHECK_$(LEVEL)) -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/scan.stamp: $(FLOW_OUT)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/3_pdn.odb $(SCAN_SCRIPT) flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(PLACE_ENV))
 $(FLOW_OUT)/place.stamp: $(FLOW_OUT)/4_scan.odb FORCE
@@ -225,6 +227,7 @@ $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.stamp
 	@echo $@; env $(FLOORPLAN_ENV) $(OPENROAD) -log $(FLOW_OUT)/2_floorplan.log flow/floorplan.tcl
 $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/pdn.stamp
 	@echo $@; env $(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/3_pdn.log flow/pdn.tcl
+	$(if $(PDN_CHECK_$(LEVEL)),@env $(FLOW_ENV) $(OPENROAD) -log $(FLOW_OUT)/3_pdn_check.log $(PDN_CHECK_$(LEVEL)) || { rm -f $@; exit 1; })
 $(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/scan.stamp
 	@echo $@; env $(PLACE_ENV) $(OPENROAD) -log $(FLOW_OUT)/4_scan.log $(SCAN_SCRIPT)
 $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/place.stamp

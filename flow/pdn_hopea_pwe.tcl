@@ -17,8 +17,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories
 # The kit's SRAMs have their supply on M4 rails across the whole macro. M5 straps over each
-# macro pick up every rail and meet the top's M6.
-define_pdn_grid -macro -name memories -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} \
+# macro pick up every rail and meet the top's M6. The halo (west, south, east, north) keeps the
+# core grid 2 um from the west and east edges, and 1 um from the south and north edges: the rows
+# stop 2 um from each SRAM (the floorplan's keep-out), and with a 2 um halo there as well the
+# rail of the nearest row lost its via stacks over the SRAM's width (40.5 um without a cut under
+# u_pw_check's SRAM in the eighth build, whose sign-off read 2.09% of static drop on it).
+define_pdn_grid -macro -name memories -voltage_domains CORE -halo {2.0 1.0 2.0 1.0} \
   -cells {fakeram_256x128 fakeram7_64x256 fakeram7_256x34 fakeram7_256x32 fakeregfile_128x64}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}

@@ -381,6 +381,30 @@ The pending rows now hold this run's four misses and the flat check's.
 Whether the sign-off accepts them was run apart (``--only slack, clocks,
 electrical, routing, goals, ir`` at 09f34d4, out folder of its own).
 
+Power grid beside the SRAMs, after this build
+---------------------------------------------
+
+The IR miss was read further in the power grid stage's database of this
+build (``3_pdn.odb``), by counting, for the row nearest each SRAM's south
+and north edge, the M2 to M3 cuts of the grid's via stacks on its rail over
+the SRAM's width. Nine rails have a stretch over 5.4 um without a cut: the
+south rail under ``u_pw_check``'s SRAM (y = 202.23 um, 40.5 um, the rail of
+the sign-off's worst instance) and the south rails under the eight bank
+SRAMs (y = 164.97 um, 21.6 to 24.3 um). The stage's log shows why: pdngen
+removed 63 via stacks between M2 and M5 on those rails (PDN-0195), since the
+rows stop 2 um from each SRAM (the floorplan's keep-out) and the memories
+grid's halo, also 2 um, cut the core grid's M5 straps right at the rail.
+
+With the halo at 1 um on the south and north edges (2 um kept on the west
+and east, where the SRAMs' pins are), the same floorplan's grid has a cut at
+least every 2.7 um on every such rail and no PDN-0195 warning (scratch run
+of the stage's scripts on this build's floorplan). The grid stage now runs a
+check after the grid (``flow/pdn_rails.tcl``, in a session of its own, top
+only) that stops the stage when such a rail has a stretch over 5.4 um
+without a cut: it fails on this build's grid (the nine rails) and passes on
+the new one. The change is not yet on a routed layout: the next top build
+starts from the grid stage, and its sign-off will show the drop.
+
 Trial: tree nets split by slew
 ------------------------------
 

@@ -143,7 +143,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | core_clk skew, insertion | flat over registers and clock gates of both levels on the eighth build: 278.4 / 650.8 ps at SS (clock gates from 372.4 ps, lockup latches up to 650.8 ps), 226.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 13 at FF, where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
 | clock slew | sign-off passes at TT (47.5 ps), but through the ECO's twin drivers on 11 leaf and upper tree nets: at the eighth build's global route 72 clock pins read over 80 ps at SS on 14 nets (the register root, the last trunk buffer, a repeater's net north of the eastern partitions, upper nets of the registers' tree), so the tree stage still leaves clock nets to the ECO |
 | hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches |
-| static IR drop | the eighth build's worst instance, a leaf buffer of the clock gates' tree, sits on the VDD rail just below `u_pw_check`'s SRAM and its grid halo, which has no via stack between x = 77.1 and 117.7 um and is fed from its ends (2.09% against 1.75%); it needs a new placement that keeps cells off such rails, or the grid's vias carried to them (Eighth top build, section Sign-off) |
+| static IR drop | the eighth build's worst instance, a leaf buffer of the clock gates' tree, sits on the VDD rail just below `u_pw_check`'s SRAM, which has no via stack between x = 77.1 and 117.7 um and is fed from its ends (2.09% against 1.75%); the grid stage now keeps the core grid 1 um from the SRAMs' south and north edges, which gives every rail beside an SRAM a cut at least every 2.7 um, and checks it (the scripts after 6211ce5; on the grid stage only, not yet on a routed layout) (Eighth top build, section Power grid beside the SRAMs) |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report (the eighth build's worst lane figures are the same); the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
