@@ -33,6 +33,9 @@ shift and level figures pass (run record "Eighth top build", section
 "Sign-off"). The eighth build's ECO route ran in one session once the ECO
 stage opened, before it, the nets whose wires end on a pin's M2 shape away
 from its access points, the cause of every earlier DRT-1231 stop (100cb31).
+The scripts at 368a230 and after differ from the eighth build's in the top's
+power grid beside the SRAMs (open items, static IR drop), so `make` from an
+empty build folder gives a new top layout, not yet built.
 
 ## RTL freeze
 
