@@ -377,9 +377,13 @@ registers 387.6 to 650.8 ps, partition registers 486.1 to 527.4 ps, top
 clock gates 372.4 to 473.0 ps, partition clock gates 426.1 to 466.9 ps (the
 fifth build: skew 308.9 ps, insertion 670.6 ps).
 
-The pending rows now hold this run's four misses and the flat check's.
-Whether the sign-off accepts them was run apart (``--only slack, clocks,
-electrical, routing, goals, ir`` at 09f34d4, out folder of its own).
+The pending rows now hold this run's four misses and the flat check's. A
+sign-off run of the failing checks alone (``--only
+slack,clocks,electrical,routing,goals,ir -j 12`` at 09f34d4, out folder of
+its own, 03:33 to 04:28) read them as open: electrical, clocks and routing
+PASS, slack and ir OPEN under their rows. Its goals check ended ERROR, since
+a run without the bench and size checks measures none of the goals' figures;
+in the full run above the goals passed apart from the removed row.
 
 Power grid beside the SRAMs, after this build
 ---------------------------------------------
