@@ -409,6 +409,22 @@ without a cut: it fails on this build's grid (the nine rails) and passes on
 the new one. The change is not yet on a routed layout: the next top build
 starts from the grid stage, and its sign-off will show the drop.
 
+Next build, to global route
+---------------------------
+
+The next top build started from the grid stage with the scripts of 2656e9c
+(``make ... 6_2_grt.odb`` at 8 threads, 04:28 to 04:58), in the build
+folder; the eighth build's databases were copied aside first. Its grid check
+passed (every rail beside the 14 SRAMs has a cut at least every 5.4 um).
+Its placed netlist is the eighth build's byte for byte, and its tree stage's
+reports (``6_1_cts.clock.rpt``, ``6_1_cts.cts.rpt``) are the same as the
+eighth build's 3-thread trial's, with 3,954 hold buffers. Global route, on
+the new grid: setup +8.7 ps, hold -6.9 ps after repair (eighth: +6.8 /
+-0.9 ps), no overflow; top registers' mean 535.2 ps at SS, levels -7.3 /
+-6.8 ps, packet stream pin flops -38.3 to -7.1 ps at SS and -30.5 to
+-1.6 ps at FF, the same 72 clock pins over 80 ps. Its detailed route had not
+started at the time of this text.
+
 Trial: tree nets split by slew
 ------------------------------
 

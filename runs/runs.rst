@@ -593,3 +593,14 @@ overflow, DRC the router's markers.
      - 57,155
      - 161,394 um2 die
      - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 2656e9c
+     - ninth build, grid stage to global route (8 threads, 30 min): grid check passes; placement and tree stage as the eighth build's; global route setup +8.7 ps, hold -6.9 ps after repair, no overflow
+     - +8.7
+     -
+     - -6.9
+     - 0
+     -
+     -
+     - 161,394 um2 die
+     - hopea_pwe_eighth_build.rst
