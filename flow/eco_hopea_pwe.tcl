@@ -73,6 +73,23 @@ source flow/eco_clock_hopea_pwe.tcl
 balance_port_registers
 repair_clock_slew 55.0
 
+# packet stream inputs: hold buffers beyond the need at FF
+# The input budgets count from the register nearest the mean clock arrival, with the derates on
+# both clock paths and no common path to credit, so each pkt_* input's window between hold at FF
+# and setup at SS is narrow (hold plus setup 14.5 to 43 ps on the eighth build's route, in this
+# session). A BUFx2 RVT hold buffer gives 12.9 ps at FF and costs 29.0 ps at SS; SLVT gives 9.8
+# and costs 18.1 (eighth build's sign-off, derated). The tree stage and global route left five
+# or six RVT hold buffers on each pkt_data input (421 in all); the eighth build's ECO moved 27 of
+# them to SLVT in its setup repair and then added 48 RVT ones for hold. Its sign-off read 63
+# inputs short of setup at SS (pkt_data[31] at -32.3 ps) with 21.4 to 45.5 ps of hold to spare
+# at FF.
+# Each input's hold buffers are cut, those with the largest delay at SS first, while its hold
+# slack in this session stays above the margin, and the RVT ones left move to SLVT while the
+# margin allows. The delays are those of the input's worst path at FF and SS in this session;
+# the step runs before the repair, with the route's parasitics, and again after it.
+source flow/stream_inputs.tcl
+fit_stream_hold 20.0 {} before
+
 # Slew is repaired first, because the resizer builds its buffer trees from the guides in the
 # database, and those of a net that an earlier repair has changed no longer reach its pins.
 repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -142,8 +159,21 @@ proc repair_routed_slew {limit margin} {
 puts "eco: [repair_routed_slew 320.0 $::env(SLEW_MARGIN)] slew buffers"
 
 # Buffers are never removed, so that every port keeps its buffer.
+# The setup repair leaves the packet stream's input buffers as they are: moving a hold buffer to
+# SLVT there cost 3 ps of hold at FF, for which the hold repair then added a whole RVT buffer.
+report_stream_inputs repair
+set kept [stream_chain_buffers]
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+report_stream_inputs setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+report_stream_inputs hold
+fit_stream_hold 15.0 {} after
 report_misses repaired
 
 # legalise new and resized cells only

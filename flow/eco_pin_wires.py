@@ -17,7 +17,8 @@ from collections import defaultdict
 
 import odb
 
-path = os.path.join(os.environ["OUT"], "6_4_eco_open.odb")
+# the ECO repair's database, or the one that PIN_WIRES_DB names in the same folder
+path = os.path.join(os.environ["OUT"], os.environ.get("PIN_WIRES_DB", "6_4_eco_open.odb"))
 db = odb.dbDatabase.create()
 odb.read_db(db, path)
 block = db.getChip().getBlock()

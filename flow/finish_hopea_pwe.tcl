@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 set out $::env(OUT)
-read_db $out/6_4_eco.odb
+# The top finishes from its stream stage.
+read_db $out/6_5_stream.odb
 
 # fill
 # Every row is filled with plain fillers. Decaps added after routing can break spacing to wires.

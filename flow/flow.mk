@@ -137,6 +137,10 @@ ECO_ROUTE_SCRIPT := $(wildcard flow/eco_route_$(LEVEL).tcl)
 # Before that route, the nets with wire ends on a pin's M2 shape away from its access points are
 # opened (DRT-1231).
 ECO_PIN_WIRES := $(if $(ECO_ROUTE_SCRIPT),flow/eco_pin_wires.py)
+# A level with a stream stage fits its packet stream inputs' hold buffers on the routed ECO
+# database, and finishes from that.
+STREAM_SCRIPT := $(wildcard flow/stream_$(LEVEL).tcl)
+FINISH_INPUT := $(if $(STREAM_SCRIPT),$(FLOW_OUT)/6_5_stream.odb,$(FLOW_OUT)/6_4_eco.odb)
 FINISH_SCRIPT := $(call level_script,finish)
 
 FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -165,7 +169,7 @@ STAMP := python3 scripts/stamp.py
 settings = $(filter-out THREADS=%,$(1))
 CONSTRAINTS := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
-.PHONY: synth floorplan pdn scan place cts route eco finish gds views abstract report check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco stream finish gds views abstract report check-floorplan flow-clean FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -175,6 +179,7 @@ place: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.func.ss.rpt
 cts: $(FLOW_OUT)/6_1_cts.odb $(FLOW_OUT)/6_1_cts.func.ss.rpt
 route: $(FLOW_OUT)/6_3_route.odb
 eco: $(FLOW_OUT)/6_4_eco.odb
+stream: $(FINISH_INPUT)
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 views: $(FLOW_OUT)/$(LEVEL).lef
@@ -208,9 +213,11 @@ $(FLOW_OUT)/grt.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
 $(FLOW_OUT)/route.stamp: $(ROUTE_INPUT) FORCE
 	@$(STAMP) $@ $(ROUTE_INPUT) $(ROUTE_SCRIPT) $(TREE_BALANCE_$(LEVEL)) flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ROUTE_ENV))
 $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_PIN_WIRES) $(ECO_ROUTE_SCRIPT) $(wildcard flow/eco_clock_$(LEVEL).tcl) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
-$(FLOW_OUT)/finish.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb $(FINISH_SCRIPT) flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
+	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_PIN_WIRES) $(ECO_ROUTE_SCRIPT) $(wildcard flow/eco_clock_$(LEVEL).tcl) $(if $(STREAM_SCRIPT),flow/stream_inputs.tcl) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
+$(FLOW_OUT)/stream.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb $(FLOW_OUT)/6_4_eco.spef $(STREAM_SCRIPT) flow/stream_route_$(LEVEL).tcl flow/eco_pin_wires.py flow/stream_inputs.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
+$(FLOW_OUT)/finish.stamp: $(FINISH_INPUT) FORCE
+	@$(STAMP) $@ $(FINISH_INPUT) $(FINISH_SCRIPT) flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/6_final.def FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_final.def flow/gds.py -- $(call settings,$(FLOW_ENV))
 $(FLOW_OUT)/cts_report.stamp: $(FLOW_OUT)/6_1_cts.odb FORCE
@@ -253,6 +260,13 @@ $(FLOW_OUT)/6_4_eco.odb: $(FLOW_OUT)/eco.stamp
 	  env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_4_eco_route$$attempt.log $(ECO_ROUTE_SCRIPT); rc=$$?; \
 	  [ $$rc = 3 ] || exit $$rc; \
 	done; echo "ECO route: eight attempts stopped on pins without access points"; exit 1)
+# The stream script writes an open database when it changed the design, which the pin wire step
+# and the stream route then take up.
+$(FLOW_OUT)/6_5_stream.odb: $(FLOW_OUT)/stream.stamp
+	@echo $@; rm -f $(FLOW_OUT)/6_5_stream_open.odb; env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_5_stream.log $(STREAM_SCRIPT)
+	@if [ -f $(FLOW_OUT)/6_5_stream_open.odb ]; then \
+	  env $(ECO_ENV) PIN_WIRES_DB=6_5_stream_open.odb $(OPENROAD_PYTHON) flow/eco_pin_wires.py > $(FLOW_OUT)/6_5_stream_pin_wires.log && \
+	  env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_5_stream_route.log flow/stream_route_$(LEVEL).tcl; fi
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/finish.stamp
 	@echo $@; env $(FINISH_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_final.log $(FINISH_SCRIPT)
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
