@@ -604,3 +604,25 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die
      - hopea_pwe_eighth_build.rst
+   * - hopea_pwe
+     - 3663cbd
+     - ninth build, detailed route (12 threads, 1 h 37 min, 31.0 GB): 27,658 markers after the first pass, 45 after the sixth, left to the ECO
+     -
+     -
+     -
+     -
+     - 45
+     -
+     - 161,394 um2 die
+     - hopea_pwe_ninth_build.rst
+   * - hopea_pwe
+     - 8d5775f
+     - ninth build, ECO stage with the packet stream inputs' hold fit: repair from -10.5 / -19.5 ps to +0.2 / +10.0 ps in session (1,254 hold buffers, 45 chain hold buffers cut before it), ECO route in one session (1 h 35 min, 0 markers); routed setup -5.9 ps at SS, hold -16.3 ps at FF, both on pkt_* inputs
+     - -5.9
+     - -11.4
+     - -16.3 at FF
+     -
+     - 0
+     -
+     - 161,394 um2 die
+     - hopea_pwe_ninth_build.rst

@@ -34,8 +34,16 @@ shift and level figures pass (run record "Eighth top build", section
 stage opened, before it, the nets whose wires end on a pin's M2 shape away
 from its access points, the cause of every earlier DRT-1231 stop (100cb31).
 The scripts at 368a230 and after differ from the eighth build's in the top's
-power grid beside the SRAMs (open items, static IR drop), so `make` from an
-empty build folder gives a new top layout, not yet built.
+power grid beside the SRAMs (open items, static IR drop), and those at
+8d5775f and after also in the ECO stage and a new stream stage, which fit the
+packet stream inputs' hold buffers to their need at FF (open items, packet
+stream pins). The ninth top build, with those scripts, is routed through its
+final stage: the stream stage took the ECO route's setup -5.9 ps at SS and
+hold -16.3 ps at FF (both on `pkt_*` inputs) to +5.8 / -0.5 ps, and the final
+reports read setup +5.0 ps at SS and hold -2.9 ps at FF, with 0 route
+markers; the own flat check still fails core_clk skew and insertion
+(281.7 / 652.8 ps at SS). Its sign-off had not ended at this commit, so the
+eighth build stays the layout of record (run record "Ninth top build").
 
 ## RTL freeze
 
@@ -142,11 +150,11 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | class | open item |
 |---|---|
 | top sign-off | the eighth build fails setup at SS (-32.3 ps, 63 endpoints) and hold at FF (-4.7 ps, 6 endpoints) on the packet stream pin flops, and static IR drop (2.09%) (Eighth top build, section Sign-off) |
-| packet stream pins | the eighth build's pin flops lie 38.1 to 9.9 ps ahead of the top registers' mean at SS at global route, outside the 30 ps window at the early end; on the routed layout the worst setup path's pin flop is clocked 78.9 ps before the register that its budget counts from, and its input carries seven hold buffers (about 190 ps at SS) that the hold repairs put there for FF, where the same flops lie only 5 to 30 ps ahead of the mean; the ECO's hold repair ends short of its margin on them (RSZ-0064) (Eighth top build) |
+| packet stream pins | cause found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put five or six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each); its sign-off read the 63 inputs that miss setup with 21.4 to 45.5 ps of hold to spare. The ECO repair now cuts such buffers and moves them to SLVT within a hold margin, and a stream stage fits each input again on the ECO route's parasitics (8d5775f); the ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route. Item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit (Ninth top build). Before: the eighth build's pin flops lie 38.1 to 9.9 ps ahead of the top registers' mean at SS at global route, outside the 30 ps window at the early end; on the routed layout the worst setup path's pin flop is clocked 78.9 ps before the register that its budget counts from, and its input carries seven hold buffers (about 190 ps at SS) that the hold repairs put there for FF, where the same flops lie only 5 to 30 ps ahead of the mean; the ECO's hold repair ends short of its margin on them (RSZ-0064) (Eighth top build) |
 | core_clk skew, insertion | flat over registers and clock gates of both levels on the eighth build: 278.4 / 650.8 ps at SS (clock gates from 372.4 ps, lockup latches up to 650.8 ps), 226.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 13 at FF, where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
 | clock slew | sign-off passes at TT (47.5 ps), but through the ECO's twin drivers on 11 leaf and upper tree nets: at the eighth build's global route 72 clock pins read over 80 ps at SS on 14 nets (the register root, the last trunk buffer, a repeater's net north of the eastern partitions, upper nets of the registers' tree), so the tree stage still leaves clock nets to the ECO |
 | hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches |
-| static IR drop | the eighth build's worst instance, a leaf buffer of the clock gates' tree, sits on the VDD rail just below `u_pw_check`'s SRAM, which has no via stack between x = 77.1 and 117.7 um and is fed from its ends (2.09% against 1.75%); the grid stage now keeps the core grid 1 um from the SRAMs' south and north edges, which gives every rail beside an SRAM a cut at least every 2.7 um, and checks it (the scripts after 6211ce5; on the grid stage only, not yet on a routed layout) (Eighth top build, section Power grid beside the SRAMs) |
+| static IR drop | the eighth build's worst instance, a leaf buffer of the clock gates' tree, sits on the VDD rail just below `u_pw_check`'s SRAM, which has no via stack between x = 77.1 and 117.7 um and is fed from its ends (2.09% against 1.75%); the grid stage now keeps the core grid 1 um from the SRAMs' south and north edges, which gives every rail beside an SRAM a cut at least every 2.7 um, and checks it (the scripts of 368a230 and after; the ninth build has it, routed, but not yet signed off) (Eighth top build, section Power grid beside the SRAMs) |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report (the eighth build's worst lane figures are the same); the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
