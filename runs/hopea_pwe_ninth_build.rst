@@ -181,9 +181,32 @@ SS and +39.5 ps at FF, hold +20.9 ps at SS and -2.9 ps at FF; shift mode hold
 -2.9 ps at FF. The flat check (own, beside the sign-off) read core_clk skew
 281.7 ps and insertion 652.8 ps at SS, 229.0 ps skew at FF, hold -2.9 ps at
 FF, and SRAM clock pins outside their window; the lane report passes (worst
-32.3 ps at FF against 70 ps). The sign-off started at 10:28 at 8d5775f and
-had not ended at the commit of this record.
+32.3 ps at FF against 70 ps). Four-state reset, scan shift and
+level figures pass.
 
 .. image:: images/hopea_pwe_final9.png
 
 .. image:: images/hopea_pwe_final9_clock.png
+
+Sign-off
+--------
+
+``signoff run signoff/hopea_pwe.toml -j 10 --record`` ran on this layout at
+8d5775f, from 10:28 to 11:33, with the eighth build's pending rows in place.
+SIGNOFF FAIL, 27 checks passed; its failing lines::
+
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/VDD: nothing fails under the pending row hopea_pwe:ir:drop/VDD: remove the row
+    FAIL  slack        40 of 43 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row hopea_pwe:slack:setup/func/SS: remove the row
+            fail hold/func/FF: -0.002903 ns (at least 0), port_addr[1][9]$_DFF_P_/QN to port_wdata[1][7]$_DFF_P_/SI; 7 of 25726 endpoints miss, by 0.008615 ns in all
+            fail hold/shift/FF: -0.002903 ns (at least 0), port_addr[1][9]$_DFF_P_/QN to port_wdata[1][7]$_DFF_P_/SI; 7 of 25716 endpoints miss, by 0.008463 ns in all
+
+Figures from its report: setup +5.0 ps at SS, +36.9 ps at TT, +39.5 ps at FF;
+hold +20.9, +6.2 and -2.9 ps; IR drop 6.3 mV (0.90%, against 1.75%; eighth
+build 2.09%); port-register skew 32.7 ps against 44.5 ps; clock slew at TT
+50.2 ps against 60 ps; clock latency 484.5 ps and skew 260.0 ps by the
+sign-off's count; power 158.5 mW. The packet stream's setup and the static
+IR drop, two of the eighth build's four misses, pass; hold at FF now misses
+by 2.9 ps on a scan link, not on the packet stream. signoff/pending holds the
+two hold rows and the flat check's row.

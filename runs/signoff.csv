@@ -2,20 +2,20 @@ name,figure,value
 hopea_pwe,bench_core_cycles_per_cell,6.86
 hopea_pwe,bench_dequeue_cycles,9
 hopea_pwe,bench_line_cycles_per_cell,13.5
-hopea_pwe,cell_area_um2,8852.35
+hopea_pwe,cell_area_um2,8841.53
 hopea_pwe,core_area_um2,159490
 hopea_pwe,die_area_um2,161394
 hopea_pwe,excepted_endpoints,968
 hopea_pwe,exceptions,20
-hopea_pwe,hold_slack_ns,-0.00472
+hopea_pwe,hold_slack_ns,-0.002903
 hopea_pwe,max_delays_ns,2.489
 hopea_pwe,multicycles,-1
 hopea_pwe,period_ns,0.889
-hopea_pwe,power_mw,158.526
-hopea_pwe,setup_slack_ns,-0.032259
+hopea_pwe,power_mw,158.496
+hopea_pwe,setup_slack_ns,0.004952
 hopea_pwe,synth_cells,41853
 hopea_pwe,timed_endpoints,52032
-hopea_pwe,wire_length_um,711578
+hopea_pwe,wire_length_um,710687
 pwe_port,bench_core_cycles_per_cell,6.86
 pwe_port,bench_dequeue_cycles,9
 pwe_port,bench_line_cycles_per_cell,13.5

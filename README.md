@@ -41,9 +41,14 @@ stream pins). The ninth top build, with those scripts, is routed through its
 final stage: the stream stage took the ECO route's setup -5.9 ps at SS and
 hold -16.3 ps at FF (both on `pkt_*` inputs) to +5.8 / -0.5 ps, and the final
 reports read setup +5.0 ps at SS and hold -2.9 ps at FF, with 0 route
-markers; the own flat check still fails core_clk skew and insertion
-(281.7 / 652.8 ps at SS). Its sign-off had not ended at this commit, so the
-eighth build stays the layout of record (run record "Ninth top build").
+markers. Its sign-off at 8d5775f ended SIGNOFF FAIL with 27 checks passed:
+setup at SS (+5.0 ps) and static IR drop (0.90%) now pass, and the one real
+miss is hold at FF by 2.9 ps on a scan link (`port_addr[1][9]` to
+`port_wdata[1][7]`), in both modes; the other failing lines are the eighth
+build's pending rows with nothing left under them. The own flat check still
+fails core_clk skew and insertion (281.7 / 652.8 ps at SS); the lane report,
+four-state reset, scan shift and level figures pass (run record "Ninth top
+build"). The targets table below still gives the eighth build's figures.
 
 ## RTL freeze
 
