@@ -1,7 +1,7 @@
 source flow/libraries.tcl
 set out $::env(OUT)
-# The top finishes from its stream stage.
-read_db $out/6_5_stream.odb
+# The top finishes from its hold stage.
+read_db $::env(FINISH_INPUT)
 
 # fill
 # Every row is filled with plain fillers. Decaps added after routing can break spacing to wires.

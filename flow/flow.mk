@@ -140,7 +140,11 @@ ECO_PIN_WIRES := $(if $(ECO_ROUTE_SCRIPT),flow/eco_pin_wires.py)
 # A level with a stream stage fits its packet stream inputs' hold buffers on the routed ECO
 # database, and finishes from that.
 STREAM_SCRIPT := $(wildcard flow/stream_$(LEVEL).tcl)
-FINISH_INPUT := $(if $(STREAM_SCRIPT),$(FLOW_OUT)/6_5_stream.odb,$(FLOW_OUT)/6_4_eco.odb)
+STREAM_OUTPUT := $(if $(STREAM_SCRIPT),6_5_stream,6_4_eco)
+# A level with a hold stage mends its last hold misses on the routed database by threshold
+# voltage swaps, which leave the wires as they are, and finishes from that.
+HOLD_SCRIPT := $(wildcard flow/hold_$(LEVEL).tcl)
+FINISH_INPUT := $(if $(HOLD_SCRIPT),$(FLOW_OUT)/6_6_hold.odb,$(FLOW_OUT)/$(STREAM_OUTPUT).odb)
 FINISH_SCRIPT := $(call level_script,finish)
 
 FLOW_ENV = LEVEL=$(LEVEL) OUT=$(FLOW_OUT) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
@@ -169,7 +173,7 @@ STAMP := python3 scripts/stamp.py
 settings = $(filter-out THREADS=%,$(1))
 CONSTRAINTS := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
-.PHONY: synth floorplan pdn scan place cts route eco stream finish gds views abstract report check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco stream hold finish gds views abstract report check-floorplan flow-clean FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -179,7 +183,8 @@ place: $(FLOW_OUT)/5_place.odb $(FLOW_OUT)/5_place.func.ss.rpt
 cts: $(FLOW_OUT)/6_1_cts.odb $(FLOW_OUT)/6_1_cts.func.ss.rpt
 route: $(FLOW_OUT)/6_3_route.odb
 eco: $(FLOW_OUT)/6_4_eco.odb
-stream: $(FINISH_INPUT)
+stream: $(FLOW_OUT)/$(STREAM_OUTPUT).odb
+hold: $(FINISH_INPUT)
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 views: $(FLOW_OUT)/$(LEVEL).lef
@@ -216,6 +221,8 @@ $(FLOW_OUT)/eco.stamp: $(FLOW_OUT)/6_3_route.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_3_route.odb $(FLOW_OUT)/6_3_route.spef $(ECO_SCRIPT) $(ECO_PIN_WIRES) $(ECO_ROUTE_SCRIPT) $(wildcard flow/eco_clock_$(LEVEL).tcl) $(if $(STREAM_SCRIPT),flow/stream_inputs.tcl) flow/clock_report.tcl flow/lane.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
 $(FLOW_OUT)/stream.stamp: $(FLOW_OUT)/6_4_eco.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/6_4_eco.odb $(FLOW_OUT)/6_4_eco.spef $(STREAM_SCRIPT) flow/stream_route_$(LEVEL).tcl flow/eco_pin_wires.py flow/stream_inputs.tcl flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
+$(FLOW_OUT)/hold.stamp: $(FLOW_OUT)/$(STREAM_OUTPUT).odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/$(STREAM_OUTPUT).odb $(FLOW_OUT)/$(STREAM_OUTPUT).spef $(HOLD_SCRIPT) flow/libraries.tcl $(CONSTRAINTS) -- $(call settings,$(ECO_ENV))
 $(FLOW_OUT)/finish.stamp: $(FINISH_INPUT) FORCE
 	@$(STAMP) $@ $(FINISH_INPUT) $(FINISH_SCRIPT) flow/libraries.tcl -- $(call settings,$(FINISH_ENV))
 $(FLOW_OUT)/gds.stamp: $(FLOW_OUT)/6_final.def FORCE
@@ -267,8 +274,10 @@ $(FLOW_OUT)/6_5_stream.odb: $(FLOW_OUT)/stream.stamp
 	@if [ -f $(FLOW_OUT)/6_5_stream_open.odb ]; then \
 	  env $(ECO_ENV) PIN_WIRES_DB=6_5_stream_open.odb $(OPENROAD_PYTHON) flow/eco_pin_wires.py > $(FLOW_OUT)/6_5_stream_pin_wires.log && \
 	  env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_5_stream_route.log flow/stream_route_$(LEVEL).tcl; fi
+$(FLOW_OUT)/6_6_hold.odb: $(FLOW_OUT)/hold.stamp
+	@echo $@; env $(ECO_ENV) HOLD_INPUT=$(STREAM_OUTPUT) $(OPENROAD) -log $(FLOW_OUT)/6_6_hold.log $(HOLD_SCRIPT)
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/finish.stamp
-	@echo $@; env $(FINISH_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_final.log $(FINISH_SCRIPT)
+	@echo $@; env $(FINISH_ENV) FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD) -log $(FLOW_OUT)/6_final.log $(FINISH_SCRIPT)
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp
 	@echo $@; env $(FLOW_ENV) klayout -zz -rd def_file=$(FLOW_OUT)/6_final.def -rd gds_file=$@ -r flow/gds.py > $(FLOW_OUT)/6_final_gds.log
 
