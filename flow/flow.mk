@@ -275,7 +275,8 @@ $(FLOW_OUT)/6_5_stream.odb: $(FLOW_OUT)/stream.stamp
 	  env $(ECO_ENV) PIN_WIRES_DB=6_5_stream_open.odb $(OPENROAD_PYTHON) flow/eco_pin_wires.py > $(FLOW_OUT)/6_5_stream_pin_wires.log && \
 	  env $(ECO_ENV) $(OPENROAD) -log $(FLOW_OUT)/6_5_stream_route.log flow/stream_route_$(LEVEL).tcl; fi
 $(FLOW_OUT)/6_6_hold.odb: $(FLOW_OUT)/hold.stamp
-	@echo $@; env $(ECO_ENV) HOLD_INPUT=$(STREAM_OUTPUT) $(OPENROAD) -log $(FLOW_OUT)/6_6_hold.log $(HOLD_SCRIPT)
+	@echo $@; env $(ECO_ENV) HOLD_INPUT=$(STREAM_OUTPUT) HOLD_STEP=extract $(OPENROAD) -log $(FLOW_OUT)/6_6_hold_extract.log $(HOLD_SCRIPT)
+	@env $(ECO_ENV) HOLD_STEP=swap $(OPENROAD) -log $(FLOW_OUT)/6_6_hold.log $(HOLD_SCRIPT)
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def &: $(FLOW_OUT)/finish.stamp
 	@echo $@; env $(FINISH_ENV) FINISH_INPUT=$(FINISH_INPUT) $(OPENROAD) -log $(FLOW_OUT)/6_final.log $(FINISH_SCRIPT)
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.stamp

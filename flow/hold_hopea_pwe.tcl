@@ -8,37 +8,48 @@
 # Each endpoint whose hold slack is under the margin takes, from the endpoint back, the next
 # slower flavour of each combinational cell on its worst path (SLVT to LVT, LVT to RVT), and
 # after those its launch register, one step at a time. A step stays only where it gains hold
-# at that endpoint and the worst setup slack through the cell stays at least the setup guard.
+# at that endpoint, every signal pin of the cell keeps the setup guard, and no hold at the
+# cell's own pins falls under the margin (or further, where it is under).
 # The session holds SS and FF together, which on the eighth build read hold 1.5 to 1.6 ps
 # better than the sign-off's one-corner session of FF (ninth build record, packet stream
 # inputs), so the margin allows for that.
 source flow/libraries.tcl
 set out $::env(OUT)
-set input $::env(HOLD_INPUT)
-read_db $out/$input.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The ECO's clock twins drive nets of their own cells' names (34 on the ninth build). A parasitic
-# file names a net's inner nodes NET:N and a cell's pins CELL:PIN, so such nets' inner nodes were
-# lost on reading (STA-1652, over 1000 times in the stream stage's sessions) and the twins' leaves
-# were timed without their wires. Those nets take a suffix here, as in the final stage, and the
-# routed layout is extracted again with the final stage's rules.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new ${name}_net
-    while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
-      append new _
+# The stage runs in two sessions. The first (HOLD_STEP=extract) renames nets and extracts the
+# routed layout; the extractor drops the router's patches from the database in memory, which cost
+# the first hold stage's layout 11 shapes missing from its stream and some 8,000 corner spacing
+# markers in the sign-off, so that session writes its database before it extracts, and the
+# second session (HOLD_STEP=swap) reads that database and the parasitics.
+if {$::env(HOLD_STEP) eq "extract"} {
+  read_db $out/$::env(HOLD_INPUT).odb
+  # The ECO's clock twins drive nets of their own cells' names (34 on the ninth build). A
+  # parasitic file names a net's inner nodes NET:N and a cell's pins CELL:PIN, so such nets'
+  # inner nodes were lost on reading (STA-1652, over 1000 times in the stream stage's sessions)
+  # and the twins' leaves were timed without their wires. Those nets take a suffix here, as in
+  # the final stage, and the routed layout is extracted again with the final stage's rules.
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new ${name}_net
+      while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+        append new _
+      }
+      $net rename $new
+      incr renamed
     }
-    $net rename $new
-    incr renamed
   }
+  puts "hold stage: $renamed nets renamed apart from cells of the same name"
+  write_db $out/6_6_hold_renamed.odb
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out/6_6_hold_input.spef
+  exit
 }
-puts "hold stage: $renamed nets renamed apart from cells of the same name"
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/6_6_hold_input.spef
+
+read_db $out/6_6_hold_renamed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $corners {
   read_spef -corner $corner $out/6_6_hold_input.spef
 }
