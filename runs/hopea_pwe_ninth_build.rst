@@ -210,3 +210,115 @@ sign-off's count; power 158.5 mW. The packet stream's setup and the static
 IR drop, two of the eighth build's four misses, pass; hold at FF now misses
 by 2.9 ps on a scan link, not on the packet stream. signoff/pending holds the
 two hold rows and the flat check's row.
+
+Hold stage
+----------
+
+The sign-off's one miss ran through the ECO's clock twins: on the scan link
+``port_addr[1][9]`` to ``port_wdata[1][7]/SI`` the launch clock came from
+``clkbuf_leaf_120_regs_root_regs`` (33.3 ps at FF) and the capture clock from
+its twin ``clkbuf_leaf_120_regs_root_regs_split1`` (46.6 ps), with no cell on
+the data path; the four functional misses (``u_pw_check.line_entry`` to
+``work_copy``, -2.5 to -0.5 ps) were captured through twin leaves too.
+
+Cause of the gap between the stream stage's view and the final one: the
+clock ECO names each twin's output net after the twin cell
+(``flow/eco_clock_hopea_pwe.tcl``), and a parasitic file names a net's inner
+nodes NET:N and a cell's pins CELL:PIN. Reading ``6_4_eco.spef`` and
+``6_5_stream.spef``, the stream stage's sessions reported STA-1652 (a node
+read as a missing pin) over 1,000 times, so the twins' leaf nets were timed
+without their inner nodes. The final stage renames such nets (34 on this
+build) before its extraction, which is why its reports and the sign-off
+read -2.9 ps where the stream route's closing report read -0.5 ps.
+
+The new hold stage (``flow/hold_hopea_pwe.tcl``, 417f954) runs on the routed
+stream database: it renames those nets as the final stage does, extracts the
+layout with the final stage's rules, and, in a session of SS and FF, takes
+each endpoint under 5 ps of hold at FF and moves the cells on its worst path
+to the next slower threshold voltage, from the endpoint back, then its
+launch register, one step at a time. A step stays only where it gains hold
+at that endpoint, keeps 10 ps of setup at every signal pin of the cell, and
+takes no hold at the cell's own pins under the margin. The kit's three
+flavours of a cell differ only in their implant layers, so no wire changes
+and no net is routed again.
+
+``make LEVEL=hopea_pwe THREADS=8 hold``, then ``gds report`` (16:05 to 16:18,
+with the script of 417f954 but for one comment, and make's ``-o`` holding
+6_4_eco.odb and 6_5_stream.odb as they were): the extraction matched the
+final stage's view (setup +5.8 ps at SS, hold -2.9 ps at FF in session); 74
+endpoints under 5 ps; 163 steps on 101 cells (95 from SLVT to LVT, 68 from
+LVT to RVT, five of them registers from LVT to RVT, among them
+``port_addr[1][9]``, which gained the scan link 7.7 ps); two endpoints left
+under 5 ps in session (the scan link at 4.8 ps and
+``u_ingress.pin_beat[16]`` at 3.8 ps). The incremental timing after the
+steps read setup -442.3 ps at SS, where a full update read +5.8 ps; the stage
+now closes on a full update, but its steps were judged incrementally.
+
+Sign-off of that layout at 417f954 (16:29 to 17:36, ``-j 10``): SIGNOFF FAIL,
+26 passed. Slack passed in every mode and corner (setup +5.0 ps at SS, hold
++3.3 ps at FF) and IR drop passed, but routing, DRC and LVS failed: 11 wires,
+vias or pins of the database missing from the GDS, and corner spacing on M2
+to M6 (700, 4,782, 2,369, 304 and 11 in the routing check), 33,912 V1
+enclosures by M2 in the deck's windows. Cause: the hold stage extracted the
+layout in the session that then wrote its database, and the extractor drops
+the router's patches from the database in memory (the final stage's own
+comment says so, and writes its database first). From 4bf748c the hold stage
+runs in two sessions, the first writing the renamed database before it
+extracts. The partition's sign-off at 417f954 passed (SIGNOFF PASS, 27
+checks).
+
+``make LEVEL=hopea_pwe THREADS=8 gds report`` at 4bf748c (18:05 to 18:15,
+make's ``-o`` as above): the same 163 steps, with the same figures. The
+routed segments of the final DEF (1,317,824, patches included) equal those
+of the stream stage's database one for one (own comparison of the two DEFs'
+NETS sections, the stream database written to DEF for it). The final
+reports (one corner a session): func setup +5.0 ps at SS and +39.5 ps at
+FF, hold +24.1 ps at SS and +3.3 ps at FF; shift hold +26.2 ps at SS and
++4.8 ps at FF. Utilisation 53.5% and SLVT 13.6% (7,767 of 57,020 cells) by
+the level figures check.
+
+Twice in this session a make run (``report`` at 15:37 and ``hold`` at 16:05)
+rewrote the ECO stage's stamp and started the ECO stage again; the stamp's
+hash afterwards was the one it held before, and both runs were stopped before
+the ECO wrote its database (the repair's log and ``6_4_eco_open.odb`` were
+rewritten, the ECO database was not). The cause was not found: the stamp
+commands, run alone and in a make run with the tools replaced by ``echo``,
+left every stamp as it was. The runs after it held the ECO and stream
+databases with make's ``-o``.
+
+Sign-off at 4bf748c
+-------------------
+
+The partition: ``signoff run signoff/pwe_port.toml -j 3 --record`` at
+4bf748c, 18:16 to about 18:40: SIGNOFF PASS, 27 checks, with the fourth
+routed partition's figures (setup +1.7 ps at SS, hold +6.9 ps at FF).
+
+The top: ``signoff run signoff/hopea_pwe.toml -j 12 --record`` at 4bf748c,
+18:15 to 19:20, ran beside the partition's run, which empties its folder as
+it starts. It passed every check but ``levels`` ("pwe_port: no run of its own
+has judged this GDS") and counted no power for the partitions (115.1 mW,
+against 158.5 mW with the partitions' 5.426 mW each): SIGNOFF FAIL, 28
+passed. Run again alone (``-j 13``, 19:21 to 20:21, signoff/pending then
+holding only the own flat check's row)::
+
+    SIGNOFF PASS hopea_pwe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures from its report: setup +5.0 ps at SS, +36.9 ps at TT, +39.5 ps at
+FF; hold +24.1, +16.3 and +3.3 ps; shift mode setup +579.3 ps at SS and hold
++4.5 ps at FF; IR drop 6.3 mV (0.90% against 1.75%); port-register skew
+32.7 ps against 44.5 ps; clock slew at TT 50.2 ps against 60 ps; clock
+latency 484.5 ps and skew 260.0 ps by the sign-off's count (its own registers
+only); power 158.5 mW. Among its notes: the DRC deck ran on 328 of the die's
+1,638 windows; the SRAMs are black boxes taken as their LEF pins, with
+typical-only timing views; the partitions are timed by their Liberty views,
+not flat, which is what the own flat check is for.
+
+Own checks on the same layout (``make signoff``'s own check lines, 18:46 to
+19:26): flat timing FAIL in func and shift at SS and FF on core_clk skew and
+insertion (281.7 / 652.8 ps at SS, 229.0 ps skew and 508.5 ps insertion at
+FF) and 11 SRAM clock pins outside their 40 to 60 ps window at each corner;
+its timing passes (core_clk setup +5.0 ps at SS, hold +2.7 ps at FF, on
+``port_addr[1][7]`` into ``u_port1``); the lane report (46.8 ps at SS,
+32.3 ps at FF against 70 ps), four-state reset, scan shift (18 chains,
+50,595 flops, 2,186 lockup latches), level figures (top 53.5%, SLVT 13.6%;
+partition 56.7%, 11.5%) and the checks' self-test PASS.

@@ -626,3 +626,36 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die
      - hopea_pwe_ninth_build.rst
+   * - hopea_pwe
+     - 8d5775f
+     - ninth build, stream stage: on the ECO route's parasitics 17 pkt_* chain hold buffers cut, 48 moved to SLVT, 22 SLVT added; its route (12 threads, 1 h 12 min) ends on 0 markers; setup and hold at SS / FF on its parasitics, whose clock twins' nets lost their inner nodes (STA-1652)
+     - +5.8
+     -
+     - -0.5 at FF
+     -
+     - 0
+     -
+     - 161,394 um2 die
+     - hopea_pwe_ninth_build.rst
+   * - hopea_pwe
+     - 4bf748c
+     - ninth build, hold stage (163 threshold-voltage steps on 101 cells, no net routed again) and final stage; final reports, one corner a session
+     - +5.0
+     -
+     - +3.3 at FF
+     -
+     - 0
+     - 57,020
+     - 161,394 um2 die
+     - hopea_pwe_ninth_build.rst
+   * - hopea_pwe
+     - 4bf748c
+     - ninth build with its hold stage, sign-off: SIGNOFF PASS, 29 checks (run alone; a first run beside the partition's failed levels); partition SIGNOFF PASS at the same commit; own flat check fails core_clk skew and insertion
+     - +5.0
+     -
+     - +3.3 at FF
+     -
+     - 0
+     - 57,020
+     - 161,394 um2 die
+     - hopea_pwe_ninth_build.rst

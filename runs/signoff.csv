@@ -7,11 +7,11 @@ hopea_pwe,core_area_um2,159490
 hopea_pwe,die_area_um2,161394
 hopea_pwe,excepted_endpoints,968
 hopea_pwe,exceptions,20
-hopea_pwe,hold_slack_ns,-0.002903
+hopea_pwe,hold_slack_ns,0.003251
 hopea_pwe,max_delays_ns,2.489
 hopea_pwe,multicycles,-1
 hopea_pwe,period_ns,0.889
-hopea_pwe,power_mw,158.496
+hopea_pwe,power_mw,158.494
 hopea_pwe,setup_slack_ns,0.004952
 hopea_pwe,synth_cells,41853
 hopea_pwe,timed_endpoints,52032

@@ -9,46 +9,28 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 1.125 GHz as a top, `hopea_pwe`, which holds the 14 SRAMs, and a partition,
 `pwe_port`, hardened once and placed eight times.
 
-![hopea_pwe routed, eighth build](runs/images/hopea_pwe_final8.png)
+![hopea_pwe routed, ninth build](runs/images/hopea_pwe_final9.png)
 
-The design is **not signed off**. The partition is: its fourth layout, built
-with the scripts of commit 9dd0bb2, passes the sign-off command in full
-(SIGNOFF PASS, 27 checks, run record "Fourth routed pwe_port"), and a rebuild
-from an empty build folder at 767d1f5 gave the same layout, figures and
-verdict (run record "Seventh top build"). The top's layout of record is now
-the eighth build (pictured): the frozen outline, the tree stage and global
-route of 6296d05, and the detailed route, ECO and final stage of the scripts
-of 100cb31, on the rebuilt partition. Its sign-off at 9e76a14 ended SIGNOFF
-FAIL with 23 checks passed and four misses: setup by 32.3 ps at SS on the
-packet stream pin flops, hold by 4.7 ps at FF (4.1 ps in shift mode) on the
-same stream's `pin_valid`, and static IR drop (2.09% against 1.75%, at a
-clock buffer on a supply rail that the grid feeds only from its ends under
-an SRAM's halo). Port-register skew, clock slew at TT, data slew, routing,
-DRC, LVS, crossings and the die-area goal pass, where the fifth build (the
-layout of record before it, SIGNOFF FAIL at 49d1561) failed port skew, clock
-slew, one data slew, one route marker and the die area. The own flat check
-fails core_clk skew and insertion (278.4 / 650.8 ps at SS against 100 / 595
-ps) and the SRAM clock windows; the lane report, four-state reset, scan
-shift and level figures pass (run record "Eighth top build", section
-"Sign-off"). The eighth build's ECO route ran in one session once the ECO
-stage opened, before it, the nets whose wires end on a pin's M2 shape away
-from its access points, the cause of every earlier DRT-1231 stop (100cb31).
-The scripts at 368a230 and after differ from the eighth build's in the top's
-power grid beside the SRAMs (open items, static IR drop), and those at
-8d5775f and after also in the ECO stage and a new stream stage, which fit the
-packet stream inputs' hold buffers to their need at FF (open items, packet
-stream pins). The ninth top build, with those scripts, is routed through its
-final stage: the stream stage took the ECO route's setup -5.9 ps at SS and
-hold -16.3 ps at FF (both on `pkt_*` inputs) to +5.8 / -0.5 ps, and the final
-reports read setup +5.0 ps at SS and hold -2.9 ps at FF, with 0 route
-markers. Its sign-off at 8d5775f ended SIGNOFF FAIL with 27 checks passed:
-setup at SS (+5.0 ps) and static IR drop (0.90%) now pass, and the one real
-miss is hold at FF by 2.9 ps on a scan link (`port_addr[1][9]` to
-`port_wdata[1][7]`), in both modes; the other failing lines are the eighth
-build's pending rows with nothing left under them. The own flat check still
-fails core_clk skew and insertion (281.7 / 652.8 ps at SS); the lane report,
-four-state reset, scan shift and level figures pass (run record "Ninth top
-build"). The targets table below still gives the eighth build's figures.
+Both levels pass the sign-off command at commit 4bf748c (SIGNOFF PASS):
+the partition's fourth layout (27 checks; built with the scripts of 9dd0bb2
+and rebuilt from an empty build folder at 767d1f5 with the same result) and
+the top's ninth build (29 checks) (run record "Ninth top build",
+sections Hold stage and Sign-off at 4bf748c). The top's layout was built
+stage by stage: the grid stage to global route with the scripts of 2656e9c,
+the detailed route with those of 3663cbd, the ECO and the stream stage with
+those of 8d5775f, and a new hold stage with those of 4bf748c, which mended
+the last hold misses at FF (-2.9 ps on a scan link and four functional
+paths, all captured through the ECO's clock twin leaves) by moving 101 cells
+to slower threshold voltages, with no net routed again. Setup at SS is
++5.0 ps and hold at FF +3.3 ps; static IR drop is 0.90%.
+
+The design is **not closed**. The own flat check, over both levels, fails
+core_clk skew and insertion (281.7 / 652.8 ps at SS against 100 / 595 ps,
+229.0 ps skew at FF) and 11 of 16 SRAM clock windows at SS; its timing
+passes in both modes (setup +5.0 ps at SS, hold +2.7 ps at FF). The lane
+report, four-state reset, scan shift and level figures pass on the same
+layout. The top has not been rebuilt from an empty build folder at one
+commit, and the closure items that remain open are listed below.
 
 ## RTL freeze
 
@@ -71,36 +53,36 @@ Two changes have been made:
 
 Timing uses scan flops, clock gates, 5% OCV and the specification's
 uncertainties, at SS (0.63 V, 100 C) unless stated. Partition figures come
-from the sign-off command on the fourth routed partition at 9dd0bb2. Top
-figures come from the eighth build with that partition rebuilt: its sign-off
-at 9e76a14 and own checks on the same layout (run record "Eighth top build"),
-unless the row names another run. SRAM timing rests on the kit's typical-only views and is an estimate.
+from the sign-off command on the fourth routed partition at 9dd0bb2 (the same
+figures at 4bf748c). Top figures come from the ninth build with its hold
+stage: its sign-off at 4bf748c and own checks on the same layout (run
+record "Ninth top build"), unless the row names another run. SRAM timing rests on the kit's typical-only views and is an estimate.
 
 | target (specification) | limit | partition `pwe_port` (9dd0bb2) | top `hopea_pwe` | run |
 |---|---|---|---|---|
 | bench: core cycles per cell, workload | at most 7.0 | 6.86 | 6.86 | Configuration read stage |
 | bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Configuration read stage |
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
-| cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,853 synthesized; 57,155 in the final layout (own count) | Fourth routed pwe_port; Eighth top build |
-| die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,394 um2 (the frozen outline), passes | Fourth routed pwe_port; Eighth top build |
-| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | -32.3 ps on 63 endpoints (packet stream pin flops); TT +36.9 ps, FF +39.5 ps | Fourth routed pwe_port; Eighth top build |
-| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | -4.7 ps (FF, 6 endpoints of the packet stream), +24.2 ps (SS) | Fourth routed pwe_port; Eighth top build |
-| shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | setup +578.5 ps, hold -4.1 ps at FF (the same endpoints) | Fourth routed pwe_port; Eighth top build |
-| lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the rebuilt partition: worst 46.8 ps at SS and 32.3 ps at FF, 23.2 ps of margin | Fourth routed pwe_port; Eighth top build |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 278.4 / 650.8 ps at SS, 226.0 ps skew at FF (fifth build: 308.9 / 670.6 ps) | Eighth top build |
-| levels' mean at SS and FF | within 20 ps | | -7.1 / -6.7 ps at global route, +6.4 / +4.5 ps at the tree stage | Eighth top build |
-| packet pin flops from the mean | within 30 ps | | -38.1 to -9.9 ps (SS) and -30.4 to -5.2 ps (FF) at global route; routed, the worst setup path's pin flop is clocked 78.9 ps before the budget's reference register at SS; sign-off's port-register skew: 29.6 ps against 44.5 ps, passes | Eighth top build |
-| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the rebuilt partition: 18.0 / 108.4 ps at SS | Fourth routed pwe_port; Eighth top build |
-| clock slew at TT | 60 ps | | at most 47.5 ps, passes (fifth build: 214 register clock pins over 60 ps); at the eighth build's global route, 72 clock pins read over 80 ps at SS on 14 nets, which the ECO's twin drivers split | Eighth top build |
-| SLVT share | at most 25% | 11.1% | 13.6% (7,788 of 57,155 cells) | Fourth routed pwe_port; Eighth top build |
-| utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count) | Fourth routed pwe_port; Eighth top build |
-| channels between partitions | at most 12 um | | 10 um | Eighth top build |
-| scan chains | shift through every chain | | 18 chains, 50,595 flops through 2,186 lockup latches, pass | Eighth top build |
-| static IR drop | 0.75% partition, 1.75% top | 0.28% | 2.09% (14.6 mV), misses: one VDD rail under an SRAM's grid halo has no via stack over 40.6 um (fifth build: 0.79%) | Fourth routed pwe_port; Eighth top build |
-| DRC, LVS | clean | clean | clean; the routing check passes (the ECO route ended on 0 markers) | Fourth routed pwe_port; Eighth top build |
-| power, workload | | 5.43 mW at TT | 158.5 mW | Fourth routed pwe_port; Eighth top build |
+| cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,853 synthesized; 57,020 in the final layout (own count) | Fourth routed pwe_port; Ninth top build |
+| die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,394 um2 (the frozen outline), passes | Fourth routed pwe_port; Ninth top build |
+| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | +5.0 ps; TT +36.9 ps, FF +39.5 ps | Fourth routed pwe_port; Ninth top build |
+| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | +3.3 ps (FF), +16.3 ps (TT), +24.1 ps (SS) | Fourth routed pwe_port; Ninth top build |
+| shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | setup +579.3 ps, hold +4.5 ps at FF | Fourth routed pwe_port; Ninth top build |
+| lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the rebuilt partition: worst 46.8 ps at SS and 32.3 ps at FF, 23.2 ps of margin | Fourth routed pwe_port; Ninth top build |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 281.7 / 652.8 ps at SS, 229.0 ps skew at FF, misses (eighth build: 278.4 / 650.8 ps) | Ninth top build |
+| levels' mean at SS and FF | within 20 ps | | -7.3 / -6.8 ps at global route | Ninth top build |
+| packet pin flops from the mean | within 30 ps | | -38.3 to -7.1 ps at SS at global route, outside at the early end; sign-off's port-register skew 32.7 ps against 44.5 ps, passes | Ninth top build |
+| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the rebuilt partition: 18.1 / 109.2 ps at SS at worst | Fourth routed pwe_port; Ninth top build |
+| clock slew at TT | 60 ps | | 50.2 ps, passes, after the ECO split 58 clock pins on 8 nets onto twin drivers | Ninth top build |
+| SLVT share | at most 25% | 11.5% (level figures) | 13.6% (7,767 of 57,020 cells) | Fourth routed pwe_port; Ninth top build |
+| utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count) | Fourth routed pwe_port; Ninth top build |
+| channels between partitions | at most 12 um | | 10 um | Ninth top build |
+| scan chains | shift through every chain | | 18 chains, 50,595 flops through 2,186 lockup latches, pass | Ninth top build |
+| static IR drop | 0.75% partition, 1.75% top | 0.28% | 0.90% (6.3 mV), passes (eighth build: 2.09%) | Fourth routed pwe_port; Ninth top build |
+| DRC, LVS | clean | clean | clean; the routing check passes | Fourth routed pwe_port; Ninth top build |
+| power, workload | | 5.43 mW at TT | 158.5 mW | Fourth routed pwe_port; Ninth top build |
 
-The eighth build's die is the frozen outline of d7a50b3, 625.3 x 258.1 um
+The ninth build's die is the frozen outline of d7a50b3, 625.3 x 258.1 um
 (the fifth build's was 625.3 x 258.4 um). The eight partitions of 66.6 x 116.4 um stand in one row
 along its south edge, 10 um apart.
 
@@ -125,6 +107,18 @@ Closed, each by the run named:
   tree branches: +5.1 ps at FF in both modes on the fifth build, and no scan
   path among the eighth build's misses (Fifth and Eighth top builds);
 - the die-area goal: the frozen outline, 161,394 um2 (Eighth top build);
+- the packet stream's setup and hold at the top: the ECO repair and a stream
+  stage fit each input's hold buffers to its need, and the ninth build's
+  sign-off reads setup +5.0 ps at SS (Ninth top build);
+- the last hold misses at FF: a hold stage on the routed database moves cells
+  on the failing paths to slower threshold voltages, with no net routed again,
+  +3.3 ps at FF in the ninth build's sign-off (Ninth top build, section Hold
+  stage);
+- static IR drop at the top: the grid stage keeps the core grid 1 um from the
+  SRAMs' south and north edges and checks the rails beside them, 0.90% in
+  the ninth build's sign-off (Ninth top build);
+- the top's sign-off: SIGNOFF PASS at 4bf748c, beside the partition's at the
+  same commit (Ninth top build, section Sign-off at 4bf748c);
 - data slew and routing at the top: none over its limit, and the ECO route
   ends on 0 markers (Eighth top build);
 - the ECO route's stops on pins without access points (DRT-1231): wires that
@@ -154,12 +148,12 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| top sign-off | the eighth build fails setup at SS (-32.3 ps, 63 endpoints) and hold at FF (-4.7 ps, 6 endpoints) on the packet stream pin flops, and static IR drop (2.09%) (Eighth top build, section Sign-off) |
-| packet stream pins | cause found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put five or six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each); its sign-off read the 63 inputs that miss setup with 21.4 to 45.5 ps of hold to spare. The ECO repair now cuts such buffers and moves them to SLVT within a hold margin, and a stream stage fits each input again on the ECO route's parasitics (8d5775f); the ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route. Item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit (Ninth top build). Before: the eighth build's pin flops lie 38.1 to 9.9 ps ahead of the top registers' mean at SS at global route, outside the 30 ps window at the early end; on the routed layout the worst setup path's pin flop is clocked 78.9 ps before the register that its budget counts from, and its input carries seven hold buffers (about 190 ps at SS) that the hold repairs put there for FF, where the same flops lie only 5 to 30 ps ahead of the mean; the ECO's hold repair ends short of its margin on them (RSZ-0064) (Eighth top build) |
-| core_clk skew, insertion | flat over registers and clock gates of both levels on the eighth build: 278.4 / 650.8 ps at SS (clock gates from 372.4 ps, lockup latches up to 650.8 ps), 226.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 13 at FF, where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
-| clock slew | sign-off passes at TT (47.5 ps), but through the ECO's twin drivers on 11 leaf and upper tree nets: at the eighth build's global route 72 clock pins read over 80 ps at SS on 14 nets (the register root, the last trunk buffer, a repeater's net north of the eastern partitions, upper nets of the registers' tree), so the tree stage still leaves clock nets to the ECO |
-| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches |
-| static IR drop | the eighth build's worst instance, a leaf buffer of the clock gates' tree, sits on the VDD rail just below `u_pw_check`'s SRAM, which has no via stack between x = 77.1 and 117.7 um and is fed from its ends (2.09% against 1.75%); the grid stage now keeps the core grid 1 um from the SRAMs' south and north edges, which gives every rail beside an SRAM a cut at least every 2.7 um, and checks it (the scripts of 368a230 and after; the ninth build has it, routed, but not yet signed off) (Eighth top build, section Power grid beside the SRAMs) |
+| rebuild at one commit | both levels pass the sign-off command at 4bf748c, but the top's layout was built stage by stage with the scripts of four commits (2656e9c, 3663cbd, 8d5775f, 4bf748c), and neither level has been rebuilt from an empty build folder at one commit; a top build takes about six hours from the grid stage at 12 threads (Ninth top build) |
+| packet stream pins | setup and hold pass in the ninth build's sign-off, but item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit, and the pin flops lie -38.3 to -7.1 ps from the top registers' mean at SS at global route, outside the 30 ps window at the early end. The cause, found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put four to six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each). The ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route (Eighth and Ninth top builds) |
+| core_clk skew, insertion | flat over registers and clock gates of both levels on the ninth build: 281.7 / 652.8 ps at SS (earliest `_68097_/CLK` at 371.1 ps, latest a lockup latch), 229.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 11 at FF (eighth build: 278.4 / 650.8 ps), where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
+| clock slew | sign-off passes at TT, but through the ECO's twin drivers: the ninth build's ECO split 58 clock pins over 55 ps at SS on 8 nets onto 12 twins (eighth: 68 pins on 11 nets), so the tree stage still leaves clock nets to the ECO (Ninth top build, section ECO stage) |
+| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches; ninth build: 3,954 at the tree stage, 940 at global route, 1,254 in the ECO and 22 in the stream stage, with 2,186 lockup latches |
+| flow | the ECO's clock twins and delay chains drive nets that bear their cells' names, which lose their inner nodes when parasitics are read (STA-1652): the stream stage timed 34 clock nets without their wires. The hold and final stages rename those nets; the ECO script itself is unchanged, so that make keeps this layout (Ninth top build, section Hold stage). Twice a make run rewrote the ECO stage's stamp with its unchanged hash and started the ECO again; the cause was not found (same section) |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report (the eighth build's worst lane figures are the same); the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
