@@ -332,7 +332,10 @@ A VC is eligible when
 Round robin picks one eligible VC per line slot at most, and only while the FIFO
 has room for a whole cell, counting the cells granted and not yet written. This
 limits a port to two outstanding grants. The 21-way compare is pipelined over
-several of the 48.6 core cycles of a line slot.
+several of the 48.6 core cycles of a line slot. A pick that finds the FIFO full is
+held and granted in the cycle after an entry is freed. Later slot changes and
+departures only move the earliest slot on, so the held VC stays eligible, and a
+grant or a write of T or L drops the pick.
 
 TAT advances at the cell's departure, which the core side sees through the FIFO
 read pointer, as TAT = max(TAT, departure slot) + T. Waiting in the top therefore
@@ -361,6 +364,35 @@ in the top. Register access still works, ``PORT_STATUS`` stays 1 and
 loss when pclk starts again. The pclk flag is the output of the partition's pclk
 reset synchroniser, so it falls at once when ``rst_n`` is asserted, even with
 pclk stopped.
+
+The pclk side sends a user cell word by word from its FIFO entry. The read
+pointer moves when the cell starts, and the core side takes the cell's
+departure from it. At word 8 (word 7 when the cell starts on the falling-edge
+half) the line copies words 9 to 26 into an 18-word tail register, sends the
+rest of the cell from it and frees the entry through a second Gray pointer, the
+free pointer, which alone gives the FIFO room. The FIFO holds two cells, and
+the tail register is part of the line's output stage and holds only words of a
+freed entry.
+
+The other entry holds only the next cell, so the refill of a freed entry must
+reach the pclk side by the decision edge of the slot after next, 23 pclk cycles
+(73.6 ns) after the free pointer moves, for either cell alignment. The worst
+refill waits for the rest of the arbiter's current slot and then for the six
+ports that round robin puts ahead of it. Each crossing counts its 889 ps path limit.
+
+=================================== ===================== =========
+Step                                Edges                 Time (ns)
+=================================== ===================== =========
+Free pointer to core_clk            path, 2 core_clk      2.7
+Grant flop                          1 core_clk            0.9
+Arbiter wait                        6 + 6 x 7 core_clk    42.7
+Grant flop to the write pointer     14 core_clk           12.4
+Write pointer to the slot decision  path, 3 pclk          10.5
+Total                                                     69.2
+=================================== ===================== =========
+
+A lane therefore sends an idle cell only when its port has no cell to grant or
+when the ports together ask for more than the top delivers.
 
 Line format
 -----------

@@ -3,6 +3,7 @@ FLOW_OUT ?= build/flow/$(LEVEL)
 THREADS ?= 8
 
 # kit
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVOURS := LVT RVT SLVT

@@ -3,6 +3,7 @@ module port_line
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [2*CELL_BITS-1:0]  cell_store_all,
   input  logic [1:0]              write_gray,
   input  logic                    snap_req,
@@ -18,6 +19,12 @@ module port_line
 );
 
   localparam int LAST_WORD = 26;
+
+  // The last TAIL_WORDS words of a user cell are copied into the tail register at word TAIL_COPY, and
+  // the entry is freed there rather than after its last word, so that its refill has room for the
+  // arbiter's longest wait.
+  localparam int TAIL_WORDS = 18;
+  localparam int TAIL_COPY = LAST_WORD - TAIL_WORDS;
 
   // write pointer from core_clk
   logic [1:0] write_sync;
@@ -42,7 +49,8 @@ module port_line
   logic start_low;
   logic slot_start;
   logic cell_ready;
-  logic cell_done;
+  logic tail_copy;
+  logic tail_loaded;
   logic [1:0] take_next;
   logic [1:0] free_next;
   logic [SLOT_BITS-1:0] slot_next;
@@ -51,9 +59,9 @@ module port_line
   assign start_low = word_pos == 5'(LAST_WORD);
   assign slot_start = start_high || start_low;
   assign cell_ready = write_count != take_count;
-  assign cell_done = current_user && (word_pos == 5'(LAST_WORD) || word_pos == 5'(LAST_WORD - 1));
+  assign tail_copy = current_user && (word_pos == 5'(TAIL_COPY) || word_pos == 5'(TAIL_COPY - 1));
   assign take_next = take_count + {1'b0, slot_start && cell_ready};
-  assign free_next = free_count + {1'b0, cell_done};
+  assign free_next = free_count + {1'b0, tail_copy};
   assign slot_next = slot_count + {15'd0, slot_start};
 
   always_ff @(posedge clk) begin
@@ -61,6 +69,7 @@ module port_line
       word_pos <= 5'd0;
       current_user <= 1'b0;
       current_entry <= 1'b0;
+      tail_loaded <= 1'b0;
       take_count <= 2'd0;
       free_count <= 2'd0;
       slot_count <= '0;
@@ -80,6 +89,11 @@ module port_line
       if (slot_start) begin
         current_user <= cell_ready;
         current_entry <= take_count[0];
+      end
+      if (slot_start) begin
+        tail_loaded <= 1'b0;
+      end else if (tail_copy) begin
+        tail_loaded <= 1'b1;
       end
       take_count <= take_next;
       free_count <= free_next;
@@ -114,6 +128,23 @@ module port_line
     end
   end
 
+  // tail register
+  logic tail_clk;
+  logic [TAIL_WORDS-1:0][15:0] tail;
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_copy),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    for (int index = 0; index < TAIL_WORDS; index++) begin
+      tail[index] <= half[current_entry][TAIL_COPY + index];
+    end
+  end
+
   // HEC over the current header
   logic [31:0] header;
   logic [7:0] crc;
@@ -138,6 +169,13 @@ module port_line
         5'd2: return 16'h5200;
         default: return 16'h6a6a;
       endcase
+    end
+    if (tail_loaded && index > 5'(TAIL_COPY)) begin
+      for (int word = 0; word < TAIL_WORDS; word++) begin
+        if (int'(index) == TAIL_COPY + 1 + word) begin
+          return tail[word];
+        end
+      end
     end
     case (index)
       5'd0: return half[entry][0];

@@ -274,10 +274,35 @@ module port_shaper
     end
   end
 
+  // held pick
+  // A pass's pick that finds the FIFO full is kept and granted as soon as an entry is freed. Later slot
+  // changes and departures only move the earliest slot on, so the held VC stays eligible. A grant or a
+  // write of T and L drops it.
+  logic pass_pick;
+  logic held_valid;
+  logic [4:0] held_vc;
+  logic held_grant;
+
+  assign pass_pick = !disturb && settle == 3'd0 && step == LAST_STEP && pick_found;
+  assign held_grant = held_valid && fifo_room && line_up && line_seen && !grant_valid && !gcra_write;
+
   // grant
   logic grant_now;
+  logic [4:0] grant_pick;
 
-  assign grant_now = !disturb && settle == 3'd0 && step == LAST_STEP && pick_found && fifo_room;
+  assign grant_now = held_grant || (pass_pick && fifo_room);
+  assign grant_pick = held_grant ? held_vc : pick_vc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !line_up || grant_now || gcra_write) begin
+      held_valid <= 1'b0;
+    end else if (pass_pick) begin
+      held_valid <= 1'b1;
+    end
+    if (pass_pick) begin
+      held_vc <= pick_vc;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,10 +311,10 @@ module port_shaper
     end else begin
       grant_valid <= grant_now;
       if (grant_now) begin
-        last_vc <= pick_vc;
+        last_vc <= grant_pick;
       end
     end
-    grant_vc <= pick_vc;
+    grant_vc <= grant_pick;
   end
 
   // cells granted and not yet departed

@@ -209,6 +209,7 @@ module pwe_port
   port_line u_line (
     .clk            (pclk),
     .rst_n          (line_rst_n),
+    .scan_en        (scan_en),
     .cell_store_all (cell_store_all),
     .write_gray     (write_gray),
     .snap_req       (snap_req),
