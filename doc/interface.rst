@@ -268,8 +268,8 @@ Offset         Name         Bits   Access Reset Meaning
 0x000 + 16 v   VC_OUT       15:0   RW     0     Outgoing VCI
 \                           27:16  RW     0     Outgoing VPI
 \                           29:28  RW     0     CLP rule (0 keep, 1 set, 2 clear, 3 keep)
-0x004 + 16 v   VC_GCRA      15:0   RW     0     T in slots per cell, 0 = never eligible
-\                           31:16  RW     0     L in slots
+0x004 + 16 v   VC_GCRA      13:0   RW     0     T in slots per cell, 0 = never eligible
+\                           29:16  RW     0     L in slots
 0x008 + 16 v   VC_STATE     15:0   RO     0     TAT
 \                           25:16  RO     0     Backlog
 0x00C + 16 v   VC_SENT      31:0   RO     0     Cells of VC v started on the line

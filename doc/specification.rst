@@ -342,6 +342,14 @@ and no cell in flight) whose TAT is behind the current slot gets TAT = current
 slot. This keeps an old TAT from looking like a future one when the count wraps,
 every 2.83 ms.
 
+T and L are 14 bits wide so that these compares stay inside the signed range. A
+cell is granted only while TAT - L is at or before its earliest slot, and it
+never departs earlier, so its departure leaves TAT at most T + L (32,766) slots
+ahead of the count. A VC with cells waiting is eligible while its TAT is at most
+32,764 - L slots behind the count. A VC held at T = 0 with cells waiting keeps
+its TAT, and once that falls further behind, its next cell can wait up to
+2.83 ms after T is set.
+
 FIFO and crossings
 ------------------
 

@@ -33,6 +33,9 @@ PORT_VCS = package_value("PORT_VCS")
 if not 1 <= PORT_VCS <= placer.BLOCK_ENTRIES:
     raise RuntimeError(f"{PACKAGE}: PORT_VCS = {PORT_VCS} does not fit a block of {placer.BLOCK_ENTRIES}")
 
+# width of the T and L fields of VC_GCRA
+GCRA_MASK = (1 << package_value("GCRA_BITS")) - 1
+
 COUNTERS = [
     "pkt_in", "cw_err", "cell_in", "frag", "vc_miss", "buf_full", "qlimit",
     "late", "dup", "lost", "cell_enq", "cell_deq", "timeout", "disabled",
@@ -336,8 +339,8 @@ class Engine:
             out.vpi = data >> 16 & 0xFFF
             out.clp_rule = data >> 28 & 3
         elif word == 1:
-            out.increment = data & 0xFFFF
-            out.limit = data >> 16 & 0xFFFF
+            out.increment = data & GCRA_MASK
+            out.limit = data >> 16 & GCRA_MASK
             if out.increment:
                 self.drain(queue)
 

@@ -6,10 +6,11 @@ FIFO_CELLS = 2
 class Shaper:
     """GCRA shaper and line of one partition, one step per line cell slot."""
 
-    def __init__(self, vcs=32, slot_bits=16, idle_clamp=True):
+    def __init__(self, vcs=32, slot_bits=16, gcra_bits=14, idle_clamp=True):
         self.vcs = vcs
         self.modulus = 1 << slot_bits
         self.half = self.modulus >> 1
+        self.gcra_mask = (1 << gcra_bits) - 1
         self.idle_clamp = idle_clamp
         self.increment = [0] * vcs
         self.limit = [0] * vcs
@@ -21,8 +22,8 @@ class Shaper:
         self.slot = 0
 
     def set_gcra(self, vc, increment, limit=0):
-        self.increment[vc] = increment
-        self.limit[vc] = limit
+        self.increment[vc] = increment & self.gcra_mask
+        self.limit[vc] = limit & self.gcra_mask
 
     def difference(self, a, b):
         value = (a - b) % self.modulus

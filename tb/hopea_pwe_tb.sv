@@ -520,8 +520,8 @@ module hopea_pwe_tb;
     if (address[15] && address[11:9] == 3'd0 && address[3:0] == 4'h4) begin
       port = int'(address[14:12]);
       vc = int'(address[8:4]);
-      gcra_increment[port][vc] = data[15:0];
-      gcra_limit[port][vc] = data[31:16];
+      gcra_increment[port][vc] = 16'(data[13:0]);
+      gcra_limit[port][vc] = 16'(data[29:16]);
       gcra_written[port][vc] = 1;
       theoretical_time[port][vc] = -(64'sd1 << 40);
       widest_spacing[port][vc] = 0;
@@ -2253,7 +2253,98 @@ module hopea_pwe_tb;
     rst_n_pulse();
     wait_init();
     test_group = 11;
-    wait (test_group == 13);
+    wait (test_group == 14);
   endtask
+
+  // GCRA fields at both ends of their range
+  // T and L keep bits 13:0 of their halves. the largest T and L leave a TAT T + L - 1 slots ahead of the
+  // count, which must still read as ahead, and the largest L from a TAT at the count lets a burst through
+  localparam logic [31:0] GCRA_FIELDS = 32'h3FFF_3FFF;
+  localparam int FIRST_CELL_SLOTS = 60;
+  localparam int HOLD_SLOTS = 100;
+
+  task automatic gcra_write(int port, int vc, logic [31:0] data);
+    made_write(port_address(port, 12'(vc * 16 + 4)), data);
+    read_expect(port_address(port, 12'(vc * 16 + 4)), data & GCRA_FIELDS, '1, "VC_GCRA after a wide write");
+  endtask
+
+  // until the VC has sent target cells in all, for at most the given number of line slots
+  task automatic wait_vc_cells(int port, int vc, int target, int slots);
+    int last = lane_slots[port] + slots;
+    while (cells_of_vc[port][vc] < target && lane_slots[port] < last)
+      @(negedge core_clk);
+  endtask
+
+  function automatic void expect_vc_cells(int port, int vc, int target, string what);
+    if (cells_of_vc[port][vc] != target)
+      fail($sformatf("port %0d VC %0d sent %0d cells %s, expected %0d", port, vc, cells_of_vc[port][vc], what,
+                     target));
+  endfunction
+
+  // TAT less SLOT_COUNT as a signed slot difference
+  task automatic read_tat_ahead(int port, int vc, output logic [15:0] tat, output int ahead);
+    logic [31:0] state;
+    logic [31:0] slot;
+    ahb_read(port_address(port, 12'(vc * 16 + 8)), state);
+    ahb_read(port_address(port, OFFSET_SLOT_COUNT), slot);
+    tat = state[15:0];
+    ahead = int'(signed'(16'(tat - slot[15:0])));
+  endtask
+
+  task automatic gcra_range(int port);
+    int sent [3];
+    logic [15:0] tat;
+    logic [15:0] tat_later;
+    int ahead;
+    int later;
+
+    open_made_port(port, 3, 16'd0);
+    foreach (sent[vc])
+      sent[vc] = cells_of_vc[port][vc];
+
+    // T of 40,000 keeps 7,232 and holds the second cell, then the largest L lets the rest go
+    gcra_write(port, 0, 32'd40000);
+    send_made_cells(port, 0, 32'h5800_0000, 3);
+    wait_vc_cells(port, 0, sent[0] + 1, FIRST_CELL_SLOTS);
+    wait_vc_cells(port, 0, sent[0] + 2, HOLD_SLOTS);
+    expect_vc_cells(port, 0, sent[0] + 1, $sformatf("at T = 7232 within %0d slots", HOLD_SLOTS));
+    read_tat_ahead(port, 0, tat, ahead);
+    if (ahead < 7232 - HOLD_SLOTS - 20 || ahead > 7232)
+      fail($sformatf("port %0d VC 0 TAT %0d slots ahead %0d slots after a cell at T = 7232", port, ahead,
+                     HOLD_SLOTS));
+    gcra_write(port, 0, 32'hFFFF_0000 | 32'd40000);
+    wait_vc_cells(port, 0, sent[0] + 3, 4);
+    expect_vc_cells(port, 0, sent[0] + 3, "within 4 slots of L = 16383");
+
+    // L of 40,000 keeps 7,232 and lets a burst go from a TAT at the count
+    gcra_write(port, 1, 32'd40000 << 16 | 32'd1);
+    send_made_cells(port, 1, 32'h5801_0000, 3);
+    wait_vc_cells(port, 1, sent[1] + 1, FIRST_CELL_SLOTS);
+    wait_vc_cells(port, 1, sent[1] + 3, 4);
+    expect_vc_cells(port, 1, sent[1] + 3, "at T = 1 and L = 7232");
+
+    // largest T and L, the second cell at once and TAT about T + L ahead, where the idle catch-up leaves it
+    gcra_write(port, 2, 32'hFFFF_FFFF);
+    send_made_cells(port, 2, 32'h5802_0000, 2);
+    wait_vc_cells(port, 2, sent[2] + 1, FIRST_CELL_SLOTS);
+    wait_vc_cells(port, 2, sent[2] + 2, 4);
+    expect_vc_cells(port, 2, sent[2] + 2, "at T = L = 16383");
+    read_tat_ahead(port, 2, tat, ahead);
+    if (ahead < 32766 - 20 || ahead > 32765)
+      fail($sformatf("port %0d VC 2 TAT %0d slots ahead after two cells at T = L = 16383", port, ahead));
+    later = lane_slots[port] + 20;
+    wait (lane_slots[port] >= later);
+    read_tat_ahead(port, 2, tat_later, later);
+    if (tat_later !== tat)
+      fail($sformatf("port %0d VC 2 TAT moved from %0d to %0d while idle and %0d slots ahead", port, tat,
+                     tat_later, ahead));
+    made_drain();
+  endtask
+
+  initial begin
+    wait (test_group == 13);
+    gcra_range(1);
+    test_group = 14;
+  end
 
 endmodule

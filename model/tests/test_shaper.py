@@ -1,8 +1,18 @@
+import engine
 from shaper import Shaper
 
 
 def departures(line, vc=0):
     return [slot for slot, sent in enumerate(line) if sent == vc]
+
+
+def conforms(slots, increment, limit):
+    tat = 0
+    for slot in slots:
+        if slot < tat - limit:
+            return False
+        tat = max(tat, slot) + increment
+    return True
 
 
 def test_lone_vc_t2_departs_every_two_slots():
@@ -65,3 +75,54 @@ def test_count_wrap_stalls_without_idle_clamp():
     shaper.set_gcra(0, 1)
     line = shaper.run(300, {0: [0], 200: [0]})
     assert departures(line)[1] > 250
+
+
+def test_gcra_fields_match_the_package():
+    assert Shaper().gcra_mask == engine.GCRA_MASK == 0x3FFF
+
+
+def test_gcra_fields_keep_their_low_bits():
+    shaper = Shaper()
+    shaper.set_gcra(0, 40000, 40000)
+    assert shaper.increment[0] == shaper.limit[0] == 7232
+
+
+def test_largest_t_spaces_cells():
+    shaper = Shaper(vcs=1)
+    shaper.set_gcra(0, 0x3FFF)
+    line = shaper.run(2 * 0x3FFF + 10, {0: [0] * 3})
+    assert departures(line) == [1, 1 + 0x3FFF, 1 + 2 * 0x3FFF]
+
+
+def test_largest_l_from_tat_at_count():
+    shaper = Shaper(vcs=1)
+    shaper.set_gcra(0, 1, 0x3FFF)
+    line = shaper.run(120, {100: [0] * 3})
+    assert departures(line) == [101, 102, 103]
+
+
+def test_largest_t_and_l_leave_tat_ahead():
+    shaper = Shaper(vcs=1)
+    shaper.set_gcra(0, 0x3FFF, 0x3FFF)
+    line = shaper.run(0x3FFF + 10, {0: [0] * 3})
+    slots = departures(line)
+    assert slots == [1, 2, 1 + 0x3FFF]
+    assert conforms(slots, 0x3FFF, 0x3FFF)
+
+
+def test_idle_tat_far_ahead_is_kept():
+    shaper = Shaper(vcs=1)
+    shaper.set_gcra(0, 0x3FFF, 0x3FFF)
+    shaper.run(10, {0: [0] * 2})
+    assert shaper.tat[0] == 1 + 2 * 0x3FFF
+    shaper.run(0x3FFF)
+    assert shaper.tat[0] == 1 + 2 * 0x3FFF
+
+
+def test_wide_fields_break_the_compares():
+    shaper = Shaper(vcs=2, gcra_bits=16)
+    shaper.set_gcra(0, 40000)
+    shaper.set_gcra(1, 1, 40000)
+    line = shaper.run(1000, {0: [0] * 3, 500: [1] * 3})
+    assert departures(line, 0) == [1, 2, 3]
+    assert departures(line, 1) == []

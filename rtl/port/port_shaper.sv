@@ -345,6 +345,8 @@ module port_shaper
   end
 
   // T and L, one clock gate per VC
+  // The fields keep GCRA_BITS bits, so a TAT is never more than T + L = 32,766 slots ahead of the count,
+  // inside the signed 16-bit range of the slot compares above.
   logic [PORT_VCS-1:0] gcra_enable;
 
   always_comb begin
@@ -355,7 +357,8 @@ module port_shaper
 
   for (genvar number = 0; number < PORT_VCS; number++) begin : g_gcra
     logic gcra_clk;
-    logic [31:0] stored;
+    logic [GCRA_BITS-1:0] stored_period;
+    logic [GCRA_BITS-1:0] stored_limit;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -366,14 +369,16 @@ module port_shaper
 
     always_ff @(posedge gcra_clk) begin
       if (!rst_n) begin
-        stored <= 32'd0;
+        stored_period <= '0;
+        stored_limit <= '0;
       end else begin
-        stored <= gcra_data;
+        stored_period <= gcra_data[GCRA_BITS-1:0];
+        stored_limit <= gcra_data[16 +: GCRA_BITS];
       end
     end
 
-    assign period[number] = stored[15:0];
-    assign limit[number] = stored[31:16];
+    assign period[number] = 16'(stored_period);
+    assign limit[number] = 16'(stored_limit);
   end
 
   always_comb begin

@@ -17,6 +17,9 @@ package hopea_pkg;
   localparam int SEQ_BITS = 16;
   localparam int SLOT_BITS = 16;
 
+  // GCRA T and L fields
+  localparam int GCRA_BITS = 14;
+
   // scan chains
   localparam int TOP_SCAN = 18;
   localparam int PORT_SCAN = 2;
