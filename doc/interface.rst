@@ -260,7 +260,8 @@ offset bits 11:2 on ``cfg_addr``. Unmapped offsets, and the VC registers of
 v at or above ``PORT_VCS`` (21), read 0 and ignore writes. ``CELLS_SENT`` and
 ``IDLE_SENT`` are copied from the pclk side and are at most about 20 ns old.
 While pclk is stopped, ``PORT_STATUS`` stays 1 and ``SLOT_COUNT``,
-``CELLS_SENT`` and ``IDLE_SENT`` hold their values.
+``CELLS_SENT`` and ``IDLE_SENT`` hold their values. After ``rst_n`` all four
+read 0 until the pclk side is out of reset.
 
 ============== ============ ====== ====== ===== =============================================
 Offset         Name         Bits   Access Reset Meaning

@@ -357,11 +357,11 @@ The port FIFO holds two 416-bit cells in flops and crosses from core_clk to pclk
 with Gray-coded pointers. The slot count crosses back as a Gray count, and the
 start slot of each FIFO entry is read in core_clk only after the read pointer
 that covers it has crossed. A flag that the pclk side is out of reset crosses to
-core_clk as well. Until that flag is set, the core side makes no grant and writes
-no FIFO word, and the TATs are cleared when it arrives. ``CELLS_SENT`` and
-``VC_SENT`` count a cell when it starts on the line. The pclk side's counts of
-user and idle cells are copied whole to core_clk under a handshake, so
-``CELLS_SENT`` and ``IDLE_SENT`` are at most about 20 ns old.
+core_clk as well. Until that flag is set, the core side makes no grant, writes no
+FIFO word and holds the slot count at 0, and the TATs are cleared when it
+arrives. ``CELLS_SENT`` and ``VC_SENT`` count a cell when it starts on the line.
+The pclk side's counts of user and idle cells are copied whole to core_clk under
+a handshake, so ``CELLS_SENT`` and ``IDLE_SENT`` are at most about 20 ns old.
 
 When pclk stops, the two-cell FIFO fills and grants stop, so the backlog grows
 in the top. Register access still works, ``PORT_STATUS`` stays 1 and

@@ -1078,9 +1078,11 @@ module hopea_pwe_tb;
     int paused = 5;
     logic [31:0] data;
 
+    hold_late_pclk();
     power_up();
     judge = '1;
     wait_init();
+    start_late_pclk();
 
     // first pass, cut short by rst_n
     clear_scoreboard();
@@ -1112,6 +1114,7 @@ module hopea_pwe_tb;
     read_check(port_address(late, 12'h800), 32'h0, '1);
     for (int vc = 0; vc < VCS; vc++)
       read_check(port_address(late, 12'(vc * 16 + 8)), 32'h0, '1);
+    line_reset_reads(late);
     read_counters(counter_base);
     for (int i = 0; i < COUNTERS; i++) begin
       logic [31:0] expected = i == 0 || i == 13 ? 32'd1 : 32'd0;
@@ -2254,6 +2257,35 @@ module hopea_pwe_tb;
     wait_init();
     test_group = 11;
     wait (test_group == 14);
+  endtask
+
+  // pclk side in reset
+  // port 7's pclk starts only after the first initialisation, and the late port of the resets run is stopped
+  // before rst_n, so the line-side registers are read with the pclk side never out of reset. a count left
+  // unreset since power-up shows as unknown at gate level, but in verilator only with random initial values
+  localparam int LATE_PCLK_PORT = 7;
+
+  task automatic hold_late_pclk();
+    pclk_run[LATE_PCLK_PORT] = 0;
+  endtask
+
+  task automatic start_late_pclk();
+    line_reset_reads(LATE_PCLK_PORT);
+    pclk_run[LATE_PCLK_PORT] = 1;
+  endtask
+
+  task automatic line_reset_reads(int port);
+    logic [31:0] data;
+
+    ahb_read(ADDR_STATUS, data);
+    if (data[8 + port])
+      fail($sformatf("STATUS shows port %0d running with its pclk side in reset", port));
+    read_expect(port_address(port, 12'h800), 32'd0, '1, "PORT_STATUS with the pclk side in reset");
+    read_expect(port_address(port, 12'h808), 32'd0, '1, "CELLS_SENT with the pclk side in reset");
+    read_expect(port_address(port, 12'h80C), 32'd0, '1, "IDLE_SENT with the pclk side in reset");
+    read_expect(port_address(port, OFFSET_SLOT_COUNT), 32'd0, '1, "SLOT_COUNT with the pclk side in reset");
+    for (int vc = 0; vc < VCS; vc++)
+      read_expect(port_address(port, 12'(vc * 16 + 12)), 32'd0, '1, "VC_SENT with the pclk side in reset");
   endtask
 
   // GCRA fields at both ends of their range

@@ -97,9 +97,15 @@ module pwe_port
     .q   (slot_gray_sync)
   );
 
+  // The synchroniser holds an old or unknown count until the pclk side leaves reset, which a stopped
+  // pclk delays indefinitely, so the count is held at 0 while the pclk flag is low.
   always_ff @(posedge core_clk) begin
-    for (int i = 0; i < SLOT_BITS; i++) begin
-      slot_now[i] <= ^(slot_gray_sync >> i);
+    if (!line_up) begin
+      slot_now <= '0;
+    end else begin
+      for (int i = 0; i < SLOT_BITS; i++) begin
+        slot_now[i] <= ^(slot_gray_sync >> i);
+      end
     end
   end
 
