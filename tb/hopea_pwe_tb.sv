@@ -2329,6 +2329,7 @@ module hopea_pwe_tb;
     logic [15:0] tat_later;
     int ahead;
     int later;
+    bit built;
 
     open_made_port(port, 3, 16'd0);
     foreach (sent[vc])
@@ -2371,6 +2372,21 @@ module hopea_pwe_tb;
       fail($sformatf("port %0d VC 2 TAT moved from %0d to %0d while idle and %0d slots ahead", port, tat,
                      tat_later, ahead));
     made_drain();
+
+    // every VC keeps exactly both fields, and from the first VC that reads 0 on, the VCs are not built
+    built = 1;
+    for (int vc = 0; vc < VCS; vc++) begin
+      logic [15:0] address = port_address(port, 12'(vc * 16 + 4));
+      logic [31:0] data;
+      made_write(address, '1);
+      ahb_read(address, data);
+      if (data == 32'd0 && vc > 2)
+        built = 0;
+      if (data !== (built ? GCRA_FIELDS : 32'd0))
+        fail($sformatf("port %0d VC %0d VC_GCRA reads %08h after a write of ones", port, vc, data));
+      made_write(address, 32'd0);
+      read_expect(address, 32'd0, '1, "VC_GCRA after a write of 0");
+    end
   endtask
 
   initial begin
