@@ -345,6 +345,14 @@ and no cell in flight) whose TAT is behind the current slot gets TAT = current
 slot. This keeps an old TAT from looking like a future one when the count wraps,
 every 2.83 ms.
 
+T and L are 14 bits wide so that these compares stay inside the signed range. A
+cell is granted only while TAT - L is at or before its earliest slot, and it
+never departs earlier, so its departure leaves TAT at most T + L (32,766) slots
+ahead of the count. A VC with cells waiting is eligible while its TAT is at most
+32,764 - L slots behind the count. A VC held at T = 0 with cells waiting keeps
+its TAT, and once that falls further behind, its next cell can wait up to
+2.83 ms after T is set.
+
 FIFO and crossings
 ------------------
 
@@ -352,11 +360,11 @@ The port FIFO holds two 416-bit cells in flops and crosses from core_clk to pclk
 with Gray-coded pointers. The slot count crosses back as a Gray count, and the
 start slot of each FIFO entry is read in core_clk only after the read pointer
 that covers it has crossed. A flag that the pclk side is out of reset crosses to
-core_clk as well. Until that flag is set, the core side makes no grant and writes
-no FIFO word, and the TATs are cleared when it arrives. ``CELLS_SENT`` and
-``VC_SENT`` count a cell when it starts on the line. The pclk side's counts of
-user and idle cells are copied whole to core_clk under a handshake, so
-``CELLS_SENT`` and ``IDLE_SENT`` are at most about 20 ns old.
+core_clk as well. Until that flag is set, the core side makes no grant, writes no
+FIFO word and holds the slot count at 0, and the TATs are cleared when it
+arrives. ``CELLS_SENT`` and ``VC_SENT`` count a cell when it starts on the line.
+The pclk side's counts of user and idle cells are copied whole to core_clk under
+a handshake, so ``CELLS_SENT`` and ``IDLE_SENT`` are at most about 20 ns old.
 
 When pclk stops, the two-cell FIFO fills and grants stop, so the backlog grows
 in the top. Register access still works, ``PORT_STATUS`` stays 1 and
