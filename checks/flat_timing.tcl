@@ -216,8 +216,11 @@ if {$unannotated} {
 # constraints
 set constraints [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set sdc $constraints/hopea_pwe.$mode.sdc
-if {![file isfile $sdc]} {
-  fail "missing constraints $sdc"
+set flat_sdc $constraints/hopea_pwe.flat.sdc
+foreach file [list $sdc $flat_sdc] {
+  if {![file isfile $file]} {
+    fail "missing constraints $file"
+  }
 }
 set clock_tree_built 1
 
@@ -239,6 +242,7 @@ unset_disable_timing $partition_pins
 if {[llength $sram_clocks]} {
   unset_case_analysis $sram_clocks
 }
+read_sdc $flat_sdc
 
 # port budgets by clock
 if {[array exists ::clock_arrival::chosen]} {
@@ -249,20 +253,70 @@ if {[array exists ::clock_arrival::chosen]} {
   }
 }
 
-# partition crossings
-# The top's SDC sees each partition as a block, so the partition's own crossing exceptions
-# are repeated here for every pclk. Without them the FIFO, slot count and reset flag
-# crossings are timed as synchronous paths between unrelated clocks.
-foreach clock [names [get_clocks -quiet pclk*]] {
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $clock]
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $clock]
-  set_false_path -hold -from [get_clocks $clock] -to [get_clocks core_clk]
-}
-
 puts "flat_timing: $scene, [llength $partitions] partitions, [llength [get_cells -hierarchical *]] instances,\
   $gate_arcs clock gate arcs without condition"
 set missed {}
+
+# crossings
+# A generated clock belongs to the domain of the clock at its source pin, which OpenSTA gives
+# only through write_sdc.
+set written $work/constraints_[string map {" " _} $scene].sdc
+write_sdc -no_timestamp $written
+set handle [open $written]
+set generated {}
+foreach line [split [read $handle] \n] {
+  if {[string match create_generated_clock* $line]} {
+    if {![regexp {\-name (\S+) .*-source \[get_(?:ports|pins) \{?([^\]\}]+)\}?\]} $line -> clock source]} {
+      fail "cannot read the generated clock in '$line' of $written"
+    }
+    dict set generated $clock [string trim $source]
+  }
+}
+close $handle
+set domains {}
+foreach clock [names [all_clocks]] {
+  dict set domains $clock $clock
+}
+for {set pass 0} {$pass < [dict size $generated]} {incr pass} {
+  dict for {clock source} $generated {
+    foreach master [names [all_clocks]] {
+      if {$master ne $clock && $source in [names [get_property [get_clocks $master] sources]]} {
+        dict set domains $clock [dict get $domains $master]
+      }
+    }
+  }
+}
+
+# Every path between two domains must be bounded by a max delay and have no hold check. OpenSTA
+# groups max-delay paths apart from the capture clock's group, so any path that one search
+# returns outside that group is timed as a single-cycle path.
+set bounded 0
+foreach domain [lsort -unique [dict values $domains]] {
+  set inside [dict keys [dict filter $domains value $domain]]
+  set outside [dict keys [dict filter $domains script {clock root} { expr {$root ne $domain} }]]
+  if {![llength $outside]} {
+    continue
+  }
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -from [get_clocks $inside] -to [get_clocks $outside] \
+        -group_path_count 1 -endpoint_path_count 1] {
+      if {$side eq "max" && [$path is_path_delay]} {
+        incr bounded
+        continue
+      }
+      set edge [$path target_clk_edge]
+      set capture [expr {$edge eq "NULL" || $edge eq "" ? "an output" : [get_name [$edge clock]]}]
+      set ends "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+      if {$side eq "max"} {
+        lappend missed "crossing from $domain to $capture is timed as a single-cycle path, $ends"
+      } else {
+        lappend missed "crossing from $domain to $capture has a hold check, $ends"
+      }
+    }
+  }
+}
+puts "flat_timing: $scene: [dict size $domains] clocks in [llength [lsort -unique [dict values $domains]]] domains,\
+  crossings from $bounded domains bounded by a max delay"
 
 # slack by clock
 # Paths are taken in slack order over every path group, because the first group returned

@@ -66,6 +66,16 @@ if grep -q "sram_early/clk leads" "$work/flat_timing_sram.log"; then
   echo "selftest: flat_timing_sram failed the SRAM inside its window"
   failures=$((failures + 1))
 fi
+crossing=(env MODE=func CORNER=SS TOP_NETLIST=$cases/flat_crossing/hopea_pwe.v
+  TOP_SPEF_SS=$cases/flat_crossing/hopea_pwe.spef SDC_DIR=$cases/flat_crossing)
+expect_failure flat_timing_crossing "crossing from core_clk to pclk0 is timed as a single-cycle path" \
+  "${crossing[@]}" sta -no_init -exit checks/flat_timing.tcl
+expect_failure flat_timing_crossing_hold "crossing from core_clk to pclk0 has a hold check" \
+  "${crossing[@]}" sta -no_init -exit checks/flat_timing.tcl
+if grep -q "crossing from pclk0" "$work/flat_timing_crossing.log"; then
+  echo "selftest: flat_timing_crossing failed the bounded crossing from pclk0"
+  failures=$((failures + 1))
+fi
 expect_failure lane_report "outside the window" \
   sta -no_init -exit checks/lane_report.tcl
 expect_failure lane_datasheet "rows missing" \

@@ -27,6 +27,7 @@ views=(
   pwe_port_FF.spef "$port/pwe_port_FF.spef"
   hopea_pwe.func.sdc constraints/hopea_pwe.func.sdc
   hopea_pwe.shift.sdc constraints/hopea_pwe.shift.sdc
+  hopea_pwe.flat.sdc constraints/hopea_pwe.flat.sdc
   pwe_port.func.sdc constraints/pwe_port.func.sdc
   pwe_port.shift.sdc constraints/pwe_port.shift.sdc
 )

@@ -161,14 +161,13 @@ if {[llength $held]} {
   unset_case_analysis $held
 }
 
-# The partition's own crossing exceptions are repeated for every pclk, as the flat check does,
-# in both sessions so that the two differ only by the view.
-foreach clock [lmap clock [get_clocks -quiet pclk*] { get_name $clock }] {
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $clock]
-  set_max_delay 889 -ignore_clock_latency -from [get_clocks $clock] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $clock]
-  set_false_path -hold -from [get_clocks $clock] -to [get_clocks core_clk]
+# The flat constraints are read in both sessions, as the flat check reads them, so that the two
+# differ only by the view.
+set flat_sdc $root/constraints/hopea_pwe.flat.sdc
+if {![file isfile $flat_sdc]} {
+  fail "$scene: missing constraints $flat_sdc"
 }
+read_sdc $flat_sdc
 
 set references {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {

@@ -1,0 +1,1 @@
+# pclk0 is asynchronous to core_clk by clock groups in this case
