@@ -50,8 +50,11 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/pwe_port.toml --early build/flow/pwe_port/5_place.odb --out build/ci/pwe_port.early
 	$(SIGNOFF) run signoff/hopea_pwe.toml -D partition=ports --early build/flow/hopea_pwe/1_synth.v --out build/ci/hopea_pwe.early
 
+# CI builds the top through synthesis alone, so its settings are judged on the synthesised ports.
+# Its floorplan database needs the routed partition's views and is judged in the whole sign-off.
 ci-checks: ci-flow
 	$(MAKE) LEVEL=pwe_port check-floorplan
+	$(MAKE) LEVEL=hopea_pwe check-settings
 	bash checks/selftest.sh
 	bash tests/proofs/mutants/run.sh
 
@@ -69,6 +72,8 @@ signoff:
 	$(SIGNOFF) run signoff/pwe_port.toml -j $(JOBS) --out build/signoff/pwe_port
 	$(MAKE) LEVEL=hopea_pwe THREADS=$(JOBS) gds report
 	$(SIGNOFF) run signoff/hopea_pwe.toml -j $(JOBS) --out build/signoff/hopea_pwe
+	$(MAKE) LEVEL=pwe_port check-floorplan
+	$(MAKE) LEVEL=hopea_pwe check-floorplan
 	checks/reset_xcheck $(TOP)/1_synth.v $(PORT)/1_synth.v
 	checks/scan_shift $(TOP)/6_final.v $(PORT)/6_final.v
 	env $(OWN_CHECK_ENV) sta -no_init -exit checks/flat_timing.tcl

@@ -89,6 +89,37 @@ expect_failure level_figures "channel_um .*FAIL" \
 expect_failure handoff_input "missing input" \
   bash scripts/handoff.sh $work/absent $work/absent $work/handoff
 
+# floorplan check, on a top that breaks the plan, and on settings that break the rules
+floorplan=(make -s --no-print-directory LEVEL=hopea_pwe check-floorplan CHECK_DB=$cases/floorplan_top.def
+  MACRO_LEFS="$cases/pwe_port_outline.lef $lef/fakeram7_256x32.lef")
+expect_failure floorplan_lane_order "lane 1 starts at x = 20.000 um, west of the east end of lane 0" "${floorplan[@]}"
+expect_failure floorplan_pclk "pclk1 stands 5.000 um from the nearest pin of lane 1" "${floorplan[@]}"
+# pclk0 stands exactly one lane pitch from its lane and must pass
+if grep -q "pclk0 stands" "$work/floorplan_pclk.log"; then
+  echo "selftest: floorplan_pclk failed pclk0, which is beside its lane"
+  failures=$((failures + 1))
+fi
+expect_failure floorplan_side "pin pkt_valid on the south edge, planned north" "${floorplan[@]}"
+expect_failure floorplan_layer "pin ahb_hsel on M8, above M7" "${floorplan[@]}"
+expect_failure floorplan_orient "macro u_sram in R270, planned R0 MX" "${floorplan[@]}"
+expect_failure floorplan_halo "macro u_port1 has no keep-out" "${floorplan[@]}"
+expect_failure floorplan_keep_out "cell intruder inside the keep-out of u_port0" "${floorplan[@]}"
+expect_failure floorplan_count "2 instances of pwe_port, planned 8" "${floorplan[@]}"
+expect_failure floorplan_chain_end "chain 1 ends on the synchroniser stage first" "${floorplan[@]}"
+# chain 0 ends on a flop that takes hclk data without a second stage, which is no synchroniser
+if grep -q "chain 0 ends on" "$work/floorplan_chain_end.log"; then
+  echo "selftest: floorplan_chain_end failed chain 0, which ends on no synchroniser"
+  failures=$((failures + 1))
+fi
+settings=(make -s --no-print-directory LEVEL=hopea_pwe check-settings CHECK_NETLIST=$cases/floorplan_ports.v)
+if ! "${settings[@]}" > "$work/floorplan_settings_plan.log" 2>&1; then
+  echo "selftest: floorplan_settings_plan failed the committed settings, see $work/floorplan_settings_plan.log"
+  failures=$((failures + 1))
+fi
+expect_failure floorplan_settings_side "pin pclk0 planned on the north edge, the rules put it on the south edge" \
+  "${settings[@]}" PIN_SIDES_hopea_pwe='north "pkt_* pclk*" south "txd* txsoc* txpar* txc*" west "ahb_* core_clk hclk rst_n scan_*"'
+expect_failure floorplan_settings_layer "TOP_LAYER is M8, the rules give M7" "${settings[@]}" TOP_LAYER_hopea_pwe=M8
+
 # lane monitor assertions, on lanes that send from the wrong pclk edge
 expect_failure lane_word_edge "lane_word_edge" \
   checks/lane_bench --work "$work" checks/lane_cases/late_word.sv

@@ -69,6 +69,9 @@ TOP_SUPPLY_LAYER_pwe_port := M6
 TOP_SUPPLY_LAYER_hopea_pwe := M9
 MACRO_HALO := 2.0
 MACRO_ORIENT := R0 MX
+# blocks placed at each level, by master pattern and count
+MACROS_pwe_port :=
+MACROS_hopea_pwe := pwe_port 8 fakeram* 12 fakeregfile* 2
 
 # scan and placement
 SCAN_CHAINS_pwe_port := core_clk 0 pclk 1
@@ -173,7 +176,7 @@ STAMP := python3 scripts/stamp.py
 settings = $(filter-out THREADS=%,$(1))
 CONSTRAINTS := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
-.PHONY: synth floorplan pdn scan place cts route eco stream hold finish gds views abstract report check-floorplan flow-clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco stream hold finish gds views abstract report check-floorplan check-settings flow-clean FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -295,12 +298,19 @@ $(FLOW_OUT)/6_final.func.ss.rpt: $(FLOW_OUT)/final_report.stamp
 	done
 
 CHECK_ENV = $(FLOORPLAN_ENV) PIN_SIDES='$(PIN_SIDES_$(LEVEL))' TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
-  TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER_$(LEVEL)) MACRO_HALO=$(MACRO_HALO) MACRO_ORIENT="$(MACRO_ORIENT)" \
-  SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))"
+  TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER_$(LEVEL)) PARTITION_LAYER=$(TOP_LAYER_pwe_port) MACRO_HALO=$(MACRO_HALO) \
+  MACRO_ORIENT="$(MACRO_ORIENT)" MACROS="$(MACROS_$(LEVEL))" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))"
 
-# The check reads the placed design as it stands and fails when it is missing.
+# The check reads the placed design as it stands and fails when it is missing. CHECK_DB can name
+# another database, or a DEF that is read with the level's LEF files.
+CHECK_DB ?= $(FLOW_OUT)/5_place.odb
 check-floorplan:
-	env $(CHECK_ENV) openroad -no_init -exit scripts/check_floorplan.tcl
+	env $(CHECK_ENV) DATABASE=$(CHECK_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The settings alone, on the ports of the synthesised netlist, where no layout exists yet.
+CHECK_NETLIST ?= $(FLOW_OUT)/1_synth.v
+check-settings:
+	env $(CHECK_ENV) NETLIST=$(CHECK_NETLIST) openroad -no_init -exit scripts/check_floorplan.tcl
 
 flow-clean:
 	rm -rf $(FLOW_OUT)

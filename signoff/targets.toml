@@ -21,3 +21,6 @@ insertion_ns = 0.595
 
 [lane]
 window_ns = 0.070
+
+[floorplan]
+pclk_beside_um = 0.912
