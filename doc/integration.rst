@@ -359,11 +359,19 @@ File                     Made by                            Rests on
 ``hopea_pwe.shift.sdc``,                                    command for ``at_mean_arrival``
 ``pwe_port.func.sdc``,
 ``pwe_port.shift.sdc``
+``hopea_pwe.flat.sdc``   the committed constraints          the clocks of either top mode file
 ======================== ================================== ========================================
 
 The hand-off has no abstract of the top. The flow writes neither a LEF nor a
 timing model of ``hopea_pwe``, so the chip must place the block from its GDS
-and time it from its netlist, parasitics and constraints.
+and time it from its netlist, parasitics and constraints. A flat run reads
+``hopea_pwe.flat.sdc`` after ``hopea_pwe.func.sdc`` or ``hopea_pwe.shift.sdc``.
+It bounds the crossings between core_clk and each pclkN inside the partitions
+to one core cycle (889 ps max delay without clock latency, no hold check). The
+top's mode files time the partitions through their views and do not name these
+paths, so without it a flat run times them as single-cycle paths between an
+889 ps and a 3,200 ps clock. The project's flat timing check reads the same
+file.
 
 Limits of the views
 -------------------

@@ -623,11 +623,15 @@ its start slots, the slot count, the pclk flag, the line counters and the reset
 synchronisers. The SDC bounds each crossing with ``set_max_delay
 -ignore_clock_latency`` of one core_clk period and removes its hold check with
 ``set_false_path -hold``, and it declares no clock groups. The reset pins are
-bounded at 1.6 ns in the same way. The lane outputs are checked against txc in
-the same edge with a multicycle of 0 for setup and -1 for hold, and the paths
-from a pclk rising edge to a txc falling edge and the reverse are false. These
-exceptions rest on three assertions of the testbench's lane monitor, which are
-checked on every port once the pclk side is out of reset.
+bounded at 1.6 ns in the same way. The core_clk and pclk crossings lie inside
+the partition, so the top's mode files, which time the partitions through their
+views, do not name them. A flat run of the top reads ``hopea_pwe.flat.sdc``
+after either mode's file, which bounds them for every pclkN in the same way. The
+lane outputs are checked against txc in the same edge with a multicycle of 0 for
+setup and -1 for hold, and the paths from a pclk rising edge to a txc falling
+edge and the reverse are false. These exceptions rest on three assertions of the
+testbench's lane monitor, which are checked on every port once the pclk side is
+out of reset.
 
 ==================================================== ====================
 Exception                                            Assertion
@@ -778,11 +782,15 @@ edge in port order at y = 8.64 um and x = 11.088 + 72.144 n um, with 10 um
 channels between them. 8.64 um is a whole number of rows and of M4 and M6
 pitches, and the channel below the partitions holds a few rows of cells. Lane
 N's pins and pclkN sit on the die's south edge straight under the partition's
-own lane pins, on M5. Each lane line is the partition's output buffer, one
-top port buffer (BUFx4f_ASAP7_75t_SL) in the bottom row straight under the
-partition pin, and the wire to the pin. The buffers are fixed and, like the
-nets on both sides, do-not-touch, so that every line keeps the same cell and
-nearly the same wire.
+own lane pins, on M5. The partition spreads its 20 lane pins (txd[15] to txd[8],
+txsoc, txc, pclk, txpar, txd[7] to txd[0]) at a pitch of 19 M5 tracks, 0.912 um,
+so pclkN stands 0.912 um from txcN and from txparN. pclkN counts as beside its
+lane when its pin centre lies at most 0.912 um from the centre of a pin of lane N.
+Lane N+1 starts east of the last pin of lane N. Each lane line is the
+partition's output buffer, one top port buffer (BUFx4f_ASAP7_75t_SL) in the
+bottom row straight under the partition pin, and the wire to the pin. The
+buffers are fixed and, like the nets on both sides, do-not-touch, so that every
+line keeps the same cell and nearly the same wire.
 
 The north band holds the eight banks in one row at the centre (R0, at
 y = 144.336 um), group 0 from x = 185.808 to 277.968 um and group 1 from

@@ -659,3 +659,14 @@ overflow, DRC the router's markers.
      - 57,020
      - 161,394 um2 die
      - hopea_pwe_ninth_build.rst
+   * - hopea_pwe
+     - 2f851cb
+     - trial placement on an abstract of the placed, unrouted partition; floorplan check passes every item (before: chain 1 end failed, lanes and pclk not judged); not a layout of record
+     -
+     -
+     -
+     -
+     -
+     -
+     - 161,394 um2 die
+     - floorplan_check_top.rst

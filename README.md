@@ -155,6 +155,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches; ninth build: 3,954 at the tree stage, 940 at global route, 1,254 in the ECO and 22 in the stream stage, with 2,186 lockup latches |
 | flow | the ECO's clock twins and delay chains drive nets that bear their cells' names, which lose their inner nodes when parasitics are read (STA-1652): the stream stage timed 34 clock nets without their wires. The hold and final stages rename those nets; the ECO script itself is unchanged, so that make keeps this layout (Ninth top build, section Hold stage). Twice a make run rewrote the ECO stage's stamp with its unchanged hash and started the ECO again; the cause was not found (same section) |
 | tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
+| floorplan check at the top | the check holds the top's placed database to its pin sides, lane order, pclk positions, routing layers, block orientations and keep-outs, and chains, in `make signoff`. It has not run on a placement of the flow's own: on a trial placement of the current RTL, built on an abstract of the placed, unrouted partition, every item passes (lanes in port order, each pclk 0.912 um from its lane, 22 blocks with their 2 um keep-outs clear) (Floorplan check of the top and flat crossings). In CI it judges the top's settings alone |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report (the eighth build's worst lane figures are the same); the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
 ## Repository
@@ -185,10 +186,10 @@ sign-off and is needed for every check below.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the sign-off command's function checks on both levels, the partition's flow through placement, the top's synthesis, early sign-off runs of both levels, the floorplan and scan check, the own checks' self-tests and the mutation proofs |
+| `make ci` | the test command: model tests, the sign-off command's function checks on both levels, the partition's flow through placement, the top's synthesis, early sign-off runs of both levels, the floorplan and scan check of the partition's placement and of the top's settings, the own checks' self-tests and the mutation proofs |
 | `make LEVEL=pwe_port place` | partition from RTL to a placed database in `build/flow/pwe_port/` |
 | `make LEVEL=hopea_pwe place` | the top through placement (rebuilds the partition's views first) |
-| `make signoff` | every level to GDS, the sign-off command on each, then the own checks (hours; outside CI) |
+| `make signoff` | every level to GDS, the sign-off command on each, then the own checks, the floorplan check of both placed levels among them (hours; outside CI) |
 | `make handoff` | the hand-off views from what `make signoff` leaves, into `build/handoff/` |
 | `make model` | both Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
