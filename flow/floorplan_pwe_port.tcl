@@ -115,7 +115,7 @@ proc clock_sinks {net} {
 set line_cells [lmap inst [clock_sinks [[$block findBTerm pclk] getNet]] {
   expr {[$inst getGroup] eq "NULL" ? $inst : [continue]}
 }]
-set rows 18
+set rows 30
 set line_left [expr {round(($lane_start - 11.0) * $dbu)}]
 set line_right [expr {round(($lane_start + 31.0) * $dbu)}]
 set line_bottom [expr {[$core yMin] + round(8 * 0.27 * $dbu)}]
