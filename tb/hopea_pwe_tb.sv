@@ -1225,7 +1225,6 @@ module hopea_pwe_tb;
 
     ahb_lock();
     for (int cycle = 0; cycle < 10; cycle++) begin
-      realtime fall;
       fork
         ahb_transfer(0, PORT_WINDOW + 16'h0800, 32'h0, 3'd2, data, error);
         begin
@@ -1233,13 +1232,11 @@ module hopea_pwe_tb;
           repeat (cycle)
             @(negedge hclk);
           ahb_hresetn = 1'b0;
-          fall = $realtime;
+          #(HRESETN_LENGTH - 1.0);
+          @(negedge hclk);
+          ahb_hresetn = 1'b1;
         end
       join
-      if ($realtime - fall < HRESETN_LENGTH)
-        #(HRESETN_LENGTH - ($realtime - fall));
-      @(negedge hclk);
-      ahb_hresetn = 1'b1;
       ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, data, error, 1);
       if (error || data !== ID_VALUE)
         fail($sformatf("ID access in the first cycle after ahb_hresetn gave %08h, %s", data,
@@ -1664,8 +1661,8 @@ module hopea_pwe_tb;
 
       // the master sees the last rising edge of a transfer half a cycle later
       done_before = done - HCLK_PERIOD / 2.0 < fall;
-      if (edges == 0 && error)
-        fail($sformatf("transfer on the first hclk edge of %s answered ERROR", kind.name()));
+      if (edges == 0 && error != core_side)
+        fail($sformatf("transfer on the first hclk edge of %s answered %s", kind.name(), error ? "ERROR" : "OKAY"));
       if (edges != 0 && !done_before && !error)
         fail($sformatf("transfer cut by %s after %0d hclk edges answered OKAY", kind.name(), edges));
 
@@ -1686,7 +1683,7 @@ module hopea_pwe_tb;
         continue;
       end
       ahb_read(target, data);
-      if (!(data === new_value && (done_before || edges >= 2) || data === old_value && !done_before))
+      if (!(data === new_value && (done_before || edges != 1) || data === old_value && !done_before && edges != 0))
         fail($sformatf("write cut by ahb_hresetn after %0d hclk edges left %08h (old %08h, new %08h)", edges, data,
                        old_value, new_value));
     end
@@ -1869,14 +1866,13 @@ module hopea_pwe_tb;
 
     // traffic and counters run through ahb_hresetn
     if (kind == TRIAL_HRESETN) begin
-      bit ignored = fall <= taken && fall > taken - HCLK_PERIOD;
+      bit held = fall <= taken && fall > taken - HCLK_PERIOD;
       if (late_error)
         fail("write started in ahb_hresetn answered ERROR");
       read_check(ADDR_SWEEP_LIMIT, 32'h77, '1);
       ahb_write(ADDR_SWEEP_LIMIT, 32'h0);
       ahb_read(cut_target, data);
-      if (data !== 32'd0 && data !== cut_value || !cut_error && !ignored && data !== cut_value ||
-          ignored && data !== 32'd0)
+      if (data !== 32'd0 && data !== cut_value || !cut_error && data !== cut_value || held && cut_error)
         fail($sformatf("write cut by ahb_hresetn left %08h (%s)", data, cut_error ? "ERROR" : "OKAY"));
       made_drain();
       read_counters(counters);
@@ -1955,12 +1951,180 @@ module hopea_pwe_tb;
     test_group = 4;
   end
 
+  // transfers at the start of a reset
+  // the master drives the address phase in the cycle in which the reset falls, so the first hclk edge of the
+  // reset samples it
+  localparam logic [15:0] ADDR_MAP_83 = 16'h2800 + 16'(4 * 83);
+
+  task automatic transfer_at_reset_start(bit write, bit core_side, logic [31:0] wdata, output logic [31:0] rdata,
+                                         output bit error);
+    logic [31:0] data;
+    bit answer;
+
+    ahb_lock();
+    fork
+      ahb_transfer(write, ADDR_MAP_83, wdata, 3'd2, data, answer);
+      begin
+        @(negedge hclk);
+        #(HCLK_PERIOD / 4.0);
+        if (core_side) begin
+          rst_n = 1'b0;
+          judge = '0;
+          #(RST_N_LENGTH);
+          rst_n = 1'b1;
+          judge = '1;
+        end else begin
+          ahb_hresetn = 1'b0;
+          #(HRESETN_LENGTH - 1.0);
+          @(negedge hclk);
+          ahb_hresetn = 1'b1;
+        end
+      end
+    join
+    ahb_unlock();
+    rdata = data;
+    error = answer;
+  endtask
+
+  // ahb_hresetn alone holds the transfer and makes it after the reset. rst_n puts the core side in reset behind
+  // the held transfer, which then gets ERROR.
+  task automatic reset_start_transfers();
+    for (int step = 0; step < 4; step++) begin
+      bit write = step % 2 == 0;
+      bit core_side = step >= 2;
+      string kind = write ? "write" : "read";
+      string reset = core_side ? "rst_n" : "ahb_hresetn";
+      string what = {kind, " sampled on the first edge of ", reset};
+      logic [31:0] data;
+      bit error;
+
+      if (write)
+        ahb_write(ADDR_MAP_83, 32'h1F);
+      read_check(ADDR_ID, ID_VALUE, '1);
+      transfer_at_reset_start(write, core_side, 32'h0A, data, error);
+      if (core_side) begin
+        if (!error)
+          fail($sformatf("%s answered OKAY with %08h", what, data));
+        wait_init();
+      end else if (error || !write && data !== 32'h0A) begin
+        fail($sformatf("%s gave %08h, %s", what, data, error ? "ERROR" : "OKAY"));
+      end
+      if (write)
+        read_expect(ADDR_MAP_83, core_side ? 32'h0 : 32'h0A, '1, what);
+    end
+
+    // the reset falls while the OKAY of a read is on the bus, which the master samples just before the next edge
+    for (int step = 0; step < 2; step++) begin
+      bit core_side = step == 1;
+      string reset = core_side ? "rst_n" : "ahb_hresetn";
+      logic [31:0] data;
+      bit error;
+
+      ahb_lock();
+      ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, data, error);
+      if (core_side) begin
+        rst_n = 1'b0;
+        judge = '0;
+      end else begin
+        ahb_hresetn = 1'b0;
+      end
+      #(HCLK_PERIOD / 2.0 - 0.1);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== ID_VALUE)
+        fail($sformatf("OKAY on the bus when %s fell became ready %b, resp %b, data %08h", reset, ahb_hreadyout,
+                       ahb_hresp, ahb_hrdata));
+      @(negedge hclk);
+      #(core_side ? RST_N_LENGTH : HRESETN_LENGTH);
+      rst_n = 1'b1;
+      ahb_hresetn = 1'b1;
+      judge = '1;
+      ahb_unlock();
+      if (core_side)
+        wait_init();
+    end
+  endtask
+
+  // ahb_hresetn during a long PW table read
+  // a release walk holds back the hold answers of two PWs, so neither entry line is free and the read of a
+  // third PW waits. the reset cuts the read and the next read must get its own answer. the queue limit of 0
+  // drops every released cell, so nothing reaches the lane.
+  localparam int WALK_CELLS = 160;
+
+  task automatic hresetn_cuts_long_access(int port);
+    int walker = made_pw(port);
+    int first_held = 40;
+    int second_held = 41;
+    int waiting = 46;
+    int enabled [4] = '{walker, first_held, second_held, waiting};
+    int entry = 32 * port;
+    logic [31:0] word_0 = 32'h10 | 32'(port << 1 | 1);
+    logic [415:0] atm_cells [$];
+    logic [31:0] data;
+    bit error;
+    realtime rise;
+
+    made_traffic_start();
+    foreach (enabled[i])
+      made_write(pw_word(enabled[i], 0), 32'(port << 1 | 1));
+    made_write(16'h2000 + 16'(8 * entry), {4'd0, 12'(port), 16'(MADE_VCI)});
+    made_write(16'h2004 + 16'(8 * entry), 32'(walker));
+
+    make_packet(walker, 16'd100, '{});
+    make_packet(first_held, 16'd10, '{});
+    make_packet(second_held, 16'd10, '{});
+    atm_cells.delete();
+    for (int i = 0; i < WALK_CELLS; i++)
+      atm_cells.push_back(made_cell(port, 0, 32'h5900_0000, i));
+    make_packet(walker, 16'd102, atm_cells);
+    make_packet(walker, 16'd101, '{made_cell(port, 0, 32'h5901_0000, 0)});
+    make_packet(first_held, 16'd12, '{});
+    make_packet(second_held, 16'd12, '{});
+    packet_allowance = packet_count;
+    while (!stream_done())
+      @(negedge core_clk);
+    repeat (20)
+      @(negedge core_clk);
+
+    ahb_lock();
+    fork
+      ahb_transfer(0, pw_word(waiting, 0), 32'h0, 3'd2, data, error);
+      begin
+        @(negedge hclk);
+        #(60.0);
+        ahb_hresetn = 1'b0;
+        #(HRESETN_LENGTH - 1.0);
+        @(negedge hclk);
+        ahb_hresetn = 1'b1;
+        rise = $realtime;
+      end
+    join
+    if (!error)
+      fail($sformatf("PW read cut by ahb_hresetn answered OKAY with %08h", data));
+    ahb_transfer(0, ADDR_ID, 32'h0, 3'd2, data, error, 1);
+    ahb_unlock();
+    $display("ID read after ahb_hresetn cut a PW read behind a release walk answered after %0.1f ns",
+             $realtime - rise);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID read after ahb_hresetn cut a PW read gave %08h, %s", data, error ? "ERROR" : "OKAY"));
+    if ($realtime - rise < 4.0 * HRESETN_LENGTH)
+      fail("the PW read did not outlast ahb_hresetn");
+
+    read_expect(pw_word(waiting, 0), word_0, '1, "PW word 0 after the walk");
+    read_expect(ADDR_FREE_CELLS, 32'd512, '1, "free cells after the walk");
+  endtask
+
+  initial begin
+    wait (test_group == 4);
+    reset_start_transfers();
+    hresetn_cuts_long_access(3);
+    test_group = 5;
+  end
+
   task automatic run_reset_edges();
     lane_watch = 1;
     rst_n_pulse();
     wait_init();
     test_group = 1;
-    wait (test_group == 4);
+    wait (test_group == 5);
     $display("lanes woken from reset %p", lanes_woken);
   endtask
 
