@@ -44,6 +44,7 @@ module ahb_bridge (
   logic        ack_h;
   logic        req_c;
   logic        busy;
+  logic        withdrawn;
 
   // hclk side
   sync_bit #(.WIDTH(2)) u_to_hclk (
@@ -52,17 +53,12 @@ module ahb_bridge (
     .q({ack_h, core_ready_h})
   );
 
-  // hrst_n stays low for two edges after the reset pins rise. A transfer seen in that
-  // window is held and run afterwards, and one seen in the first edge of a reset is ignored.
+  // hrst_n stays low for two edges after the reset pins rise. A transfer seen during the
+  // reset, from its first edge on, is held and run afterwards.
   logic take;
   logic early;
-  logic reset_before;
 
-  assign take = ahb_hsel && ahb_htrans[1] && ahb_hready && (hrst_n || reset_before);
-
-  always_ff @(posedge hclk) begin
-    reset_before <= !hrst_n;
-  end
+  assign take = ahb_hsel && ahb_htrans[1] && ahb_hready;
 
   always_ff @(posedge hclk) begin
     case (state)
@@ -159,6 +155,7 @@ module ahb_bridge (
     if (!core_rst_n) begin
       core_ready <= 1'b0;
       busy <= 1'b0;
+      withdrawn <= 1'b0;
       acknowledge <= 1'b0;
       host_req <= 1'b0;
     end else begin
@@ -170,9 +167,16 @@ module ahb_bridge (
         host_req <= 1'b1;
       end
 
+      // A request that falls before its answer was cut by an hclk reset. Its answer is dropped,
+      // so that it is never taken for the answer to a later request, which waits for the access.
+      if (busy && !req_c) begin
+        withdrawn <= 1'b1;
+      end
+
       if (host_ack) begin
         busy <= 1'b0;
-        acknowledge <= 1'b1;
+        withdrawn <= 1'b0;
+        acknowledge <= req_c && !withdrawn;
       end else if (!req_c && !busy) begin
         acknowledge <= 1'b0;
       end
