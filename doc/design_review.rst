@@ -7,7 +7,9 @@ it. Every finding was shown with a failing case and is fixed in the plan. R1 to
 R15 come from the review of the first plan and R16 to R18 from the review of the
 fixed plan. R19 to R21 come from the review of the configuration read stage, the
 one RTL change made for timing after freeze, which was reviewed against the
-requirements and the specification alone. The runs named below are those of the testbench in ``tb/``. The
+requirements and the specification alone. R22 was found by simulation at the
+top's ports after freeze, and its fix changes the handshake between the two
+sides of the AHB bridge. The runs named below are those of the testbench in ``tb/``. The
 status gives the state of the design as it stands after the first placement of
 both levels. A finding is met when its test or run has passed, and open
 otherwise. The bench figures are those printed by the testbench's runs on the
@@ -237,7 +239,7 @@ RTL.
        gives 28.9 ns and a minimum of 32 ns (eight hclk periods). It holds for
        any access of up to 20 core cycles.
      - ``ahb`` and ``resets`` runs
-     - Open. The specification does not yet state what the 17 cycles count.
+     - Met. Since R22 the minimum counts no register access.
    * - R21
      - low
      - The request direction (``prt_req``, ``prt_write``, ``prt_addr``,
@@ -247,3 +249,18 @@ RTL.
      - None unless layout shows a miss. An outgoing stage would add one cycle.
      - Setup at SS in the top's sign-off and the flat timing check
      - Open. No layout with the change has been timed yet.
+   * - R22
+     - high
+     - A ``PW_ENTRY`` read waits for a free entry line behind the release
+       walk of 160 held cells (about 285 ns). ``ahb_hresetn`` of 32 ns cuts
+       it, the hclk side leaves reset and raises the next request while the
+       core side is still busy, and the read's acknowledge and data answer
+       the ID read that follows (0x00000017 with OKAY). The ID read is never
+       made. The minimum rested on a port register as the longest access.
+     - The core side marks an access withdrawn when its request falls before
+       the access ends, drops its acknowledge and takes the next request
+       only after it. The minimum then covers only the acknowledge's
+       clearing, 16 ns.
+     - ``resets`` run (``hresetn_cuts_long_access``, ``hclk_resets``,
+       ``ahb_reset_sweep``, ``reset_trial``)
+     - Met. The ``resets`` run passes.

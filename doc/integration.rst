@@ -183,7 +183,7 @@ Reset           Minimum low Effect
                             ``pkt_ready`` rises within 270 core cycles (240 ns), and
                             every AHB access answers ERROR until STATUS bit 0 is
                             set, within 250 ns.
-``ahb_hresetn`` 32 ns       The hclk side of the AHB bridge only. Tables, counters
+``ahb_hresetn`` 16 ns       The hclk side of the AHB bridge only. Tables, counters
                             and traffic are not affected. A transfer in flight gets
                             an ERROR response.
 =============== =========== ========================================================

@@ -68,9 +68,50 @@ on any register. ERROR is returned for
 
 A write to a read-only register or field is ignored with an OKAY response.
 The hclk side of the bridge stays in reset for two hclk edges after the reset
-pins rise. A transfer seen on the first hclk edge of a reset is ignored. A
-transfer seen later in the reset is held in wait states and run once the hclk
-side is out of reset, or answered with ERROR if the core side is not ready.
+pins rise. A transfer seen during the reset, from its first hclk edge on, is
+held in wait states and run once the hclk side is out of reset. It is answered
+with ERROR instead if the core side was in reset or initialising when the
+transfer was seen, or enters reset while the transfer is held.
+
+The bridge holds ``ahb_hreadyout`` low while the request crosses to core_clk,
+the register access is made and the acknowledge crosses back. Let N be the
+core cycles from the hclk edge that raises the request to the core_clk edge
+that raises the acknowledge. The access then has at most N x 0.889 / 4 wait
+states, rounded up, plus 3. A transfer whose address phase follows the end of
+the previous access without an idle cycle waits one hclk cycle more, because
+the previous acknowledge is still falling. An ERROR for ``ahb_hsize`` or for
+the core side's state comes without wait states, and an unmapped address gets
+its ERROR after the wait states of a global register.
+
+================================== ======= ========= ===========
+Access                             N alone N largest Wait states
+================================== ======= ========= ===========
+Global registers and counters      6       6         5
+STATUS and port windows            13      13        6
+``VC_KEY`` word 0 write            9       9         6
+``VC_MAP`` read                    9       11        6
+``VC_MAP`` write, ``VC_KEY`` word  9       16        7
+1 write
+``VC_KEY`` read                    11      18        8
+``QSTATE``                         10      12        6
+``PW_ENTRY``                       11      1,255     282
+================================== ======= ========= ===========
+
+The largest figures hold under any traffic on the stream, the lanes and the
+bus. A ``VC_KEY`` read or word 1 write and a ``VC_MAP`` write wait up to 7
+cycles for the gap between two lookups, a ``VC_MAP`` read up to 2, and a
+``QSTATE`` access up to 2 for a cycle without a dequeue or append. A
+``PW_ENTRY`` access waits for a free entry line in ``pw_check`` while both
+lines wait for hold answers, and ``buf_mgr`` gives those only after every
+command ahead of them. The longest of these is a release walk of every cell in
+the buffer. A walk takes 2 core cycles per cell, or up to 2.34 with a dequeue
+in every cell slot, since a dequeue stops the walk's append in its first two
+cycles and its link read in the third, so 512 cells take up to 1,196 cycles.
+The pipeline ahead of ``buf_mgr`` holds up to five cells of held packets, which
+add up to 35 cycles of lookup. With 7 cycles in the bridge and ``cfg_bus`` and
+17 from the end of the walk to the acknowledge of ``pw_check``, N reaches 1,255
+(1.12 us). After an ``ahb_hresetn`` the first access also waits for the end of
+an access left in flight in core_clk, up to the same figure.
 
 Lanes
 -----
@@ -102,7 +143,7 @@ Port                Dir   Width   Meaning
 ``rst_n``           in    1       Active low, asynchronous, the whole block.
                                   At least 12 ns.
 ``ahb_hresetn``     in    1       Active low, asynchronous, hclk side of the
-                                  bridge only. At least 32 ns.
+                                  bridge only. At least 16 ns.
 ``scan_en``         in    1       0 in func, 1 in shift
 ``scan_mode``       in    1       0 in func, 1 in shift. Holds every synchronised
                                   reset inactive.
@@ -414,10 +455,14 @@ parentheses, the part of it that does.
      - ERROR response, no effect.
      - ``ahb``, ``resets`` (``reset_trial``, ``ahb_reset_sweep``)
    * - AHB access during hclk reset
-     - Ignored on the first hclk edge of the reset. Later in the reset it is
-       held in wait states and run when the hclk side leaves reset, or
-       answered ERROR if the core side is not ready.
-     - ``resets`` (``ahb_reset_sweep``, ``reset_trial``)
+     - Held in wait states from the first hclk edge of the reset on, and run
+       when the hclk side leaves reset. The core side's readiness is judged
+       when the transfer is seen, so a transfer seen while the core side is
+       in reset or initialising gets ERROR even if the initialisation ends
+       before the hclk side leaves reset. A held transfer also gets ERROR if
+       the core side enters reset.
+     - ``resets`` (``reset_start_transfers``, ``ahb_reset_sweep``,
+       ``reset_trial``)
    * - AHB access in the first cycle after a reset ends
      - Taken normally after ``ahb_hresetn``. After ``rst_n``, ERROR until the
        initialisation has ended (STATUS bit 0).
@@ -426,12 +471,17 @@ parentheses, the part of it that does.
    * - ``ahb_hresetn`` while an access is in flight
      - The transfer gets an ERROR response. If the request has reached
        core_clk the access completes there and a write takes effect,
-       otherwise it is not made. Which one is free.
-     - ``resets`` (``hclk_resets``, ``ahb_reset_sweep``, ``reset_trial``)
+       otherwise it is not made. Which one is free. The core side drops the
+       answer of that access, and the next access waits for its end and gets
+       its own answer. A transfer whose OKAY response is on the bus when the
+       reset starts completes with it.
+     - ``resets`` (``hclk_resets``, ``ahb_reset_sweep``, ``reset_trial``,
+       ``hresetn_cuts_long_access``)
    * - ``rst_n`` while an access is in flight
      - The transfer gets an ERROR response unless it completed before
        ``rst_n`` fell, and every register holds its reset value after the
-       initialisation.
+       initialisation. A transfer whose OKAY response is on the bus when the
+       reset starts completes with it.
      - ``resets`` (``fifo_reset_sweep``, ``ahb_reset_sweep``,
        ``reset_trial``)
    * - ``rst_n`` and ``ahb_hresetn`` together

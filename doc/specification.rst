@@ -670,7 +670,8 @@ Reset           Effect
 ``ahb_hresetn`` The hclk side of ``ahb_bridge`` only. Tables, counters and
                 traffic are not affected. A transfer in flight when the reset
                 starts gets an ERROR response. If its request has already
-                reached core_clk, the access still completes there.
+                reached core_clk, the access still completes there and the
+                core side drops its answer.
 =============== ================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -678,9 +679,11 @@ No port accepts a transfer while the logic behind it is in reset.
 answers every access with an ERROR response while the core side is in reset or
 initialising, which it learns from a synchronised core-ready flag. The hclk
 side stays in reset for two hclk edges after the reset pins rise. A transfer
-seen on the first hclk edge of a reset is ignored. A transfer seen later in the
-reset is held in wait states and run once the hclk side is out of reset, or
-answered with ERROR if the core side is not ready.
+seen during the reset, from its first hclk edge on, is held in wait states and
+run once the hclk side is out of reset. The core-ready flag is judged when the
+transfer is seen, so a transfer seen while the core side is in reset or
+initialising gets ERROR even if the initialisation ends before the hclk side
+leaves reset. A held transfer also gets ERROR if the flag falls while it waits.
 
 The minimum length of each reset follows from the longest chain it must clear.
 A chain is cleared when its source flop has been reset in its own clock and the
@@ -707,15 +710,18 @@ output of the partition's pclk reset synchroniser, so it falls as soon as
 ``rst_n`` is asserted, even without pclk edges, and holds the core side idle
 until the pclk side is out of reset.
 
-``ahb_hresetn`` must clear the hclk side of the bridge and let an access left in
-flight in core_clk finish first. The hclk side waits for the acknowledge of an
-earlier access to fall before it raises a new request, but an acknowledge that
-is still on its way when the hclk side leaves reset would be taken for the answer
-to the next access. The chain is the request's clearing (1 hclk edge, 4 ns), its
-crossing (2 core_clk edges, 1.8 ns), the longest register access, a port
-register (17 core cycles, 15.1 ns), and the acknowledge's crossing (2 hclk
-edges, 8 ns), 28.9 ns in all. ``ahb_hresetn`` must therefore be low for at least
-32 ns (eight hclk periods).
+``ahb_hresetn`` clears the hclk side of the bridge, while an access already in
+core_clk runs to its end. The core side marks the access withdrawn when it sees
+the request fall before the access has ended. It then drops the access's
+acknowledge and takes the next request only after the access, so an acknowledge
+answers only its own request, however long the access waits (the longest wait is
+given in the Hopea-PWE interface, section AHB-Lite slave). An acknowledge raised
+before the core side has seen the request fall must have fallen and crossed to
+hclk before the hclk side raises a new request. The chain is the request's
+clearing (1 hclk edge, 4 ns), its crossing (2 core_clk edges, 1.8 ns), the
+acknowledge's clearing (1 core_clk edge, 0.9 ns) and its crossing (2 hclk edges,
+8 ns), 14.7 ns in all. ``ahb_hresetn`` must therefore be low for at least 16 ns
+(four hclk periods).
 
 After ``rst_n`` is released, the core side leaves reset within 3 core cycles and
 ``table_init`` runs for 256 cycles. ``pkt_ready`` rises within 270 core cycles

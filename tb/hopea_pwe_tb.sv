@@ -35,7 +35,7 @@ module hopea_pwe_tb;
 
   // reset lengths and the init bound
   localparam realtime RST_N_LENGTH = 12.0;
-  localparam realtime HRESETN_LENGTH = 32.0;
+  localparam realtime HRESETN_LENGTH = 16.0;
   localparam int INIT_CYCLES = 256;
 
   // clocks

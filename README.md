@@ -44,10 +44,9 @@ Two changes have been made:
 - each partition's register-bus answer passes a second register on its way to
   `cfg_bus`, because the path from beside a partition to `host_rdata` missed
   setup by 71.4 ps at SS across the die (commit d27e10b, run record
-  "Configuration read stage"). Port accesses take one core cycle more and the
-  minimum `ahb_hresetn` pulse is 32 ns. The change was reviewed against the
-  requirements and the specification alone (`doc/design_review.rst`, R19 to
-  R21).
+  "Configuration read stage"). Port accesses take one core cycle more. The
+  change was reviewed against the requirements and the specification alone
+  (`doc/design_review.rst`, R19 to R21).
 
 ## Targets and results
 
