@@ -9,7 +9,10 @@ fixed plan. R19 to R21 come from the review of the configuration read stage, the
 one RTL change made for timing after freeze, which was reviewed against the
 requirements and the specification alone. R22 was found by simulation at the
 top's ports after freeze, and its fix changes the handshake between the two
-sides of the AHB bridge. The runs named below are those of the testbench in ``tb/``. The
+sides of the AHB bridge. R23 to R29 come from the review of the dequeue loop
+change, which frees a port FIFO entry at word 8 of its cell through a tail
+register and holds a pick that finds the FIFO full. The runs named below are
+those of the testbench in ``tb/``. The
 status gives the state of the design as it stands after the first placement of
 both levels. A finding is met when its test or run has passed, and open
 otherwise. The bench figures are those printed by the testbench's runs on the
@@ -264,3 +267,75 @@ RTL.
      - ``resets`` run (``hresetn_cuts_long_access``, ``hclk_resets``,
        ``ahb_reset_sweep``, ``reset_trial``)
      - Met. The ``resets`` run passes.
+   * - R23
+     - critical
+     - Six ports backlogged with their pclks in phase. Every port frees an
+       entry at the end of the same slot, and the refill of the last one
+       waits 35 core cycles in the arbiter. The loop from the free to the
+       next cell's write pointer at pclk took about 38 ns of the 43.2 ns slot
+       without that wait, so about one slot in four on every lane was idle,
+       and with eight ports the top delivered one cell every 7.9 core cycles.
+     - The line copies words 9 to 26 into an 18-word tail register and frees
+       the entry at word 8, and the shaper holds a pick that finds the FIFO
+       full. The refill then has 73.6 ns and needs 69.2 ns with the
+       arbiter's longest wait.
+     - ``outrate`` run (eight ports in phase and spread, six ports and two
+       ports in phase)
+     - Met. The ``outrate`` run passes with no idle cell on six or two
+       backlogged lanes.
+   * - R24
+     - high
+     - Seven ports backlogged in phase need 49 core cycles of service in a
+       48.6-cycle slot. With the entry freed at word 14 (a 12-word tail), the
+       last port's refill (wait 44 cycles) misses its slot, the next round
+       has six requests, and the arbiter idles: 7.09 core cycles per cell in
+       an event model of the plan's timings.
+     - The tail holds 18 words and the entry is freed at word 8, 28.8 ns
+       before the cell ends, which covers the wait for the rest of the
+       current slot and six ports (48 cycles).
+     - ``outrate`` run, eight ports; a seven-port case is not in the bench
+     - Open for seven ports, which no run measures.
+   * - R25
+     - medium
+     - Six ports backlogged and two light ports ahead in round robin order
+       make the worst refill wait 41 to 48 cycles, not the 35 of five
+       backlogged ports that the budget first counted.
+     - The budget counts the rest of the arbiter's slot and six ports
+       (48 cycles) and both crossing path limits.
+     - Specification, FIFO and crossings (budget table)
+     - Met in the plan. No run has light ports beside six backlogged ones.
+   * - R26
+     - high
+     - If the core side took departures from a pointer that moves at word 8,
+       the FIFO count would still include the cell on the line, and a held
+       pick could start one slot before TAT - L.
+     - Departures come from the read pointer, which moves when the cell
+       starts, and the free pointer gives FIFO room alone. The plan says so.
+     - Conformance check of the bench (every cell against its VC's T and L)
+       in all runs
+     - Met. Every run passes its conformance check.
+   * - R27
+     - medium
+     - With departures at word 8, a lone VC at T = 1 would get every other
+       slot, because its next grant waits for the departure.
+     - As R26: the departure is the cell's start.
+     - ``linerate`` run, ``FIGURE line_cycles_per_cell`` at most 13.5
+     - Met. The ``linerate`` run prints 13.50.
+   * - R28
+     - low
+     - A write of T = 0 that lands while a pass is running, with the pick
+       then held behind a full FIFO, could be granted long after the write.
+     - A write of T or L drops the held pick, and the pass restarts.
+     - ``fullset`` run, which writes T of backlogged VCs while their port's
+       pclk is stopped and its FIFO is full
+     - Met. The ``fullset`` run passes.
+   * - R29
+     - low
+     - With pclk stopped after word 8, entry A is refilled, entry B is full
+       and the tail register still holds bytes 24 to 47 of the cell on the
+       line, so the port holds more than two cells.
+     - The FIFO holds two cells. The tail register is part of the line's
+       output stage and holds only words of a freed entry, as the plan
+       states.
+     - Specification, FIFO and crossings
+     - Met in the plan.
