@@ -86,9 +86,12 @@ Port              Dir   Width   Meaning
 
 One word is sent per pclkN edge, the first on the rising-edge half. At the pins
 every line switches within 70 ps of its ``txcN`` edge, on both edges. The lane
-flops are not reset. ``txcN`` is held low while the partition's pclk side is in
-reset, and the lane carries valid words from about 2 pclkN cycles after that
-reset ends.
+flops are not reset. With pclkN running, every line of the lane is low from the
+second rising pclkN edge after ``rst_n`` falls, and the last high phase of
+``txcN`` before that edge can last a whole cycle. After ``rst_n`` rises,
+``txcN`` runs again from the fourth rising pclkN edge, and the first cell, an
+idle cell, starts with ``txsocN`` on the fifth. Until then the lines show the
+state of the lane flops.
 
 Clocks, resets and test
 -----------------------
@@ -250,39 +253,52 @@ Address                Name         Bits   Access Reset Meaning
 Here pw is 0 to 63, e is 0 to 255 (entry i of port n is e = 32 n + i) and q is 0
 to 255 (q = {port, VC}). The staging register of ``VC_KEY`` word 0 is shared by
 all entries, so a word 1 write commits the last VPI and VCI written to any word 0.
-Reads of ``VC_KEY`` return the committed entry.
+The staging register is not reset, so after power-up and ``rst_n`` a word 0 write
+must come before the first word 1 write. Reads of ``VC_KEY`` return the committed
+entry, which the initialisation clears.
 
 Port windows
 ------------
 
 The window of port n starts at 0x8000 + 0x1000 n. The partition sees the byte
 offset bits 11:2 on ``cfg_addr``. Unmapped offsets, and the VC registers of
-v at or above ``PORT_VCS`` (21), read 0 and ignore writes. ``CELLS_SENT`` and
-``IDLE_SENT`` are copied from the pclk side and are at most about 20 ns old.
-While pclk is stopped, ``PORT_STATUS`` stays 1 and ``SLOT_COUNT``,
-``CELLS_SENT`` and ``IDLE_SENT`` hold their values.
+v at or above ``PORT_VCS`` (21), read 0 and ignore writes.
 
-============== ============ ====== ====== ===== =============================================
-Offset         Name         Bits   Access Reset Meaning
-============== ============ ====== ====== ===== =============================================
-0x000 + 16 v   VC_OUT       15:0   RW     0     Outgoing VCI
-\                           27:16  RW     0     Outgoing VPI
-\                           29:28  RW     0     CLP rule (0 keep, 1 set, 2 clear, 3 keep)
-0x004 + 16 v   VC_GCRA      15:0   RW     0     T in slots per cell, 0 = never eligible
-\                           31:16  RW     0     L in slots
-0x008 + 16 v   VC_STATE     15:0   RO     0     TAT
-\                           25:16  RO     0     Backlog
-0x00C + 16 v   VC_SENT      31:0   RO     0     Cells of VC v started on the line
-0x800          PORT_STATUS  0      RO     0     pclk side running, as seen in core_clk
-0x804          DEQ_MAX      7:0    RW     0     Longest grant to first FIFO word in core
-                                                cycles since the last write, counting
-                                                the edge that sets ``deq_valid`` and
-                                                the edge that writes the first FIFO
-                                                word. Any write clears it.
-0x808          CELLS_SENT   31:0   RO     0     User cells started on the line
-0x80C          IDLE_SENT    31:0   RO     0     Idle cells sent on the line
-0x810          SLOT_COUNT   15:0   RO     0     Line slot count as seen in core_clk
-============== ============ ====== ====== ===== =============================================
+``SLOT_COUNT``, ``CELLS_SENT`` and ``IDLE_SENT`` count a slot when it starts on
+the pclk side, 2 pclk cycles before its first word reaches the pins, or 2.5
+cycles for a slot that starts on the falling-edge half. ``SLOT_COUNT`` reads 1 in
+the first slot after reset. With pclk running, a read of ``SLOT_COUNT`` counts
+every slot that started before the hclk edge that ends the read's address phase.
+``CELLS_SENT`` and ``IDLE_SENT`` are copied whole from the pclk side under a
+handshake, and a read of either counts every slot that started more than 4.7 ns
+before that edge, because the count is sampled at least one hclk and 7 core_clk
+periods after that edge and its copy is at most 3 pclk and 6 core_clk periods
+old. A read can also count later slots. While pclk is stopped, ``PORT_STATUS`` stays 1 and
+``SLOT_COUNT``, ``CELLS_SENT`` and ``IDLE_SENT`` hold their values.
+
+============== ============ ====== ====== ================ =============================================
+Offset         Name         Bits   Access Reset            Meaning
+============== ============ ====== ====== ================ =============================================
+0x000 + 16 v   VC_OUT       15:0   RW     0                Outgoing VCI
+\                           27:16  RW     0                Outgoing VPI
+\                           29:28  RW     0                CLP rule (0 keep, 1 set, 2 clear, 3 keep)
+0x004 + 16 v   VC_GCRA      15:0   RW     0                T in slots per cell, 0 = never eligible
+\                           31:16  RW     0                L in slots
+0x008 + 16 v   VC_STATE     15:0   RO     0, then the slot TAT
+                                          count while the
+                                          VC is idle
+\                           25:16  RO     0                Backlog
+0x00C + 16 v   VC_SENT      31:0   RO     0                Cells of VC v started on the line
+0x800          PORT_STATUS  0      RO     0                pclk side running, as seen in core_clk
+0x804          DEQ_MAX      7:0    RW     0                Longest grant to first FIFO word in core
+                                                           cycles since the last write, counting
+                                                           the edge that sets ``deq_valid`` and
+                                                           the edge that writes the first FIFO
+                                                           word. Any write clears it.
+0x808          CELLS_SENT   31:0   RO     0                User cells started on the line
+0x80C          IDLE_SENT    31:0   RO     0                Idle cells started on the line
+0x810          SLOT_COUNT   15:0   RO     0                Line slot count as seen in core_clk
+============== ============ ====== ====== ================ =============================================
 
 Requests that meet
 ==================
@@ -337,7 +353,7 @@ parentheses, the part of it that does.
      - ``linerate``, ``resets`` (``fifo_reset_sweep``)
    * - CELLS_SENT or IDLE_SENT read while the line counts
      - The counts are copied whole under a handshake, so a read returns a
-       value at most about 20 ns old, never a mix.
+       value within the bound given under Port windows, never a mix.
      - every run, ``ahb`` (``deq_max_meets_dequeue``)
    * - STATUS read while ports run or change state
      - The read goes to every partition at once, and each bit is the port's
@@ -444,6 +460,6 @@ parentheses, the part of it that does.
      - ``resets`` (``disturb``, ``reset_trial``)
    * - ``rst_n`` while cells cross the port FIFO
      - The cells are lost with the rest of the traffic, and no entry or
-       pointer from before the reset reaches the lane. The lane sends idle
-       cells from about 2 pclk cycles after the pclk side's reset.
+       pointer from before the reset reaches the lane. The lane starts
+       again with an idle cell, as given under Lanes.
      - ``resets`` (``fifo_reset_sweep``, lane check after each reset)

@@ -106,8 +106,11 @@ d = 1 to 7,       Duplicate. The packet is dropped (``CNT_DUP``).
 position in use
 d = 8 to 32,767   The window moves up so that s lands at E + 7. Held packets
                   below the new E are released in order, and every empty
-                  position passed is counted as lost (``CNT_LOST``). The packet
-                  is then handled by the rows above against the new E.
+                  position passed is counted as lost (``CNT_LOST``). If the new
+                  E is held or seen, E then advances past it and every
+                  following held or seen position, releasing each held packet,
+                  as for d = 0. The packet is then handled by the rows above
+                  against the new E.
 behind E          Late if the number was never accepted and a duplicate if it
                   was. The history records which of the 16 numbers just below E
                   were accepted, and a number further behind is late. The packet
@@ -131,26 +134,29 @@ Resync
 A PW in resync takes its next sequenced packet as in order. Its held packets are
 released in order without counting lost numbers, the history is cleared, E is set
 to s, the packet is linked as for d = 0 and the resync state is cleared. The
-resync state is set by a host write of 1 to bit 4 of PW word 0, and by a run of
-``RESYNC_LATE`` consecutive late packets on the PW (0 disables this). The run restarts at every other sequenced packet of the PW
-that passes the control word and enable checks, and the packet that completes it
-is dropped as late. Every PW is in resync after reset. This covers the first
-packet after a reset and a sender restart, which would otherwise be dropped as
-late until the sender's numbers caught up.
+resync state is set by a host write of 1 to bit 4 of PW word 0. It is also set by
+a late packet that brings the PW's run of consecutive late packets to
+``RESYNC_LATE`` or above (0 disables this), so a limit written below the current
+run acts on the next late packet. That packet is dropped as late and clears the
+run. The run restarts at every other sequenced packet of the PW that passes the
+control word and enable checks. Every PW is in resync after reset. This covers
+the first packet after a reset and a sender restart, which would otherwise be
+dropped as late until the sender's numbers caught up.
 
 Timeout sweep
 -------------
 
 A background sweep visits one PW every 16 core cycles, so a round of all 64 PWs
 takes 1,024 core cycles (0.91 us). It runs only while ``SWEEP_LIMIT`` is not 0,
-visits only PWs that hold packets, and skips a PW with a packet in flight. Each
-visit is a command in the ``pw_check`` pipeline. The PW's age counts the visits
-since its E last advanced. When a visit finds that age + 1 exceeds
+visits only PWs with a held or seen position, and skips a PW with a packet in
+flight. Each visit is a command in the ``pw_check`` pipeline. The PW's age counts
+the visits since its E last advanced. When a visit finds that age + 1 exceeds
 ``SWEEP_LIMIT``, the PW's window is flushed: E advances past every held or seen
 position, each held packet is released in order, each held or seen position
 passed is counted in ``CNT_TIMEOUT`` and each empty position passed is counted as
 lost. The flush therefore comes between ``SWEEP_LIMIT`` and ``SWEEP_LIMIT`` + 1
-rounds after E last advanced, plus any visits skipped.
+rounds after E last advanced or, if later, after the PW came to have a held or
+seen position, plus any visits skipped.
 
 Cell cutting
 ------------
@@ -331,7 +337,9 @@ A VC is eligible when
 
 Round robin picks one eligible VC per line slot at most, and only while the FIFO
 has room for a whole cell, counting the cells granted and not yet written. This
-limits a port to two outstanding grants. The 21-way compare is pipelined over
+limits a port to two outstanding grants. A backlogged VC that is its port's only
+eligible VC leaves one cell every T slots, also for T = 1, while the port's
+grants meet no contention in the top. The 21-way compare is pipelined over
 several of the 48.6 core cycles of a line slot.
 
 TAT advances at the cell's departure, which the core side sees through the FIFO
@@ -352,8 +360,8 @@ that covers it has crossed. A flag that the pclk side is out of reset crosses to
 core_clk as well. Until that flag is set, the core side makes no grant and writes
 no FIFO word, and the TATs are cleared when it arrives. ``CELLS_SENT`` and
 ``VC_SENT`` count a cell when it starts on the line. The pclk side's counts of
-user and idle cells are copied whole to core_clk under a handshake, so
-``CELLS_SENT`` and ``IDLE_SENT`` are at most about 20 ns old.
+user and idle cells are copied whole to core_clk under a handshake. How old a
+read of them can be is given in the Hopea-PWE interface (Port windows).
 
 When pclk stops, the two-cell FIFO fills and grants stop, so the backlog grows
 in the top. Register access still works, ``PORT_STATUS`` stays 1 and
@@ -402,9 +410,11 @@ south edge, and the flops are to share one leaf clock net, so every edge of
 every line passes the same clock-to-output and XOR arc. No clock is used as data
 and no line glitches.
 
-The lane flops are not reset. ``txc`` is held low while the pclk side is in
-reset, and the lane carries valid words from about 2 pclk cycles after that
-reset ends.
+The lane flops are not reset. With pclk running, every line is low from the
+second rising pclk edge after ``rst_n`` falls, and the last high phase of TXC
+before that edge can last a whole cycle. After ``rst_n`` rises, TXC runs again
+from the fourth rising pclk edge, and the first cell, an idle cell, starts with
+TXSOC on the fifth. Until then the lines show the state of the lane flops.
 
 Ports
 =====
@@ -525,6 +535,7 @@ Bits       Field
 ========== ======================================================================
 
 The other bits are 0, and so are the head and tail of an empty position. The
+head and tail of a seen position have no meaning and may hold any value. The
 per-PW counts are 16 bits wide and wrap. The late run stops at 255. When E
 advances, the state, heads and tails shift down by one position, the history
 shifts up by one and the age returns to 0.
