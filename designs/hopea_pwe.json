@@ -112,6 +112,7 @@
       "+test=workload",
       "+test=linerate",
       "+test=dequeue",
+      "+test=outrate",
       "+test=reorder",
       "+test=drops",
       "+test=fullset",

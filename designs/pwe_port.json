@@ -73,6 +73,7 @@
       "+test=workload",
       "+test=linerate",
       "+test=dequeue",
+      "+test=outrate",
       "+test=reorder",
       "+test=drops",
       "+test=fullset",

@@ -1010,13 +1010,16 @@ module hopea_pwe_tb;
       fail("no +test given");
       finish_run();
     end
-    load_case();
+    if (test_name != "outrate")
+      load_case();
 
     case (test_name)
       "resets":
         run_resets();
       "ahb":
         run_ahb();
+      "outrate":
+        run_outrate();
       default: begin
         power_up();
         judge = '1;
@@ -2254,6 +2257,243 @@ module hopea_pwe_tb;
     wait_init();
     test_group = 11;
     wait (test_group == 13);
+  endtask
+
+
+  // output rate with every port backlogged
+  // each port gets four VCs at T = 1 and L = 0, its cells are queued while its pclk is stopped, and the
+  // lanes are recorded slot by slot from the restart until every cell is out
+  localparam int RATE_VCS = 4;
+  localparam int RATE_CELLS = 62;
+  localparam int RATE_SETTLE = 4;
+  localparam int RATE_WINDOW = 46;
+  localparam int RATE_BACKLOG = 12;
+  localparam realtime LINE_SLOT = 13.5 * 3.2;
+  localparam realtime RATE_TIME_LIMIT = 90_000.0;
+
+  bit rate_run = 0;
+  bit rate_watch = 0;
+  realtime rate_start;
+  realtime rate_end [PORTS][$];
+  int rate_vc [PORTS][$];
+  int rate_queued [PORTS];
+
+  for (genvar n = 0; n < PORTS; n++) begin : gen_rate
+    always @(lane_user_cells[n])
+      if (rate_watch && lane_user_cells[n] != 0) begin
+        rate_end[n].push_back($realtime);
+        rate_vc[n].push_back(int'(lane_cell[n][408:404]));
+      end
+
+    always @(lane_idle_cells[n])
+      if (rate_watch && lane_idle_cells[n] != 0) begin
+        rate_end[n].push_back($realtime);
+        rate_vc[n].push_back(-1);
+      end
+  end
+
+  initial begin
+    wait (rate_run);
+    #(RATE_TIME_LIMIT);
+    fail($sformatf("watchdog: run still going after %0.0f ns, %0d cells missing", RATE_TIME_LIMIT, outstanding));
+    report_lanes();
+    finish_run();
+  end
+
+  task automatic open_rate_port(int port);
+    open_made_port(port, RATE_VCS);
+    for (int vc = 0; vc < RATE_VCS; vc++) begin
+      made_write(port_address(port, 12'(vc * 16)), {4'd0, 12'(16'h0040 + port), 16'(16'h0200 + vc)});
+      made_write(queue_word(port, vc, 0), 32'd1023 << 16);
+    end
+  endtask
+
+  // aligned lanes stop at the start of a slot, so that their slots start together again
+  task automatic queue_rate_cells(logic [PORTS-1:0] ports, int cells, logic [31:0] tag, bit align);
+    logic [PORTS-1:0] running = ports;
+
+    if (align) begin
+      while (running != '0) begin
+        @(txsoc);
+        for (int n = 0; n < PORTS; n++)
+          if (running[n] && txsoc[n] === 1'b1) begin
+            pclk_run[n] = 1'b0;
+            running[n] = 1'b0;
+          end
+      end
+    end else begin
+      pclk_run &= ~ports;
+    end
+    repeat (20)
+      @(negedge core_clk);
+    for (int k = 0; k < cells; k++)
+      for (int port = 0; port < PORTS; port++)
+        if (ports[port])
+          send_made_cells(port, k % RATE_VCS, tag | 32'(k << 4 | port), 1);
+    while (!stream_done())
+      @(negedge core_clk);
+    repeat (100)
+      @(negedge core_clk);
+    for (int port = 0; port < PORTS; port++)
+      rate_queued[port] = ports[port] ? cells : 0;
+  endtask
+
+  // in phase, or one by one within a line slot at random steps
+  task automatic start_rate_lanes(logic [PORTS-1:0] ports, bit spread);
+    for (int n = 0; n < PORTS; n++) begin
+      rate_end[n].delete();
+      rate_vc[n].delete();
+    end
+    rate_watch = 1;
+    if (spread) begin
+      for (int n = 0; n < PORTS; n++) begin
+        if (!ports[n])
+          continue;
+        #(real'($urandom_range(0, 5400)) / 1000.0);
+        pclk_run[n] = 1'b1;
+      end
+    end else begin
+      pclk_run |= ports;
+    end
+    rate_start = $realtime;
+    made_drain();
+    rate_watch = 0;
+  endtask
+
+  function automatic void show_rate_lanes(logic [PORTS-1:0] ports, realtime first, realtime last);
+    for (int n = 0; n < PORTS; n++) begin
+      string line = "";
+      int user = 0;
+      int idle = 0;
+      if (!ports[n])
+        continue;
+      foreach (rate_end[n][i]) begin
+        if (rate_end[n][i] < first || rate_end[n][i] >= last)
+          continue;
+        if (rate_vc[n][i] < 0) begin
+          line = {line, " ."};
+          idle++;
+        end else begin
+          line = {line, $sformatf(" %0d", rate_vc[n][i])};
+          user++;
+        end
+      end
+      $display("lane %0d: %0d user, %0d idle:%s", n, user, idle, line);
+    end
+  endfunction
+
+  // user cells of a lane that ended before a time
+  function automatic int rate_sent(int port, realtime time_point);
+    int sent = 0;
+    foreach (rate_end[port][i])
+      if (rate_vc[port][i] >= 0 && rate_end[port][i] < time_point)
+        sent++;
+    return sent;
+  endfunction
+
+  // A cell issued by the top can wait up to one line slot in its port, and two pclk cycles more for the
+  // write pointer's synchroniser, before it starts on its lane, so the cells counted on the lanes may
+  // lack up to that much of the top's issues at the end of the window. The figure is therefore taken
+  // over a window shortened by that wait and with one cell added, and a top that issues one cell every
+  // 7 core cycles never reads above 7.0. The plain ratio is printed beside it.
+  task automatic measure_rate(string name, output real figure);
+    realtime first = rate_start + RATE_SETTLE * LINE_SLOT;
+    realtime last = first + RATE_WINDOW * LINE_SLOT;
+    int cells = 0;
+    real plain;
+
+    for (int n = 0; n < PORTS; n++) begin
+      int left = rate_queued[n] - rate_sent(n, last);
+      cells += rate_sent(n, last) - rate_sent(n, first);
+      if (left <= RATE_BACKLOG)
+        fail($sformatf("%s: port %0d holds only %0d cells at the end of the window", name, n, left));
+    end
+    if (cells == 0) begin
+      fail($sformatf("%s: no user cell in the window", name));
+      figure = 0.0;
+      return;
+    end
+    plain = (last - first) / core_period / real'(cells);
+    figure = (last - first - LINE_SLOT - 2.0 * 3.2) / core_period / real'(cells + 1);
+    $display("%s: %0d user cells in %0d line slots (%0.1f core cycles), %0.2f core cycles per cell, %0.2f at best",
+             name, cells, RATE_WINDOW, (last - first) / core_period, plain, figure);
+    show_rate_lanes('1, first, last);
+  endtask
+
+  // the window ends when the first of the ports is down to RATE_BACKLOG cells
+  task automatic count_rate_idle(string name, logic [PORTS-1:0] ports);
+    realtime first = rate_start + RATE_SETTLE * LINE_SLOT;
+    realtime last = $realtime;
+    int idle = 0;
+    int slots = 0;
+    real per_cell = 0.0;
+
+    for (int n = 0; n < PORTS; n++) begin
+      int sent = 0;
+      if (!ports[n])
+        continue;
+      foreach (rate_end[n][i]) begin
+        if (rate_vc[n][i] < 0)
+          continue;
+        sent++;
+        if (sent == rate_queued[n] - RATE_BACKLOG && rate_end[n][i] < last)
+          last = rate_end[n][i];
+      end
+    end
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        foreach (rate_end[n][i])
+          if (rate_end[n][i] >= first && rate_end[n][i] < last) begin
+            slots++;
+            if (rate_vc[n][i] < 0)
+              idle++;
+          end
+    if (slots > idle)
+      per_cell = (last - first) / core_period / real'(slots - idle);
+    $display("%s: %0d idle cells in %0d slots (%0.1f core cycles), %0.2f core cycles per user cell", name, idle,
+             slots, (last - first) / core_period, per_cell);
+    show_rate_lanes(ports, first, last);
+    if (slots == 0)
+      fail($sformatf("%s: no slot in the window", name));
+    if (idle != 0)
+      fail($sformatf("%s: %0d idle cells on lanes whose ports hold more than %0d cells", name, idle, RATE_BACKLOG));
+  endtask
+
+  task automatic run_outrate();
+    real figure;
+    real worst = 0.0;
+    real shown;
+
+    rate_run = 1;
+    power_up();
+    judge = '1;
+    wait_init();
+    made_traffic_start();
+    for (int port = 0; port < PORTS; port++)
+      open_rate_port(port);
+
+    // eight ports, aligned and spread
+    queue_rate_cells('1, RATE_CELLS, 32'h6100_0000, 1);
+    start_rate_lanes('1, 0);
+    measure_rate("eight ports aligned", figure);
+    worst = figure;
+    queue_rate_cells('1, RATE_CELLS, 32'h6200_0000, 0);
+    start_rate_lanes('1, 1);
+    measure_rate("eight ports spread", figure);
+    if (figure > worst)
+      worst = figure;
+    shown = real'($rtoi(worst * 100.0 + 0.5)) / 100.0;
+    $display("FIGURE core_cycles_per_cell_out %0.2f", shown);
+    if (shown > 7.0)
+      fail($sformatf("%0.2f core cycles per cell out with every port backlogged, at most 7.0 allowed", shown));
+
+    // fewer ports than the top can serve
+    queue_rate_cells(8'h3F, 78, 32'h6300_0000, 1);
+    start_rate_lanes(8'h3F, 0);
+    count_rate_idle("six ports aligned", 8'h3F);
+    queue_rate_cells(8'h11, 48, 32'h6400_0000, 1);
+    start_rate_lanes(8'h11, 0);
+    count_rate_idle("two ports aligned", 8'h11);
   endtask
 
 endmodule
