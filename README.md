@@ -11,6 +11,13 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 
 ![hopea_pwe routed, ninth build](runs/images/hopea_pwe_final9.png)
 
+The RTL has changed since the layouts below were signed off: the port's
+dequeue loop, the width of `VC_GCRA`'s fields, `SLOT_COUNT` while the pclk side
+is in reset, and the AHB bridge's resets (RTL freeze, below). The layouts,
+pictures and layout figures in this file are those of the RTL of 4bf748c. At
+this commit neither level has a layout of the current RTL, so the design as it
+stands is **not signed off**; the bench figures are of the current RTL.
+
 Both levels pass the sign-off command at commit 4bf748c (SIGNOFF PASS):
 the partition's fourth layout (27 checks; built with the scripts of 9dd0bb2
 and rebuilt from an empty build folder at 767d1f5 with the same result) and
@@ -36,7 +43,7 @@ commit, and the closure items that remain open are listed below.
 
 The RTL is frozen at commit 3fec31d. From there on, an RTL change needs a
 reason from a report, a review finding or a failing test, recorded in `runs/`.
-Two changes have been made:
+Six changes have been made:
 
 - the AHB bridge's state machine clears during reset, because the four-state
   reset run found its X reaching every lane (run record "Four-state reset run
@@ -46,7 +53,20 @@ Two changes have been made:
   setup by 71.4 ps at SS across the die (commit d27e10b, run record
   "Configuration read stage"). Port accesses take one core cycle more. The
   change was reviewed against the requirements and the specification alone
-  (`doc/design_review.rst`, R19 to R21).
+  (`doc/design_review.rst`, R19 to R21);
+- the port's line frees a FIFO entry at word 8 of its cell through an 18-word
+  tail register, and the shaper holds a pick that finds the FIFO full, because
+  with several ports backlogged the top delivered one cell every 7.71 core
+  cycles and backlogged lanes sent idle cells (85df163, run record "Dequeue
+  loop under contention", design review R23 to R29);
+- `VC_GCRA` holds T and L in 14 bits each, because the shaper's signed 16-bit
+  slot compares broke for values of 32,768 and more (edf1bf5);
+- `SLOT_COUNT` reads 0 while the pclk side is in reset (7011184);
+- the AHB bridge holds a transfer sampled on the first hclk edge of a reset and
+  drops the acknowledge of a request cut by `ahb_hresetn`, which had answered
+  the next transfer; the minimum `ahb_hresetn` is 16 ns (9edc27f, 789c384,
+  design review R22). These three are recorded in "GCRA range, SLOT_COUNT
+  after reset and bridge resets".
 
 ## Targets and results
 
@@ -60,6 +80,8 @@ record "Ninth top build"), unless the row names another run. SRAM timing rests o
 | target (specification) | limit | partition `pwe_port` (9dd0bb2) | top `hopea_pwe` | run |
 |---|---|---|---|---|
 | bench: core cycles per cell, workload | at most 7.0 | 6.86 | 6.86 | Configuration read stage |
+| bench: core cycles per cell out, every port backlogged | at most 7.0 | 6.98 | 6.98 (7.71 before the dequeue change) | Dequeue loop under contention |
+| bench: idle cells on backlogged lanes, six and two ports | 0 | 0 | 0 (53 with six ports before) | Dequeue loop under contention |
 | bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Configuration read stage |
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
 | cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,853 synthesized; 57,020 in the final layout (own count) | Fourth routed pwe_port; Ninth top build |
@@ -138,6 +160,17 @@ Closed, each by the run named:
   resets alone and together from random states and in each cycle of the FIFO
   and AHB crossings) and the outcome of every place where requests meet, in the
   interface document, each with its test (Reset tests and requests that meet);
+- the output rate with every port backlogged, 6.98 core cycles per cell on
+  the lanes, and no idle cell on six or two backlogged lanes (Dequeue loop
+  under contention);
+- VC_GCRA's range, SLOT_COUNT while the pclk side is in reset, and the
+  bridge's answers around `ahb_hresetn` and `rst_n` (GCRA range, SLOT_COUNT
+  after reset and bridge resets);
+- the delivered flat constraints bound the core_clk to pclkN crossings, and
+  the flat check reads them; on the synthesized netlists of both levels every
+  crossing is then a max-delay path with no hold check, and the check has not
+  yet run on a layout with them (Floorplan check of the top and flat
+  crossings);
 - the partition's timing views against flat timing, one path of each class:
   the views are optimistic by up to 47.9 ps at the partition pins, so the flat
   check is the one that judges them (Partition timing views against flat
@@ -147,6 +180,8 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
+| layouts of the current RTL | the RTL changed after the layouts of record (RTL freeze, above); a partition build of the current RTL started with the scripts of 80c0290 (global route: no overflow, worst setup +17.4 ps and hold +10.0 ps, utilisation 56.3% at the global-route stage) had not finished its detailed route at this commit, and the top's layout of the current RTL has not been started. Both levels need a layout, SIGNOFF PASS and the own checks at one commit |
+| dequeue loop | no run measures seven backlogged ports, or six beside light traffic on the other two, which the loop's derivation covers (design review R24, R25) |
 | rebuild at one commit | both levels pass the sign-off command at 4bf748c, but the top's layout was built stage by stage with the scripts of four commits (2656e9c, 3663cbd, 8d5775f, 4bf748c), and neither level has been rebuilt from an empty build folder at one commit; a top build takes about six hours from the grid stage at 12 threads (Ninth top build) |
 | packet stream pins | setup and hold pass in the ninth build's sign-off, but item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit, and the pin flops lie -38.3 to -7.1 ps from the top registers' mean at SS at global route, outside the 30 ps window at the early end. The cause, found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put four to six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each). The ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route (Eighth and Ninth top builds) |
 | core_clk skew, insertion | flat over registers and clock gates of both levels on the ninth build: 281.7 / 652.8 ps at SS (earliest `_68097_/CLK` at 371.1 ps, latest a lockup latch), 229.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 11 at FF (eighth build: 278.4 / 650.8 ps), where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
