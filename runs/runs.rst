@@ -670,3 +670,14 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die
      - floorplan_check_top.rst
+   * - hopea_pwe
+     - a982ec1
+     - testbench outrate run on the RTL (Verilator, seed 1): 6.98 core cycles per cell out with eight ports aligned, 6.90 spread, no idle cell on six or two aligned backlogged lanes (617bf51: 7.71, 7.38, 53 idle cells); function checks at 0165423 pass on both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - dequeue_loop.rst
