@@ -386,7 +386,7 @@ parentheses, the part of it that does.
    * - Grants of several ports in one cycle
      - ``deq_arb`` serves the ports round robin, one cell per slot. The
        10-cycle dequeue bound holds only for a port without contention.
-     - ``workload``, ``fullset``
+     - ``workload``, ``fullset``, ``outrate``
    * - Dequeue and a cell store on one bank
      - The dequeue's row read goes first and the store is written in the next
        cycle without a dequeue read. No cell is lost.

@@ -79,8 +79,8 @@ record "Ninth top build"), unless the row names another run. SRAM timing rests o
 
 | target (specification) | limit | partition `pwe_port` (9dd0bb2) | top `hopea_pwe` | run |
 |---|---|---|---|---|
-| bench: core cycles per cell, workload | at most 7.0 | 6.86 | 6.86 | Configuration read stage |
-| bench: core cycles per cell out, every port backlogged | at most 7.0 | 6.98 | 6.98 (7.71 before the dequeue change) | Dequeue loop under contention |
+| bench: core cycles per cell in, workload, counted at the packet stream | at most 7.0 | 6.86 | 6.86 | Configuration read stage |
+| bench: core cycles per cell out, every port backlogged, counted on the lanes | at most 7.0 | 6.98 | 6.98 (7.71 before the dequeue change) | Dequeue loop under contention |
 | bench: idle cells on backlogged lanes, six and two ports | 0 | 0 | 0 (53 with six ports before) | Dequeue loop under contention |
 | bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Configuration read stage |
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
