@@ -716,12 +716,12 @@ the request fall before the access has ended. It then drops the access's
 acknowledge and takes the next request only after the access, so an acknowledge
 answers only its own request, however long the access waits (the longest wait is
 given in the Hopea-PWE interface, section AHB-Lite slave). An acknowledge raised
-before the core side has seen the request fall must have fallen and crossed to
-hclk before the hclk side raises a new request. The chain is the request's
-clearing (1 hclk edge, 4 ns), its crossing (2 core_clk edges, 1.8 ns), the
-acknowledge's clearing (1 core_clk edge, 0.9 ns) and its crossing (2 hclk edges,
-8 ns), 14.7 ns in all. ``ahb_hresetn`` must therefore be low for at least 16 ns
-(four hclk periods).
+before the access is marked withdrawn must have fallen and crossed to hclk
+before the hclk side raises a new request. The chain is the request's clearing
+(1 hclk edge, 4 ns), its crossing (2 core_clk edges, 1.8 ns), the acknowledge's
+clearing (2 core_clk edges, 1.8 ns) and its crossing (2 hclk edges, 8 ns),
+15.6 ns in all. ``ahb_hresetn`` must therefore be low for at least 16 ns (four
+hclk periods).
 
 After ``rst_n`` is released, the core side leaves reset within 3 core cycles and
 ``table_init`` runs for 256 cycles. ``pkt_ready`` rises within 270 core cycles

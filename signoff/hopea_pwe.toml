@@ -94,4 +94,4 @@ reason = "the transfer's payload is held in hclk from before the request until t
 scheme = "qualified"
 from = ["u_ahb_bridge.rdata_c", "u_ahb_bridge.error_c"]
 gated_by = ["u_ahb_bridge.u_to_hclk"]
-reason = "read data and error are held in core_clk from before the acknowledge until the next request, and hclk takes them only after the acknowledge has crossed"
+reason = "read data and error are written at the end of each access and held in core_clk until the core side takes the next request, and hclk takes them only after the acknowledge has crossed"

@@ -176,7 +176,7 @@ module ahb_bridge (
       if (host_ack) begin
         busy <= 1'b0;
         withdrawn <= 1'b0;
-        acknowledge <= req_c && !withdrawn;
+        acknowledge <= !withdrawn;
       end else if (!req_c && !busy) begin
         acknowledge <= 1'b0;
       end
