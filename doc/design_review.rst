@@ -259,8 +259,8 @@ RTL.
        made. The minimum rested on a port register as the longest access.
      - The core side marks an access withdrawn when its request falls before
        the access ends, drops its acknowledge and takes the next request
-       only after it. The minimum then covers only the acknowledge's
-       clearing, 16 ns.
+       only after it. The ``ahb_hresetn`` minimum then counts no register
+       access and is 16 ns.
      - ``resets`` run (``hresetn_cuts_long_access``, ``hclk_resets``,
        ``ahb_reset_sweep``, ``reset_trial``)
      - Met. The ``resets`` run passes.

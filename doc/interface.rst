@@ -476,14 +476,14 @@ parentheses, the part of it that does.
        its own answer. A transfer whose OKAY response is on the bus when the
        reset starts completes with it.
      - ``resets`` (``hclk_resets``, ``ahb_reset_sweep``, ``reset_trial``,
-       ``hresetn_cuts_long_access``)
+       ``hresetn_cuts_long_access``, ``reset_start_transfers``)
    * - ``rst_n`` while an access is in flight
      - The transfer gets an ERROR response unless it completed before
        ``rst_n`` fell, and every register holds its reset value after the
        initialisation. A transfer whose OKAY response is on the bus when the
        reset starts completes with it.
      - ``resets`` (``fifo_reset_sweep``, ``ahb_reset_sweep``,
-       ``reset_trial``)
+       ``reset_trial``, ``reset_start_transfers``)
    * - ``rst_n`` and ``ahb_hresetn`` together
      - The hclk side leaves reset two hclk edges after the later of the two
        rises, and answers ERROR until the initialisation has ended.
