@@ -681,3 +681,14 @@ overflow, DRC the router's markers.
      -
      -
      - dequeue_loop.rst
+   * - pwe_port
+     - 80c0290
+     - fifth routed partition, current RTL, from an empty build folder; sign-off at e78b9ff: SIGNOFF FAIL, 24 checks pass; structure and crossings failed on the configuration (mended, both pass with --only), die area 8,189.9 against 7,760 um2
+     - +20.4
+     -
+     - +7.1 at FF
+     - 0
+     - 0
+     - 30,162
+     - 68.5 x 119.6 um die, 56.2%
+     - pwe_port_fifth_route.rst

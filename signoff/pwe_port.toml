@@ -81,6 +81,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "VC_GCRA keeps T and L in bits 13:0 and 29:16, and no other port register has a field in bits 31:30"
+
 # clock domain crossings
 [[crossing]]
 scheme = "reset"
@@ -122,9 +127,9 @@ reason = "toggle request and acknowledge of the line counter copy, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fifo_write.g_entry[*].g_beat[*].stored"]
-to = ["u_line.high_word", "u_line.low_word"]
+to = ["u_line.high_word", "u_line.low_word", "u_line.tail"]
 gated_by = ["u_line.u_write_sync"]
-reason = "a FIFO entry is written in core_clk before the write pointer moves, is read by pclk only after that pointer has crossed, and is not written again until the free pointer returns"
+reason = "a FIFO entry is written in core_clk before the write pointer moves, is read by pclk (into the word pair, or into the tail register at word 8) only after that pointer has crossed, and is not written again until the free pointer returns"
 
 [[crossing]]
 scheme = "qualified"

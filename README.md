@@ -180,7 +180,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| layouts of the current RTL | the RTL changed after the layouts of record (RTL freeze, above); a partition build of the current RTL started with the scripts of 80c0290 (global route: no overflow, worst setup +17.4 ps and hold +10.0 ps, utilisation 56.3% at the global-route stage) had not finished its detailed route at this commit, and the top's layout of the current RTL has not been started. Both levels need a layout, SIGNOFF PASS and the own checks at one commit |
+| layouts of the current RTL | the RTL changed after the layouts of record (RTL freeze, above). The partition's fifth layout, of the current RTL with the scripts of 80c0290, meets setup (+20.4 ps at SS) and hold (+7.1 ps at FF) and passes DRC, LVS and IR, but its die is 8,189.9 um2 against the 7,760 um2 goal: the floorplan sizes the die from the cell area, which the dequeue loop's tail register raised; in the frozen outline the same cells would stand at about 60% against 58% (Fifth routed pwe_port). The top's layout of the current RTL has not been started. Both levels need a layout, SIGNOFF PASS and the own checks at one commit |
 | dequeue loop | no run measures seven backlogged ports, or six beside light traffic on the other two, which the loop's derivation covers (design review R24, R25) |
 | rebuild at one commit | both levels pass the sign-off command at 4bf748c, but the top's layout was built stage by stage with the scripts of four commits (2656e9c, 3663cbd, 8d5775f, 4bf748c), and neither level has been rebuilt from an empty build folder at one commit; a top build takes about six hours from the grid stage at 12 threads (Ninth top build) |
 | packet stream pins | setup and hold pass in the ninth build's sign-off, but item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit, and the pin flops lie -38.3 to -7.1 ps from the top registers' mean at SS at global route, outside the 30 ps window at the early end. The cause, found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put four to six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each). The ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route (Eighth and Ninth top builds) |
