@@ -14,9 +14,11 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 The RTL has changed since the layouts below were signed off: the port's
 dequeue loop, the width of `VC_GCRA`'s fields, `SLOT_COUNT` while the pclk side
 is in reset, and the AHB bridge's resets (RTL freeze, below). The layouts,
-pictures and layout figures in this file are those of the RTL of 4bf748c. At
-this commit neither level has a layout of the current RTL, so the design as it
-stands is **not signed off**; the bench figures are of the current RTL.
+pictures and layout figures in this file are those of the RTL of 4bf748c,
+unless a row names the fifth routed pwe_port. Of the current RTL only the
+partition has a layout, which misses the die-area goal (Closed and open), so
+the design as it stands is **not signed off**; the bench figures are of the
+current RTL.
 
 Both levels pass the sign-off command at commit 4bf748c (SIGNOFF PASS):
 the partition's fourth layout (27 checks; built with the scripts of 9dd0bb2
