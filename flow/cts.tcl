@@ -57,10 +57,12 @@ foreach inst [$block getInsts] {
 puts "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
 
 # tree
+# The builder's dummy loads (275 cells, 22 um2 on the frozen outline) go. Without them skew at
+# SS fell from 35 to 28 ps in a trial on the same placement.
 set_cts_config -skip_nets lane_clock
 clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 
 # The builder's latency balancing still put a delay buffer on the skipped lane net in front of
 # 31 of the 38 lane flops (txc then came 76 ps after the lines at SS), and stops on the net when
@@ -146,6 +148,8 @@ set lane_cells [lane_masters]
 estimate_parasitics -placement
 # Buffers are never removed, so that every port keeps its buffer.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+# Hold repair alone may use the kit's delay cell, which is smaller and slower than a buffer.
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -57,6 +57,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # Buffers are never removed, so that every port keeps its buffer.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+# Hold repair alone may use the kit's delay cell, which is smaller and slower than a buffer.
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

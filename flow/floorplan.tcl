@@ -35,8 +35,17 @@ if {[llength $partitions]} {
 }
 set width [expr {$site * ceil($width / $site)}]
 set height [expr {$row * ceil($core_area / $width / $row)}]
+
+# frozen outline
+if {[info exists ::env(CORE_SITES)]} {
+  set width [expr {$site * $::env(CORE_SITES)}]
+}
+if {[info exists ::env(CORE_ROWS)]} {
+  set height [expr {$row * $::env(CORE_ROWS)}]
+}
 set margin $::env(CORE_MARGIN)
-puts [format "outline: cells %.1f um2, core %.2f x %.2f um" $cell_area $width $height]
+puts [format "outline: cells %.1f um2, core %.3f x %.2f um, die %.1f um2" $cell_area $width $height \
+  [expr {($width + 2 * $margin) * ($height + 2 * $margin)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]

@@ -1,23 +1,3 @@
-# frozen outline
-# The top's outline is frozen by its goal on the die area (161,400 um2). The common floorplan
-# script sizes the core from the synthesised cells, which for the fifth build came to 949 rows
-# and a die of 161,562 um2, so the top sets its core again at the rows that the flow names,
-# with the same width and margin.
-if {[info exists ::env(CORE_ROWS)]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set core [$block getCoreArea]
-  set margin $::env(CORE_MARGIN)
-  set width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-  set height [expr {0.27 * $::env(CORE_ROWS)}]
-  initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
-  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-  puts [format "outline: frozen core %.2f x %.2f um, die %.0f um2" $width $height \
-    [expr {($width + 2 * $margin) * ($height + 2 * $margin)}]]
-}
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]

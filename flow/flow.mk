@@ -46,14 +46,16 @@ ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD_FF := 3.898
 
 # floorplan
-# The partition starts at 50% so that it ends under its 58% ceiling once the tree, the hold
-# buffers and the repairs are in. They added seven points in each of the first two routed runs.
-UTILISATION_pwe_port := 50
+# Both outlines are frozen. The partition's core of 1,194 sites by 423 rows gives a die of
+# 66.64 x 116.37 um (7,754 um2), under its goal of 7,760 um2. The top's 948 rows and the
+# partitions' row give a die of 625.27 x 258.12 um (161,393 um2), under its goal of 161,400 um2.
+# UTILISATION is the planned share at placement, which the floorplan check holds.
+UTILISATION_pwe_port := 54
 ASPECT_pwe_port := 1.77
+CORE_SITES_pwe_port := 1194
+CORE_ROWS_pwe_port := 423
 UTILISATION_hopea_pwe := 52
 ASPECT_hopea_pwe := 0.4
-# The top's outline is frozen: 948 rows of 0.27 um and the partitions' row give a die of
-# 625.27 x 258.12 um (161,393 um2), under the die-area goal of 161,400 um2.
 CORE_ROWS_hopea_pwe := 948
 CORE_MARGIN := 1.08
 TAP_CELL := TAPCELL_ASAP7_75t_L
@@ -159,7 +161,7 @@ SYNTH_ENV = $(FLOW_ENV) RTL_FILES="$(RTL_FILES)" BLACKBOXES="$(BLACKBOXES)" CLOC
   DONT_USE="$(DONT_USE)" ABC_DRIVER=$(ABC_DRIVER) ABC_LOAD_FF=$(ABC_LOAD_FF)
 FLOORPLAN_ENV = $(FLOW_ENV) UTILISATION=$(UTILISATION_$(LEVEL)) ASPECT=$(ASPECT_$(LEVEL)) \
   CORE_MARGIN=$(CORE_MARGIN) TAP_CELL=$(TAP_CELL) TAP_DISTANCE=$(TAP_DISTANCE) \
-  $(if $(CORE_ROWS_$(LEVEL)),CORE_ROWS=$(CORE_ROWS_$(LEVEL)))
+  $(if $(CORE_SITES_$(LEVEL)),CORE_SITES=$(CORE_SITES_$(LEVEL))) $(if $(CORE_ROWS_$(LEVEL)),CORE_ROWS=$(CORE_ROWS_$(LEVEL)))
 PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVEL))" PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN) \
   SLEW_MARGIN=$(SLEW_MARGIN)
 CTS_ENV = $(PLACE_ENV) CORNERS="SS FF" CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) \

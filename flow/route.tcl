@@ -28,6 +28,8 @@ global_route -end_incremental -congestion_report_file $out/6_2_congestion_design
 estimate_parasitics -global_routing
 # Buffers are never removed, so that every port keeps its buffer.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+# Hold repair alone may use the kit's delay cell, which is smaller and slower than a buffer.
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement

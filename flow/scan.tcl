@@ -39,6 +39,15 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Band and position along it of a serpentine that starts at the scan input's edge.
+proc serpentine {x y band from_north} {
+  set row [expr {$y / $band}]
+  if {$from_north} {
+    set row [expr {1000 - $row}]
+  }
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
 # Follow a data pin back through buffers and inverters to the flop that drives it.
 proc source_flop {iterm} {
   set net [$iterm getNet]
@@ -187,28 +196,46 @@ foreach {clock chain} $::env(SCAN_CHAINS) {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set from_north [expr {[lindex [$scan_in getFirstPinLocation] 2] > $middle}]
 
-  # serpentine over bands, falling-edge flops first
-  set keyed {}
+  # order
+  # Falling-edge flops come first, then the flops of one clock gate after another, each group
+  # and each flop within it in a serpentine over bands. A scan link between two branches of the
+  # tree needs a hold buffer: in the fifth routed partition, stitched by location alone, 1,714
+  # of the 2,095 hold buffers stood on scan inputs.
+  set groups {}
   foreach inst [dict get $domains $clock] {
     if {[dict exists $followed $inst]} {
       continue
     }
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    if {$from_north} {
-      set row [expr {1000 - $row}]
-    }
-    set along [expr {$row % 2 ? -$x : $x}]
     set falling [string match SDFL* [[$inst getMaster] getName]]
-    lappend keyed [list [expr {1 - $falling}] $row $along $inst]
+    dict lappend groups [list $falling [[[$inst findITerm CLK] getNet] getName]] $inst
+  }
+  set ranked {}
+  dict for {group members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set count [llength $members]
+    lappend ranked [list [expr {1 - [lindex $group 0]}] \
+      {*}[serpentine [expr {$x / $count}] [expr {$y / $count}] $band $from_north] $group]
   }
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    set inst [lindex $item 3]
-    lappend order $inst
-    while {[dict exists $follower $inst]} {
-      set inst [dict get $follower $inst]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $ranked]]] {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $item 3]] {
+      lassign [$inst getLocation] x y
+      lappend keyed [list {*}[serpentine $x $y $band $from_north] $inst]
+    }
+    foreach pair [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      set inst [lindex $pair 2]
       lappend order $inst
+      while {[dict exists $follower $inst]} {
+        set inst [dict get $follower $inst]
+        lappend order $inst
+      }
     }
   }
 
