@@ -788,7 +788,10 @@ Scan
 
 Scan flops (SDFH for rising-edge flops, SDFL for falling-edge flops) replace the
 flops after synthesis, and the chains are built per clock domain and stitched by
-placement location. Clock gates (ICGx1) take ``scan_en`` as test enable.
+placement location. In the partition the flops behind one clock gate stand
+together in the chain, so that a scan link rarely joins two branches of the
+clock tree and needs no hold buffer. Clock gates (ICGx1) take ``scan_en`` as
+test enable.
 
 =================== ==================================================
 ``scan_in`` bit     Chain
@@ -811,43 +814,37 @@ from the partition to the top port.
 Floorplan
 =========
 
-The sizes below come from the run record "First placement of both levels". The
-architecture's first estimate was a partition of 65 x 115 um and a die of about
-600 x 240 um.
+Both outlines are frozen. The partition's core is 1,194 sites by 423 rows
+(64.476 x 114.21 um, 7,363.8 um2) inside a margin of 1.08 um, so its die is
+66.636 x 116.37 um (7,754.4 um2, against the goal of 7,760 um2). At the 58%
+limit the core holds 4,271 um2 of cells. The current RTL synthesises to 26,307
+cells (3,511.7 um2, or 3,891.5 um2 once scan flops replace the flops), and with
+placement repair, the clock tree and hold buffers the partition holds
+4,226.3 um2 (57.4%) after the tree stage (run record "Partition in its frozen
+outline").
 
-For the first placement the partition's core was sized at 58% cell utilisation
-of its synthesised area. It synthesised to 24,697 cells and was placed at 25,130
-in a core of 60.0 x 106.1 um (59.7% after placement repair, SLVT 8.4%), which is
-above the 58% limit before any clock tree or hold buffer is added. The
-partition's outline is 62.154 x 108.27 um.
+The top's core is as wide as the partitions' row, eight outlines with 10 um
+channels and 10 um at both ends, rounded up to whole sites (623.106 um), and 948
+rows high (255.96 um), so its die is 625.266 x 258.12 um (161,394 um2, against
+the goal of 161,400 um2). The top's utilisation is (top cells + SRAMs +
+partition outlines) / top core. The eight outlines take 62,035 um2 and the 14
+SRAMs 14,431 um2 of the 159,490 um2 core, which leaves 9,659 um2 for the top's
+own cells at 54%.
 
-The top's utilisation is (top cells + SRAMs + partition outlines) / top core.
-
-=================================== ===========
-Item                                Area (um2)
-=================================== ===========
-Top cells (34,822 at synthesis)     6,013
-SRAMs (14 macros)                   14,431
-Partitions (8 x 62.154 x 108.27)    53,835
-Total                               74,279
-Top core (587.25 x 233.01 um)       136,835
-Utilisation                         54.3%
-=================================== ===========
-
-The die is 589.41 x 235.17 um (2.51 to 1). The partitions stand along the south
-edge in port order at y = 8.64 um and x = 11.088 + 72.144 n um, with 10 um
-channels between them. 8.64 um is a whole number of rows and of M4 and M6
-pitches, and the channel below the partitions holds a few rows of cells. Lane
-N's pins and pclkN sit on the die's south edge straight under the partition's
-own lane pins, on M5. The partition spreads its 20 lane pins (txd[15] to txd[8],
-txsoc, txc, pclk, txpar, txd[7] to txd[0]) at a pitch of 19 M5 tracks, 0.912 um,
-so pclkN stands 0.912 um from txcN and from txparN. pclkN counts as beside its
-lane when its pin centre lies at most 0.912 um from the centre of a pin of lane N.
-Lane N+1 starts east of the last pin of lane N. Each lane line is the
-partition's output buffer, one top port buffer (BUFx4f_ASAP7_75t_SL) in the
-bottom row straight under the partition pin, and the wire to the pin. The
-buffers are fixed and, like the nets on both sides, do-not-touch, so that every
-line keeps the same cell and nearly the same wire.
+The partitions stand along the south edge in port order at y = 8.64 um, in a
+row centred in the core with 10 um channels between them. 8.64 um is a whole
+number of rows and of M4 and M6 pitches, and the channel below the partitions
+holds a few rows of cells. Lane N's pins and pclkN sit on the die's south edge
+straight under the partition's own lane pins, on M5. The partition spreads its
+20 lane pins (txd[15] to txd[8], txsoc, txc, pclk, txpar, txd[7] to txd[0]) at a
+pitch of 19 M5 tracks, 0.912 um, so pclkN stands 0.912 um from txcN and from
+txparN. pclkN counts as beside its lane when its pin centre lies at most
+0.912 um from the centre of a pin of lane N. Lane N+1 starts east of the last
+pin of lane N. Each lane line is the partition's output buffer, one top port
+buffer (BUFx4f_ASAP7_75t_SL) in the bottom row straight under the partition pin,
+and the wire to the pin. The buffers are fixed and, like the nets on both
+sides, do-not-touch, so that every line keeps the same cell and nearly the same
+wire.
 
 The north band holds the eight banks in one row at the centre (R0, at
 y = 144.336 um), group 0 from x = 185.808 to 277.968 um and group 1 from
@@ -965,10 +962,10 @@ Utilisation
 Status
 ======
 
-Both levels have been routed at full size. The partition's fourth layout passes
-the sign-off in full (run record "Fourth routed pwe_port"). The top has been
-routed and judged on the previous partition (run records "Third top build" and
-"Third top build, second ECO"), and is being rebuilt on the fourth partition
-(run record "Fifth top build"). Figures in this document that come from a run
-name it, and every figure that depends on an SRAM path rests on the kit's
-typical-only macro views and is an estimate.
+Both levels have been routed at full size and signed off on the RTL of commit
+4bf748c (run records "Fourth routed pwe_port" and "Ninth top build").
+The RTL has changed since (the dequeue loop, the GCRA range, SLOT_COUNT and the
+AHB bridge's resets), and the layouts of the current RTL are listed in the
+README with their state. Figures in this document that come from a run name it,
+and every figure that depends on an SRAM path rests on the kit's typical-only
+macro views and is an estimate.

@@ -692,3 +692,14 @@ overflow, DRC the router's markers.
      - 30,162
      - 68.5 x 119.6 um die, 56.2%
      - pwe_port_fifth_route.rst
+   * - pwe_port
+     - 8701862
+     - trials to the tree stage in the frozen outline (same synthesis, 4 to 6 threads): scripts of 0291213 2,047 hold buffers, 59.7%; chains by clock gate with HB1xp67 and no dummy loads 114 hold buffers, 57.4%, core_clk skew 27.6 ps at SS
+     - +6.6
+     - 0.0
+     - +8.7
+     -
+     -
+     - 29,014
+     - 66.6 x 116.4 um die, 57.4%
+     - partition_outline.rst

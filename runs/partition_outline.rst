@@ -1,0 +1,66 @@
+Partition in its frozen outline
+===============================
+
+The fifth routed partition missed the die-area goal (8,189.9 against
+7,760 um2), because the floorplan sized the core from the synthesised cell
+area at 50%, and the dequeue loop's tail register had raised that area. The
+floorplan now takes the core size from the flow's settings, 1,194 sites by
+423 rows, which gives the frozen die of 66.636 x 116.37 um (7,754.4 um2).
+
+In that core the cells of the fifth route's flow stood at 59.7% after the
+tree stage, above the 58% limit. The area was counted by kind on the
+fifth route's databases and on a trial of the frozen outline (same
+synthesis, scripts of 0291213 with the new outline, 4 threads, to the tree
+stage)::
+
+    stage            flops     clock tree   hold buffers   all cells   core
+    fifth, final     1,906.4   182.7        152.7 (2,095)  4,411.6     7,788.3
+    frozen, tree     1,906.4   182.7        149.2 (2,047)  4,393.8     7,363.8
+
+Of the 2,095 hold buffers of the fifth route, 1,714 drove a scan input. With
+the trial's hold buffers taken out again (placement parasitics, SS and FF
+loaded), 1,725 of the 5,228 scan inputs had a hold slack under the flow's
+10 ps margin and 304 were below zero, most of them links between a flop behind a clock
+gate and one on the free register tree, whose clocks arrive about 24 ps apart
+at FF::
+
+    u_shaper.tat[0][5] (behind a clock gate)    clock at 103.9 ps
+    u_shaper.catch_slot[5] (free tree)          clock at 128.1 ps
+    -2.06 slack (VIOLATED) on catch_slot[5]/SI
+
+Scan stitching took flops by location alone, so the chain crossed between
+branches of the tree at almost every step.
+
+Changes (8701862)
+-----------------
+
+- The scan script orders each chain by clock gate: falling-edge flops
+  first, then the flops behind one clock gate after another, each group and
+  each flop within it in the same serpentine over bands as before.
+- Hold repair may use HB1xp67, which the don't-use list bars from every
+  other repair. It is 0.216 um wide against 0.27 um for BUFx2.
+- The tree is built without dummy loads (275 cells, 22 um2).
+
+Each was tried on its own to the tree stage (4 to 6 threads each):
+
+==================================== ============ ========= ============
+trial                                hold buffers cells um2 utilisation
+==================================== ============ ========= ============
+frozen outline, scripts of 0291213   2,047        4,393.8   59.7%
+HB1xp67 for hold repair              2,030        4,363.0   59.2%
+leaf buffers BUFx6f                  2,087        4,390.5   59.6%
+synthesis buffers removed            2,016        4,483.1   60.9%
+chains by clock gate, HB1xp67        232          4,256.8   57.8%
+as above, no dummy loads             114          4,226.3   57.4%
+as above, clusters of 30             297          4,228.8   57.4%
+==================================== ============ ========= ============
+
+The last two changes of the table were not taken: smaller leaf buffers
+saved 14.5 um2 and clusters of 30 sinks raised the hold buffers, and
+removing the synthesis buffers before placement made the repairs add more
+than they saved. Without dummy loads, core_clk skew at SS fell from 35.0 to
+27.6 ps and insertion from 199.3 to 187.5 ps (placement parasitics).
+
+Not yet known from these trials: the growth from the tree stage to the
+routed layout, which was 26.3 um2 in the fifth route, most of it hold
+buffers at global route and in the ECO.
