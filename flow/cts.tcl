@@ -60,7 +60,7 @@ puts "clock gates: $swapped made ICGx4_ASAP7_75t_SL"
 # The builder's dummy loads (275 cells, 22 um2 on the frozen outline) go. Without them skew at
 # SS fell from 35 to 28 ps in a trial on the same placement.
 set_cts_config -skip_nets lane_clock
-clock_tree_synthesis -root_buf $::env(CLOCK_BUFFER) -buf_list $::env(CLOCK_BUFFER) \
+clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_LEAF_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 

@@ -100,6 +100,11 @@ CLOCK_CLUSTER_DIAMETER_hopea_pwe := 50
 # Top clock gates with more registers than this are cloned ahead of the tree, one clone for each
 # group of registers up to this size (0 clones none).
 GATE_SINKS_hopea_pwe := 30
+# The partition's tree builder takes a smaller root buffer, which it puts at every branch point
+# of every gated tree, and BUFx6f leaves. Against BUFx12f throughout, that left 45 um2 of the
+# frozen outline free for 16 ps more insertion and 2 ps more skew at SS, in a trial on one placement.
+CLOCK_ROOT_BUFFER_pwe_port := BUFx10_ASAP7_75t_SL
+CLOCK_LEAF_BUFFER_pwe_port := BUFx6f_ASAP7_75t_SL
 CLOCK_BUFFER = $(CLOCK_BUFFER_$(LEVEL))
 CLOCK_CLUSTER_SIZE = $(CLOCK_CLUSTER_SIZE_$(LEVEL))
 CLOCK_CLUSTER_DIAMETER = $(CLOCK_CLUSTER_DIAMETER_$(LEVEL))
@@ -166,7 +171,8 @@ PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVE
   SLEW_MARGIN=$(SLEW_MARGIN)
 CTS_ENV = $(PLACE_ENV) CORNERS="SS FF" CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) \
   CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) HOLD_BUFFER=$(HOLD_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN) \
-  $(if $(GATE_SINKS_$(LEVEL)),GATE_SINKS=$(GATE_SINKS_$(LEVEL)))
+  $(if $(GATE_SINKS_$(LEVEL)),GATE_SINKS=$(GATE_SINKS_$(LEVEL))) \
+  $(if $(CLOCK_ROOT_BUFFER_$(LEVEL)),CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER_$(LEVEL)) CLOCK_LEAF_BUFFER=$(CLOCK_LEAF_BUFFER_$(LEVEL)))
 ROUTE_ENV = $(CTS_ENV) MIN_LAYER=$(MIN_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
   LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 ECO_ENV = $(ROUTE_ENV) $(ECO_SETTINGS_$(LEVEL))

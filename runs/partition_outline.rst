@@ -64,3 +64,46 @@ than they saved. Without dummy loads, core_clk skew at SS fell from 35.0 to
 Not yet known from these trials: the growth from the tree stage to the
 routed layout, which was 26.3 um2 in the fifth route, most of it hold
 buffers at global route and in the ECO.
+
+Sixth route, stopped in detailed routing
+----------------------------------------
+
+The partition was started from an empty build folder with the scripts of
+8701862 (``make -f flow/flow.mk LEVEL=pwe_port THREADS=12 views gds report``,
+00:43). The tree stage repeated the last trial exactly (4,226.3 um2,
+114 hold buffers). Global routing ended without overflow (M3 at 67.1%, the
+busiest layer), but its repairs brought the cells to 4,258.5 um2 (57.8%):
+212 buffers in 100 nets for slew and 63 hold buffers. One hold miss was left
+at global route, a scan link inside the free register tree whose two leaves
+arrive 29 ps apart at FF::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    final |  0 |  3 |  0 | +0.1% | -0.643 | -0.643 | u_regs.group_word[1][9]$_DFF_P_/SI
+
+Detailed routing began with 18,959 markers after its first pass (14,274 in
+the fifth route), then 5,103 and 4,547 after the next two, 1 h 47 min in.
+The run was stopped there, since its scripts were about to change, so this
+outline has no routed figures yet.
+With 12.5 um2 of the 58% ceiling left at global route, the growth that the
+fifth route showed after global route would take the partition over it.
+
+Tree buffers
+------------
+
+The tree's share was then tried on the same placement, to the tree stage
+(2 threads each). The root buffer that the builder is given is used for
+every branch point of every gated tree, so only a smaller root buffer
+changes the count:
+
+===================================== =========== ============ ==========================
+tree                                  tree um2    cells um2    core_clk at SS
+===================================== =========== ============ ==========================
+BUFx12f (8701862)                     182.7       4,226.3      187.5 ps, skew 27.6 ps
+BUFx6f leaves, BUFx12f root           167.7       4,211.2      191.3 ps, skew 29.2 ps
+BUFx6f throughout                     101.5       4,152.0      206.2 ps, skew 42.0 ps
+BUFx6f leaves, BUFx8 root             118.0       4,167.7      219.3 ps, skew 40.4 ps
+BUFx6f leaves, BUFx10 root            134.6       4,181.3      203.9 ps, skew 29.3 ps
+===================================== =========== ============ ==========================
+
+The flow takes the last (its commit below): 45 um2 more room under the
+ceiling for 16.4 ps more insertion and 1.7 ps more skew at SS.
