@@ -107,3 +107,16 @@ BUFx6f leaves, BUFx10 root            134.6       4,181.3      203.9 ps, skew 29
 
 The flow takes the last (its commit below): 45 um2 more room under the
 ceiling for 16.4 ps more insertion and 1.7 ps more skew at SS.
+
+Seventh start, to global route
+------------------------------
+
+With the scripts of 11a5cfd (12 threads, from the placement of the sixth
+start, whose stages up to placement are unchanged), the tree stage gave
+core_clk 203.9 ps of insertion and 29.3 ps of skew at SS (pclk 151.5 and
+19.5 ps). Global routing ended without overflow (46.3% of the resources) at
+4,215.1 um2 (57.2%, 55.9 um2 under the ceiling), after 252 slew buffers and
+46 hold buffers; hold repair reached its 10 ps margin on every endpoint, and
+setup stood at +5.4 ps on placement-to-route estimates (``deq_vc[2]``). The
+detailed route had begun when this record was written, and its result is
+not part of it.

@@ -703,3 +703,25 @@ overflow, DRC the router's markers.
      - 29,014
      - 66.6 x 116.4 um die, 57.4%
      - partition_outline.rst
+   * - pwe_port
+     - 8701862
+     - sixth start, frozen outline, 12 threads: global route without overflow, 4,258.5 um2 (57.8%); one hold miss left (-0.643 ps on a scan link); detailed route stopped after three passes (18,959, 5,103, 4,547 markers)
+     -
+     -
+     - -0.6
+     - 0
+     - 4,547
+     -
+     - 66.6 x 116.4 um die, 57.8%
+     - partition_outline.rst
+   * - pwe_port
+     - 11a5cfd
+     - seventh start, BUFx10 root and BUFx6f leaves: global route without overflow, 4,215.1 um2 (57.2%), 46 hold buffers at global route; core_clk 203.9 / 29.3 ps insertion / skew at SS after the tree
+     - +5.4
+     -
+     - +10.1
+     - 0
+     -
+     -
+     - 66.6 x 116.4 um die, 57.2%
+     - partition_outline.rst

@@ -183,7 +183,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| layouts of the current RTL | the RTL changed after the layouts of record (RTL freeze, above). The partition's fifth layout, of the current RTL with the scripts of 80c0290, meets setup (+20.4 ps at SS) and hold (+7.1 ps at FF) and passes DRC, LVS and IR, but its die is 8,189.9 um2 against the 7,760 um2 goal, because the floorplan sized the die from the cell area (Fifth routed pwe_port). The floorplan now takes the frozen outline (66.64 x 116.37 um), and chains ordered by clock gate, HB1xp67 hold cells and a tree without dummy loads took the hold buffers at the tree stage from 2,047 to 114 and the cells from 59.7% to 57.4% of the core (8701862). The first route with these scripts reached 57.8% at global route, with 12.5 um2 left under the 58% ceiling, and was stopped unfinished in detailed routing; a tree of BUFx6f would free 74 um2 more at the cost of 14 ps of core_clk skew at SS (Partition in its frozen outline). The top's layout of the current RTL has not been started (its synthesis ran: 41,609 cells). Both levels need a layout, SIGNOFF PASS and the own checks at one commit |
+| layouts of the current RTL | the RTL changed after the layouts of record (RTL freeze, above). The partition's fifth layout, of the current RTL with the scripts of 80c0290, meets setup (+20.4 ps at SS) and hold (+7.1 ps at FF) and passes DRC, LVS and IR, but its die is 8,189.9 um2 against the 7,760 um2 goal, because the floorplan sized the die from the cell area (Fifth routed pwe_port). The floorplan now takes the frozen outline (66.64 x 116.37 um), and chains ordered by clock gate, HB1xp67 hold cells and a tree without dummy loads took the hold buffers at the tree stage from 2,047 to 114 and the cells from 59.7% to 57.4% of the core (8701862). The first route with these scripts reached 57.8% at global route, with 12.5 um2 left under the 58% ceiling, and was stopped unfinished in detailed routing. With a BUFx10 root buffer and BUFx6f leaves in the tree (11a5cfd), global route reached 57.2% without overflow, hold at its 10 ps margin and setup +5.4 ps on estimates; its detailed route has not finished (Partition in its frozen outline). The top's layout of the current RTL has not been started (its synthesis ran: 41,609 cells). Both levels need a layout, SIGNOFF PASS and the own checks at one commit |
 | dequeue loop | no run measures seven backlogged ports, or six beside light traffic on the other two, which the loop's derivation covers (design review R24, R25) |
 | rebuild at one commit | both levels pass the sign-off command at 4bf748c, but the top's layout was built stage by stage with the scripts of four commits (2656e9c, 3663cbd, 8d5775f, 4bf748c), and neither level has been rebuilt from an empty build folder at one commit; a top build takes about six hours from the grid stage at 12 threads (Ninth top build) |
 | packet stream pins | setup and hold pass in the ninth build's sign-off, but item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit, and the pin flops lie -38.3 to -7.1 ps from the top registers' mean at SS at global route, outside the 30 ps window at the early end. The cause, found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put four to six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each). The ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route (Eighth and Ninth top builds) |
