@@ -303,27 +303,6 @@ Port windows
 
 The window of port n starts at 0x8000 + 0x1000 n. The partition sees the byte
 offset bits 11:2 on ``cfg_addr``. Unmapped offsets, and the VC registers of
-Offset         Name         Bits   Access Reset Meaning
-============== ============ ====== ====== ===== =============================================
-0x000 + 16 v   VC_OUT       15:0   RW     0     Outgoing VCI
-\                           27:16  RW     0     Outgoing VPI
-\                           29:28  RW     0     CLP rule (0 keep, 1 set, 2 clear, 3 keep)
-0x004 + 16 v   VC_GCRA      13:0   RW     0     T in slots per cell, 0 = never eligible
-\                           29:16  RW     0     L in slots
-0x008 + 16 v   VC_STATE     15:0   RO     0     TAT
-\                           25:16  RO     0     Backlog
-0x00C + 16 v   VC_SENT      31:0   RO     0     Cells of VC v started on the line
-0x800          PORT_STATUS  0      RO     0     pclk side running, as seen in core_clk
-0x804          DEQ_MAX      7:0    RW     0     Longest grant to first FIFO word in core
-                                                cycles since the last write, counting
-                                                the edge that sets ``deq_valid`` and
-                                                the edge that writes the first FIFO
-                                                word. Any write clears it.
-0x808          CELLS_SENT   31:0   RO     0     User cells started on the line
-0x80C          IDLE_SENT    31:0   RO     0     Idle cells sent on the line
-0x810          SLOT_COUNT   15:0   RO     0     Line slot count as seen in core_clk
-============== ============ ====== ====== ===== =============================================
-=======
 v at or above ``PORT_VCS`` (21), read 0 and ignore writes.
 
 ``SLOT_COUNT``, ``CELLS_SENT`` and ``IDLE_SENT`` count a slot when it starts on
