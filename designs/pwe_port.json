@@ -78,7 +78,8 @@
       "+test=drops",
       "+test=fullset",
       "+test=resets",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=pause"
     ]
   },
   "spec": "doc/specification.rst",

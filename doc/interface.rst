@@ -328,7 +328,8 @@ Offset         Name         Bits   Access Reset            Meaning
 \                           29:16  RW     0                L in slots
 0x008 + 16 v   VC_STATE     15:0   RO     0, then the slot TAT
                                           count while the
-                                          VC is idle
+                                          VC is idle or at
+                                          T = 0
 \                           25:16  RO     0                Backlog
 0x00C + 16 v   VC_SENT      31:0   RO     0                Cells of VC v started on the line
 0x800          PORT_STATUS  0      RO     0                pclk side running, as seen in core_clk

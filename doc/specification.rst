@@ -348,18 +348,21 @@ grant or a write of T or L drops the pick.
 TAT advances at the cell's departure, which the core side sees through the FIFO
 read pointer, as TAT = max(TAT, departure slot) + T. Waiting in the top therefore
 never bunches a VC's cells on the line, and every cell leaves no earlier than
-TAT - L for the TAT held before its departure. Every slot, an idle VC (backlog 0
-and no cell in flight) whose TAT is behind the current slot gets TAT = current
-slot. This keeps an old TAT from looking like a future one when the count wraps,
-every 2.83 ms.
+TAT - L for the TAT held before its departure. Every slot, a VC that cannot be
+granted (backlog 0 or T = 0) and has no cell in flight gets TAT = current slot if
+its TAT is behind it. Because a departure takes max(TAT, departure slot), this
+never changes when a cell conforms, and it keeps an old TAT from looking like a
+future one when the count wraps, every 2.83 ms.
 
 T and L are 14 bits wide so that these compares stay inside the signed range. A
 cell is granted only while TAT - L is at or before its earliest slot, and it
 never departs earlier, so its departure leaves TAT at most T + L (32,766) slots
-ahead of the count. A VC with cells waiting is eligible while its TAT is at most
-32,764 - L slots behind the count. A VC held at T = 0 with cells waiting keeps
-its TAT, and once that falls further behind, its next cell can wait up to
-2.83 ms after T is set.
+ahead of the count. A VC with cells waiting and T set is eligible while its TAT
+is at most 32,764 - L slots behind the count. Its TAT falls behind the count only
+while it waits for its grant, and round robin grants it before it grants any
+other VC of its port twice. A VC paused at T = 0 with cells waiting follows the
+count as an idle VC does, so its cells are eligible as soon as T is set, however
+long the pause.
 
 FIFO and crossings
 ------------------

@@ -30,6 +30,7 @@ SWEEP_WAIT = 12000
 GRANT_WAIT = 150
 DEQUEUE_CYCLES = 10
 PORT_BASE = 0x8000
+PAUSE_WAIT = 800000
 
 
 def pw_address(pw, word=0):
@@ -512,7 +513,8 @@ def fullset():
     case.drain()
     case.op(OP_CHECK_SPACING)
 
-    # the other VCs wait at T = 0 while the slot count passes their TAT, even ones with one cell, odd ones with four
+    # the other VCs wait at T = 0 while the slot count passes their TAT, even ones with one cell, odd ones with four;
+    # a VC at T = 0 with no cell in flight follows the count
     others = {port: [vc for vc in range(PORT_VCS) if vc != spaced[port]] for port in range(8)}
     singles = {port: [vc for vc in others[port] if vc % 2 == 0] for port in range(8)}
     quads = {port: [vc for vc in others[port] if vc % 2] for port in range(8)}
@@ -532,10 +534,13 @@ def fullset():
     for port in range(8):
         case.write(PORT_BASE + port * 0x1000 + 0x804, 0)
 
-    # each VC with one cell gets its T back in turn while its port's pclk is stopped, so the cell stays in flight
+    # each VC with one cell gets its T back in turn while its port's pclk is stopped, so the cell stays in flight;
+    # its state is read again at its turn, since it followed the count until then
     for turn in range(max(len(vcs) for vcs in singles.values())):
         for port in range(8):
             vcs = sum(1 << vc for vc in others[port]) if turn == 0 else 0
+            if turn < len(singles[port]):
+                vcs |= 1 << singles[port][turn]
             case.op(OP_HOLD_LINE, PORT_BASE + port * 0x1000, vcs)
         for port in range(8):
             if turn < len(singles[port]):
@@ -549,7 +554,7 @@ def fullset():
     for port in range(8):
         case.op(OP_READ_AT_MOST, PORT_BASE + port * 0x1000 + 0x804, DEQUEUE_CYCLES)
 
-    # the VCs with four cells kept their TAT all along, then drain
+    # the VCs with four cells followed the count all along, then drain
     for port in range(8):
         case.op(OP_FREE_LINE, PORT_BASE + port * 0x1000, sum(1 << vc for vc in quads[port]))
     for port in range(8):
@@ -568,9 +573,8 @@ def fullset():
 def wait_with_four(case, packet, vcs, gcra):
     """Let the given VCs of each port wait at T = 0 with four cells while the slot count passes their TAT.
 
-    Their TAT is read with pclk stopped, the lines run for 16 slots, and it must read the same again. The
-    shaper's idle test reads each VC's backlog separately, so the VCs that waited with one cell before wait
-    here with four. The cells sent so far leave first, so that the buffer holds only these.
+    Their TAT is read with pclk stopped, the lines run for 16 slots, and it must then have followed the count.
+    The cells sent so far leave first, so that the buffer holds only these.
     """
     case.send()
     case.drain()
@@ -595,6 +599,35 @@ def wait_with_four(case, packet, vcs, gcra):
     for port, port_vcs in vcs.items():
         for vc in port_vcs:
             case.set_increment(port, vc, *gcra[(port, vc)])
+
+
+def pause():
+    """A VC paused at T = 0 with cells queued for longer than its L leaves room in the signed slot compares.
+
+    The VC waits with three cells at T = 0 and L = 16,383 for 800,000 core cycles (about 16,400 slots), more
+    than the 16,384 slots after which an old TAT would read as a future one. Once T = 1 is written its cells
+    must all have started within eight slots, one slot apart.
+    """
+    case = Case("pause", 108)
+    port, vc, pw = 3, 9, 24
+    case.enable_pw(pw, port)
+    case.open_port(port, [(pw, vc, 0, 0x3FFF)], queue_limit=1023)
+    case.wait(SETTLE_WAIT)
+    for number in range(1, 4):
+        case.packet(pw, number, cells_of(case, port, [vc]))
+    case.send()
+    state = vc_address(port, vc, 2)
+    case.op(OP_READ_MASK, state, 3 << 16)
+    case.op(OP_READ_MASK, state, 0x3FF << 16)
+    case.wait(PAUSE_WAIT)
+    case.op(OP_READ_MASK, state, 3 << 16)
+    case.op(OP_READ_MASK, state, 0x3FF << 16)
+    case.set_increment(port, vc, 1, 0x3FFF)
+    case.wait(8 * SLOT_CORE_CYCLES)
+    case.op(OP_READ, vc_address(port, vc, 3), 3)
+    case.op(OP_CHECK_SPACING)
+    case.finish()
+    return case
 
 
 def ahb():
@@ -707,6 +740,7 @@ CASES = {
     "reorder": reorder,
     "drops": drops,
     "fullset": fullset,
+    "pause": pause,
     "ahb": ahb,
 }
 

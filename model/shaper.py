@@ -50,10 +50,10 @@ class Shaper:
         for vc in arrivals:
             self.backlog[vc] += 1
 
-        # idle clamp
+        # idle clamp: a VC that cannot be granted (backlog 0 or T = 0) and has no cell in flight
         if self.idle_clamp:
             for vc in range(self.vcs):
-                idle = self.backlog[vc] == 0 and not self.in_flight[vc]
+                idle = (self.backlog[vc] == 0 or self.increment[vc] == 0) and not self.in_flight[vc]
                 if idle and self.difference(self.tat[vc], slot) < 0:
                     self.tat[vc] = slot
 

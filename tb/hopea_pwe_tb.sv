@@ -791,10 +791,6 @@ module hopea_pwe_tb;
   task automatic check_vc_state(int port, int vc);
     logic [31:0] data;
     int lane_first;
-    longint lowest;
-    longint highest;
-    longint lowest_read;
-    longint highest_read;
 
     lane_first = lane_slots[port];
     ahb_read(port_address(port, 12'(vc * 16 + 8)), data);
@@ -802,9 +798,20 @@ module hopea_pwe_tb;
       fail($sformatf("port %0d VC %0d backlog reads %0d with its queue empty", port, vc, data[25:16]));
     if (data[31:26] !== 6'd0)
       fail($sformatf("port %0d VC %0d VC_STATE reads %08h, reserved bits set", port, vc, data));
+    check_tat_follows(port, vc, lane_first, data[15:0]);
+  endtask
+
+  // the TAT of a VC that cannot be granted (backlog 0 or T = 0) and has no cell in flight, read while the lane
+  // went from slot lane_first to its present slot
+  task automatic check_tat_follows(int port, int vc, int lane_first, logic [15:0] tat);
+    longint lowest;
+    longint highest;
+    longint lowest_read;
+    longint highest_read;
+    logic [31:0] data;
 
     // the monitor numbers a cell by the slots it saw before it, one below the partition's number
-    highest_read = longint'(lane_first) + longint'(signed'(16'(data[15:0] - 16'(lane_first + offset_low[port]))));
+    highest_read = longint'(lane_first) + longint'(signed'(16'(tat - 16'(lane_first + offset_low[port]))));
     lowest_read = highest_read - longint'(offset_high[port] - offset_low[port]);
     lowest = longint'(lane_first) - 2;
     highest = longint'(lane_slots[port]) + 1;
@@ -813,7 +820,7 @@ module hopea_pwe_tb;
       highest = lowest;
     end
     if (highest_read < lowest || lowest_read > highest)
-      fail($sformatf("port %0d VC %0d TAT reads %0d, expected lane slot %0d to %0d plus %0d", port, vc, data[15:0],
+      fail($sformatf("port %0d VC %0d TAT reads %0d, expected lane slot %0d to %0d plus %0d", port, vc, tat,
                      lowest, highest, offset_low[port]));
   endtask
 
@@ -860,17 +867,29 @@ module hopea_pwe_tb;
   endtask
 
   // a VC granted while its pclk is stopped keeps its cell in flight, so its TAT must not move even at backlog 0,
-  // and the frozen slot takes one grant at most
+  // and the frozen slot takes one grant at most; a VC still at T = 0 has no cell in flight and follows the count
   task automatic free_line(int port, logic [31:0] vcs);
     logic [31:0] data;
+    logic [15:0] slot;
+    int lane_first;
     int grants = 0;
     bit shaped = 0;
+    bit paused = 0;
 
+    // the TAT check needs the partition's slot count against the lane's
+    for (int vc = 0; vc < VCS; vc++)
+      if (vcs[vc] && gcra_increment[port][vc] == 16'd0)
+        paused = 1;
+    if (paused)
+      read_slot_count(port, slot);
     for (int vc = 0; vc < VCS; vc++) begin
       if (!vcs[vc])
         continue;
+      lane_first = lane_slots[port];
       ahb_read(port_address(port, 12'(vc * 16 + 8)), data);
-      if (data[15:0] !== held_state[port][vc][15:0])
+      if (gcra_increment[port][vc] == 16'd0)
+        check_tat_follows(port, vc, lane_first, data[15:0]);
+      else if (data[15:0] !== held_state[port][vc][15:0])
         fail($sformatf("port %0d VC %0d TAT moved from %0d to %0d with pclk stopped and backlog %0d to %0d", port,
                        vc, held_state[port][vc][15:0], data[15:0], held_state[port][vc][25:16], data[25:16]));
       if (data[25:16] != held_state[port][vc][25:16])

@@ -70,6 +70,35 @@ def test_idle_vc_across_count_wrap():
     assert departures(line) == [1, 201]
 
 
+def test_vc_paused_with_cells_leaves_at_once():
+    shaper = Shaper(vcs=1)
+    shaper.set_gcra(0, 0, 0x3FFF)
+    shaper.run(16400, {0: [0] * 2})
+    assert shaper.backlog[0] == 2
+    shaper.set_gcra(0, 1, 0x3FFF)
+    assert departures(shaper.run(10)) == [1, 2]
+
+
+def test_vc_paused_with_cells_stalls_without_idle_clamp():
+    shaper = Shaper(vcs=1, idle_clamp=False)
+    shaper.set_gcra(0, 0, 0x3FFF)
+    shaper.run(16400, {0: [0] * 2})
+    shaper.set_gcra(0, 1, 0x3FFF)
+    assert departures(shaper.run(1000)) == []
+
+
+def test_paused_tat_ahead_is_kept_until_the_count_passes():
+    shaper = Shaper(vcs=1)
+    shaper.set_gcra(0, 0x3FFF)
+    shaper.run(10, {0: [0] * 2})
+    tat = shaper.tat[0]
+    shaper.set_gcra(0, 0)
+    shaper.run(20, {0: [0]})
+    assert shaper.tat[0] == tat
+    shaper.run(2 * 0x3FFF)
+    assert shaper.tat[0] == shaper.slot - 1
+
+
 def test_count_wrap_stalls_without_idle_clamp():
     shaper = Shaper(slot_bits=8, idle_clamp=False)
     shaper.set_gcra(0, 1)

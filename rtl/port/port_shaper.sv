@@ -159,13 +159,17 @@ module port_shaper
           lane_tat[lane] <= tat[group*LANES + lane];
           lane_limit[lane] <= limit[group*LANES + lane];
           lane_ready[lane] <= period[group*LANES + lane] != 16'd0 && backlog[group*LANES + lane] != 10'd0 && !in_flight[group*LANES + lane];
-          lane_idle[lane] <= backlog[group*LANES + lane] == 10'd0 && !in_flight[group*LANES + lane];
+          lane_idle[lane] <= (backlog[group*LANES + lane] == 10'd0 || period[group*LANES + lane] == 16'd0)
+                             && !in_flight[group*LANES + lane];
         end
       end
     end
   end
 
-  // eligibility in two adds, then idle catch-up
+  // eligibility in two adds, then catch-up
+  // A VC that cannot be granted (backlog 0 or T = 0) and has no cell in flight follows the count once its TAT
+  // falls behind, so that no wait of any length makes an old TAT read as a future one. A VC that can be granted
+  // falls behind the count only while round robin serves the others.
   logic [15:0] lane_excess [LANES];
   logic [15:0] lane_lag [LANES];
   logic [15:0] lane_offset [LANES];
