@@ -79,7 +79,8 @@
       "+test=fullset",
       "+test=resets",
       "+test=ahb",
-      "+test=pause"
+      "+test=pause",
+      "+test=held"
     ]
   },
   "spec": "doc/specification.rst",

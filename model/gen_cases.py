@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import atm  # noqa: E402
 import placer  # noqa: E402
-from engine import BUF_CELLS, PORT_VCS, Engine  # noqa: E402
+from engine import BUF_CELLS, GCRA_MASK, PORT_VCS, Engine  # noqa: E402
 
 OP_END = 0
 OP_WRITE = 1
@@ -22,6 +22,8 @@ OP_FREE_LINE = 8
 OP_READ_AT_MOST = 9
 OP_CHECK_SPACING = 10
 OP_READ_NEXT = 11
+OP_HOLD_AT_WORD = 12
+OP_FREE_HELD = 13
 
 INIT_WAIT = 400
 SETTLE_WAIT = 600
@@ -630,6 +632,56 @@ def pause():
     return case
 
 
+# cells sent before each stop and the word of the cell on the lane at the stop
+HELD_CELLS = 12
+HELD_STOPS = [(10, 2), (30, 17), (48, 9), (66, 14), (80, 5), (91, 19), (110, 12), (130, 3), (154, 16), (163, 7),
+              (172, 20), (190, 10), (208, 4), (226, 13)]
+HELD_WAIT = 100
+
+
+def held():
+    """Every VC of one port contends at T = 1 and L = 0, and the lane is stopped inside a cell now and then.
+
+    With the lane stopped, each VC with cells must hold the TAT of its last departure. Then each VC gets
+    T = 2^((vc + stop) mod 14) for a while, so every VC sees every bit of T alone once, and no TAT may move.
+
+    The cells are queued with pclk stopped, so no VC runs dry before its last cell, and round robin then sends
+    VCs 0 to 20 in turn (cell n on the lane is VC n mod 21). The three stops after 154, 163 and 172 cells find
+    every VC between its eighth and ninth cell with backlog 4 and its TAT behind the count. Stop 5 sets VC 17 to
+    T = 256 nine VCs after the cell on the lane.
+    """
+    case = Case("held", 109)
+    port, pw = 2, 16
+    window = PORT_BASE + port * 0x1000
+    case.enable_pw(pw, port)
+    case.open_port(port, [(pw, vc, 1, 0) for vc in range(PORT_VCS)])
+    headers = {case.model.port_read(port, vc * 16) for vc in range(PORT_VCS)}
+    assert len(headers) == PORT_VCS, "held: two VCs share an output header"
+
+    case.op(OP_HOLD_LINE, window, 0)
+    order = [vc for _ in range(HELD_CELLS) for vc in range(PORT_VCS)]
+    number = case.rng.randrange(1, 65536)
+    while order:
+        count = min(len(order), case.rng.randrange(1, 5))
+        case.packet(pw, number, cells_of(case, port, order[:count]))
+        del order[:count]
+        number = seq_after(number, 1)
+    case.send()
+    case.op(OP_FREE_LINE, window, 0)
+
+    for stop, (cells, word) in enumerate(HELD_STOPS):
+        case.op(OP_DRAIN, 0, cells)
+        case.op(OP_HOLD_AT_WORD, window, word)
+        for vc in range(PORT_VCS):
+            case.set_increment(port, vc, 1 << (vc + stop) % GCRA_MASK.bit_length())
+        case.wait(HELD_WAIT)
+        for vc in range(PORT_VCS):
+            case.set_increment(port, vc, 1)
+        case.op(OP_FREE_HELD, window)
+    case.finish()
+    return case
+
+
 def ahb():
     case = Case("ahb", 107)
     rng = case.rng
@@ -742,6 +794,7 @@ CASES = {
     "fullset": fullset,
     "pause": pause,
     "ahb": ahb,
+    "held": held,
 }
 
 

@@ -32,6 +32,8 @@ module hopea_pwe_tb;
   localparam logic [3:0] OP_READ_AT_MOST = 4'd9;
   localparam logic [3:0] OP_CHECK_SPACING = 4'd10;
   localparam logic [3:0] OP_READ_NEXT = 4'd11;
+  localparam logic [3:0] OP_HOLD_AT_WORD = 4'd12;
+  localparam logic [3:0] OP_FREE_HELD = 4'd13;
 
   // reset lengths and the init bound
   localparam realtime RST_N_LENGTH = 12.0;
@@ -543,6 +545,8 @@ module hopea_pwe_tb;
   int lane_user_cells [PORTS];
   int lane_idle_cells [PORTS];
   int lane_slots [PORTS];
+  int lane_word [PORTS];
+  logic [31:0] lane_header [PORTS];
   bit [PORTS-1:0] judge = '0;
 
   int expected_queue [PORTS][VCS][$];
@@ -574,6 +578,8 @@ module hopea_pwe_tb;
       .user_cells (lane_user_cells[n]),
       .idle_cells (lane_idle_cells[n]),
       .slots      (lane_slots[n]),
+      .word       (lane_word[n]),
+      .header     (lane_header[n]),
       .errors     (lane_errors[n])
     );
 
@@ -727,6 +733,10 @@ module hopea_pwe_tb;
             check_spacing(port);
         OP_READ_NEXT:
           read_check(address, data, '1, 1);
+        OP_HOLD_AT_WORD:
+          hold_at_word(int'(address[14:12]), int'(data));
+        OP_FREE_HELD:
+          free_held(int'(address[14:12]));
         default:
           fail($sformatf("host.hex line %0d holds unknown operation %0d", line, op));
       endcase
@@ -904,6 +914,97 @@ module hopea_pwe_tb;
       fail($sformatf("port %0d made %0d grants in one slot", port, grants));
     if (shaped && grants == 0)
       fail($sformatf("port %0d made no grant with pclk stopped and an eligible VC", port));
+    pclk_run[port] = 1;
+  endtask
+
+  // lane stopped inside a user cell
+  // a VC with cells and T set holds the TAT of its last departure, and the cell on the lane has departed. the
+  // monitor numbers that cell lane_slots - 1, and the partition one more plus the offset between the counts
+  localparam logic [31:0] IDLE_HEADER = 32'h0000_0001;
+
+  int held_stops = 0;
+
+  function automatic int vc_on_lane(int port);
+    for (int vc = 0; vc < VCS; vc++)
+      if (expected_queue[port][vc].size() != 0 &&
+          expected_cells[expected_queue[port][vc][0]][431:400] == lane_header[port])
+        return vc;
+    return -1;
+  endfunction
+
+  task automatic hold_at_word(int port, int word);
+    logic [15:0] slot;
+    logic [15:0] tat;
+    logic [15:0] expected;
+    longint departed;
+    int offset;
+    int on_lane;
+    int backlogged = 0;
+
+    wait (lane_word[port] == word && lane_header[port] !== IDLE_HEADER);
+    pclk_run[port] = 0;
+    repeat (20)
+      @(negedge core_clk);
+    read_slot_count(port, slot);
+    offset = int'(signed'(16'(slot - 16'(lane_slots[port]))));
+    on_lane = vc_on_lane(port);
+    if (on_lane < 0)
+      fail($sformatf("port %0d stopped in a cell with header %08h, which heads no VC queue", port,
+                     lane_header[port]));
+
+    for (int vc = 0; vc < VCS; vc++) begin
+      if (!gcra_written[port][vc])
+        continue;
+      ahb_read(port_address(port, 12'(vc * 16 + 8)), held_state[port][vc]);
+      tat = held_state[port][vc][15:0];
+      if (held_state[port][vc][25:16] == 10'd0 || gcra_increment[port][vc] == 16'd0)
+        continue;
+      backlogged++;
+      departed = departure_tat[port][vc];
+      if (vc == on_lane) begin
+        if (departed < longint'(lane_slots[port] - 1))
+          departed = longint'(lane_slots[port] - 1);
+        departed += longint'(gcra_increment[port][vc]);
+      end
+      if (departed == NO_TAT) begin
+        if (signed'(16'(tat - slot)) > 0)
+          fail($sformatf("port %0d VC %0d TAT reads %0d before its first departure, ahead of slot %0d", port, vc,
+                         tat, slot));
+        continue;
+      end
+      expected = 16'(departed + 1 + longint'(offset));
+      if (tat !== expected)
+        fail($sformatf("port %0d VC %0d TAT reads %0d with backlog %0d at slot %0d, its departures give %0d", port,
+                       vc, tat, held_state[port][vc][25:16], slot, expected));
+    end
+    if (backlogged == 0)
+      fail($sformatf("port %0d stopped with no VC holding cells at T set, so no TAT was checked", port));
+    $display("stop %0d: port %0d at word %0d of a cell of VC %0d, slot %0d, %0d VCs with cells", held_stops, port,
+             lane_word[port], on_lane, slot, backlogged);
+    held_stops++;
+  endtask
+
+  // T written while the lane is stopped must leave the TAT of every VC with cells where it was, and one cell at
+  // most is granted into the entry that the cell on the lane may have freed
+  task automatic free_held(int port);
+    logic [31:0] data;
+    int grants = 0;
+
+    for (int vc = 0; vc < VCS; vc++) begin
+      if (!gcra_written[port][vc] || held_state[port][vc][25:16] == 10'd0)
+        continue;
+      ahb_read(port_address(port, 12'(vc * 16 + 8)), data);
+      if (data[15:0] !== held_state[port][vc][15:0])
+        fail($sformatf("port %0d VC %0d TAT moved from %0d to %0d with pclk stopped, backlog %0d to %0d", port, vc,
+                       held_state[port][vc][15:0], data[15:0], held_state[port][vc][25:16], data[25:16]));
+      if (data[25:16] != held_state[port][vc][25:16])
+        grants++;
+      if (data[25:16] + 10'd1 < held_state[port][vc][25:16] || data[25:16] > held_state[port][vc][25:16])
+        fail($sformatf("port %0d VC %0d backlog went from %0d to %0d with pclk stopped", port, vc,
+                       held_state[port][vc][25:16], data[25:16]));
+    end
+    if (grants > 1)
+      fail($sformatf("port %0d made %0d grants with pclk stopped in a cell", port, grants));
     pclk_run[port] = 1;
   endtask
 

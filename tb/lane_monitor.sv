@@ -15,6 +15,8 @@ module lane_monitor #(
   output int           user_cells,
   output int           idle_cells,
   output int           slots,
+  output int           word,
+  output logic [31:0]  header,
   output int           errors
 );
 
@@ -30,6 +32,8 @@ module lane_monitor #(
     user_cells = 0;
     idle_cells = 0;
     slots = 0;
+    word = 0;
+    header = '0;
     errors = 0;
     aligned = 0;
     position = 0;
@@ -135,6 +139,8 @@ module lane_monitor #(
     end
     collected[431 - 16 * position -: 16] = txd;
     position++;
+    if (position == 2)
+      header = collected[431:400];
     if (position == 27) begin
       finish_cell();
       position = 0;
@@ -153,6 +159,7 @@ module lane_monitor #(
     end else begin
       take_word();
     end
+    word = aligned ? position : 0;
   end
 
   // the partition counts from its own reset, and so does the monitor
