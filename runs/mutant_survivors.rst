@@ -238,3 +238,135 @@ vectors. Survivors 16 of the partition and 11 and 22 of the top remain.
 The odd VCs still never hold a lone cell in flight with pclk stopped, so an
 in-flight mutant on an odd VC, like mutant 29 on an even one, would survive.
 None was drawn.
+
+Contending VCs at 6cedec3 (partition 19 and 22)
+-----------------------------------------------
+
+Since 6cedec3 a VC at T = 0 with cells and no cell in flight follows the slot
+count as an idle VC does (Hopea-PWE specification, shaper). The fullset case's
+last phase, in which the even VCs wait at T = 0 with four cells, therefore no
+longer tells a backlog of 4 from a backlog of 0, and the partition's check at
+6cedec3 left four survivors. It was run on an unchanged copy of 6cedec3 in a
+scratch folder::
+
+    signoff run signoff/pwe_port.toml --only design,bench,coverage,mutants -j 2 --out /var/cache/hopea/held/so_mut_port_base
+    PASS  mutants      2 of 2 items passed, 2999 s
+            note: survivor 16 (all): rtl/port/port_line.sv:244: bit 23 of the value after 'idle_sent <= idle_sent + 32'd1;' stuck at 0 in 'if (!rst_n) begin', in the logic of u_line.idle_sent (Yosys's $mux, pin B, bit 23 of 32)
+            note: survivor 19 (all): rtl/port/port_shaper.sv:162: bit 2 of 'backlog[group*LANES + lane]' stuck at 0, in the logic of u_shaper.lane_idle (Yosys's $memrd_v2, pin DATA, bit 2 of 10)
+            note: survivor 22 (all): rtl/port/port_shaper.sv:162: u_shaper.g_gcra[17].stored_period[8] stuck at 0 in 'period[group*LANES + lane] == 16'd0', in the logic of u_shaper.lane_idle (Yosys's $logic_not, pin A, bit 8 of 16)
+            note: survivor 28 (all): rtl/port/port_fifo_write.sv:211: bit 5 of a constant inverted in 'if (!rst_n) begin', in the logic of u_fifo_write.cycle (Yosys's $mux, pin A, bit 5 of 8)
+
+Survivors 16 and 28 are the idle cell count and the grant-to-word counter
+above under new numbers. In the check's mutated netlist survivor 19 sits on the
+read port of VC 12's backlog, as survivor 12 did. Both 19 and 22 make a VC with
+cells and T set look idle to the catch-up, 19 for VC 12 with a backlog of
+exactly 4 and 22 for VC 17 with T = 256. The TAT of that VC then moves up to the
+slot count whenever it lags it. A departure takes max(TAT, departure slot), so
+no cell leaves in another slot, and only a TAT read while such a VC waits
+behind the count shows the mutant. No case made that read.
+
+The held case
+~~~~~~~~~~~~~
+
+The new ``held`` case gives every VC of port 2 T = 1, L = 0 and twelve cells,
+queued while the port's pclk is stopped. Round robin then sends VCs 0 to 20 in
+turn, so every VC waits with its TAT behind the count from its first departure
+to its last. After a given number of cells the bench stops pclk at a chosen
+word of a user cell (14 stops, words 2 to 20), which the lane monitor now
+reports with the cell's header. With pclk stopped the bench makes two checks:
+
+* Check A. Each VC with cells must read the TAT that the bench computes from
+  its departures on the lane, the cell on the lane included. The monitor's slot
+  numbers are turned into the partition's by SLOT_COUNT read at the stop.
+* Check B. Each VC gets T = 2^((VC + stop) mod 14), the bench waits 100 core
+  cycles, T is set back to 1 and no TAT of a VC with cells may have moved. At
+  most one cell may be granted into the entry that the cell on the lane frees
+  at word 8.
+
+Over the 14 stops every VC has every bit of T alone once. The stops after 154,
+163 and 172 cells find each VC between its eighth and ninth grant, with a
+backlog of 4 and its TAT behind the count. Stop 5 gives VC 17 T = 256 while
+its cell is nine VCs away from the lane. The case runs 60 us of simulated
+time.
+
+Mutant copies
+~~~~~~~~~~~~~
+
+Two copies of the working tree in a scratch folder had one mutant written into
+``port_shaper.sv``, applied to the backlog and T that ``lane_idle`` reads and
+nowhere else. The VC and the bit come from plusargs, so one build covers every
+VC. Each was built with the sign-off command's Verilator options and run with
+``+test=held +period_ns=0.889`` from the copy's root, and with ``+mutant_vc``
+and ``+mutant_bit`` for the other VCs and bits::
+
+    survivor 19, VC 12
+    BENCH FAIL at 39391130: port 2 VC 12 TAT reads 266 with backlog 4 at slot 266, its departures give 263
+    BENCH FAIL at 42619130: port 2 VC 12 TAT reads 275 with backlog 4 at slot 275, its departures give 263
+    2 errors
+    BENCH FAIL
+
+    survivor 22, VC 17 bit 8
+    BENCH FAIL at 27287130: port 2 VC 17 TAT moved from 184 to 194 with pclk stopped, backlog 8 to 8
+    1 errors
+    BENCH FAIL
+
+The first copy also fails for every other VC from 0 to 20 (one to three
+failures each, at stops 8 to 10).
+
+The second copy fails with bit 8 stuck for 17 of the 21 VCs and with any of 11
+of the 14 bits stuck for VC 17 (35 runs). The pairs that pass are VC 17 with
+bit 2, 7 or 12 and VCs 5, 6 and 18 with bit 8. At the one stop where such a VC
+has that power of two, either its cell is on the lane, which puts its TAT one
+slot ahead of the count, or its next cell is granted and in flight. The
+catch-up leaves it alone in the mutant too.
+
+Results at 9ab39c9
+~~~~~~~~~~~~~~~~~~
+
+Both levels' benches pass on the RTL with the new run::
+
+    signoff run signoff/pwe_port.toml --only design,bench --out /var/cache/hopea/held/so_bench_port -j 2
+    PASS  bench        15 of 15 items passed, 307 s
+            note: the runs took 222 s in all; over 40 s makes gatesim and mutants slow
+
+    signoff run signoff/hopea_pwe.toml -D partition=ports --only design,bench --out /var/cache/hopea/held/so_bench_top -j 1
+    PASS  bench        23 of 23 items passed, 448 s
+            note: the runs took 214 s in all; over 40 s makes gatesim and mutants slow
+
+The held run ends with BENCH PASS at 60 us at both levels, after 14.6 s of
+wall time in the partition's check and 9.2 s in the top's. The partition's
+mutants check catches both survivors in the held run::
+
+    signoff run signoff/pwe_port.toml --only design,bench,coverage,mutants -j 2 --out /var/cache/hopea/held/so_mut_port
+    PASS  mutants      2 of 2 items passed, 2846 s
+            note: survivor 16 (all): rtl/port/port_line.sv:244: bit 23 of the value after 'idle_sent <= idle_sent + 32'd1;' stuck at 0 in 'if (!rst_n) begin', in the logic of u_line.idle_sent (Yosys's $mux, pin B, bit 23 of 32)
+            note: survivor 28 (all): rtl/port/port_fifo_write.sv:211: bit 5 of a constant inverted in 'if (!rst_n) begin', in the logic of u_fifo_write.cycle (Yosys's $mux, pin A, bit 5 of 8)
+
+Mutants 19 and 22 are caught by the held run, and the check now names the
+held run for mutant 7 where it named the fullset run. Eight verdicts moved between caught
+and hung in the dequeue, linerate and workload runs, whose vectors did not
+change. Both verdicts count as caught, and the machine carried a layout run
+with twelve threads during both checks.
+
+======================================== ====================== ======================
+item                                     6cedec3                9ab39c9
+======================================== ====================== ======================
+pwe_port mutants, all                    26 of 30               28 of 30
+pwe_port mutants, control                20 of 20               20 of 20
+pwe_port lines, branches                 98.94%, 98.22%         98.94%, 98.22%
+bench runs, sum of wall times            170 s                  255 s
+held run, simulated time                                        60 us
+======================================== ====================== ======================
+
+The sums of wall times are the checks' rtl_simulation_s and move with the
+machine's load. The pause run alone took 116 s and 131 s of them (716 us
+simulated), against 40 s that the sign-off command asks for all runs together.
+
+Not checked in this round
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate-level runs were not made with the held case. The sweep of the first
+mutant copy over VCs 0 to 20 used a build from before the bench's last edit,
+which only adds a failure for a stop that finds no VC with cells. The second
+copy was run for 35 of the 294 pairs of VC and bit. The mutant copies and the
+check at 6cedec3 were run from scratch folders outside the repository.

@@ -725,3 +725,14 @@ overflow, DRC the router's markers.
      -
      - 66.6 x 116.4 um die, 57.2%
      - partition_outline.rst
+   * - pwe_port, hopea_pwe
+     - 9ab39c9
+     - held case (the lane stopped 14 times inside a cell of 21 contending VCs, TATs against the lane's departures and unmoved under T writes), function checks: design and bench pass on both, partition coverage and mutants pass, 28 of 30 (survivors 19 and 22 of 6cedec3 caught, 16 and 28 left) and 20 of 20 in control logic, coverage unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_survivors.rst
