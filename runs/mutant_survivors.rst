@@ -362,6 +362,19 @@ The sums of wall times are the checks' rtl_simulation_s and move with the
 machine's load. The pause run alone took 116 s and 131 s of them (716 us
 simulated), against 40 s that the sign-off command asks for all runs together.
 
+The top's check with the new run leaves the three survivors it had at a90e810,
+under new numbers (104 is now 106), and the held run catches none of its
+mutants first::
+
+    signoff run signoff/hopea_pwe.toml -D partition=ports --only design,bench,coverage,mutants -j 2 --out /var/cache/hopea/held/so_mut_top
+    PASS  mutants      2 of 2 items passed, 3056 s
+            note: survivor 11 (all): rtl/top/vc_lookup.sv:250: '!host_is_map && host_write' stuck at 1, in the logic of u_vc_lookup.host_exclusive
+            note: survivor 22 (all): rtl/lib/clock_gate.sv:8: u_port0.u_fifo_write.g_entry[0].g_beat[0].u_gate.clk inverted at pin CLK of u_port5.u_regs.g_vc_sent[9].u_gate.u_icg
+            note: survivor 106 (control): rtl/top/cell_cut.sv:123: '!is_release' stuck at 1 in 'take && !is_release', in the logic of u_cell_cut.fill
+
+That is 28 of 30 over all modules and 19 of 20 in control logic, with lines and
+branches at 98.52% and 97.58%. The top's check was not run at 6cedec3.
+
 Not checked in this round
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -727,7 +727,7 @@ overflow, DRC the router's markers.
      - partition_outline.rst
    * - pwe_port, hopea_pwe
      - 9ab39c9
-     - held case (the lane stopped 14 times inside a cell of 21 contending VCs, TATs against the lane's departures and unmoved under T writes), function checks: design and bench pass on both, partition coverage and mutants pass, 28 of 30 (survivors 19 and 22 of 6cedec3 caught, 16 and 28 left) and 20 of 20 in control logic, coverage unchanged
+     - held case (the lane stopped 14 times inside a cell of 21 contending VCs, TATs against the lane's departures and unmoved under T writes), function checks: design and bench pass on both, partition coverage and mutants pass, 28 of 30 (survivors 19 and 22 of 6cedec3 caught, 16 and 28 left) and 20 of 20 in control logic, coverage unchanged; top mutants 28 of 30 and 19 of 20 (survivors 11, 22 and 106, as at a90e810)
      -
      -
      -
