@@ -120,3 +120,52 @@ core_clk 203.9 ps of insertion and 29.3 ps of skew at SS (pclk 151.5 and
 setup stood at +5.4 ps on placement-to-route estimates (``deq_vc[2]``). The
 detailed route had begun when this record was written, and its result is
 not part of it.
+
+Eighth start, routed
+--------------------
+
+The partition was synthesised again from the RTL of 6cedec3, whose shaper
+change the seventh start lacked, and taken through the whole flow with the
+scripts of that commit (``make LEVEL=pwe_port THREADS=12 gds views report``).
+The tree stage gave core_clk 202.2 ps of insertion and 30.3 ps of skew at SS
+(124.1 and 20.0 ps at FF), and pclk 152.2 and 19.0 ps (91.3 and 9.3 ps at FF).
+Global routing ended without overflow (45.1% of the resources, M3 at 65.4%)
+at 4,193.3 um2, 56.9% of the 7,363.8 um2 core.
+
+Detailed routing converged in nine passes and 2 h 39 min (24.4 h of CPU,
+15.4 GB at its peak), with no antenna violation::
+
+    markers after each pass: 16,355  3,487  3,037  267  41  22  9  9  0
+
+The ECO found nothing to mend (``eco: extracted setup 12.1 ps, hold
+7.2 ps``), so the area stayed at 4,193.3 um2. The final reports:
+
+=========== ============ ============ =====================================
+mode        setup SS     hold FF      other
+=========== ============ ============ =====================================
+func        +12.5 ps     +6.8 ps      setup FF +39.2 ps, hold SS +18.4 ps
+shift       +665.9 ps    +6.8 ps      setup FF +779.6 ps, hold SS +15.1 ps
+=========== ============ ============ =====================================
+
+Clocks after the route at SS were core_clk 218.3 / 38.0 ps insertion / skew
+and pclk 149.8 / 20.5 ps, and at FF 136.7 / 25.6 ps and 92.1 / 11.8 ps.
+
+The cells at the end, by class:
+
+============ ======= ========
+class        cells   um2
+============ ======= ========
+flops        5,230   1,906.4
+buffers      5,791   412.1
+clock tree   696     134.6
+hold         251     14.6
+clock gates  128     39.2
+other        15,826  1,649.3
+taps         1,271   37.1
+============ ======= ========
+
+The sign-off command was started on this layout and had passed its lock,
+structure, design and crossing checks when the machine that held the build
+folder was replaced. The databases went with it, so this start has no
+sign-off result. The ninth start below repeats it from an empty build folder
+at the same commit and thread count.

@@ -725,3 +725,14 @@ overflow, DRC the router's markers.
      -
      - 66.6 x 116.4 um die, 57.2%
      - partition_outline.rst
+   * - pwe_port
+     - 6cedec3
+     - eighth start, RTL of 6cedec3, 12 threads: routed in nine passes to 0 markers, ECO without change; its sign-off did not finish, because the build folder was lost with the machine
+     - +12.5
+     - 0.0
+     - +6.8
+     - 0
+     - 0
+     - 29,193 with taps
+     - 66.6 x 116.4 um die, 56.9%
+     - partition_outline.rst

@@ -46,7 +46,7 @@ commit, and the closure items that remain open are listed below.
 
 The RTL is frozen at commit 3fec31d. From there on, an RTL change needs a
 reason from a report, a review finding or a failing test, recorded in `runs/`.
-Six changes have been made:
+Seven changes have been made:
 
 - the AHB bridge's state machine clears during reset, because the four-state
   reset run found its X reaching every lane (run record "Four-state reset run
@@ -56,7 +56,7 @@ Six changes have been made:
   setup by 71.4 ps at SS across the die (commit d27e10b, run record
   "Configuration read stage"). Port accesses take one core cycle more. The
   change was reviewed against the requirements and the specification alone
-  (`doc/design_review.rst`, R19 to R21);
+  (design review, R19 to R21);
 - the port's line frees a FIFO entry at word 8 of its cell through an 18-word
   tail register, and the shaper holds a pick that finds the FIFO full, because
   with several ports backlogged the top delivered one cell every 7.71 core
@@ -69,7 +69,11 @@ Six changes have been made:
   drops the acknowledge of a request cut by `ahb_hresetn`, which had answered
   the next transfer; the minimum `ahb_hresetn` is 16 ns (9edc27f, 789c384,
   design review R22). These three are recorded in "GCRA range, SLOT_COUNT
-  after reset and bridge resets".
+  after reset and bridge resets";
+- a VC at T = 0 with cells and no cell in flight follows the slot count as an
+  idle VC does, because a VC paused while it had cells kept its cells up to
+  2.83 ms after T was set again, once the count had run more than 32,767 - L
+  slots past its TAT (6cedec3, bench case `pause`).
 
 ## Targets and results
 
