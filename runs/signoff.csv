@@ -20,17 +20,17 @@ pwe_port,bench_core_cycles_per_cell,6.86
 pwe_port,bench_core_cycles_per_cell_out,6.98
 pwe_port,bench_dequeue_cycles,9
 pwe_port,bench_line_cycles_per_cell,13.5
-pwe_port,cell_area_um2,4373.52
-pwe_port,core_area_um2,7788.34
-pwe_port,die_area_um2,8189.94
+pwe_port,cell_area_um2,4156.22
+pwe_port,core_area_um2,7363.8
+pwe_port,die_area_um2,7754.43
 pwe_port,excepted_endpoints,1786
 pwe_port,exceptions,20
-pwe_port,hold_slack_ns,0.007113
+pwe_port,hold_slack_ns,0.006792
 pwe_port,max_delays_ns,2.489
 pwe_port,multicycles,-1
 pwe_port,period_ns,0.889
-pwe_port,power_mw,5.50427
-pwe_port,setup_slack_ns,0.020413
-pwe_port,synth_cells,26307
+pwe_port,power_mw,4.84742
+pwe_port,setup_slack_ns,0.012516
+pwe_port,synth_cells,26063
 pwe_port,timed_endpoints,21290
-pwe_port,wire_length_um,237637
+pwe_port,wire_length_um,254488
