@@ -169,3 +169,64 @@ structure, design and crossing checks when the machine that held the build
 folder was replaced. The databases went with it, so this start has no
 sign-off result. The ninth start below repeats it from an empty build folder
 at the same commit and thread count.
+
+Ninth start, signed off
+-----------------------
+
+The ninth start ran the eighth again from an empty build folder on another
+machine, with the same command and thread count (00:43 to 03:50). Every
+figure of the flow's reports came out as in the eighth start: the tree
+stage, global route (45.08% of the resources, no overflow), the nine passes
+of the detailed route down to 0 markers, the ECO's extracted slacks and the
+four final reports (excerpts in ``pwe_port_ninth_start_excerpts.txt``).
+
+.. image:: images/pwe_port_route9.png
+
+.. image:: images/pwe_port_route9_clock.png
+
+The own checks on this layout, at the commit of its sign-off:
+
+=============================================== =========================================
+check                                           result
+=============================================== =========================================
+``make LEVEL=pwe_port check-floorplan``         all checks pass: 189 pins on their edges,
+                                                M6 for signals and supply, utilisation
+                                                54.4% at placement, chains of 4,598 and
+                                                630 flops
+``checks/level_figures.py`` on ``6_final.odb``  utilisation 56.4% (58.0%), SLVT 14.7%
+                                                (4,097 of 27,922 cells, 25.0%), PASS
+=============================================== =========================================
+
+The sign-off command ran twice at b0363b9. The first run, with ``--record``,
+wrote the ninth start's figures into the sign-off record and failed only
+``goals``, because the die-area row in the pending list had nothing left to
+fail (``nothing fails under the pending row pwe_port:goals:die_area_um2:
+remove the row``). With the row removed, the whole run passed::
+
+    signoff run signoff/pwe_port.toml -j 12 --out build/signoff/pwe_port
+    PASS  bench        15 of 15 items passed, 580 s
+    PASS  mutants      2 of 2 items passed, 1889 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pwe_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Figures from its report:
+
+=========================== =================================================
+figure                      ninth start
+=========================== =================================================
+setup, func                 +12.5 ps SS, +34.8 ps TT, +39.2 ps FF
+hold, func                  +18.4 ps SS, +12.7 ps TT, +6.8 ps FF
+setup, shift                +24.5 ps SS, +438.1 ps FF
+hold, shift                 +6.8 ps FF
+core_clk latency / skew     200.7 / 38.0 ps at SS
+pclk latency                139.6 ps at SS
+clock slew                  37.9 ps
+die, core                   7,754.4 um2, 7,363.8 um2
+cells                       26,063 synthesised, 27,922 placed
+wire                        254,488 um, 0 router violations, DRC 0
+static IR drop              1.9 mV (0.27%)
+power, workload             4.85 mW
+mutants                     28 of 30, 20 of 20 in control logic
+lines, branches             98.94%, 98.22%
+=========================== =================================================

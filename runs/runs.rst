@@ -747,3 +747,25 @@ overflow, DRC the router's markers.
      -
      -
      - mutant_survivors.rst
+   * - pwe_port
+     - b0363b9
+     - ninth start, the eighth repeated from an empty build folder on another machine (RTL and scripts of 6cedec3, 12 threads), every flow figure the same; SIGNOFF PASS at b0363b9 (28 checks), floorplan check and level figures pass
+     - +12.5
+     - 0.0
+     - +6.8
+     - 0
+     - 0
+     - 29,193 with taps
+     - 66.6 x 116.4 um die, 56.4% by the level figures
+     - partition_outline.rst
+   * - hopea_pwe
+     - 6cedec3
+     - tenth build, RTL of 6cedec3 on the ninth start's views, 8 threads: floorplan check of the placement passes; tree stage core_clk 619.2 / 139.1 ps insertion / skew at SS over both levels, 4,410 hold buffers, 2,589 lockup latches; global route without overflow, then stopped on its guard after the repairs at setup -744.7 ps and hold -224.1 ps (levels' mean -45.6 ps, regs_root slew 201.5 ps at SS); detailed route not started
+     - -744.7
+     -
+     - -224.1
+     - 0
+     -
+     -
+     - 161,394 um2 die, 52.8% at placement
+     - hopea_pwe_tenth_build.rst

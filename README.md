@@ -9,38 +9,39 @@ driven as a 16-bit DDR lane of 54-octet cells. It is built in ASAP7 at
 1.125 GHz as a top, `hopea_pwe`, which holds the 14 SRAMs, and a partition,
 `pwe_port`, hardened once and placed eight times.
 
-![hopea_pwe routed, ninth build](runs/images/hopea_pwe_final9.png)
+![pwe_port routed, ninth start](runs/images/pwe_port_route9.png)
 
-The RTL has changed since the layouts below were signed off: the port's
-dequeue loop, the width of `VC_GCRA`'s fields, `SLOT_COUNT` while the pclk side
-is in reset, and the AHB bridge's resets (RTL freeze, below). The layouts,
-pictures and layout figures in this file are those of the RTL of 4bf748c,
-unless a row names the fifth routed pwe_port. Of the current RTL only the
-partition has a layout, which misses the die-area goal. The floorplan now
-keeps the frozen outline, and the partition's first route in it has not
-finished (Closed and open), so the design as it stands is **not signed
-off**; the bench figures are of the current RTL.
+The design is **not signed off**. The partition has a signed-off layout of the
+current RTL, and the top has none.
 
-Both levels pass the sign-off command at commit 4bf748c (SIGNOFF PASS):
-the partition's fourth layout (27 checks; built with the scripts of 9dd0bb2
-and rebuilt from an empty build folder at 767d1f5 with the same result) and
-the top's ninth build (29 checks) (run record "Ninth top build",
-sections Hold stage and Sign-off at 4bf748c). The top's layout was built
-stage by stage: the grid stage to global route with the scripts of 2656e9c,
-the detailed route with those of 3663cbd, the ECO and the stream stage with
-those of 8d5775f, and a new hold stage with those of 4bf748c, which mended
-the last hold misses at FF (-2.9 ps on a scan link and four functional
-paths, all captured through the ECO's clock twin leaves) by moving 101 cells
-to slower threshold voltages, with no net routed again. Setup at SS is
-+5.0 ps and hold at FF +3.3 ps; static IR drop is 0.90%.
+The partition's ninth start is the RTL of 6cedec3, built from an empty build
+folder with the scripts of that commit at 12 threads. It meets setup
+(+12.5 ps at SS) and hold (+6.8 ps at FF) in its frozen outline of 7,754 um2,
+routes to 0 markers and passes the sign-off command at b0363b9
+(SIGNOFF PASS, 28 checks), the floorplan check of its placement and the level
+figures (run record "Partition in its frozen outline", section Ninth start).
 
-The design is **not closed**. The own flat check, over both levels, fails
-core_clk skew and insertion (281.7 / 652.8 ps at SS against 100 / 595 ps,
-229.0 ps skew at FF) and 11 of 16 SRAM clock windows at SS; its timing
-passes in both modes (setup +5.0 ps at SS, hold +2.7 ps at FF). The lane
-report, four-state reset, scan shift and level figures pass on the same
-layout. The top has not been rebuilt from an empty build folder at one
-commit, and the closure items that remain open are listed below.
+The top's last finished layout is the ninth build, of the RTL of 4bf748c. It
+passed the sign-off command at 4bf748c beside the partition's fourth layout,
+with setup +5.0 ps at SS, hold +3.3 ps at FF and static IR drop 0.90% (run
+record "Ninth top build"). It lacks every RTL change after 4bf748c in the
+list below (the dequeue loop, the range of `VC_GCRA`, `SLOT_COUNT` in reset,
+the bridge's resets and the T = 0 pause). On that layout the own flat check
+fails core_clk skew and insertion (281.7 / 652.8 ps at SS against 100 /
+595 ps, 229.0 ps skew at FF) and 11 of 16 SRAM clock windows at SS, while its
+timing passes in both modes. The lane report, four-state reset, scan shift
+and level figures pass on it.
+
+The top's tenth build, of the current RTL on the ninth start's views, reached
+global route (run record "Tenth top build"). Its placement passes the
+floorplan check, the first placement of the flow's own that the check has
+judged. At global route the top's register tree arrives 60 ps later than
+at the tree stage (its root net's slew is 201.5 ps at SS), so the levels'
+mean misses its 20 ps window at -45.6 ps. After the repairs and the second
+routing pass the stage read setup -744.7 ps and hold -224.1 ps and stopped
+on its own guard, so the detailed route has not started. The flat check with the delivered flat constraints has therefore
+not run on any layout. A top build took about six hours from the grid stage
+at 12 threads, after about three hours for the partition.
 
 ## RTL freeze
 
@@ -79,36 +80,38 @@ Seven changes have been made:
 
 Timing uses scan flops, clock gates, 5% OCV and the specification's
 uncertainties, at SS (0.63 V, 100 C) unless stated. Partition figures come
-from the sign-off command on the fourth routed partition at 9dd0bb2 (the same
-figures at 4bf748c). Top figures come from the ninth build with its hold
-stage: its sign-off at 4bf748c and own checks on the same layout (run
-record "Ninth top build"), unless the row names another run. SRAM timing rests on the kit's typical-only views and is an estimate.
+from the sign-off command on the partition's ninth start at b0363b9, of the
+current RTL, and the flow's own reports of that layout (run record
+"Partition in its frozen outline", section Ninth start). Top figures are of
+the RTL of 4bf748c and come from the ninth build with its hold stage, its
+sign-off at 4bf748c and own checks on the same layout (run record "Ninth top
+build"), unless the row names another run. SRAM timing rests on the kit's typical-only views and is an estimate.
 
-| target (specification) | limit | partition `pwe_port` (9dd0bb2) | top `hopea_pwe` | run |
+| target (specification) | limit | partition `pwe_port`, ninth start (b0363b9) | top `hopea_pwe`, ninth build (RTL of 4bf748c) | run |
 |---|---|---|---|---|
 | bench: core cycles per cell in, workload, counted at the packet stream | at most 7.0 | 6.86 | 6.86 | Configuration read stage |
 | bench: core cycles per cell out, every port backlogged, counted on the lanes | at most 7.0 | 6.98 | 6.98 (7.71 before the dequeue change) | Dequeue loop under contention |
 | bench: idle cells on backlogged lanes, six and two ports | 0 | 0 | 0 (53 with six ports before) | Dequeue loop under contention |
 | bench: line cycles per cell, one port | at most 13.5 | 13.50 | 13.50 | Configuration read stage |
 | bench: grant to first FIFO word | at most 10 | 9 | 9 | Configuration read stage |
-| cells | about 25,000 / 42,000 | 24,742 synthesized, 28,932 routed | 41,853 synthesized; 57,020 in the final layout (own count) | Fourth routed pwe_port; Ninth top build |
-| die area | 7,760 / 161,400 um2 | 7,754 um2 | 161,394 um2 (the frozen outline), passes | Fourth routed pwe_port; Ninth top build |
-| setup, func | 0 ps | +1.7 ps; FF +38.9 ps | +5.0 ps; TT +36.9 ps, FF +39.5 ps | Fourth routed pwe_port; Ninth top build |
-| hold | 0 ps | +6.9 ps (FF), +20.2 ps (SS) | +3.3 ps (FF), +16.3 ps (TT), +24.1 ps (SS) | Fourth routed pwe_port; Ninth top build |
-| shift mode | 0 ps | setup +61.1 ps, hold +6.9 ps | setup +579.3 ps, hold +4.5 ps at FF | Fourth routed pwe_port; Ninth top build |
-| lane window, each port | 70 ps, both edges, SS and FF | +25.8 ps at SS, +31.3 ps hold | flat with the rebuilt partition: worst 46.8 ps at SS and 32.3 ps at FF, 23.2 ps of margin | Fourth routed pwe_port; Ninth top build |
-| core_clk skew / insertion | 100 / 595 ps over all levels | 34.9 / 192.4 ps inside | flat, registers and clock gates of both levels: 281.7 / 652.8 ps at SS, 229.0 ps skew at FF, misses (eighth build: 278.4 / 650.8 ps) | Ninth top build |
+| cells | about 25,000 / 42,000 | 26,063 synthesized, 27,922 placed | 41,853 synthesized; 57,020 in the final layout (own count) | Partition in its frozen outline; Ninth top build |
+| die area | 7,760 / 161,400 um2 | 7,754 um2, passes | 161,394 um2 (the frozen outline), passes | Partition in its frozen outline; Ninth top build |
+| setup, func | 0 ps | +12.5 ps; TT +34.8 ps, FF +39.2 ps | +5.0 ps; TT +36.9 ps, FF +39.5 ps | Partition in its frozen outline; Ninth top build |
+| hold | 0 ps | +6.8 ps (FF), +12.7 ps (TT), +18.4 ps (SS) | +3.3 ps (FF), +16.3 ps (TT), +24.1 ps (SS) | Partition in its frozen outline; Ninth top build |
+| shift mode | 0 ps | setup +24.5 ps, hold +6.8 ps at FF | setup +579.3 ps, hold +4.5 ps at FF | Partition in its frozen outline; Ninth top build |
+| lane window, each port | 70 ps, both edges, SS and FF | flow report: txc setup +25.1 ps at SS, hold +30.9 ps at SS and +42.9 ps at FF | flat with the rebuilt partition: worst 46.8 ps at SS and 32.3 ps at FF, 23.2 ps of margin | Partition in its frozen outline; Ninth top build |
+| core_clk skew / insertion | 100 / 595 ps over all levels | 38.0 / 218.3 ps inside (sign-off: latency 200.7 ps) | flat, registers and clock gates of both levels: 281.7 / 652.8 ps at SS, 229.0 ps skew at FF, misses (eighth build: 278.4 / 650.8 ps) | Partition in its frozen outline; Ninth top build |
 | levels' mean at SS and FF | within 20 ps | | -7.3 / -6.8 ps at global route | Ninth top build |
 | packet pin flops from the mean | within 30 ps | | -38.3 to -7.1 ps at SS at global route, outside at the early end; sign-off's port-register skew 32.7 ps against 44.5 ps, passes | Ninth top build |
-| pclk skew / insertion per port | 80 / 595 ps | 18.0 / 106.1 ps | flat with the rebuilt partition: 18.1 / 109.2 ps at SS at worst | Fourth routed pwe_port; Ninth top build |
-| clock slew at TT | 60 ps | | 50.2 ps, passes, after the ECO split 58 clock pins on 8 nets onto twin drivers | Ninth top build |
-| SLVT share | at most 25% | 11.5% (level figures) | 13.6% (7,767 of 57,020 cells) | Fourth routed pwe_port; Ninth top build |
-| utilisation | 58% partition, 54% top | 56.7% | 53.5% (own count) | Fourth routed pwe_port; Ninth top build |
+| pclk skew / insertion per port | 80 / 595 ps | 20.5 / 149.8 ps | flat with the rebuilt partition: 18.1 / 109.2 ps at SS at worst | Partition in its frozen outline; Ninth top build |
+| clock slew at TT | 60 ps | 37.9 ps | 50.2 ps, passes, after the ECO split 58 clock pins on 8 nets onto twin drivers | Partition in its frozen outline; Ninth top build |
+| SLVT share | at most 25% | 14.7% (level figures) | 13.6% (7,767 of 57,020 cells) | Partition in its frozen outline; Ninth top build |
+| utilisation | 58% partition, 54% top | 56.4% (level figures) | 53.5% (own count) | Partition in its frozen outline; Ninth top build |
 | channels between partitions | at most 12 um | | 10 um | Ninth top build |
 | scan chains | shift through every chain | | 18 chains, 50,595 flops through 2,186 lockup latches, pass | Ninth top build |
-| static IR drop | 0.75% partition, 1.75% top | 0.28% | 0.90% (6.3 mV), passes (eighth build: 2.09%) | Fourth routed pwe_port; Ninth top build |
-| DRC, LVS | clean | clean | clean; the routing check passes | Fourth routed pwe_port; Ninth top build |
-| power, workload | | 5.43 mW at TT | 158.5 mW | Fourth routed pwe_port; Ninth top build |
+| static IR drop | 0.75% partition, 1.75% top | 0.27% (1.9 mV) | 0.90% (6.3 mV), passes (eighth build: 2.09%) | Partition in its frozen outline; Ninth top build |
+| DRC, LVS | clean | clean | clean; the routing check passes | Partition in its frozen outline; Ninth top build |
+| power, workload | | 4.85 mW at TT | 158.5 mW | Partition in its frozen outline; Ninth top build |
 
 The ninth build's die is the frozen outline of d7a50b3, 625.3 x 258.1 um
 (the fifth build's was 625.3 x 258.4 um). The eight partitions of 66.6 x 116.4 um stand in one row
@@ -173,6 +176,13 @@ Closed, each by the run named:
 - VC_GCRA's range, SLOT_COUNT while the pclk side is in reset, and the
   bridge's answers around `ahb_hresetn` and `rst_n` (GCRA range, SLOT_COUNT
   after reset and bridge resets);
+- the partition in its frozen outline, of the current RTL: 7,754 um2 under
+  the 7,760 um2 goal at 56.4% utilisation, and SIGNOFF PASS at b0363b9
+  (Partition in its frozen outline, section Ninth start);
+- the shaper's catch-up of a VC with cells, which mutants 19 and 22 of
+  6cedec3 reached unseen: the `held` bench run stops the lane inside a cell
+  of 21 contending VCs and checks every TAT (Mutation survivors, section
+  Contending VCs at 6cedec3);
 - the delivered flat constraints bound the core_clk to pclkN crossings, and
   the flat check reads them; on the synthesized netlists of both levels every
   crossing is then a max-delay path with no hold check, and the check has not
@@ -187,16 +197,16 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| layouts of the current RTL | the RTL changed after the layouts of record (RTL freeze, above). The partition's fifth layout, of the current RTL with the scripts of 80c0290, meets setup (+20.4 ps at SS) and hold (+7.1 ps at FF) and passes DRC, LVS and IR, but its die is 8,189.9 um2 against the 7,760 um2 goal, because the floorplan sized the die from the cell area (Fifth routed pwe_port). The floorplan now takes the frozen outline (66.64 x 116.37 um), and chains ordered by clock gate, HB1xp67 hold cells and a tree without dummy loads took the hold buffers at the tree stage from 2,047 to 114 and the cells from 59.7% to 57.4% of the core (8701862). The first route with these scripts reached 57.8% at global route, with 12.5 um2 left under the 58% ceiling, and was stopped unfinished in detailed routing. With a BUFx10 root buffer and BUFx6f leaves in the tree (11a5cfd), global route reached 57.2% without overflow, hold at its 10 ps margin and setup +5.4 ps on estimates; its detailed route has not finished (Partition in its frozen outline). The top's layout of the current RTL has not been started (its synthesis ran: 41,609 cells). Both levels need a layout, SIGNOFF PASS and the own checks at one commit |
+| layouts of the current RTL | the partition's ninth start, of the RTL of 6cedec3, is signed off at b0363b9 (Partition in its frozen outline). The top's tenth build, of the same RTL, stopped at global route. There the top's register tree arrives 60 ps later than at the tree stage, with 201.5 ps of slew on its root net at SS, and the levels' mean misses at -45.6 ps against 20 ps. After the repairs and the second routing pass the stage read setup -744.7 ps and hold -224.1 ps and stopped on its guard before the detailed route. Neither the tree's move nor those paths were traced (Tenth top build). The top needs a routed layout, SIGNOFF PASS and the own checks at one commit with the partition's |
 | dequeue loop | no run measures seven backlogged ports, or six beside light traffic on the other two, which the loop's derivation covers (design review R24, R25) |
-| rebuild at one commit | both levels pass the sign-off command at 4bf748c, but the top's layout was built stage by stage with the scripts of four commits (2656e9c, 3663cbd, 8d5775f, 4bf748c), and neither level has been rebuilt from an empty build folder at one commit; a top build takes about six hours from the grid stage at 12 threads (Ninth top build) |
+| rebuild at one commit | the partition was rebuilt from an empty build folder at one commit in its ninth start. The top's layout of record, the ninth build, was built stage by stage with the scripts of four commits (2656e9c, 3663cbd, 8d5775f, 4bf748c), and no top layout has been rebuilt from an empty build folder at one commit (Ninth top build) |
 | packet stream pins | setup and hold pass in the ninth build's sign-off, but item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit, and the pin flops lie -38.3 to -7.1 ps from the top registers' mean at SS at global route, outside the 30 ps window at the early end. The cause, found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put four to six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each). The ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route (Eighth and Ninth top builds) |
 | core_clk skew, insertion | flat over registers and clock gates of both levels on the ninth build: 281.7 / 652.8 ps at SS (earliest `_68097_/CLK` at 371.1 ps, latest a lockup latch), 229.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 11 at FF (eighth build: 278.4 / 650.8 ps), where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
 | clock slew | sign-off passes at TT, but through the ECO's twin drivers: the ninth build's ECO split 58 clock pins over 55 ps at SS on 8 nets onto 12 twins (eighth: 68 pins on 11 nets), so the tree stage still leaves clock nets to the ECO (Ninth top build, section ECO stage) |
 | hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches; ninth build: 3,954 at the tree stage, 940 at global route, 1,254 in the ECO and 22 in the stream stage, with 2,186 lockup latches |
 | flow | the ECO's clock twins and delay chains drive nets that bear their cells' names, which lose their inner nodes when parasitics are read (STA-1652): the stream stage timed 34 clock nets without their wires. The hold and final stages rename those nets; the ECO script itself is unchanged, so that make keeps this layout (Ninth top build, section Hold stage). Twice a make run rewrote the ECO stage's stamp with its unchanged hash and started the ECO again; the cause was not found (same section) |
-| tests | mutants top 11 and 22 and partition 16 survive (Mutation survivors); the new reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
-| floorplan check at the top | the check holds the top's placed database to its pin sides, lane order, pclk positions, routing layers, block orientations and keep-outs, and chains, in `make signoff`. It has not run on a placement of the flow's own: on a trial placement of the current RTL, built on an abstract of the placed, unrouted partition, every item passes (lanes in port order, each pclk 0.912 um from its lane, 22 blocks with their 2 um keep-outs clear) (Floorplan check of the top and flat crossings). In CI it judges the top's settings alone |
+| tests | mutants 16 and 28 of the partition and 11, 22 and 106 of the top survive (Mutation survivors). The `pause` bench run simulates 716 us and takes about two minutes, far over the 40 s that the sign-off command asks for all runs together, so the mutants check takes about 50 minutes at two jobs. The reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
+| floorplan check at the top | the check passes on the tenth build's placement (lanes in port order, each pclk 0.912 um from its lane, 22 blocks with their 2 um keep-outs clear, 18 chains), but no routed top of the current RTL exists for `make signoff` to judge (Tenth top build). In CI it judges the top's settings alone |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report (the eighth build's worst lane figures are the same); the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
 ## Repository
