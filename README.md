@@ -39,8 +39,9 @@ judged. At global route the top's register tree arrives 60 ps later than
 at the tree stage (its root net's slew is 201.5 ps at SS), so the levels'
 mean misses its 20 ps window at -45.6 ps. After the repairs and the second
 routing pass the stage read setup -744.7 ps and hold -224.1 ps and stopped
-on its own guard, so the detailed route has not started. The flat check with the delivered flat constraints has therefore
-not run on any layout. A top build took about six hours from the grid stage
+on its own guard, so the detailed route has not started. The flat check
+with the delivered flat constraints has therefore not run on any layout. A
+top build took about six hours from the grid stage
 at 12 threads, after about three hours for the partition.
 
 ## RTL freeze
