@@ -69,6 +69,7 @@ OWN_CHECK_ENV = LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" MACRO_LIBS="$(fore
 
 signoff:
 	$(MAKE) LEVEL=pwe_port THREADS=$(JOBS) gds views report
+	$(MAKE) LEVEL=pwe_port views-check
 	$(SIGNOFF) run signoff/pwe_port.toml -j $(JOBS) --out build/signoff/pwe_port
 	$(MAKE) LEVEL=hopea_pwe THREADS=$(JOBS) gds report
 	$(SIGNOFF) run signoff/hopea_pwe.toml -j $(JOBS) --out build/signoff/hopea_pwe

@@ -120,6 +120,18 @@ expect_failure floorplan_settings_side "pin pclk0 planned on the north edge, the
   "${settings[@]}" PIN_SIDES_hopea_pwe='north "pkt_* pclk*" south "txd* txsoc* txpar* txc*" west "ahb_* core_clk hclk rst_n scan_*"'
 expect_failure floorplan_settings_layer "TOP_LAYER is M8, the rules give M7" "${settings[@]}" TOP_LAYER_hopea_pwe=M8
 
+# the committed partition views against a build folder whose SS view differs in one byte
+views=$work/views
+rm -rf "$views" && mkdir -p "$views"
+cp views/pwe_port/pwe_port.* views/pwe_port/pwe_port_*.lib "$views/"
+if ! make -s --no-print-directory -f flow/flow.mk LEVEL=pwe_port FLOW_OUT="$views" views-check > "$work/views_check_same.log" 2>&1; then
+  echo "selftest: views_check_same failed on copies of the committed views, see $work/views_check_same.log"
+  failures=$((failures + 1))
+fi
+sed -i '0,/capacitance : /s/capacitance : /capacitance : 1/' "$views/pwe_port_SS.lib"
+expect_failure views_check "pwe_port_SS.lib differs or is missing" \
+  make -s --no-print-directory -f flow/flow.mk LEVEL=pwe_port FLOW_OUT="$views" views-check
+
 # lane monitor assertions, on lanes that send from the wrong pclk edge
 expect_failure lane_word_edge "lane_word_edge" \
   checks/lane_bench --work "$work" checks/lane_cases/late_word.sv

@@ -992,8 +992,9 @@ foreach corner {SS FF} {
     puts $handle [format "core_clk SS insertion %.1f ps, skew %.1f ps over top and partition flops" $late [expr {$late - $early}]]
 
     # The partition's routed report gives a later insertion than its view, because its clock
-    # input has the port's driving cell. Both are shown, since flat timing has yet to decide.
-    set partition_report [file join [file dirname [lsearch -inline $::env(MACRO_LIBS_SLOW) *pwe_port*]] 6_final.func.ss.rpt]
+    # input has the port's driving cell. Both are shown, since flat timing has yet to decide. The
+    # report is read from the partition's build folder when its layout is there.
+    set partition_report [file join $::env(PARTITION_OUT) 6_final.func.ss.rpt]
     set pattern {core_clk\s+\S+\s+sinks\s+\d+\s+insertion\s+([0-9.]+) ps\s+skew\s+([0-9.]+) ps}
     if {[file exists $partition_report]} {
       set report_handle [open $partition_report]

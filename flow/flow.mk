@@ -21,10 +21,13 @@ CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 SRAMS := fakeram7_64x256 fakeram7_256x34 fakeram_256x128 fakeram7_256x32 fakeregfile_128x64
 ifeq ($(LEVEL),hopea_pwe)
 PARTITION_OUT ?= build/flow/pwe_port
+# The top reads the partition's views as committed, so that it can be built beside the
+# partition; the partition's views-check holds them to the views of its own layout.
+PARTITION_VIEWS ?= views/pwe_port
 BLACKBOXES := pwe_port $(SRAMS)
-MACRO_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_OUT)/pwe_port.lef
+MACRO_LEFS := $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_VIEWS)/pwe_port.lef
 MACRO_LIBS := $(foreach m,$(SRAMS),$(KIT_LIB)/$(m).lib)
-MACRO_LIBS_SLOW := $(MACRO_LIBS) $(PARTITION_OUT)/pwe_port_SS.lib
+MACRO_LIBS_SLOW := $(MACRO_LIBS) $(PARTITION_VIEWS)/pwe_port_SS.lib
 DEFAULT_RTL := rtl/top/hopea_pkg.sv $(wildcard rtl/lib/*.sv rtl/top/*.sv rtl/port/*.sv)
 # The stream takes the partition's own layout. The kit has none for its SRAMs, which stay black boxes.
 export MACRO_GDS := $(PARTITION_OUT)/6_final.gds
@@ -171,7 +174,7 @@ PLACE_ENV = $(FLOW_ENV) DONT_USE="$(DONT_USE)" SCAN_CHAINS="$(SCAN_CHAINS_$(LEVE
   SLEW_MARGIN=$(SLEW_MARGIN)
 CTS_ENV = $(PLACE_ENV) CORNERS="SS FF" CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) \
   CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) HOLD_BUFFER=$(HOLD_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN) \
-  $(if $(GATE_SINKS_$(LEVEL)),GATE_SINKS=$(GATE_SINKS_$(LEVEL))) \
+  $(if $(GATE_SINKS_$(LEVEL)),GATE_SINKS=$(GATE_SINKS_$(LEVEL))) $(if $(PARTITION_OUT),PARTITION_OUT=$(PARTITION_OUT)) \
   $(if $(CLOCK_ROOT_BUFFER_$(LEVEL)),CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER_$(LEVEL)) CLOCK_LEAF_BUFFER=$(CLOCK_LEAF_BUFFER_$(LEVEL)))
 ROUTE_ENV = $(CTS_ENV) MIN_LAYER=$(MIN_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) TOP_LAYER=$(TOP_LAYER_$(LEVEL)) \
   LAYER_ADJUSTMENT=$(LAYER_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
@@ -185,7 +188,7 @@ STAMP := python3 scripts/stamp.py
 settings = $(filter-out THREADS=%,$(1))
 CONSTRAINTS := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
-.PHONY: synth floorplan pdn scan place cts route eco stream hold finish gds views abstract report check-floorplan check-settings flow-clean FORCE
+.PHONY: synth floorplan pdn scan place cts route eco stream hold finish gds views abstract views-check views-update report check-floorplan check-settings flow-clean FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -199,15 +202,19 @@ stream: $(FLOW_OUT)/$(STREAM_OUTPUT).odb
 hold: $(FINISH_INPUT)
 finish: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
-views: $(FLOW_OUT)/$(LEVEL).lef
+views: $(FLOW_OUT)/$(LEVEL).lef $(FLOW_OUT)/$(LEVEL).chains
 abstract: views
 report: $(FLOW_OUT)/6_final.func.ss.rpt
 
-# The top reads the partition's abstract, which is remade first whenever it is out of date.
-ifeq ($(LEVEL),hopea_pwe)
-$(PARTITION_OUT)/pwe_port.lef $(PARTITION_OUT)/pwe_port_SS.lib: FORCE
-	@$(MAKE) --no-print-directory -f flow/flow.mk LEVEL=pwe_port FLOW_OUT=$(PARTITION_OUT) abstract
-endif
+# The committed views against those of the partition's layout in the build folder, byte for
+# byte; views-update copies the latter over the former.
+VIEW_FILES := pwe_port.lef pwe_port_SS.lib pwe_port_TT.lib pwe_port_FF.lib pwe_port.chains
+views-check:
+	@for file in $(VIEW_FILES); do \
+	  cmp $(FLOW_OUT)/$$file views/pwe_port/$$file || { echo "views-check: $$file differs or is missing"; exit 1; }; \
+	done; echo "views-check: views/pwe_port holds the views of $(FLOW_OUT)/6_final.odb"
+views-update:
+	cp $(foreach file,$(VIEW_FILES),$(FLOW_OUT)/$(file)) views/pwe_port/
 
 # stamps
 # Each stage depends on a stamp that holds the hash of its inputs and settings.
@@ -299,6 +306,9 @@ $(FLOW_OUT)/$(LEVEL).lef: $(FLOW_OUT)/abstract.stamp
 	@echo $@; env $(FLOW_ENV) CORNER=SS $(OPENROAD) -log $(FLOW_OUT)/7_views_SS.log flow/abstract.tcl
 	@echo $@; env $(FLOW_ENV) CORNER=TT $(OPENROAD) -log $(FLOW_OUT)/7_views_TT.log flow/abstract.tcl
 	@echo $@; env $(FLOW_ENV) CORNER=FF $(OPENROAD) -log $(FLOW_OUT)/7_views_FF.log flow/abstract.tcl
+# The chain lines of the scan log go with the views, since the top's chains are balanced to them.
+$(FLOW_OUT)/$(LEVEL).chains: $(FLOW_OUT)/4_scan.odb
+	@echo $@; grep -E '^chain [0-9]+ \(' $(FLOW_OUT)/4_scan.log > $@
 $(FLOW_OUT)/6_final.func.ss.rpt: $(FLOW_OUT)/final_report.stamp
 	@for run in func:SS shift:SS func:FF shift:FF; do \
 	  echo $(FLOW_OUT)/6_final.$${run%:*}.$${run#*:}.rpt; \

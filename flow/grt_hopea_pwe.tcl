@@ -38,6 +38,9 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set handle [open $report a]
 puts $handle "grt: hold repair added [expr {[llength [$block getInsts]] - $cells}] cells"
 close $handle
+puts "grt: slack after the repairs, on the first routing pass's parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_2_congestion_timing.rpt
@@ -56,6 +59,12 @@ write_guides $out/6_2_route.guide
 # whose capturing flops sit about 40 ps of wire from their leaf buffer (125 ps of clock slew),
 # which the ECO's clock part splits. A stopped stage keeps its database under another name.
 # Global routing itself stops on overflow.
+# The worst paths of this stage, at both corners, with their clock paths, which show why a
+# stopped stage stopped.
+set paths $out/6_2_grt.paths.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "grt: setup %.1f ps, hold %.1f ps at global route" $setup $hold]

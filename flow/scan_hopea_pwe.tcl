@@ -318,15 +318,16 @@ set partitions [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "pwe_port" ? [$inst getName] : [continue]}
 }]]
 
-# The partition's abstract does not give its chain length, so it is read from its scan log.
+# The partition's abstract does not give its chain length, so its views carry the chain lines
+# of its scan log.
 set partition_log ""
 foreach lef $::env(MACRO_LEFS) {
   if {[file tail $lef] eq "pwe_port.lef"} {
-    set partition_log [file join [file dirname $lef] 4_scan.log]
+    set partition_log [file join [file dirname $lef] pwe_port.chains]
   }
 }
 if {![file readable $partition_log]} {
-  error "the partition's scan log '$partition_log' cannot be read"
+  error "the partition's chain lines '$partition_log' cannot be read"
 }
 set handle [open $partition_log]
 set found [regexp {chain 0 \(core_clk\): (\d+) flops} [read $handle] -> port_chain]
