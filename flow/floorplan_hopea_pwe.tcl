@@ -191,6 +191,23 @@ puts [format "macros: banks from %.2f to %.2f um, tables from %.2f um, tops at %
 # rows outside the keep-outs
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# bank channels
+# The placer filled each bank's pin channel with logic: on the tenth build's placement, and on a
+# trial of it on early partition views (run record "Eleventh top build"), the channels west of
+# the first three banks held cells over 57% of their area and about 1,000 hold buffers each at
+# global route, against 9% in the channel south of the banks. The global router then took 366
+# nets in those channels round the banks, up to eight times their length (setup -433.4 ps and
+# hold -291.6 ps after the repairs). A soft blockage over each channel keeps global placement
+# out of it, and leaves it to the wires into the bank pins and to the buffers that repair puts
+# beside them.
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - round(($bank_channel - $halo) * $dbu)}] [$box yMin] \
+    [expr {[$box xMin] - round($halo * $dbu)}] [$box yMax]]
+  $blockage setSoft
+}
+puts "bank channels: [llength $banks] soft placement blockages"
+
 # packet stream on the north edge, over ingress, pw_check and cell_cut
 place_pins north {pkt_valid pkt_ready pkt_sop pkt_eop pkt_bcnt* pkt_pw* pkt_data*} \
   [expr {$core_left + 10.0}] $row_left
