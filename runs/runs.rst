@@ -769,3 +769,36 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die, 52.8% at placement
      - hopea_pwe_tenth_build.rst
+   * - pwe_port
+     - caeaa51
+     - ninth start rebuilt from an empty build folder on a new machine (RTL and scripts of 6cedec3, 12 threads, 1 h 46 min): final reports repeat the ninth start's figures; its views committed under views/pwe_port
+     - +12.5
+     -
+     - +6.8
+     - 0
+     - 0
+     -
+     - 66.6 x 116.4 um die
+     - hopea_pwe_eleventh_build.rst
+   * - hopea_pwe
+     - caeaa51
+     - trial on early partition views (from the partition's global-route database), 3 threads: reproduces the tenth build's stop, setup -433.4 ps and hold -291.6 ps after the second routing pass; 366 nets detoured round the banks, bank channels 57-59% full at global route
+     - -433.4
+     - -20,286.8
+     - -291.6
+     - 0
+     -
+     -
+     -
+     - hopea_pwe_eleventh_build.rst
+   * - hopea_pwe
+     - f47837b
+     - eleventh build, RTL of 6cedec3 on the committed views, soft blockages over the bank channels, 8 threads to global route: floorplan check of the placement passes (52.9%); tree stage 587.9 / 126.3 ps insertion / skew at SS, levels' mean +12.5 / +5.2 ps; global route without overflow (9.34%), after the repairs setup -21.7 ps and hold +1.4 ps, inside the guard; levels' mean +23.5 ps at SS at global route
+     - -21.7
+     - -111.8
+     - +1.4
+     - 0
+     -
+     -
+     - 161,394 um2 die, 52.9% at placement
+     - hopea_pwe_eleventh_build.rst

@@ -189,6 +189,15 @@ Closed, each by the run named:
   crossing is then a max-delay path with no hold check, and the check has not
   yet run on a layout with them (Floorplan check of the top and flat
   crossings);
+- the detours at the top's global route: the placer had filled the pin
+  channels of the cell buffer's banks with logic, and the router took 366
+  nets there round the banks; soft placement blockages over the channels
+  keep global placement out, and the eleventh build's global route reads
+  setup -21.7 ps and hold +1.4 ps after its repairs, where the tenth build
+  stopped at -744.7 ps and -224.1 ps (Eleventh top build);
+- the top builds beside the partition: it reads the partition's views from
+  `views/pwe_port/`, which `make LEVEL=pwe_port views-check` holds byte for
+  byte to the partition's layout (Eleventh top build);
 - the partition's timing views against flat timing, one path of each class:
   the views are optimistic by up to 47.9 ps at the partition pins, so the flat
   check is the one that judges them (Partition timing views against flat
@@ -227,6 +236,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | specification, interface, integration notes, lane data sheet, design review |
 | `runs/` | the runs table, run records, layout pictures and report excerpts |
+| `views/` | the partition's views that the top's flow reads, generated from the partition's layout and held to it by `make LEVEL=pwe_port views-check` |
 
 ## Building and testing
 
@@ -240,7 +250,7 @@ sign-off and is needed for every check below.
 |---|---|
 | `make ci` | the test command: model tests, the sign-off command's function checks on both levels, the partition's flow through placement, the top's synthesis, early sign-off runs of both levels, the floorplan and scan check of the partition's placement and of the top's settings, the own checks' self-tests and the mutation proofs |
 | `make LEVEL=pwe_port place` | partition from RTL to a placed database in `build/flow/pwe_port/` |
-| `make LEVEL=hopea_pwe place` | the top through placement (rebuilds the partition's views first) |
+| `make LEVEL=hopea_pwe place` | the top through placement, on the partition views committed in `views/pwe_port/` |
 | `make signoff` | every level to GDS, the sign-off command on each, then the own checks, the floorplan check of both placed levels among them (hours; outside CI) |
 | `make handoff` | the hand-off views from what `make signoff` leaves, into `build/handoff/` |
 | `make model` | both Murphi models (outside CI) |
