@@ -70,6 +70,38 @@ global_route -start_incremental
 
 # clock ECO (port registers to the mean, register clock pins under the slew limit)
 source flow/eco_clock_hopea_pwe.tcl
+
+# The tree stage's own slew split has already made twins named <driver>_split1 and on. When the
+# ECO splits the same driver again, those names are taken: in the eleventh build odb refused the
+# instance and the stage stopped on clknet_1_1__leaf__36282_. Here the ECO's twin cells and nets
+# take the first name that no cell or net holds, <name>, <name>_eco, <name>_eco2 and on, so a
+# twin's net no longer bears its cell's name either. The procedures are replaced in this
+# stage alone, since the tree stage reads the same file and a change there would build the tree
+# again.
+proc free_name {name} {
+  set block [ord::get_db_block]
+  set free $name
+  set count 1
+  while {[$block findInst $free] ne "NULL" || [$block findNet $free] ne "NULL"} {
+    set free ${name}_eco[expr {$count > 1 ? $count : ""}]
+    incr count
+  }
+  return $free
+}
+proc eco_clock_cell {name master x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [free_name $name]]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+proc eco_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] [free_name $name]]
+  $net setSigType CLOCK
+  $net setDoNotTouch 1
+  return $net
+}
 balance_port_registers
 repair_clock_slew 55.0
 
