@@ -8,7 +8,8 @@ again, after the tenth build had stopped on its global-route guard (run record
 rebuilt first. A trial on early partition views then reproduced the tenth
 build's stop and showed its cause, the floorplan got a mend for it (f47837b),
 and the build itself reached global route with setup -21.7 ps and hold
-+1.4 ps, inside the guard, and went on to detailed routing.
++1.4 ps, inside the guard, and routed to 0 markers with setup -3.2 ps at SS
+and hold -19.2 ps at FF on the extracted layout.
 
 Partition rebuilt, and its views committed
 ------------------------------------------
@@ -153,6 +154,32 @@ At SS the levels' mean (limit 20 ps) and the packet stream pin flops (limit
 30 ps) now miss by 3.5 and 5.2 ps at global route; at FF both meet. These are
 the flow's own balance figures; the sign-off and the flat check judge the
 routed layout.
+
+Detailed route
+--------------
+
+``make LEVEL=hopea_pwe THREADS=12 gds report`` then routed the global-route
+database in 1 h 38 min (18:55 to 20:34, peak 29.6 GB), with markers after
+each pass of 17,486, 4,102, 3,065, 71, 4 and 0. The ECO stage's extraction of
+the routed layout read::
+
+    eco: extracted SS setup -3.2 ps, hold 3.7 ps
+    eco: extracted FF setup 120.4 ps, hold -19.2 ps
+
+with a total negative setup slack of -3.2 ps. The ECO's first attempt then
+stopped in its clock part: the tree stage's own slew split had already made
+twins named ``<driver>_split1`` and on, and when the ECO split the driver of
+``clknet_1_1__leaf__36282_`` again, odb refused the instance of the same
+name. The ECO's twin cells and nets now take the first free name (f120650),
+and the stage was started again at 20:47; its result is not part of this
+record.
+
+The routed layout, and its clock buffers and wires alone, drawn by
+``scripts/layout_pictures.tcl`` from ``6_3_route.odb``:
+
+.. image:: images/hopea_pwe_route11.png
+
+.. image:: images/hopea_pwe_route11_clock.png
 
 Open on this build
 ------------------

@@ -802,3 +802,14 @@ overflow, DRC the router's markers.
      -
      - 161,394 um2 die, 52.9% at placement
      - hopea_pwe_eleventh_build.rst
+   * - hopea_pwe
+     - f47837b
+     - eleventh build, detailed route of its global route (12 threads, 1 h 38 min, peak 29.6 GB): 17,486 / 4,102 / 3,065 / 71 / 4 / 0 markers; extracted at the ECO's start, setup -3.2 ps at SS and hold -19.2 ps at FF; the ECO's first attempt stopped on a clock twin's name (mended in f120650)
+     - -3.2
+     - -3.2
+     - -19.2
+     -
+     - 0
+     -
+     - 161,394 um2 die
+     - hopea_pwe_eleventh_build.rst

@@ -32,17 +32,23 @@ fails core_clk skew and insertion (281.7 / 652.8 ps at SS against 100 /
 timing passes in both modes. The lane report, four-state reset, scan shift
 and level figures pass on it.
 
-The top's tenth build, of the current RTL on the ninth start's views, reached
-global route (run record "Tenth top build"). Its placement passes the
-floorplan check, the first placement of the flow's own that the check has
-judged. At global route the top's register tree arrives 60 ps later than
-at the tree stage (its root net's slew is 201.5 ps at SS), so the levels'
-mean misses its 20 ps window at -45.6 ps. After the repairs and the second
-routing pass the stage read setup -744.7 ps and hold -224.1 ps and stopped
-on its own guard, so the detailed route has not started. The flat check
-with the delivered flat constraints has therefore not run on any layout. A
-top build took about six hours from the grid stage
-at 12 threads, after about three hours for the partition.
+The top's eleventh build, of the current RTL on the partition's views
+committed in `views/pwe_port/`, is the layout in progress (run record
+"Eleventh top build"). Its placement passes the floorplan check (52.9%), and
+its global route ends inside the stage's guard, with setup -21.7 ps at SS and
+hold +1.4 ps at FF after the repairs. The tenth build had stopped there at
+-744.7 ps and -224.1 ps: the placer had filled the pin channels of the cell
+buffer's banks with logic, and the router took hundreds of nets round the
+banks. The floorplan now keeps global placement out of those channels.
+It routes to 0 markers (1 h 38 min at 12 threads), and its extracted layout
+reads setup -3.2 ps at SS and hold -19.2 ps at FF before the ECO. The ECO's
+first attempt stopped on a name taken by the tree stage's clock twins, which
+f120650 mends; the ECO and the later stages, the sign-off command and the own
+checks have not finished on this build. The flat check with the delivered flat
+constraints has therefore run on no layout, and no finished top layout
+holds the RTL changes after 4bf748c. A top build took about six hours from the grid stage
+at 12 threads in the ninth build; the partition's rebuild took 1 h 46 min on
+this session's machine.
 
 ## RTL freeze
 
@@ -207,16 +213,16 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 
 | class | open item |
 |---|---|
-| layouts of the current RTL | the partition's ninth start, of the RTL of 6cedec3, is signed off at b0363b9 (Partition in its frozen outline). The top's tenth build, of the same RTL, stopped at global route. There the top's register tree arrives 60 ps later than at the tree stage, with 201.5 ps of slew on its root net at SS, and the levels' mean misses at -45.6 ps against 20 ps. After the repairs and the second routing pass the stage read setup -744.7 ps and hold -224.1 ps and stopped on its guard before the detailed route. Neither the tree's move nor those paths were traced (Tenth top build). The top needs a routed layout, SIGNOFF PASS and the own checks at one commit with the partition's |
+| layouts of the current RTL | the partition's ninth start, of the RTL of 6cedec3, is signed off at b0363b9 (Partition in its frozen outline). The top's eleventh build, of the same RTL, passes global route inside its guard (setup -21.7 ps, hold +1.4 ps after the repairs; levels' mean +23.5 ps at SS against 20 ps, packet stream pin flops 35.2 ps before the mean against 30 ps) and routes to 0 markers with setup -3.2 ps at SS and hold -19.2 ps at FF before the ECO; the ECO and later stages have not finished on it (Eleventh top build). The top needs a finished layout, SIGNOFF PASS and the own checks, the flat check with the delivered flat constraints among them, at one commit with the partition's. The last finished top layout, the ninth build of 4bf748c, lacks the dequeue-rate, bridge-reset, GCRA-range, SLOT_COUNT and T = 0 changes, and the flat check with the delivered flat constraints has run on no layout |
 | dequeue loop | no run measures seven backlogged ports, or six beside light traffic on the other two, which the loop's derivation covers (design review R24, R25) |
 | rebuild at one commit | the partition was rebuilt from an empty build folder at one commit in its ninth start. The top's layout of record, the ninth build, was built stage by stage with the scripts of four commits (2656e9c, 3663cbd, 8d5775f, 4bf748c), and no top layout has been rebuilt from an empty build folder at one commit (Ninth top build) |
 | packet stream pins | setup and hold pass in the ninth build's sign-off, but item 6's two hold buffers per input is not met: 357 on the 77 input chains after the ninth build's stream fit, and the pin flops lie -38.3 to -7.1 ps from the top registers' mean at SS at global route, outside the 30 ps window at the early end. The cause, found on the eighth build: each pkt_* input's budget counts from the register nearest the mean clock arrival, with the derates on both clock paths and no common path to credit, and the tree stage and global route put four to six RVT hold buffers on each input (12.9 ps at FF for 29.0 ps at SS each). The ECO repair's own view of these inputs is far from the routed one (`pkt_data[28]`: 57.1 ps of hold in session, -16.3 ps routed), and the stream stage's detailed route takes as long as the ECO route (Eighth and Ninth top builds) |
 | core_clk skew, insertion | flat over registers and clock gates of both levels on the ninth build: 281.7 / 652.8 ps at SS (earliest `_68097_/CLK` at 371.1 ps, latest a lockup latch), 229.0 ps skew at FF; 11 of 16 SRAM clock pins outside their window at SS and 11 at FF (eighth build: 278.4 / 650.8 ps), where the tree stage had 1 of 14 SRAMs outside; attempts at the spread: gate clones and leaf splits (seventh build), the obstruction-aware builder (twice), a slew split of the builder's nets and the balance steps on global-route parasitics, of which each that improved the tree stage's estimate lost it at global route; the late end is already in the tree builder's result, on strings of leaf buffers along the thin channels (Seventh and Eighth top builds) |
 | clock slew | sign-off passes at TT, but through the ECO's twin drivers: the ninth build's ECO split 58 clock pins over 55 ps at SS on 8 nets onto 12 twins (eighth: 68 pins on 11 nets), so the tree stage still leaves clock nets to the ECO (Ninth top build, section ECO stage) |
-| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches; ninth build: 3,954 at the tree stage, 940 at global route, 1,254 in the ECO and 22 in the stream stage, with 2,186 lockup latches |
+| hold buffers | fifth build: 4,616 at the tree stage, 77 at global route and 1,532 in the ECO, with 2,577 lockup latches; eighth build: 3,954 at the tree stage, 918 at global route and 1,384 in the ECO, with 2,186 lockup latches; ninth build: 3,954 at the tree stage, 940 at global route, 1,254 in the ECO and 22 in the stream stage, with 2,186 lockup latches; eleventh build: 4,706 cells from the tree stage's hold repair and 840 hold buffers at global route, with 2,239 lockup latches (Eleventh top build) |
 | flow | the ECO's clock twins and delay chains drive nets that bear their cells' names, which lose their inner nodes when parasitics are read (STA-1652): the stream stage timed 34 clock nets without their wires. The hold and final stages rename those nets; the ECO script itself is unchanged, so that make keeps this layout (Ninth top build, section Hold stage). Twice a make run rewrote the ECO stage's stamp with its unchanged hash and started the ECO again; the cause was not found (same section) |
 | tests | mutants 16 and 28 of the partition and 11, 22 and 106 of the top survive (Mutation survivors). The `pause` bench run simulates 716 us and takes about two minutes, far over the 40 s that the sign-off command asks for all runs together, so the mutants check takes about 50 minutes at two jobs. The reset tests ran gate-level only in the top's gatesim, with the partitions as RTL, and the FIFO reset sweep steps one port only (Reset tests and requests that meet) |
-| floorplan check at the top | the check passes on the tenth build's placement (lanes in port order, each pclk 0.912 um from its lane, 22 blocks with their 2 um keep-outs clear, 18 chains), but no routed top of the current RTL exists for `make signoff` to judge (Tenth top build). In CI it judges the top's settings alone |
+| floorplan check at the top | the check passes on the eleventh build's placement (52.9%, lanes in port order, each pclk 0.912 um from its lane, 22 blocks with their 2 um keep-outs clear, 18 chains), but no routed top of the current RTL exists for `make signoff` to judge (Eleventh top build). In CI it judges the top's settings alone |
 | hand-off | `make handoff` exists and the lane data sheet comes from the fifth build's lane report (the eighth build's worst lane figures are the same); the views read up to 35.7 ps better than flat timing at the partition's inputs on the fifth build (Partition timing views against flat timing), and release 1.0 is not made |
 
 ## Repository
@@ -231,7 +237,7 @@ Open (every miss of a sign-off run also stands in `signoff/pending`):
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `checks/` | the project's own sign-off scripts (reset four-state run, scan shift, flat timing, lane report, level figures) |
-| `scripts/` | stage stamps, floorplan check, hand-off and lane data sheet |
+| `scripts/` | stage stamps, floorplan check, hand-off, lane data sheet and layout pictures |
 | `signoff/` | sign-off configurations, the locked limits, targets of the own checks, and the pending list |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | specification, interface, integration notes, lane data sheet, design review |
