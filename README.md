@@ -32,8 +32,9 @@ fails core_clk skew and insertion (281.7 / 652.8 ps at SS against 100 /
 timing passes in both modes. The lane report, four-state reset, scan shift
 and level figures pass on it.
 
-The top's eleventh build, of the current RTL on the partition's views
-committed in `views/pwe_port/`, is the layout in progress (run record
+The top's eleventh build, of the current RTL with the scripts of f47837b,
+on the partition's views committed in `views/pwe_port/`, is the layout in
+progress (run record
 "Eleventh top build"). Its placement passes the floorplan check (52.9%), and
 its global route ends inside the stage's guard, with setup -21.7 ps at SS and
 hold +1.4 ps at FF after the repairs. The tenth build had stopped there at
