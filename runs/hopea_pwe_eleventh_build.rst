@@ -171,8 +171,16 @@ stopped in its clock part: the tree stage's own slew split had already made
 twins named ``<driver>_split1`` and on, and when the ECO split the driver of
 ``clknet_1_1__leaf__36282_`` again, odb refused the instance of the same
 name. The ECO's twin cells and nets now take the first free name (f120650),
-and the stage was started again at 20:47; its result is not part of this
-record.
+and the stage was started again at 20:47. This time its clock part passed,
+and its repair read, in its own session on the routed parasitics::
+
+    eco: repaired SS setup 11.0 ps, hold 19.1 ps
+    eco: repaired FF setup 132.9 ps, hold 10.0 ps
+    eco: 1946 cells added, 134 resized
+    eco: 3978 nets to route again
+
+The ECO route of those nets had not ended when this record was written, so
+no routed figure of the ECO is part of it.
 
 The routed layout, and its clock buffers and wires alone, drawn by
 ``scripts/layout_pictures.tcl`` from ``6_3_route.odb``:
